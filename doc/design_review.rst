@@ -1,0 +1,182 @@
+Mbarara-ACQ design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it and recomputing its budgets. Findings R1 to R16 come from the first review
+and R17 to R20 from a second review of the fixed plan. Every fix below is part of the
+Mbarara-ACQ specification. Bench runs are named by their plusargs. None of the runs in the
+table has been made yet, and the physical-design runs are marked as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - critical
+     - ``out_tready`` is held low while the ADCs keep writing. With 8-bit indices the
+       modular compare flips after 128 samples, so the engine idles or reads words that
+       the leading ADCs have overwritten, and a set mixes instants n and n+256 without a
+       flag.
+     - 9-bit indices with a lap bit. ``buffer_port`` detects overrun against the last
+       ``rd_index``. Sticky status, lost-set count, read index moved to the limit and
+       ``out_tuser`` on the first set after the gap.
+     - ``+test=stall`` with ``out_tready`` low for 130 and for 260 sample periods,
+       checking status, count and alignment after recovery
+   * - R2
+     - critical
+     - An ADC that is unpowered, disabled or never locks stays at index 0. The minimum
+       stalls all 48 channels, or jumps ahead after 128 samples and streams unwritten
+       words. An ADC retrained alone restarts at its own index 0 and stays misaligned.
+     - Enable and sync mask in ``write_index_min`` with ``wr_valid``. Start only with every
+       enabled ADC synced within ``SKEW_WINDOW``. Lock loss drops and flags the ADC, which
+       rejoins only through a resync that keeps the configuration.
+     - ``+test=adcfault`` with one ADC disabled, one lane that never locks, and lock lost
+       in mid-run, followed by ``+test=resync``
+   * - R3
+     - major
+     - A lane whose first data word equals the frame pattern sees the end of training one
+       word late, so its channel stays 25 ns behind (about 1.2% of trainings on noise-like
+       data).
+     - End of training decided once per ADC after all four lanes lock, at the first sample
+       in which any lane differs. Lanes grouped by arrival. An ADC whose lanes leave the
+       pattern more than one word apart is flagged.
+     - ``+test=skew`` with one lane's first data word equal to the pattern and lane skews
+       up to the window's edges
+   * - R4
+     - major
+     - MBIST is started during capture. A read in flight falls into the idle cycles around
+       ``A_BIST_EN``, the lost read leaves a credit out forever, and March backgrounds are
+       written beside live data. The SRAM Liberty has no arc on ``A_BIST_EN``, so timing
+       can't catch it.
+     - MBIST and test access only while capture is idle, SLVERR otherwise. The wrapper
+       registers ``A_BIST_EN`` and idles both enables one cycle either side, with an
+       assertion. Capture restarts with a resync.
+     - ``+test=mbist``, a start during capture (refused) and after a stop (passes), on RTL
+       and on the final netlist
+   * - R5
+     - major
+     - A 0011 scan flush shifts a 0 into a reset synchronizer or the partition reset stage
+       and clears the partition in mid-shift.
+     - The synchronizers and the partition reset stage pass the reset port straight
+       through while ``test_mode`` is 1.
+     - scan shift simulation of every chain of the final netlist (not run yet)
+   * - R6
+     - major
+     - The bridge's core half can't tell which core edge is an AXI edge. A strobe of one
+       AXI cycle acts twice, a response of one core cycle is missed and the master hangs,
+       and an AXI reset in mid-write can write a wrong register or leave a stale response.
+     - Core-domain phase register sampling an AXI toggle, one-cycle core strobes, responses
+       held to an AXI edge, and an AXI reset that clears the AXI half and drops a pending
+       response.
+     - ``+test=bridge`` and ``+test=resets``, each reset in each core cycle of a read and
+       of a write, on a register whose write has a side effect
+   * - R7
+     - major
+     - With a fixed read spacing of 3 cycles, a 5-bit cycle moves an ADC's index at t and
+       t+2, and the second read lands at t+9, 7 cycles after its update.
+     - No fixed spacing. The engine reads whenever the limit is ahead and a credit is free.
+       A two-word write buffer with an overflow assertion.
+     - ``+test=ppm`` with lane rates offset so that 5-bit cycles occur, with the 6-cycle
+       assertion and the write buffer assertion active in every run
+   * - R8
+     - major
+     - TopMetal2 runs east-west and the taps sit on the north and south edges, so the
+       current over a partition flows in its TopMetal1 pins, which neither level's run
+       sees. Both IR shares can be met while the real drop is about 2.25% at 1.25 times
+       peak power.
+     - The top feeds each partition only at the two ends of its TopMetal1 straps, and the
+       partition's run names those landing points as its sources.
+     - signoff ir at both levels and the EM script on both levels' currents (not run yet)
+   * - R9
+     - minor
+     - A set buffer of two sets, with its 9-cycle credit loop, sustains 2 sets per 9
+       cycles (30.6 MSPS), and the SRAMs overrun after about 27 us.
+     - Three sets in ``set_buffer``, counted in the top's area.
+     - ``+test=workload``, reporting ``set_cycles`` while draining after a stall against
+       the goal of at most 3 cycles
+   * - R10
+     - minor
+     - An outline chosen for 53% from the synthesized area ends near 60% after the clock
+       tree, repair and SRAM hold cells add 15 to 20%.
+     - The outline is recomputed at RTL freeze from the growth measured in the first routed
+       pass.
+     - utilization check on the placed design in CI and on the final layout (not run yet)
+   * - R11
+     - minor
+     - An EM limit list without Metal1 leaves the followpins unchecked or judged against a
+       limit twice too high.
+     - Every supply layer's and cut's limit read from the LEF, and a supply layer without
+       a limit fails.
+     - EM script, seen to fail on one segment over its limit and on a layer without a
+       limit (not run yet)
+   * - R12
+     - minor
+     - Taking the SRAM Liberty to have no switching energy and adding a per-SRAM estimate
+       with ``power.macro_mw`` counts the SRAM power twice.
+     - The SRAM figure is compared with the counted accesses times the Liberty energies,
+       and only a stated shortfall is added.
+     - power run record comparing the SRAM figure with the counted accesses (not run yet)
+   * - R13
+     - minor
+     - Binning transitions by sample position in the cycle puts every edge at two phases
+       two apart, because 14 is not a multiple of 4.
+     - Phase on a running sample count, with the sampler drift stated in the
+       specification.
+     - ``+test=ppm`` with that drift and ADC clock offsets in both directions
+   * - R14
+     - minor
+     - Changing ``LANES`` in the partition alone breaks the top's fixed widths, beat count
+       and read spacing.
+     - ``LANES`` defined once for both levels, with the top's widths derived from it.
+     - trial synthesis of both levels at 8 and at 12 lanes (not run yet)
+   * - R15
+     - minor
+     - In mode ``shift`` the divided clock shifts at half the rate, and chains stitched by
+       location mix AXI and core registers.
+     - Both clocks at 40 ns in ``shift`` with the chip's divider bypassed, and the
+       AXI-domain registers on chains of their own.
+     - signoff timing in mode ``shift`` and the scan shift simulation (not run yet)
+   * - R16
+     - minor
+     - The SRAM's input hold of about 1.05 ns at the slow corner would cost 640 to 1,300
+       delay cells per partition in the SRAM channels.
+     - The SRAM clock pin is placed ahead of its port registers by a designed offset.
+     - signoff hold at the slow and fast corners, with the hold cell count in the run
+       record (not run yet)
+   * - R17
+     - major
+     - A saturated channel has no transitions, and its lane slips one bit while it stays
+       locked.
+     - The tracker carries its phase at the learned drift rate through runs without
+       transitions. After more than 1024 cycles without one the lane loses lock, and the
+       ADC drops out, is flagged and rejoins only by resync.
+     - ``+test=clip``
+   * - R18
+     - major
+     - An asynchronous reset of the AXI domain lets the core half sample a partly cleared
+       request.
+     - Each reset is synchronized in assertion and release by two stages, and the domain
+       is cleared by the synchronizer's output, so the bridge registers that the other
+       domain reads change only on timed edges. The minimum reset lengths include those
+       stages.
+     - ``+test=resets``, each reset alone and together at its minimum length, in each
+       cycle of a transfer between the clocks
+   * - R19
+     - major
+     - The top can't see that an enabled ADC of a partition is not yet synced, or that one
+       is far ahead, and starts reading.
+     - Each partition also reports ``wr_all_synced`` and ``wr_index_max``. The engine
+       starts only when every partition is all-synced, at least one is valid and the spread
+       over the valid partitions is within ``SKEW_WINDOW``.
+     - ``+test=skew`` and ``+test=adcfault``
+   * - R20
+     - major
+     - A resync restarts the read engine with credits still out.
+     - New reads stop, every set already read leaves complete, the engine restarts only
+       after every credit has returned, and the first new set carries ``out_tuser``.
+     - ``+test=resync``

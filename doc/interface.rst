@@ -1,0 +1,534 @@
+Mbarara-ACQ interface
+=====================
+
+This page specifies what is seen at the ports and registers of the two hardened levels,
+``acq_top`` and ``acq_partition``. It is written to verify from. Where two requests can
+meet on one address or resource, the outcome is given, or the order is stated to be free.
+Sizes are given for the default ``LANES`` of 12 (lanes per partition). A sample set is
+the 48 channel words of one sampling instant.
+
+Numbering
+---------
+
+Lane ``L`` (0 to 47) is lane ``j = L mod 12`` of partition ``k = L / 12``. It carries
+channel ``L``, which is channel ``c = L mod 4`` of ADC ``a = L / 4``. ADC ``a`` belongs to
+partition ``a / 3`` and uses SRAM ``a mod 3`` there. Channel ``c`` of an ADC occupies bits
+``12c+11:12c`` of that ADC's 48-bit SRAM word.
+
+Each ADC sends its 12-bit words MSB first. During training it sends the frame pattern
+(register ``FRAME_PATTERN``, reset value ``0xFC0``) on all four lanes, continuously.
+
+Top level ports
+---------------
+
+All ports except the clocks and resets are synchronous to ``core_clk`` unless the table
+says ``axi_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 137.5 MHz (7.27 ns)
+   * - ``axi_clk``
+     - in
+     - 1
+     - AXI4-Lite clock, ``core_clk`` divided by 2 outside the block, rising edges in phase
+       with every second rising edge of ``core_clk``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - AXI reset, active low, asynchronous
+   * - ``lane_samples``
+     - in
+     - 672
+     - 14 samples of each lane per core cycle. Lane ``L`` occupies bits ``14L+13:14L``,
+       and bit ``14L`` is the earliest sample of the cycle
+   * - ``out_tdata``
+     - out
+     - 192
+     - 16 slots of 12 bits. Slot ``s`` is bits ``12s+11:12s``
+   * - ``out_tvalid``
+     - out
+     - 1
+     - stream valid
+   * - ``out_tready``
+     - in
+     - 1
+     - stream ready
+   * - ``out_tlast``
+     - out
+     - 1
+     - last beat of a sample set (beat 2)
+   * - ``out_tuser``
+     - out
+     - 1
+     - first beat of the first set after a start, a resync or an overrun gap
+   * - ``pulser_in``
+     - in
+     - 96
+     - transmit sequencer's pulser-pattern bus
+   * - ``pulser_out``
+     - out
+     - 96
+     - ``pulser_in`` delayed by exactly four ``core_clk`` cycles
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - 12, 1, 1
+     - write address channel (``axi_clk``)
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - write data channel (``axi_clk``)
+   * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - write response channel (``axi_clk``)
+   * - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - 12, 1, 1
+     - read address channel (``axi_clk``)
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - read data channel (``axi_clk``)
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode: reset synchronizers bypassed, pulser outputs forced low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40, 40
+     - scan chains. Chains ``8k`` to ``8k+7`` run through partition ``k``, chains 32 to
+       39 through the top's own registers. ``scan_out`` is driven low until scan
+       insertion
+
+Partition ports
+---------------
+
+``acq_partition`` is instantiated four times as ``u_part0`` to ``u_part3``. Every output
+is driven straight from a register, except that ``pulser_out`` then passes the gate that
+forces it low in test mode. Every functional input is registered before it is used, the
+pulser bus at the partition's centre line and the others at the partition's edge, so each
+crossing between the levels takes exactly one cycle of wire. ``core_clk``, ``test_mode`` and
+``scan_en`` are not registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset from the top's synchronizer, passed through one register stage inside
+   * - ``lane_samples``
+     - in
+     - 168
+     - samples of the partition's 12 lanes, same layout as at the top
+   * - ``pulser_in``, ``pulser_out``
+     - in, out
+     - 96, 96
+     - one register stage, no functional reset, output forced low while ``test_mode`` is 1
+   * - ``cap_run``
+     - in
+     - 1
+     - capture enable (``CTRL.RUN``). While 0 every lane is held in training and no SRAM
+       write takes place
+   * - ``cap_resync``
+     - in
+     - 1
+     - one-cycle pulse. Restarts training and every ADC's index, keeps the configuration
+   * - ``wr_index``
+     - out
+     - 9
+     - least-advanced write index over the partition's ADCs that are enabled and synced
+   * - ``wr_index_max``
+     - out
+     - 9
+     - most-advanced write index over the same ADCs
+   * - ``wr_valid``
+     - out
+     - 1
+     - at least one ADC of the partition is enabled and synced
+   * - ``wr_all_synced``
+     - out
+     - 1
+     - every enabled ADC of the partition is synced (1 when none is enabled)
+   * - ``overrun``
+     - out
+     - 1
+     - a synced ADC's next write would reach a word that is not yet read
+   * - ``adc_fault``
+     - out
+     - 1
+     - an enabled ADC has lost lock or has misaligned lanes since the last resync
+   * - ``rd_strobe``
+     - in
+     - 1
+     - read command for index ``rd_index``
+   * - ``rd_index``
+     - in
+     - 9
+     - the read engine's next read index, valid in every cycle
+   * - ``rd_data``
+     - out
+     - 144
+     - SRAM words of the partition's three ADCs, ADC ``i`` in bits ``48i+47:48i``. The
+       word of an ADC that is not enabled and synced reads as 0
+   * - ``rd_valid``
+     - out
+     - 1
+     - ``rd_data`` holds a read result, one cycle
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_wstrb``
+     - in
+     - 1, 1, 6, 32, 4
+     - register request to this partition, one cycle. ``reg_addr`` is the word offset
+   * - ``reg_rdata``, ``reg_ack``
+     - out
+     - 32, 1
+     - register response, one cycle, exactly 2 cycles after ``reg_req`` arrives at the
+       partition's input register
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains, ``scan_out`` low until insertion
+
+Clocks and resets
+-----------------
+
+``axi_clk`` rises with every second rising edge of ``core_clk``. All transfers between
+the two domains are synchronous and timed, with no synchronizer.
+
+Each reset is synchronized to its own clock, assertion and release both, by two register
+stages in ``acq_reset_sync``. The domain's logic is cleared by the synchronizer's output,
+so every register that the other domain reads changes on a clock edge that timing covers.
+While ``test_mode`` is 1 the synchronizers and the partition's reset stage pass the reset
+port straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_core_n``
+     - 4 ``core_clk`` cycles
+     - Clears all capture state and every configuration register of the top and the
+       partitions. ``out_tvalid`` is low from the second ``core_clk`` edge after the
+       assertion until at least the end of training after release. Every AXI access to a
+       core register completes with SLVERR while the core is in reset, including one that
+       was waiting for the core when the reset arrived. The AXI slave itself keeps
+       working. The pulser bus keeps passing data.
+   * - ``rst_axi_n``
+     - 4 ``axi_clk`` cycles
+     - Clears the AXI slave and the AXI half of the register bridge. ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` are low and ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` are low while it is asserted. The core half drops a response still
+       pending. A register write that has already been strobed into the core domain takes
+       effect, and one that has not never does. Capture keeps running.
+
+Every reset's effect in the top starts at most 2 edges of its clock after the pin falls, and
+ends 2 edges after the pin rises. In the partitions the core reset starts and ends one
+``core_clk`` edge later, after their reset stage. The first access after a reset ends is served normally: an
+AXI transaction whose address arrives in the first ``axi_clk`` cycle after
+``rst_axi_n`` rises is accepted once the ready signals rise, which is at most 3 ``axi_clk``
+edges after the rise.
+
+Capture and read sequence
+-------------------------
+
+Lane and ADC
+~~~~~~~~~~~~
+
+Each lane's phase tracker picks the bit centre from transitions and passes 3 to 5 bits per
+cycle. It keeps advancing its phase at the learned rate while the data has no transitions
+(a clipped channel), so word alignment survives long runs of constant data. A lane whose
+data has had no transition for more than 1024 cycles loses lock. The gearbox packs bits
+into words, and the frame aligner slips one bit at a time until ``LOCK_COUNT`` words in a
+row equal ``FRAME_PATTERN``, then reports lock.
+
+Once all four lanes of an enabled ADC are locked, its words are grouped into samples by
+arrival. A lane's word belongs to the sample of lane 0's word whose end lies within −5 to
++6 bits of its own end, so lanes of one ADC may be skewed by up to ±5 bits. The first
+sample in which any lane differs from the pattern is the ADC's sample index 0, and the ADC
+is synced from then on. If a lane of that ADC still equals the pattern in samples 0 and 1,
+the ADC is flagged as misaligned and never becomes synced until a resync. An ADC that was
+synced and loses lock on any lane stops writing and is flagged. Flags show in
+``ADC_STATUS`` and in ``STICKY``.
+
+Every synced ADC writes one 48-bit word per sample into its SRAM at address
+``index mod 256`` and counts a 9-bit index (8 address bits and a lap bit).
+
+Read engine
+~~~~~~~~~~~
+
+The read engine starts when ``CTRL.RUN`` is 1, at least one partition has ``wr_valid``,
+every partition has ``wr_all_synced``, and over the partitions with ``wr_valid`` the
+most-advanced index leads the least-advanced one by at most ``SKEW_WINDOW`` samples. If the indices are
+further apart, ``STATUS.SKEW_ERROR`` is set and the engine waits. It starts reading at
+index 0, so the first set it emits is sample 0 of every ADC.
+
+The read limit is the least-advanced index of the partitions with ``wr_valid``, minus
+``MARGIN``. The engine issues a read for index ``R`` whenever the limit is ahead of ``R``
+by 1 to 255 (modulo 512) and the set buffer has a free slot. A read reads the same index
+in all twelve SRAMs. From a change of a partition's ``wr_index`` to the SRAM edge of the
+first read that uses it takes at most 6 ``core_clk`` cycles while the set buffer has a
+free slot. The set buffer holds three sets, so a backlog drains at one set every 3
+cycles.
+
+Overrun
+~~~~~~~
+
+Writes never stall. An ADC's write at index ``W`` overruns when ``W − R`` (modulo 512) is
+252 or more, where ``R`` is the read engine's next read index as last received by the
+partition. The partition then raises ``overrun`` for as long as the condition holds. The
+top sets ``STICKY.OVERRUN``, adds the skipped sets to ``LOST_SETS``, moves ``R`` to the
+read limit and marks the first set read after the gap with ``out_tuser``. Sets already
+in the set buffer are emitted unchanged. The top ignores ``overrun`` for 6 cycles after a
+move, the time the new ``R`` takes to reach the partitions and come back.
+
+Resync and stop
+~~~~~~~~~~~~~~~
+
+Writing 1 to ``CTRL.RESYNC`` pulses ``cap_resync`` in all partitions, which restart
+training at once. The read engine stops issuing reads, lets every set already read leave
+the stream complete (all three beats, with ``out_tlast``), waits until every set buffer
+slot is free again, and then waits for the start condition as after reset. The first set
+after the restart carries ``out_tuser``. Clearing ``CTRL.RUN`` drains the same way and
+then leaves the engine idle. While ``out_tready`` is low the drain waits, and
+``STATUS.DRAINING`` stays 1. Configuration is kept.
+
+Output stream
+-------------
+
+A sample set leaves as three beats. In beat ``b`` slot ``s`` carries the 12-bit word of
+the channel that map entry ``16b+s`` names. An entry of 48 to 63 gives 0 in that slot. The
+stream follows the AXI4-Stream rules: once ``out_tvalid`` is 1, ``out_tdata``,
+``out_tlast`` and ``out_tuser`` hold until ``out_tready`` is 1 in that cycle. Sets are
+emitted in index order without repeats. A change of the map takes effect at a set
+boundary: every beat of one set uses the same map.
+
+Register map
+------------
+
+Byte addresses on a 12-bit AXI address. Every register is 32 bits and the address must be
+word aligned. ``s_axi_wstrb`` selects the bytes that a write changes. Reads of unused bits
+return 0. Writes to read-only registers are ignored with OKAY.
+
+Addresses 0x000 to 0x0FC hold the top's registers and 0x400 to 0x7FC the four partitions'.
+SLVERR is returned for an address that no register occupies, for any access to a core
+register while the core is in reset, and for a write of 1 to ``MBIST_CTRL.START`` or
+``TA_CTRL.GO`` of any partition while capture is not idle. Capture is idle when
+``CTRL.RUN`` is 0 and the drain has finished (``STATUS.IDLE`` is 1). A refused write
+changes nothing.
+
+All registers other than the AXI slave's own are core registers. There is none in the
+AXI domain besides the slave and bridge.
+
+Top registers (0x000 to 0x0FC)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D420001
+     - design identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``RUN``. Bit 1 ``RESYNC``, write 1 to resync, reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 1
+     - bit 0 ``IDLE``, bit 1 ``WAIT_START``, bit 2 ``READING``, bit 3 ``DRAINING``, bit 4
+       ``SKEW_ERROR``
+   * - 0x00C
+     - ``STICKY``
+     - W1C
+     - 0
+     - bit 0 ``OVERRUN``, bit 1 ``ADC_FAULT`` (any partition's ``adc_fault``)
+   * - 0x010
+     - ``MARGIN``
+     - RW
+     - 4
+     - bits 5:0, read margin in samples. 0 acts as 1
+   * - 0x014
+     - ``SKEW_WINDOW``
+     - RW
+     - 16
+     - bits 7:0, largest start skew in samples
+   * - 0x018
+     - ``LOST_SETS``
+     - RW
+     - 0
+     - bits 31:0, sets skipped by overruns, saturating. A write sets the value
+   * - 0x01C
+     - ``SET_COUNT``
+     - RO
+     - 0
+     - bits 31:0, sets emitted since reset (last beat taken), wrapping
+   * - 0x040 to 0x06C
+     - ``XBAR_MAP0`` to ``XBAR_MAP11``
+     - RW
+     - identity
+     - register ``n`` holds map entries ``4n`` to ``4n+3``, entry ``4n+b`` in bits
+       ``8b+5:8b``. Reset: entry ``e`` holds ``e``
+
+Partition registers (0x400 + 0x100k, k = 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Offsets within the partition's window. Offsets that the table does not list are unused.
+The top decodes them and answers SLVERR without a partition access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ADC_ENABLE``
+     - RW
+     - 0x7
+     - bits 2:0, ADC ``i`` of the partition takes part
+   * - 0x04
+     - ``FRAME_PATTERN``
+     - RW
+     - 0xFC0
+     - bits 11:0
+   * - 0x08
+     - ``LOCK_COUNT``
+     - RW
+     - 4
+     - bits 3:0, pattern words in a row for lock, 0 acts as 1
+   * - 0x0C
+     - ``LANE_LOCKED``
+     - RO
+     - 0
+     - bits 11:0, lane ``j`` locked
+   * - 0x10
+     - ``ADC_STATUS``
+     - RO
+     - 0
+     - bits 2:0 synced, bits 6:4 lost lock, bits 10:8 misaligned, bits 14:12 overrun seen
+       (ADC ``i`` at bit ``i`` of each group). Flags clear on resync
+   * - 0x14
+     - ``WR_INDEX``
+     - RO
+     - 0
+     - bits 8:0 least-advanced index, bits 24:16 most-advanced index
+   * - 0x20
+     - ``MBIST_CTRL``
+     - RW
+     - 0
+     - bit 0 ``START`` (write 1, reads 0), bit 1 ``INJECT`` (the engine inverts its
+       expected data, to prove the fail path), bit 8 ``BUSY``, bit 9 ``DONE``, bit 10
+       ``FAIL``, bits 14:12 failing SRAMs
+   * - 0x30
+     - ``TA_CTRL``
+     - RW
+     - 0
+     - bits 7:0 word address, bits 9:8 SRAM (0 to 2), bit 12 ``WRITE``, bit 16 ``GO``
+       (write 1, reads 0), bit 17 ``BUSY``
+   * - 0x34
+     - ``TA_WDATA_LO``
+     - RW
+     - 0
+     - write data bits 31:0
+   * - 0x38
+     - ``TA_WDATA_HI``
+     - RW
+     - 0
+     - write data bits 47:32 in bits 15:0
+   * - 0x3C
+     - ``TA_RDATA_LO``
+     - RO
+     - 0
+     - read data bits 31:0 of the last test access read
+   * - 0x40
+     - ``TA_RDATA_HI``
+     - RO
+     - 0
+     - read data bits 47:32 in bits 15:0
+
+MBIST runs March C− over all three SRAMs of the partition through their BIST ports,
+words of all zeros and all ones, and takes about 2600 ``core_clk`` cycles. A test access
+reads or writes one word through the BIST port and takes at most 8 cycles. After either,
+capture restarts with ``CTRL.RUN`` and a resync.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - SRAM read and write of one ADC in one cycle
+     - The read goes first. The write waits in a two-word write buffer and is performed in
+       the next cycle without a read. Data read is never affected, because the read
+       index trails every write index by at least ``MARGIN`` samples.
+   * - overrun and resync in one cycle
+     - The resync wins. The engine drains, and ``STICKY.OVERRUN`` is still set and
+       ``LOST_SETS`` still counts the gap if the overrun was seen before the resync
+       reached the engine. The first set after the restart carries ``out_tuser``.
+   * - MBIST or test access start while capture is not idle
+     - SLVERR, nothing starts.
+   * - AXI write and read presented in the same ``axi_clk`` cycle
+     - The write is performed first, so a read of the same register returns the new
+       value.
+   * - AXI write to a register in the same core cycle as the hardware updates it
+       (``STICKY``, ``LOST_SETS``)
+     - For ``STICKY`` a set by hardware wins over a clear. For ``LOST_SETS`` the written
+       value wins and the count of that cycle is lost.
+   * - resync written during a register access
+     - One access at a time crosses the bridge, so the resync write completes before the
+       next access starts. Configuration registers are not affected by resync.
+   * - write of ``CTRL.RESYNC`` while a drain is in progress
+     - The drain continues, and the engine waits for the start condition once it ends.
+   * - ``rst_core_n`` during an AXI transaction
+     - If the request has not been strobed into the core domain, the access ends with
+       SLVERR. If it has, the response is SLVERR and a write may or may not have taken
+       effect before the clear. Either way the AXI handshake completes.
+   * - ``rst_axi_n`` during an AXI transaction
+     - The transaction is dropped without a response. A write already strobed into the
+       core domain takes effect. The next transaction after the reset gets its own
+       response, never the old one.
+   * - both resets together
+     - Each acts as alone. The outcome is that of a fresh start.

@@ -1,0 +1,650 @@
+Mbarara-ACQ specification
+=========================
+
+Mbarara-ACQ captures the LVDS lanes of twelve quad-channel 12-bit ADCs running at 40 MSPS,
+lines every channel up on a common sample index and sends the aligned channels out as a
+192-bit valid/ready stream. It runs on a 137.5 MHz core clock on IHP SG13G2 and is hardened
+in two levels. The partition ``acq_partition`` serves three ADCs (12 lanes) and is placed
+four times. The top ``acq_top`` holds the deskew controller, the set buffer, the channel
+crossbar, the stream output, the AXI4-Lite slave with its register bridge, and the test
+control. What is seen at the ports and registers is specified in the Mbarara-ACQ interface.
+This page explains how the design produces it and how it is laid out.
+
+A sample travels as follows. The analog samplers outside the block hand each lane 14
+oversampled bits per core cycle. In the partition, the lane's phase tracker picks the bit
+centre, the gearbox packs the bits into 12-bit words and the frame aligner finds the word
+boundary from the ADC's frame pattern. The ADC's four lanes are then joined into one 48-bit
+word per sample, which is written into the ADC's SRAM at the ADC's own sample index. The
+partition reports its least-advanced and most-advanced write index to the top. The top
+sets one read index for all twelve SRAMs, a few samples behind the slowest ADC, so every
+read returns the same sampling instant from all 48 channels. The read words go into the set
+buffer, and the crossbar and stream output send each set as three beats of 16 channels.
+
+Sizing parameter
+----------------
+
+``LANES`` is the number of lanes per partition. It is defined once, in a header that both
+levels include, and the top instantiates the partitions without overriding it. It must be a
+whole number of ADCs, so it is 8 or 12, and the default is 12. A partition has ``LANES/4``
+ADCs and SRAMs. A sample set has ``4*LANES`` channels and leaves in ``LANES/4`` beats of 16
+slots, and every width of the top (``lane_samples``, ``rd_data``, the crossbar inputs, the
+map and the beat count) is derived from it.
+
+A set takes ``LANES/4`` cycles of the stream, and that must fit in the 3.4375 cycles that a
+40 MSPS sample lasts at 137.5 MHz. At 12 lanes a set takes 3 cycles (45.8 MSPS). At 8 lanes
+it takes 2 beats, the credit loop below shortens to 8 cycles and three sets give one set
+every 2.67 cycles (51.6 MSPS).
+
+The requirements plan about 17,000 cells for the partition and 14,000 for the top's own
+logic, about 82,000 placed cells in all. After the trial synthesis of both levels at 8 and
+at 12 lanes, the default is set to the value whose count comes nearest, and the planned size
+in these documents is corrected to the count. Logic is neither padded nor cut to reach a
+size. The cell counts are filled in from the trial synthesis.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - level
+     - instances per level
+   * - phase tracker
+     - ``lane_phase_tracker``
+     - partition
+     - one per lane
+   * - gearbox
+     - ``lane_gearbox``
+     - partition
+     - one per lane
+   * - frame aligner
+     - ``lane_frame_aligner``
+     - partition
+     - one per lane
+   * - ADC word assembly
+     - ``adc_word_assembler``
+     - partition
+     - one per ADC
+   * - buffer port
+     - ``buffer_port``
+     - partition
+     - one per ADC
+   * - SRAM
+     - ``sram_256x48``
+     - partition
+     - one per ADC
+   * - write-index minimum
+     - ``write_index_min``
+     - partition
+     - one
+   * - pulser stage
+     - ``pulser_stage``
+     - partition
+     - one
+   * - MBIST
+     - ``mbist_engine``
+     - partition
+     - one
+   * - partition registers
+     - ``partition_regs``
+     - partition
+     - one
+   * - deskew controller
+     - ``deskew_controller``
+     - top
+     - one
+   * - set buffer
+     - ``set_buffer``
+     - top
+     - one
+   * - channel crossbar
+     - ``channel_crossbar``
+     - top
+     - one
+   * - stream output
+     - ``stream_output``
+     - top
+     - one
+   * - AXI4-Lite slave
+     - ``axi_lite_slave``
+     - top
+     - one
+   * - register bridge
+     - ``register_bridge``
+     - top
+     - one
+   * - top registers
+     - ``top_regs``
+     - top
+     - one
+   * - test access check
+     - ``test_access``
+     - top
+     - one
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x48``,
+``acq_clock_gate`` (around ``sg13g2_slgcp_1``), ``acq_reset_sync`` and ``acq_sync``.
+
+Phase tracker
+~~~~~~~~~~~~~
+
+The samplers take 14 samples per core cycle, or 1925 MS/s, while four samples per bit of a
+480 Mb/s lane would be 1920 MS/s. A bit therefore spans slightly more than four samples, and
+the bit centre moves one sample later every 96 bits, plus whatever the offset of the ADC's
+clock adds. The tracker numbers the samples by a running count modulo 4. Because 14 is not a
+multiple of 4, the phase of a cycle's first sample advances by 2 from one cycle to the next.
+Binning by position within the cycle instead would put every edge at two phases two apart.
+
+The tracker bins the transitions of each cycle by phase and uses them to steer a
+second-order loop. A phase accumulator holds the edge position in fractions of a sample, and
+a frequency word, learned from the same corrections, holds the drift per cycle. Each bit is
+taken two samples after the edge, and the picked bits go to the gearbox with their count.
+That is 3 or 4 bits per cycle in steady state. When the phase steps back by a whole sample
+one extra bit falls due, and the gearbox accepts up to 5 bits in a cycle.
+
+A lane with no transitions gives the loop nothing to work with. This happens on a clipped
+channel, whose ADC sits at full scale. The accumulator then carries the phase on at the
+drift rate that the loop learned while transitions were present, so the word boundary
+survives long runs of constant data. The learned rate keeps the sampling point within a
+quarter sample of the centre for 1024 cycles, and a lane that sees no transition for longer
+loses lock. Its
+ADC then drops out of the minimum, stops writing and is flagged, and it rejoins only through
+a resync.
+
+Gearbox and frame aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gearbox packs the 3 to 5 bits of each cycle into 12-bit words, MSB first. A slip request
+drops one bit, which moves the word boundary by one bit.
+
+The frame aligner compares each word with ``FRAME_PATTERN``. While the lane is unlocked, a
+mismatch requests a slip, and the next word formed after the slip is compared again. After
+``LOCK_COUNT`` matching words in a row the lane reports lock and slips no more. Once locked,
+a lane loses lock only through the tracker's rule for runs without transitions.
+
+ADC word assembly
+~~~~~~~~~~~~~~~~~
+
+The assembler waits until all four lanes of an enabled ADC are locked. It then groups the
+lanes' words into samples by arrival, taking lane 0 as the reference, within the window that
+the interface gives. The end of training is decided once for the whole ADC. The first sample
+in which any lane differs from the pattern is the ADC's sample index 0. A data word can
+equal the pattern, so one lane's own first mismatch is never used alone. An ADC whose lanes
+leave the pattern more than one word apart is flagged as misaligned and never becomes
+synced before a resync.
+
+From index 0 on, the ADC is synced. The assembler forms one 48-bit word per sample (channel
+``c`` in bits ``12c+11:12c``) and counts the ADC's 9-bit index, 8 address bits and a lap
+bit. Because the ADCs leave training on the same sampling instant, an index names the same
+instant in every ADC, and the ADC whose data arrives last has the least-advanced index.
+
+Buffer port and SRAM
+~~~~~~~~~~~~~~~~~~~~
+
+``buffer_port`` drives the functional port of the ADC's SRAM. It writes each word at its
+index modulo 256 and performs the reads that the top requests, with the read taking the
+cycle when both fall together (see `SRAM read and write sharing`_). It also raises
+``overrun`` when a write would reach a word that is not yet read, judged against the last
+``rd_index`` it received, by the rule in the interface.
+
+The SRAM's clock-to-output is 5.26 ns at the slow corner, which leaves too little of the
+cycle to reach the top. ``DOUT`` is therefore registered in the partition next to the
+macro's pins, and the top sees it one cycle later. The word of an ADC that is not enabled
+and synced is replaced by 0 in that register.
+
+``sram_256x48`` wraps ``RM_IHPSG13_1P_256x48_c2_bm_bist``. It registers ``A_BIST_EN`` and
+holds ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and the cycle after each change
+of it, as the macro's datasheet requires. An assertion checks this in simulation. The macro's
+Liberty has no timing arc on ``A_BIST_EN``, so timing analysis would not catch a violation.
+
+Write-index minimum
+~~~~~~~~~~~~~~~~~~~
+
+``write_index_min`` takes the indices of the partition's ADCs that are enabled and synced.
+It finds the least-advanced one (``wr_index``) and the most-advanced one
+(``wr_index_max``) by modular compare, in which index ``a`` is behind index ``b`` when
+``(b - a) mod 512`` lies between 1 and 255. It also drives ``wr_valid`` (at least one such
+ADC) and ``wr_all_synced`` (every enabled ADC is synced). The registers are loaded from the
+next state of the ADC counters, so they move on the same edge as the counters do.
+
+Deskew controller
+~~~~~~~~~~~~~~~~~
+
+The deskew controller registers the four partitions' outputs as they arrive. In the next
+cycle it finds the least-advanced index of the partitions with ``wr_valid`` by a four-way
+modular compare and subtracts ``MARGIN``, which gives the read limit. The valid indices
+differ by the ADCs' skew, which must stay inside the 256-sample range in which the modular
+compare is defined.
+
+The read engine starts only when every partition reports ``wr_all_synced``, at least one
+reports ``wr_valid``, and the most-advanced index minus the least-advanced one over the
+partitions with ``wr_valid`` is at most ``SKEW_WINDOW``. A partition's ``wr_index`` alone
+can't show that one of its enabled ADCs is not yet synced, or that another is far ahead,
+which is why the partition also reports ``wr_all_synced`` and ``wr_index_max``. If the
+indices are too far apart, ``STATUS.SKEW_ERROR`` is set and the engine waits.
+
+Once started, the engine issues a read whenever the limit is ahead of the read index and the
+set buffer has a credit. It keeps no fixed spacing between reads. A cycle with 5 bits can
+move an ADC's index twice in three cycles, and a fixed spacing of 3 would then make the
+second read late by one cycle against the deskew loop. Each read broadcasts ``rd_strobe`` and
+``rd_index`` to all four partitions, and ``rd_index`` is driven in every cycle so that the
+partitions can judge overrun against it.
+
+When a partition reports ``overrun``, the engine sets ``STICKY.OVERRUN``, adds the sets that
+it skips to ``LOST_SETS``, moves the read index up to the limit and marks the first set
+after the gap with ``out_tuser``. It ignores ``overrun`` for the 6 cycles that the new index
+needs to reach the partitions and come back. While ``out_tready`` is low, the leading ADC
+gains on the read index until it comes within the overrun distance. With the default
+``MARGIN`` and ``SKEW_WINDOW`` that takes about 230 samples (5.75 us). Note that ``MARGIN``
+plus the ADCs' actual skew must stay well below the overrun distance. The register fields
+allow values that overrun continuously.
+
+A resync or a stop is handled in this order. The engine stops issuing new reads, and every
+set already read leaves the stream complete. The engine restarts only after every credit has
+returned to it, and after a resync it waits for the start condition again. The first set
+after the restart carries ``out_tuser``. Restarting with a credit still out would let a new
+set overwrite a slot whose old set has not yet left, or count the returning credit twice.
+
+Set buffer, crossbar and stream output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``set_buffer`` holds three sample sets of 48 words of 12 bits, each slot with a credit of the
+read engine. A slot's credit is returned when its last beat has been taken. Three is the
+least number that sustains one set every 3 cycles (see `Set buffer credit loop`_).
+
+``channel_crossbar`` forms each beat. For beat ``b``, slot ``s`` selects one of the 48
+channel words of the set by map entry ``16b+s``, and an entry of 48 or more gives 0. The
+crossbar works from its own copy of the map, loaded only between two sets, so every beat of
+a set uses the same map.
+
+``stream_output`` holds the output register and a skid buffer for ``out_tdata``,
+``out_tvalid``, ``out_tlast`` and ``out_tuser``. The ready towards the crossbar comes from a
+register, so ``out_tready`` steers only the output and skid registers and never reaches the
+crossbar or the set buffer. ``out_tlast`` marks the last beat of a
+set, and ``out_tuser`` the first beat of the first set after a start, a resync or an
+overrun gap.
+
+Pulser stage
+~~~~~~~~~~~~
+
+``pulser_stage`` is one register stage of the 96-bit pulser-pattern bus in each partition.
+The top adds none, so the bus is delayed by exactly four cycles from ``pulser_in`` to
+``pulser_out``. The stage has no functional reset, because its timing belongs to the
+transmit sequencer, and it keeps passing data while the core is in reset. Its outputs are
+forced to 0 while ``test_mode`` is 1, so scan shifting never reaches the pulser drivers.
+
+MBIST and test access
+~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has one ``mbist_engine``, which runs March C- over the partition's three
+SRAMs in parallel through their BIST ports. It also performs the single-word reads and
+writes that the ``TA_*`` registers request, through the same ports. Both are allowed only
+while capture is idle, after the read pipeline and the set buffer have drained. The top's
+``test_access`` refuses a start during capture with SLVERR,
+because a read in flight could fall into the idle cycles around ``A_BIST_EN`` and be lost,
+which would leave a credit out forever. Capture restarts afterwards with ``CTRL.RUN`` and a
+resync. MBIST and the test access are proven by simulation of the final netlist.
+
+Registers and bridge
+~~~~~~~~~~~~~~~~~~~~
+
+``axi_lite_slave`` runs on ``axi_clk`` and takes one access at a time. ``register_bridge``
+passes the access to the core domain, where the top decodes the address. An access to a top
+register is served by ``top_regs``. An access to a partition's window becomes a one-cycle
+request on that partition's ``reg_*`` bus, and the partition answers a fixed 2 cycles after
+the request reaches its input register. The slave answers SLVERR for
+the cases that the interface lists. Every register other than the slave's own is in the core
+domain.
+
+Deskew loop
+-----------
+
+The deskew loop is fixed at 6 cycles, from a change of ``wr_index`` in any partition to the
+SRAM clock edge that performs the first read using it, whenever the set buffer has a free
+slot. Each crossing between the levels gets a full cycle of wire, and the top's compare and
+subtract get one cycle from registered inputs. The testbench asserts the bound at every index
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - register
+   * - 0
+     - partition
+     - ``wr_index``, loaded from the next state of the ADC counters
+   * - 1
+     - top
+     - deskew input register (a cycle of wire from the end partitions)
+   * - 2
+     - top
+     - read limit, least-advanced index minus ``MARGIN``
+   * - 3
+     - top
+     - read engine, ``rd_strobe`` and ``rd_index``
+   * - 4
+     - partition
+     - read command input register (a cycle of wire back)
+   * - 5
+     - partition
+     - SRAM port registers, read selected
+   * - 6
+     - SRAM
+     - ``A_CLK`` edge that performs the read
+
+Set buffer credit loop
+----------------------
+
+A credit is taken when a read is issued and returns when the set's last beat has left. With
+``out_tready`` high the loop takes 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 3
+     - read issued, credit taken
+   * - 4 to 6
+     - read command register, SRAM port registers, SRAM read (as in the deskew loop)
+   * - 7
+     - ``DOUT`` registered in the partition (``rd_data``, ``rd_valid``)
+   * - 8
+     - set captured in a set buffer slot at the top
+   * - 9, 10, 11
+     - beats 0, 1 and 2 on the stream
+   * - 12
+     - credit usable for the next read
+
+Three credits allow three reads in each 9 cycles, which is one set every 3 cycles and
+matches the stream. Two credits would give only 2 sets per 9 cycles, or 30.6 MSPS, and the
+SRAMs would overrun while draining any backlog.
+
+SRAM read and write sharing
+---------------------------
+
+The SRAM has a single port, and each ADC needs one write and one read per sample. Two
+accesses fit easily in the 3.4375 cycles of a sample. Even while a backlog drains at one
+read every 3 cycles, the port is busy in less than two thirds of the cycles.
+
+The read always wins, because it belongs to the fixed timing of the deskew and credit loops,
+while the ADCs' writes can wait. A write that meets a read goes into a two-word write buffer
+and is performed in the next cycle without a read. The three credits allow at most three
+reads in a row, so a write waits at most 3 cycles, and a second word can arrive before the
+first has gone, because a 5-bit cycle can complete two words two cycles apart. The
+testbench asserts that the buffer never overflows.
+
+A read never sees a stale word. The read of index ``R`` is allowed only once every write
+index has passed ``R + MARGIN``, so word ``R`` was handed to the port at least ``MARGIN``
+samples before that index change. The read reaches the macro at least 6 cycles after the
+change, and a deferred write waits at most 3 cycles, so word ``R`` is in the macro by
+then.
+
+Register bridge phase
+---------------------
+
+``axi_clk`` is ``core_clk`` divided by 2 outside the block and rises with every second rising
+edge of ``core_clk``. Every transfer between the two is synchronous and timed. The core half
+of the bridge can't tell by itself which of its edges is also an AXI edge, so the AXI half
+toggles a register on every ``axi_clk`` edge and a core-domain phase register samples it on
+every ``core_clk`` edge. The sampled value changes on the first core edge after each AXI
+edge. In the cycle after a change, the next core edge is an AXI edge.
+
+The core half uses this in two ways. A request, which the AXI half holds for a whole AXI
+cycle, becomes a strobe of exactly one core cycle, so a write acts once. A response, with
+its valid, is held until an AXI edge has taken it, so the slave can't miss it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period in ``func``
+     - period in ``shift``
+   * - ``core_clk``
+     - top input port
+     - 7.27 ns
+     - 40 ns
+   * - ``axi_clk``
+     - top input port, generated clock of ``core_clk`` divided by 2, in phase at the
+       boundary
+     - 14.54 ns
+     - 40 ns
+
+The SDC declares ``axi_clk`` on its own port with ``create_generated_clock -divide_by 2
+-source [get_ports core_clk]``. The signoff modes are ``func`` and ``shift``. Mode ``func``
+holds ``test_mode`` and ``scan_en`` at 0 by case analysis. Mode ``shift`` holds both at 1 and
+defines both clocks at 40 ns, since the chip's divider is bypassed in test mode and both
+clocks then run at the 25 MHz shift rate. Setup uncertainty is 220 ps and hold uncertainty
+50 ps in every mode, with 5% OCV. Setup is checked at the slow corner (1.08 V, 125 C), hold
+at the slow and the fast corner (1.32 V, -40 C). Every timing exception has its reason
+written beside it in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget in ``func``
+     - clock
+   * - ``lane_samples``
+     - south, under each partition
+     - 2.9 ns in
+     - ``core_clk``
+   * - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser``, ``out_tready``
+     - north, centre
+     - 3.6 ns out, and in for ``out_tready``
+     - ``core_clk``
+   * - ``pulser_in``, ``pulser_out``
+     - west in, east out
+     - 3.3 ns in and out
+     - ``core_clk``
+   * - ``s_axi_*``
+     - north
+     - 7.3 ns in and out
+     - ``axi_clk``
+   * - clocks, resets, ``test_mode``, ``scan_*``
+     - north
+     - project's own
+     - own clock or mode ``shift``
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are asynchronous at the pins. Each is synchronized to its
+own clock, in assertion and in release, by the two stages of ``acq_reset_sync``, and the
+domain's registers are cleared by the synchronizer's output. The registers of the bridge
+that the other domain reads therefore change only on edges that timing covers. If the AXI
+half were cleared straight from the pin, the core half could sample a request that was only
+partly cleared. The released core reset passes one more register stage at the entry of each
+partition, so all partitions leave reset on the same edge, one core edge after the top.
+While ``test_mode`` is 1 the synchronizers and the partition stage pass the reset port
+straight through, so a 0 shifted through a chain never clears a domain in mid-shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - stages
+     - minimum length
+     - what it clears
+   * - ``rst_core_n``
+     - two in the top, one more in each partition
+     - 4 ``core_clk`` cycles
+     - capture state and configuration of the top and the partitions, and the core half
+       of the bridge
+   * - ``rst_axi_n``
+     - two in the top
+     - 4 ``axi_clk`` cycles
+     - the AXI slave and the AXI half of the bridge
+
+The minimum lengths include the synchronizer stages. The first stage may miss one edge by
+recovery, and four cycles at the pin still hold the synchronized reset for at least three
+edges, so every register is cleared. A core reset of that length also spans an ``axi_clk``
+edge, so the slave sees it and answers SLVERR. What each reset does alone at the ports is
+given in the Mbarara-ACQ interface, section Clocks and resets. In short, a core reset stops
+capture and keeps the AXI slave answering, and an AXI reset leaves capture running.
+
+Floorplan
+---------
+
+The die holds the four partitions in a row, ``u_part0`` at the west to ``u_part3`` at the
+east, all in orientation R0, with plain channels of 30 um between them. A strip along the
+north edge holds the top's own logic. The set buffer and the crossbar sit at its centre
+under the stream pins, the deskew controller beside them, and the AXI slave and registers
+west of centre. Margins of 40 um at the south, west and east edges hold the top's port
+buffers.
+
+Inside a partition the three SRAMs stand in a column at the north centre, in orientation R0
+so that their pins face south. Below each SRAM a channel of about 60 um holds its port
+registers and its ``DOUT`` registers. The twelve lanes fill the southern part, each under its
+``lane_samples`` pins. The bands on either side of the SRAM column carry the signals to the
+north pins. The pulser bus runs west to east through the lane region, so it never crosses a
+macro, with its register stage at the partition's centre line and its pins on Metal3 and
+Metal5. Bit ``i`` of ``pulser_in`` and of ``pulser_out`` sits at the same y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+     - derivation
+   * - SRAM macro
+     - 596.48 x 118.78 um
+     - macro LEF
+   * - SRAM column
+     - 596.48 x 536 um
+     - three macros and three channels of 60 um
+   * - side bands
+     - 272 um each
+     - partition width less the column, halved
+   * - partition
+     - 1140 x 980 um
+     - first estimate, checked against the trial synthesis's cell area
+   * - lane region
+     - 444 um high
+     - partition height less the column
+   * - die width
+     - 4730 um
+     - 40 + 4 x 1140 + 3 x 30 + 40
+   * - die height
+     - 1200 um
+     - 40 + 980 + 160 = 1180, rounded up, the 20 um going to the north strip
+   * - aspect ratio
+     - 3.9 to 1
+     - die width over height
+
+The macros take 19% of the first partition estimate. At 53% utilization this leaves about
+0.38 mm² for standard cells and taps in the final layout. The clock tree, repair and the SRAM
+hold cells add 15 to 20% to the synthesized area, so the trial synthesis's cell area must
+come to about 0.32 mm² for the estimate to hold. Utilization is counted as standard cells,
+taps and macros over the core area, by our own script, on the placed design in CI and on the
+final layout. At RTL freeze the outline is recomputed from the growth measured in the first
+routed pass, and the die follows. The measured utilization is filled in from the trial
+synthesis and that pass.
+
+Power grid
+----------
+
+The partition routes signals on Metal1 to Metal5. Its grid has Metal1 followpins, east-west
+Metal5 straps, which also cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``), and north-south TopMetal1 straps over its full height, which are its supply pins.
+The top routes signals up to Metal5 and has TopMetal1 and TopMetal2 straps over its own
+regions. Its only sources are six VDD and six VSS taps on TopMetal2, three of each on the
+north edge and three on the south edge.
+
+Each supply segment between the taps and the cells is counted by exactly one level's IR and
+electromigration run. Signoff sees a partition at the top only through its pins, so the top
+feeds each partition only at the two ends of its TopMetal1 straps, through TopMetal2 straps
+along the partition's north and south edges. These landing points are the partition's
+``power.sources``. The partition's run thus includes the whole vertical TopMetal1 path, and
+the top's run covers the taps to the landing points and the top's own cells.
+
+IR drop
+~~~~~~~
+
+The limit is 2% static drop per rail at 1.25 times the peak workload's power. Peak workload
+means every lane locked on noise-like ADC data, every SRAM writing and reading each sample,
+the crossbar full and the pulser bus toggling at half its bits, and its activity comes from
+the testbench's workload run. Signoff judges the drop at peak power at the slow corner.
+Static drop scales with current, so the limit there is 1.6%, shared between the levels
+because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - segments
+     - drop at peak power
+     - at 1.25 x peak
+   * - top
+     - taps to landing points, top's own cells
+     - 1.0%
+     - 1.25%
+   * - partition
+     - landing points to its cells
+     - 0.6%
+     - 0.75%
+
+The SRAM Liberty gives about 32 pJ per read and 41 pJ per write at the slow corner,
+conditioned on ``A_MEN``, ``A_WEN`` and ``A_REN``. At one read and one write per sample this
+is about 35 mW for the twelve SRAMs. The power run's SRAM figure is compared with the
+workload's counted reads and writes times these energies, and only a shortfall is added
+with ``power.macro_mw``, stated in the run's record.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Electromigration is checked by our own script on each level. It reads signoff's current of
+every supply segment, scales it by 1.25 and fails where a wire or via carries 50% or more of
+the DC limit for its layer. The limits are the ``DCCURRENTDENSITY`` values of the technology
+LEF, read for every supply layer and cut, Metal1 included (1 mA/um, the lowest of the
+metals). The script fails on a supply layer that has no limit. It has to be seen to fail on
+a bad input, one segment over its limit and one layer without a limit, and it has not been
+run yet.
+
+Clock tree
+----------
+
+The top-level clock trunks and each partition's clock entry, from its ``core_clk`` pin to the
+first buffer, are routed at twice the minimum width by a non-default rule, and our own script
+measures the width on the final layout. The top's tree balances ``axi_clk`` against the
+``core_clk`` registers that it talks to.
+
+The SRAM clock pins join the register tree rather than a tree of their own. The SRAM's input
+hold at the slow corner is about 1.05 ns on ``A_DIN``, ``A_BM`` and ``A_ADDR``, and padding
+some 200 inputs per SRAM with delay cells would crowd the 60 um channels. The clock tree
+script therefore places each SRAM's clock pin ahead of its port registers by a designed
+offset, which also gives the ``DOUT`` path more of the cycle. The offset and the number of
+hold cells come from the first clock tree run.
+
+Every clock gate is ``acq_clock_gate``, with its test enable on ``scan_en`` so that every
+chain shifts.
+
+Scan and test
+-------------
+
+Every register is a scan flop. Scan is inserted by our own script. Each partition has 8
+chains and the top has 8 of its own. A chain never mixes clock domains, so the AXI-domain
+registers of the top fill chains of their own. Chains are stitched by location within one
+clock domain after global placement.
+A chain never ends on a synchronizer's first stage, whose captured value can be metastable
+and would reach ``scan_out`` unsettled. The scan ports are declared in the RTL with outputs
+tied low until insertion.
+
+While ``test_mode`` is 1 the reset synchronizers and the partition reset stage are bypassed,
+and the pulser outputs are forced low. A scan shift simulation flushes every chain of the
+final netlist with a 0011 pattern at the shift rate. MBIST and the test access are run on
+the final netlist as well.
+
+Results
+-------
+
+Cell counts, placed timing and utilization are filled in from the trial synthesis and the
+first placed run. Until then no figure of the layout has been measured.
