@@ -1,0 +1,218 @@
+// Forms one 48-bit sample per sampling instant from the four lanes of an ADC
+// and counts the ADC's sample index. Words wait in two-entry queues per lane
+// and are grouped by their bit position, a lane's word joining the lane 0 word
+// whose end lies 5 bits before to 6 bits after its own. Once all four lanes are
+// locked, the first sample in which any lane differs from the frame pattern is
+// index 0, and the ADC is synced when sample 1 shows no lane still on the
+// pattern.
+
+module adc_word_assembler (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        hold,
+    input  wire        resync,
+    input  wire        enable,
+    input  wire [11:0] pattern,
+    input  wire [47:0] lane_word,
+    input  wire [3:0]  lane_word_valid,
+    input  wire [23:0] lane_word_end,
+    input  wire [3:0]  lane_locked,
+    input  wire [3:0]  lane_lost_lock,
+    output wire [47:0] sample_word,
+    output wire        sample_valid,
+    output wire        synced,
+    output wire [8:0]  index,
+    output wire [8:0]  index_next,
+    output wire        misaligned,
+    output wire        lock_lost
+);
+
+    localparam STATE_TRAIN   = 2'd0;
+    localparam STATE_FIRST   = 2'd1;
+    localparam STATE_SYNCED  = 2'd2;
+    localparam STATE_STOPPED = 2'd3;
+
+    reg  [11:0] head_word [0:3];
+    reg  [5:0]  head_end [0:3];
+    reg  [3:0]  head_valid;
+    reg  [11:0] next_word [0:3];
+    reg  [5:0]  next_end [0:3];
+    reg  [3:0]  next_valid;
+    reg  [47:0] sample;
+    reg         sample_pending;
+    reg  [3:0]  sample_equal;
+    reg  [3:0]  first_equal;
+    reg  [1:0]  state;
+    reg  [8:0]  index_count;
+    reg         misaligned_flag;
+    reg         lock_lost_flag;
+    reg  [3:0]  pop;
+    reg  [3:0]  match;
+    reg  [3:0]  stale;
+    reg  [3:0]  late;
+    reg  [5:0]  offset;
+    wire        all_locked;
+    wire        emit;
+    wire [3:0]  head_equal;
+    wire        lock_dropped;
+    wire        counting;
+    wire        sample_differs;
+    wire        advance;
+    integer     c;
+
+    assign all_locked = &lane_locked;
+
+    // Word grouping. With offset = end0 - end + 5 (mod 64), the lane's word
+    // belongs to lane 0's head word for 0..11, ended before it for 12..36 and
+    // after it for 37..63.
+    always @(*) begin
+        match[0] = head_valid[0];
+        stale[0] = 1'b0;
+        late[0]  = 1'b0;
+        for (c = 1; c < 4; c = c + 1) begin
+            offset   = head_end[0] - head_end[c] + 6'd5;
+            match[c] = head_valid[0] && head_valid[c] && offset < 6'd12;
+            stale[c] = head_valid[0] && head_valid[c] && offset >= 6'd12 && offset < 6'd37;
+            late[c]  = head_valid[0] && head_valid[c] && offset >= 6'd37;
+        end
+    end
+
+    assign emit = &match;
+
+    always @(*) begin
+        for (c = 0; c < 4; c = c + 1) begin
+            pop[c] = emit || stale[c];
+        end
+        pop[0] = emit || (|late);
+    end
+
+    // Lane queues
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid <= 4'd0;
+            next_valid <= 4'd0;
+            for (c = 0; c < 4; c = c + 1) begin
+                head_word[c] <= 12'd0;
+                head_end[c]  <= 6'd0;
+                next_word[c] <= 12'd0;
+                next_end[c]  <= 6'd0;
+            end
+        end else if (hold || !all_locked) begin
+            head_valid <= 4'd0;
+            next_valid <= 4'd0;
+        end else begin
+            for (c = 0; c < 4; c = c + 1) begin
+                if (pop[c] || (head_valid[c] && next_valid[c] && lane_word_valid[c])) begin
+                    head_valid[c] <= next_valid[c] || lane_word_valid[c];
+                    next_valid[c] <= next_valid[c] && lane_word_valid[c];
+                    if (next_valid[c]) begin
+                        head_word[c] <= next_word[c];
+                        head_end[c]  <= next_end[c];
+                    end else begin
+                        head_word[c] <= lane_word[12*c +: 12];
+                        head_end[c]  <= lane_word_end[6*c +: 6];
+                    end
+                    next_word[c] <= lane_word[12*c +: 12];
+                    next_end[c]  <= lane_word_end[6*c +: 6];
+                end else if (lane_word_valid[c]) begin
+                    if (!head_valid[c]) begin
+                        head_valid[c] <= 1'b1;
+                        head_word[c]  <= lane_word[12*c +: 12];
+                        head_end[c]   <= lane_word_end[6*c +: 6];
+                    end else begin
+                        next_valid[c] <= 1'b1;
+                        next_word[c]  <= lane_word[12*c +: 12];
+                        next_end[c]   <= lane_word_end[6*c +: 6];
+                    end
+                end
+            end
+        end
+    end
+
+    // Grouped sample
+    assign head_equal[0] = head_word[0] == pattern;
+    assign head_equal[1] = head_word[1] == pattern;
+    assign head_equal[2] = head_word[2] == pattern;
+    assign head_equal[3] = head_word[3] == pattern;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample         <= 48'd0;
+            sample_pending <= 1'b0;
+            sample_equal   <= 4'd0;
+        end else begin
+            sample_pending <= emit && !hold;
+            if (emit) begin
+                sample       <= {head_word[3], head_word[2], head_word[1], head_word[0]};
+                sample_equal <= head_equal;
+            end
+        end
+    end
+
+    // End of training and sample index
+    assign lock_dropped = (|lane_lost_lock) || !all_locked;
+    assign counting = state == STATE_FIRST || state == STATE_SYNCED;
+    assign sample_differs = !(&sample_equal);
+    assign advance = sample_pending && !hold && !lock_dropped
+                     && (counting || (state == STATE_TRAIN && sample_differs));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state       <= STATE_TRAIN;
+            index_count <= 9'd0;
+            first_equal <= 4'd0;
+        end else if (hold) begin
+            state       <= STATE_TRAIN;
+            index_count <= 9'd0;
+            first_equal <= 4'd0;
+        end else begin
+            index_count <= index_next;
+            if (counting && lock_dropped) begin
+                state <= STATE_STOPPED;
+            end else if (advance) begin
+                case (state)
+                    STATE_TRAIN: begin
+                        state       <= STATE_FIRST;
+                        first_equal <= sample_equal;
+                    end
+                    STATE_FIRST: begin
+                        if (|(first_equal & sample_equal)) begin
+                            state <= STATE_STOPPED;
+                        end else begin
+                            state <= STATE_SYNCED;
+                        end
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+        end
+    end
+
+    // Fault flags, kept until resync
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            misaligned_flag <= 1'b0;
+            lock_lost_flag  <= 1'b0;
+        end else if (resync) begin
+            misaligned_flag <= 1'b0;
+            lock_lost_flag  <= 1'b0;
+        end else begin
+            if (advance && state == STATE_FIRST && |(first_equal & sample_equal)) begin
+                misaligned_flag <= 1'b1;
+            end
+            if (|lane_lost_lock) begin
+                lock_lost_flag <= 1'b1;
+            end
+        end
+    end
+
+    assign index_next = hold ? 9'd0 : index_count + {8'd0, advance};
+    assign index = index_count;
+    assign sample_word = sample;
+    assign sample_valid = advance && enable;
+    assign synced = state == STATE_SYNCED && enable;
+    assign misaligned = misaligned_flag;
+    assign lock_lost = lock_lost_flag;
+
+endmodule

@@ -1,0 +1,82 @@
+`include "acq_config.vh"
+
+// Channel crossbar. Each of the 16 output slots of a beat selects one channel word of the
+// current sample set by its map entry, and entries beyond the last channel give 0. The crossbar
+// works from its own copy of the map, which is loaded from the map registers only between two
+// sets, so that every beat of one set uses the same map.
+module channel_crossbar (
+  input  wire                              clk,
+  input  wire                              rst_n,
+  input  wire                              scan_en,
+  input  wire [6*16*(`ACQ_LANES/4)-1:0]    map,
+  input  wire                              map_written,
+  input  wire [4*48*(`ACQ_LANES/4)-1:0]    set_word,
+  input  wire [1:0]                        beat,
+  input  wire                              beat_valid,
+  input  wire                              beat_last,
+  input  wire                              beat_ready,
+  output reg  [191:0]                      beat_data
+);
+
+  localparam BEATS = `ACQ_LANES / 4;
+  localparam CHANNELS = 16 * BEATS;
+  localparam ENTRIES = 16 * BEATS;
+
+  // Map copy, loaded at a set boundary
+  wire beat_taken = beat_valid & beat_ready;
+  wire set_boundary = (beat_taken & beat_last) | (~beat_taken & (beat == 2'd0));
+  wire map_load;
+  wire map_clk;
+  reg  map_pending;
+  reg  [6*ENTRIES-1:0] active_map;
+
+  assign map_load = map_pending & set_boundary;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      map_pending <= 1'b0;
+    else
+      map_pending <= map_written | (map_pending & ~set_boundary);
+  end
+
+  acq_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_load),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  integer e;
+
+  always @(posedge map_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (e = 0; e < ENTRIES; e = e + 1)
+        active_map[6*e +: 6] <= e[5:0];
+    end else begin
+      active_map <= map;
+    end
+  end
+
+  // Slot selection
+  reg [5:0]  entry;
+  reg [11:0] word;
+  integer    s;
+  integer    b;
+  integer    c;
+
+  always @* begin
+    beat_data = 192'd0;
+    for (s = 0; s < 16; s = s + 1) begin
+      entry = 6'd0;
+      for (b = 0; b < BEATS; b = b + 1) begin
+        if (beat == b[1:0])
+          entry = active_map[6*(16*b+s) +: 6];
+      end
+      word = 12'd0;
+      for (c = 0; c < CHANNELS; c = c + 1)
+        word = word | (set_word[12*c +: 12] & {12{entry == c[5:0]}});
+      beat_data[12*s +: 12] = word;
+    end
+  end
+
+endmodule
