@@ -1,0 +1,69 @@
+# acq_partition: OpenROAD-flow-scripts configuration
+
+export DESIGN_NAME = acq_partition
+export PLATFORM = ihp-sg13g2
+
+ifeq ($(origin PROJECT_DIR), undefined)
+  export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export PROJECT_FLOW = $(PROJECT_DIR)/flow
+export NUM_CORES ?= 4
+include $(PROJECT_FLOW)/outline.mk
+
+# Synthesis
+export PROJECT_RTL ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_RTL)/*.v))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_RTL)
+export SDC_FILE = $(PROJECT_DIR)/constraints/acq_partition.flow.sdc
+export ACQ_SDC = $(SDC_FILE)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_AREA = 1
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Corners and macros
+export CORNERS = slow fast
+export SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+# The flow reads a copy of the SRAM's Liberty whose A_DOUT max_capacitance is 0.064 pF. The kit's
+# file gives 6.4e-14 in pF, which stops repair_design (RSZ-0169).
+export SRAM_LIB_DIR ?= $(PROJECT_DIR)/build/sram_lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
+
+# Floorplan
+# Rows start and end on the 3.78 um row grid, columns on the 0.48 um site grid
+export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
+export CORE_AREA = 9.6 11.34 $(call calc,$(PARTITION_WIDTH) - 9.6) $(call calc,int(($(PARTITION_HEIGHT) - 11.34) / 3.78) * 3.78)
+export MAKE_TRACKS = $(PROJECT_FLOW)/common/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_FLOW)/common/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export SCAN_CHAINS = 8
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/common/scan_replace.tcl
+export IO_CONSTRAINTS = $(PROJECT_FLOW)/acq_partition/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/acq_partition/macros.tcl
+export TAPCELL_TCL = $(PROJECT_FLOW)/common/cut_rows.tcl
+export MACRO_HALO_X = 6
+export MACRO_HALO_Y = 6
+export PDN_TCL = $(PROJECT_FLOW)/acq_partition/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/common/connect_supplies.tcl
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

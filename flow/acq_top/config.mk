@@ -1,0 +1,72 @@
+# acq_top: OpenROAD-flow-scripts configuration
+
+export DESIGN_NAME = acq_top
+export PLATFORM = ihp-sg13g2
+
+ifeq ($(origin PROJECT_DIR), undefined)
+  export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export PROJECT_FLOW = $(PROJECT_DIR)/flow
+export NUM_CORES ?= 4
+include $(PROJECT_FLOW)/outline.mk
+
+# Synthesis
+# The partition is hardened on its own, so the top reads it as a black box and, from the
+# floorplan on, as the placed partition's abstract.
+export PROJECT_RTL ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_RTL)/*.v))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_RTL)
+export SYNTH_BLACKBOXES = acq_partition
+export SDC_FILE = $(PROJECT_DIR)/constraints/acq_top.flow.sdc
+export ACQ_SDC = $(SDC_FILE)
+export SRAM_LIB_DIR ?= $(PROJECT_DIR)/build/sram_lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+export ABC_AREA = 1
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Corners and blocks
+export CORNERS = slow fast
+export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/acq_partition/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/acq_partition.lef
+export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/acq_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/acq_partition_fast.lib
+
+# Floorplan
+# Four partitions in a row with plain channels, the top's own logic in a strip along the north
+# edge, and margins for the port buffers at the south, west and east.
+export DIE_AREA = 0 0 $(call calc,2 * $(TOP_MARGIN) + 4 * $(PARTITION_WIDTH) + 3 * $(PARTITION_CHANNEL)) \
+  $(call calc,$(TOP_MARGIN) + $(PARTITION_HEIGHT) + $(TOP_STRIP))
+export CORE_AREA = 9.6 11.34 $(call calc,2 * $(TOP_MARGIN) + 4 * $(PARTITION_WIDTH) + 3 * $(PARTITION_CHANNEL) - 9.6) \
+  $(call calc,int(($(TOP_MARGIN) + $(PARTITION_HEIGHT) + $(TOP_STRIP) - 11.34) / 3.78) * 3.78)
+export MAKE_TRACKS = $(PROJECT_FLOW)/common/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_FLOW)/common/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export SCAN_CHAINS = 8
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/common/scan_replace.tcl
+export IO_CONSTRAINTS = $(PROJECT_FLOW)/acq_top/pins.tcl
+export TAPCELL_TCL = $(PROJECT_FLOW)/common/cut_rows.tcl
+export MACRO_HALO_X = $(call calc,$(PARTITION_CHANNEL) / 2)
+export MACRO_HALO_Y = 4
+export PDN_TCL = $(PROJECT_FLOW)/acq_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_FLOW)/acq_top/taps.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/common/connect_supplies.tcl
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,35 @@
+# Partition views for the top: LEF abstract and Liberty of one corner
+# Each corner is written in a session of its own. With several corners loaded, every view got the
+# slow corner's clock-to-output, which hides hold misses at the top.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(ACQ_CORNER)
+set sram_lib_dir $::env(SRAM_LIB_DIR)
+switch $corner {
+  slow { set cell_lib sg13g2_stdcell_slow_1p08V_125C.lib; set sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib }
+  typ { set cell_lib sg13g2_stdcell_typ_1p20V_25C.lib; set sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib }
+  fast { set cell_lib sg13g2_stdcell_fast_1p32V_m40C.lib; set sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib }
+  default { error "Unknown corner $corner" }
+}
+read_liberty $platform/lib/$cell_lib
+read_liberty $sram_lib_dir/$sram_lib
+read_db $::env(ACQ_ODB)
+
+# Constraints without boundary drivers
+# write_timing_model counts the clock port's driving cell into every arc, so the views are
+# written with the drivers left out.
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+read_sdc $::env(ACQ_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_unused set_driving_cell
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$corner $::env(ACQ_VIEWS)/${design}_$corner.lib
+puts "Wrote ${design}_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ACQ_VIEWS)/$design.lef
+}

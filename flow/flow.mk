@@ -1,0 +1,136 @@
+# Flow targets, included by the project's Makefile and run from the project's root
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export TMPDIR ?= /tmp
+
+BUILD_DIR := $(CURDIR)/build
+OPENROAD := openroad -no_splash -no_init -threads $(NUM_CORES) -exit
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) SRAM_LIB_DIR=$(SRAM_LIB_DIR)
+
+# SRAM Liberty for the flow
+# A_DOUT's max_capacitance reads 6.4e-14 in a file whose unit is the pF. Its load tables end at
+# 0.064 pF, which the flow's copy takes as the limit.
+SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
+export SRAM_LIB_DIR := $(BUILD_DIR)/sram_lib
+SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(SRAM_LIB_DIR)/$(SRAM)_$(corner).lib)
+
+$(SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(SRAM_LIB_DIR)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+PARTITION_WORK := $(BUILD_DIR)/acq_partition
+PARTITION_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_partition/config.mk WORK_HOME=$(PARTITION_WORK)/orfs
+PARTITION_RESULTS := $(PARTITION_WORK)/orfs/results/ihp-sg13g2/acq_partition/base
+PARTITION_VIEWS := $(PARTITION_WORK)/views
+
+TOP_WORK := $(BUILD_DIR)/acq_top
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_top/config.mk WORK_HOME=$(TOP_WORK)/orfs PARTITION_VIEWS=$(PARTITION_VIEWS)
+TOP_RESULTS := $(TOP_WORK)/orfs/results/ihp-sg13g2/acq_top/base
+
+.PHONY: synth floorplan place abstract check-floorplan images ci-place synth-lanes8
+.PHONY: partition-synth partition-floorplan partition-place partition-abstract
+.PHONY: top-netlist top-synth top-floorplan top-place clean-partition clean-top
+
+# The flow tracks files, not settings: after a change of a configuration or a hook, clean the level
+clean-partition:
+	rm -rf $(PARTITION_WORK)/orfs $(PARTITION_VIEWS)
+
+clean-top:
+	rm -rf $(TOP_WORK)/orfs
+
+# Partition
+partition-synth: $(SRAM_LIBS)
+	$(PARTITION_ORFS) synth
+
+partition-floorplan: partition-synth
+	$(PARTITION_ORFS) floorplan
+
+partition-place: partition-floorplan
+	$(PARTITION_ORFS) place
+
+# Views of the placed partition for the top, rewritten when the placed partition is newer
+partition-abstract: partition-place
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in fast typ slow; do \
+	  if [ $(PARTITION_VIEWS)/acq_partition_$$corner.lib -nt $(PARTITION_RESULTS)/3_place.odb ]; then continue; fi; \
+	  ACQ_ODB=$(PARTITION_RESULTS)/3_place.odb ACQ_CORNER=$$corner ACQ_VIEWS=$(PARTITION_VIEWS) \
+	    ACQ_SDC=$(CURDIR)/constraints/acq_partition.flow.sdc SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
+	    $(OPENROAD) flow/common/write_views.tcl > $(PARTITION_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# Top level
+# The top's netlist needs no partition views. Its database does, for the partition's size and pins.
+top-netlist:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+
+top-synth: partition-abstract
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+# Timing repair after placement, and the placed timing of both levels
+.PHONY: place-repair report-timing
+place-repair: place
+	$(PARTITION_ORFS) place_repair_timing
+	$(TOP_ORFS) place_repair_timing
+
+report-timing: place
+	ACQ_ODB=$(PARTITION_RESULTS)/3_place.odb ACQ_SDC=$(CURDIR)/constraints/acq_partition.flow.sdc \
+	  ACQ_LIB_DIRS="$(SRAM_LIB_DIR)" $(OPENROAD) scripts/report_placed_timing.tcl
+	ACQ_ODB=$(TOP_RESULTS)/3_place.odb ACQ_SDC=$(CURDIR)/constraints/acq_top.flow.sdc \
+	  ACQ_LIB_DIRS="$(SRAM_LIB_DIR) $(PARTITION_VIEWS)" $(OPENROAD) scripts/report_placed_timing.tcl
+
+# Both levels
+synth: partition-synth top-synth
+floorplan: partition-floorplan top-floorplan
+place: partition-place top-place
+abstract: partition-abstract
+
+# Floorplan and scan targets of the placed levels
+check-floorplan: place
+	ACQ_LEVEL=acq_partition ACQ_ODB=$(PARTITION_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	ACQ_LEVEL=acq_top ACQ_ODB=$(TOP_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Continuous integration: the partition through global placement, in a folder of its own
+# Constraints, macros and supplies are checked on the global placement. The floorplan check needs
+# legal cell positions for its keep-outs, so it runs after detailed placement.
+CI_WORK := $(BUILD_DIR)/ci/acq_partition
+CI_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_partition/config.mk WORK_HOME=$(CI_WORK)/orfs
+CI_RESULTS := $(CI_WORK)/orfs/results/ihp-sg13g2/acq_partition/base
+ci-place: $(SRAM_LIBS)
+	rm -rf $(CI_WORK)
+	$(CI_ORFS) synth floorplan
+	$(CI_ORFS) $(CI_RESULTS)/3_3_place_gp.odb
+	ACQ_ODB=$(CI_RESULTS)/3_3_place_gp.odb ACQ_SDC=$(CURDIR)/constraints/acq_partition.flow.sdc \
+	  ACQ_LOGS=$(CI_WORK)/orfs/logs/ihp-sg13g2/acq_partition/base $(OPENROAD) scripts/check_place.tcl
+	$(CI_ORFS) place
+	ACQ_LEVEL=acq_partition ACQ_ODB=$(CI_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Pictures of the placed levels
+images: place
+	ACQ_ODB=$(PARTITION_RESULTS)/3_place.odb ACQ_IMAGE=$(PARTITION_WORK)/acq_partition_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+	ACQ_ODB=$(TOP_RESULTS)/3_place.odb ACQ_IMAGE=$(TOP_WORK)/acq_top_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+
+# Both levels' netlists at 8 lanes a partition, from a copy of the RTL with the header changed
+LANES8_WORK := $(BUILD_DIR)/lanes8
+synth-lanes8: $(SRAM_LIBS)
+	rm -rf $(LANES8_WORK)
+	mkdir -p $(LANES8_WORK)
+	cp -r rtl $(LANES8_WORK)/rtl
+	sed -i 's/`define ACQ_LANES 12/`define ACQ_LANES 8/' $(LANES8_WORK)/rtl/acq_config.vh
+	grep -q '`define ACQ_LANES 8' $(LANES8_WORK)/rtl/acq_config.vh
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_partition/config.mk WORK_HOME=$(LANES8_WORK)/acq_partition \
+	  PROJECT_RTL=$(LANES8_WORK)/rtl $(LANES8_WORK)/acq_partition/results/ihp-sg13g2/acq_partition/base/1_2_yosys.v
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_top/config.mk WORK_HOME=$(LANES8_WORK)/acq_top \
+	  PROJECT_RTL=$(LANES8_WORK)/rtl $(LANES8_WORK)/acq_top/results/ihp-sg13g2/acq_top/base/1_2_yosys.v
+	@for level in acq_partition acq_top; do \
+	  grep -m1 -B0 ' cells$$' $(LANES8_WORK)/$$level/reports/ihp-sg13g2/$$level/base/synth_stat.txt | sed "s/^/$$level at 8 lanes: /"; \
+	done

@@ -1,0 +1,3 @@
+# Picture of a placed level
+read_db $::env(ACQ_ODB)
+save_image -width 2400 $::env(ACQ_IMAGE)

@@ -1,0 +1,24 @@
+include = "signoff/acq_partition.limits.toml"
+design = "designs/acq_partition.json"
+
+[files]
+synth = "build/acq_partition/orfs/results/ihp-sg13g2/acq_partition/base/1_2_yosys.v"
+odb = "build/acq_partition/orfs/results/ihp-sg13g2/acq_partition/base/6_final.odb"
+gds = "build/acq_partition/orfs/results/ihp-sg13g2/acq_partition/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_partition.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before the power grid and chained after placement"

@@ -1,0 +1,45 @@
+include = "signoff/acq_top.limits.toml"
+design = "designs/acq_top.json"
+patience = 4
+
+[files]
+synth = "build/acq_top/orfs/results/ihp-sg13g2/acq_top/base/1_2_yosys.v"
+odb = "build/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.odb"
+gds = "build/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "acq_partition"
+lef = "build/acq_partition/views/acq_partition.lef"
+gds = "build/acq_partition/views/acq_partition.gds"
+lib = { slow = "build/acq_partition/views/acq_partition_slow.lib", fast = "build/acq_partition/views/acq_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before the power grid and chained after placement"
+
+# Both resets enter through a two-stage synchronizer that also times their assertion.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized in assertion and release"
+
+# In shift mode the synchronizers pass the pins straight through, and both are held inactive.
+[[crossing]]
+scheme = "static"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "resets are held inactive while chains shift, and the synchronizers are bypassed in test mode"
