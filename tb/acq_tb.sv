@@ -1,0 +1,2275 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of acq_top
+module acq_tb;
+
+  localparam int CHANNELS = 48;
+  localparam int ADCS = 12;
+  localparam int PARTITIONS = 4;
+  localparam int DEPTH = 16384;
+  localparam int DEPTH_MASK = DEPTH - 1;
+  localparam int EPOCH_STRIDE = 4096;
+  localparam int FAR_EXIT = 12 * 40000000;
+  localparam int MAX_FILE_SAMPLES = 4096;
+  localparam int MAX_MAPS = 64;
+  localparam int SET_HISTORY = 16384;
+  localparam int PULSER_HISTORY = 8;
+  localparam int MAX_ERRORS_SHOWN = 40;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int MODE_DATA = 0;
+  localparam int MODE_ZERO = 1;
+  localparam int MODE_TO_ZERO = 2;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // Top registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_STICKY = 12'h00C;
+  localparam logic [11:0] REG_MARGIN = 12'h010;
+  localparam logic [11:0] REG_SKEW_WINDOW = 12'h014;
+  localparam logic [11:0] REG_LOST_SETS = 12'h018;
+  localparam logic [11:0] REG_SET_COUNT = 12'h01C;
+  localparam logic [11:0] REG_XBAR_MAP = 12'h040;
+
+  // Partition register offsets
+  localparam logic [11:0] ADC_ENABLE = 12'h00;
+  localparam logic [11:0] FRAME_PATTERN = 12'h04;
+  localparam logic [11:0] LOCK_COUNT = 12'h08;
+  localparam logic [11:0] LANE_LOCKED = 12'h0C;
+  localparam logic [11:0] ADC_STATUS = 12'h10;
+  localparam logic [11:0] WR_INDEX = 12'h14;
+  localparam logic [11:0] MBIST_CTRL = 12'h20;
+  localparam logic [11:0] TA_CTRL = 12'h30;
+  localparam logic [11:0] TA_WDATA_LO = 12'h34;
+  localparam logic [11:0] TA_WDATA_HI = 12'h38;
+  localparam logic [11:0] TA_RDATA_LO = 12'h3C;
+  localparam logic [11:0] TA_RDATA_HI = 12'h40;
+
+  localparam string CASE_WORDS = "tests/cases/workload_words.hex";
+  localparam string CASE_MAP = "tests/cases/workload_map.hex";
+  localparam string CASE_EXPECTED = "tests/cases/workload_expected.hex";
+
+  // Ports
+  logic core_clk;
+  logic axi_clk;
+  logic rst_core_n;
+  logic rst_axi_n;
+  logic [671:0] lane_samples;
+  wire [191:0] out_tdata;
+  wire out_tvalid;
+  logic out_tready;
+  wire out_tlast;
+  wire out_tuser;
+  logic [95:0] pulser_in;
+  wire [95:0] pulser_out;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready;
+  logic test_mode;
+  logic scan_en;
+  logic [39:0] scan_in;
+  wire [39:0] scan_out;
+
+  acq_top dut (
+    .core_clk(core_clk),
+    .axi_clk(axi_clk),
+    .rst_core_n(rst_core_n),
+    .rst_axi_n(rst_axi_n),
+    .lane_samples(lane_samples),
+    .out_tdata(out_tdata),
+    .out_tvalid(out_tvalid),
+    .out_tready(out_tready),
+    .out_tlast(out_tlast),
+    .out_tuser(out_tuser),
+    .pulser_in(pulser_in),
+    .pulser_out(pulser_out),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "workload";
+  real period_ns = 7.27;
+  int unsigned seed = 1;
+  int unsigned random_state = 32'h2545F491;
+  int errors = 0;
+  int checks = 0;
+  int axi_transactions = 0;
+  longint cycle = 0;
+  int watchdog_cycles = 400000;
+  bit finished = 0;
+
+  // Clocks from one process, so both rising edges stay in phase
+  initial begin
+    core_clk = 1'b0;
+    axi_clk = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic int cycles_for_samples(int samples);
+    return int'(samples * 25.0 / period_ns + 0.5);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS_SHOWN)
+      $display("[%.1f ns, cycle %0d] ERROR %s", $realtime, cycle, message);
+    else if (errors == MAX_ERRORS_SHOWN + 1)
+      $display("[%.1f ns] further errors are counted but not shown", $realtime);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%.1f ns, cycle %0d] %s", $realtime, cycle, message);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Lane stimulus
+  //--------------------------------------------------------------------------
+
+  logic [11:0] words [CHANNELS][DEPTH];
+  longint lane_position [CHANNELS];
+  longint lane_step [CHANNELS];
+  real lane_delay [CHANNELS];
+  bit lane_no_lock [CHANNELS];
+  int unsigned lane_noise [CHANNELS];
+  int lane_last_bit [CHANNELS];
+  bit lane_value [CHANNELS];
+  real adc_ppm [ADCS];
+  int adc_exit [ADCS];
+  int adc_base [ADCS];
+  int adc_exit_offset [ADCS];
+  logic [11:0] adc_pattern [ADCS];
+  bit generator_train_request = 0;
+  bit generator_release_request = 0;
+  int generator_release_lead = 2;
+  int generator_release_base = 0;
+
+  function automatic longint to_fixed(real bits);
+    return longint'(bits * 4294967296.0);
+  endfunction
+
+  task automatic set_lane_rates();
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      real bits_per_sample;
+      bits_per_sample = (period_ns / 14.0) * 0.48 * (1.0 + adc_ppm[lane / 4] * 1.0e-6);
+      lane_step[lane] = to_fixed(bits_per_sample);
+    end
+  endtask
+
+  task automatic set_lane_delays();
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      lane_position[lane] = -to_fixed(lane_delay[lane]);
+      lane_last_bit[lane] = 32'h7FFFFFFF;
+    end
+  endtask
+
+  // Delays in bits: ADC delay, whole-bit lane skew against lane 0, and a small sub-bit phase
+  task automatic random_lane_delays(int adc_delay_bits, int skew_bits, bit sub_bit);
+    real global_phase;
+    global_phase = (random32() % 1000) / 1000.0;
+    for (int adc = 0; adc < ADCS; adc++) begin
+      real adc_delay;
+      adc_delay = global_phase + (random32() % (adc_delay_bits * 100 + 1)) / 100.0;
+      for (int j = 0; j < 4; j++) begin
+        int skew;
+        real phase;
+        skew = (j == 0) ? 0 : random_range(-skew_bits, skew_bits);
+        phase = (sub_bit && j != 0) ? (random32() % 250) / 1000.0 : 0.0;
+        lane_delay[4 * adc + j] = adc_delay + skew - phase;
+      end
+    end
+    set_lane_delays();
+  endtask
+
+  function automatic bit lane_bit(int lane, int position);
+    int adc;
+    int relative;
+    adc = lane / 4;
+    relative = position - adc_exit[adc];
+    if (relative < 0) begin
+      int offset;
+      if (lane_no_lock[lane]) begin
+        lane_noise[lane] ^= lane_noise[lane] << 13;
+        lane_noise[lane] ^= lane_noise[lane] >> 17;
+        lane_noise[lane] ^= lane_noise[lane] << 5;
+        return lane_noise[lane][7];
+      end
+      offset = relative % 12;
+      if (offset < 0)
+        offset += 12;
+      return adc_pattern[adc][11 - offset];
+    end
+    begin
+      logic [11:0] word;
+      word = words[lane][(adc_base[adc] + relative / 12) & DEPTH_MASK];
+      return word[11 - relative % 12];
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : lane_generator
+    logic [671:0] next;
+
+    // Training and release of all ADCs
+    if (generator_train_request) begin
+      for (int adc = 0; adc < ADCS; adc++)
+        adc_exit[adc] = FAR_EXIT;
+      for (int lane = 0; lane < CHANNELS; lane++)
+        lane_last_bit[lane] = 32'h7FFFFFFF;
+      generator_train_request = 0;
+    end
+    if (generator_release_request) begin
+      for (int adc = 0; adc < ADCS; adc++) begin
+        longint nominal;
+        int bit_count;
+        nominal = lane_position[4 * adc] + to_fixed(lane_delay[4 * adc]);
+        bit_count = int'(nominal >>> 32);
+        adc_exit[adc] = 12 * (bit_count / 12 + 1 + generator_release_lead + adc_exit_offset[adc]);
+        adc_base[adc] = generator_release_base;
+      end
+      for (int lane = 0; lane < CHANNELS; lane++)
+        lane_last_bit[lane] = 32'h7FFFFFFF;
+      generator_release_request = 0;
+    end
+
+    // Fourteen samples per lane, bit 0 the earliest
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      for (int s = 0; s < 14; s++) begin
+        int position;
+        lane_position[lane] += lane_step[lane];
+        position = int'(lane_position[lane] >>> 32);
+        if (position != lane_last_bit[lane]) begin
+          lane_last_bit[lane] = position;
+          lane_value[lane] = lane_bit(lane, position);
+        end
+        next[14 * lane + s] = lane_value[lane];
+      end
+    end
+    lane_samples <= next;
+  end
+
+  //--------------------------------------------------------------------------
+  // Pulser bus
+  //--------------------------------------------------------------------------
+
+  logic [95:0] pulser_mask;
+  logic [95:0] pulser_history [PULSER_HISTORY];
+  int pulser_driven = 0;
+  int pulser_checked = 0;
+
+  always @(posedge core_clk) begin : pulser_driver
+    int rotate;
+    logic [95:0] toggle;
+    pulser_history[cycle % PULSER_HISTORY] = pulser_in;
+    if (pulser_driven >= 6) begin
+      if (pulser_out !== pulser_history[(cycle - 4) % PULSER_HISTORY])
+        fail($sformatf("pulser_out %h is not pulser_in of four cycles before (%h)",
+                       pulser_out, pulser_history[(cycle - 4) % PULSER_HISTORY]));
+      pulser_checked++;
+    end
+    rotate = int'(random32() % 96);
+    toggle = (pulser_mask << rotate) | (pulser_mask >> (96 - rotate));
+    if (rotate == 0)
+      toggle = pulser_mask;
+    pulser_in <= pulser_in ^ toggle;
+    pulser_driven++;
+  end
+
+  //--------------------------------------------------------------------------
+  // Output stream
+  //--------------------------------------------------------------------------
+
+  int ready_mode = READY_HIGH;
+  int ready_percent = 90;
+
+  always @(posedge core_clk) begin : stream_ready
+    case (ready_mode)
+      READY_HIGH: out_tready <= 1'b1;
+      READY_LOW: out_tready <= 1'b0;
+      default: out_tready <= (random32() % 100) < ready_percent;
+    endcase
+  end
+
+  // Scoreboard state
+  logic [5:0] map_states [MAX_MAPS][48];
+  int map_count = 1;
+  int map_current = 0;
+  logic [5:0] map_shadow [48];
+  int sb_base [ADCS];
+  int sb_mode [ADCS];
+  int pend_base [ADCS];
+  int pend_mode [ADCS];
+  int planned_mode [ADCS];
+  bit pend_valid = 0;
+  bit sb_active = 0;
+  int sb_index = 0;
+  int last_index = -1;
+  int sets_total = 0;
+  int sets_since_reset = 0;
+  int sets_checked = 0;
+  int lost_observed = 0;
+  int gaps_observed = 0;
+  bit gap_allowed = 0;
+  bit stream_quiet = 0;
+  bit core_quiet = 0;
+  int core_low_edges = 0;
+  longint set_done_cycle [SET_HISTORY];
+  logic [191:0] beat_data [3];
+  bit beat_user [3];
+  int beat_count = 0;
+  bit held_valid = 0;
+  logic [191:0] held_data;
+  bit held_last;
+  bit held_user;
+  bit quiet_reported = 0;
+  int adc_zeroed [ADCS];
+
+  // Workload case files
+  logic [575:0] case_words [MAX_FILE_SAMPLES];
+  logic [7:0] case_map [48];
+  logic [191:0] case_expected [3 * MAX_FILE_SAMPLES];
+  int case_samples = 0;
+  int case_expected_sets = 0;
+  bit case_compare = 0;
+  int case_compared = 0;
+  real case_ppm = 0.0;
+  real case_delays [CHANNELS];
+
+  function automatic logic [11:0] expected_word(int channel, int index);
+    int adc;
+    adc = channel / 4;
+    if (sb_mode[adc] == MODE_ZERO)
+      return 12'h000;
+    return words[channel][(sb_base[adc] + index) & DEPTH_MASK];
+  endfunction
+
+  // A set matches when every slot holds its mapped channel's word; an ADC in transition
+  // to zero may show either all its words or all zeros.
+  function automatic bit set_matches(int index, int map_index, bit report);
+    bit matched;
+    bit seen_data [ADCS];
+    bit seen_zero [ADCS];
+    int shown;
+    matched = 1;
+    shown = 0;
+    for (int adc = 0; adc < ADCS; adc++) begin
+      seen_data[adc] = 0;
+      seen_zero[adc] = 0;
+      adc_zeroed[adc] = 0;
+    end
+    for (int b = 0; b < 3; b++) begin
+      for (int s = 0; s < 16; s++) begin
+        int entry;
+        logic [11:0] got;
+        logic [11:0] want;
+        bit slot_ok;
+        entry = map_states[map_index][16 * b + s];
+        got = beat_data[b][12 * s +: 12];
+        want = (entry >= CHANNELS) ? 12'h000 : expected_word(entry, index);
+        slot_ok = (got == want);
+        if (entry < CHANNELS && sb_mode[entry / 4] == MODE_TO_ZERO) begin
+          if (got == want && want != 12'h000)
+            seen_data[entry / 4] = 1;
+          else if (got == 12'h000 && want != 12'h000) begin
+            seen_zero[entry / 4] = 1;
+            slot_ok = 1;
+          end
+        end
+        if (!slot_ok) begin
+          matched = 0;
+          if (report && shown < 6) begin
+            fail($sformatf("set %0d beat %0d slot %0d (channel %0d): got %03h, expected %03h",
+                           index, b, s, entry, got, want));
+            shown++;
+          end
+        end
+      end
+    end
+    for (int adc = 0; adc < ADCS; adc++) begin
+      if (seen_data[adc] && seen_zero[adc]) begin
+        matched = 0;
+        if (report)
+          fail($sformatf("set %0d: ADC %0d shows data in some slots and zeros in others", index, adc));
+      end
+      adc_zeroed[adc] = seen_zero[adc];
+    end
+    return matched;
+  endfunction
+
+  function automatic int find_map(int index);
+    for (int m = map_current; m < map_count; m++)
+      if (set_matches(index, m, 0))
+        return m;
+    return -1;
+  endfunction
+
+  task automatic accept_set(int index, int map_index);
+    void'(set_matches(index, map_index, 0));
+    for (int adc = 0; adc < ADCS; adc++)
+      if (sb_mode[adc] == MODE_TO_ZERO && adc_zeroed[adc] != 0)
+        sb_mode[adc] = MODE_ZERO;
+    map_current = map_index;
+    last_index = index;
+    sb_index = index + 1;
+    sets_checked++;
+    checks++;
+    if (case_compare && index < case_expected_sets) begin
+      for (int b = 0; b < 3; b++)
+        if (beat_data[b] != case_expected[3 * index + b])
+          fail($sformatf("set %0d beat %0d differs from the reference model's expected beat", index, b));
+      case_compared++;
+    end
+  endtask
+
+  task automatic check_set();
+    int index;
+    int found;
+    sets_total++;
+    sets_since_reset++;
+    set_done_cycle[sets_total % SET_HISTORY] = cycle;
+    if (beat_user[0]) begin
+      if (pend_valid) begin
+        for (int adc = 0; adc < ADCS; adc++) begin
+          sb_base[adc] = pend_base[adc];
+          sb_mode[adc] = pend_mode[adc];
+        end
+        pend_valid = 0;
+        sb_active = 1;
+        found = find_map(0);
+        if (found < 0) begin
+          fail("first set after a start does not match sample 0 of every ADC");
+          void'(set_matches(0, map_count - 1, 1));
+          sb_index = 1;
+          return;
+        end
+        accept_set(0, found);
+        return;
+      end
+      if (!sb_active) begin
+        fail("set with out_tuser before any start");
+        return;
+      end
+      for (index = sb_index; index < sb_index + 700; index++) begin
+        found = find_map(index);
+        if (found >= 0)
+          break;
+      end
+      if (found < 0) begin
+        fail($sformatf("set with out_tuser matches no index from %0d on", sb_index));
+        return;
+      end
+      if (!gap_allowed)
+        fail($sformatf("unexpected out_tuser: gap from index %0d to %0d", sb_index, index));
+      lost_observed += index - sb_index;
+      gaps_observed++;
+      note($sformatf("out_tuser after a gap: index %0d follows %0d (%0d sets skipped)", index, sb_index - 1,
+                     index - sb_index));
+      accept_set(index, found);
+      return;
+    end
+    if (!sb_active) begin
+      fail("first set after a start lacks out_tuser");
+      return;
+    end
+    found = find_map(sb_index);
+    if (found >= 0) begin
+      accept_set(sb_index, found);
+      return;
+    end
+    fail($sformatf("set does not match index %0d (map states %0d to %0d)", sb_index, map_current, map_count - 1));
+    void'(set_matches(sb_index, map_count - 1, 1));
+    if (errors > MAX_ERRORS_SHOWN) begin
+      sb_index++;
+      return;
+    end
+    for (index = sb_index - 8; index < sb_index + 700; index++) begin
+      found = find_map(index);
+      if (found >= 0) begin
+        fail($sformatf("set matches index %0d instead of %0d", index, sb_index));
+        accept_set(index, found);
+        return;
+      end
+    end
+    sb_index++;
+  endtask
+
+  // Outputs are judged only once the first core reset has acted
+  bit core_reset_seen = 0;
+  bit axi_reset_seen = 0;
+
+  always @(posedge core_clk) begin : stream_monitor
+    // Values seen here are those of the cycle that ends at this edge
+    if (!core_reset_seen)
+      held_valid = 0;
+    else if (rst_core_n && !core_quiet && held_valid) begin
+      if (!out_tvalid)
+        fail("out_tvalid fell before out_tready took the beat");
+      else if (out_tdata != held_data || out_tlast != held_last || out_tuser != held_user)
+        fail("out_tdata, out_tlast or out_tuser changed while out_tready was low");
+    end
+    if (core_reset_seen && (core_quiet || stream_quiet) && out_tvalid) begin
+      if (!quiet_reported)
+        fail(core_quiet ? "out_tvalid high after a core reset before the end of training"
+                        : "out_tvalid high while no set may be emitted");
+      quiet_reported = 1;
+    end
+    held_valid = out_tvalid && !out_tready;
+    held_data = out_tdata;
+    held_last = out_tlast;
+    held_user = out_tuser;
+    if (core_reset_seen && out_tvalid && out_tready && !core_quiet) begin
+      if (out_tuser && beat_count != 0)
+        fail($sformatf("out_tuser on beat %0d of a set", beat_count));
+      if (out_tlast != (beat_count == 2)) begin
+        fail($sformatf("out_tlast is %0d on beat %0d", out_tlast, beat_count));
+        beat_count = out_tlast ? 2 : beat_count;
+      end
+      beat_data[beat_count] = out_tdata;
+      beat_user[beat_count] = out_tuser;
+      beat_count++;
+      if (beat_count == 3) begin
+        beat_count = 0;
+        check_set();
+      end
+    end
+
+    // Core reset seen at the pin
+    if (!rst_core_n) begin
+      core_low_edges++;
+      if (core_low_edges == 2) begin
+        core_reset_seen = 1;
+        core_quiet = 1;
+        quiet_reported = 0;
+        beat_count = 0;
+        held_valid = 0;
+        pend_valid = 0;
+        sb_active = 0;
+        sets_since_reset = 0;
+        map_count = 1;
+        map_current = 0;
+        for (int e = 0; e < 48; e++) begin
+          map_states[0][e] = 6'(e);
+          map_shadow[e] = 6'(e);
+        end
+      end
+    end else
+      core_low_edges = 0;
+  end
+
+  task automatic push_map_state();
+    if (map_count == MAX_MAPS) begin
+      for (int m = map_current; m < map_count; m++)
+        for (int e = 0; e < 48; e++)
+          map_states[m - map_current][e] = map_states[m][e];
+      map_count -= map_current;
+      map_current = 0;
+    end
+    for (int e = 0; e < 48; e++)
+      map_states[map_count][e] = map_shadow[e];
+    map_count++;
+  endtask
+
+  bit sets_missing = 0;
+  bit sets_missing_seen = 0;
+
+  task automatic wait_sets(int count, int timeout_cycles = 6000);
+    int target;
+    longint start;
+    target = sets_total + count;
+    start = cycle;
+    while (sets_total < target) begin
+      @(posedge core_clk);
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("only %0d of %0d sets arrived within %0d cycles", count - (target - sets_total), count,
+                       timeout_cycles));
+        sets_missing = 1;
+        sets_missing_seen = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // AXI4-Lite master, driven at axi_clk edges and sampled half a core cycle before them
+  //--------------------------------------------------------------------------
+
+  int axi_low_edges = 0;
+  int axi_high_edges = 0;
+  int writes_open = 0;
+  int reads_open = 0;
+
+  always @(posedge axi_clk) begin : axi_reset_edges
+    if (!rst_axi_n) begin
+      axi_low_edges++;
+      axi_high_edges = 0;
+    end else begin
+      axi_high_edges++;
+      axi_low_edges = 0;
+    end
+  end
+
+  task automatic axi_sample();
+    do
+      @(negedge core_clk);
+    while (axi_clk != 1'b0);
+    #0.01;
+  endtask
+
+  always begin : axi_monitor
+    axi_sample();
+    if (!rst_axi_n) begin
+      writes_open = 0;
+      reads_open = 0;
+      if (axi_low_edges >= 2)
+        axi_reset_seen = 1;
+      if (axi_low_edges >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail("AXI ready or response valid high while rst_axi_n is asserted");
+    end else if (axi_reset_seen) begin
+      if (s_axi_awvalid && s_axi_awready)
+        writes_open++;
+      if (s_axi_arvalid && s_axi_arready)
+        reads_open++;
+      if (s_axi_bvalid && writes_open == 0)
+        fail("s_axi_bvalid without an open write");
+      if (s_axi_rvalid && reads_open == 0)
+        fail("s_axi_rvalid without an open read");
+      if (s_axi_bvalid && s_axi_bready)
+        writes_open--;
+      if (s_axi_rvalid && s_axi_rready)
+        reads_open--;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit aborted, input bit immediate = 0);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
+    logic [1:0] sampled_response;
+    int waited;
+    address_done = 0;
+    data_done = 0;
+    response_done = 0;
+    aborted = 0;
+    response = 2'b11;
+    waited = 0;
+    if (!immediate)
+      @(posedge axi_clk);
+    s_axi_awaddr <= address;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= strobe;
+    s_axi_wvalid <= 1'b1;
+    s_axi_bready <= 1'b1;
+    axi_transactions++;
+    while (!response_done) begin
+      if (immediate && waited == 0 && core_clk == 1'b0 && axi_clk == 1'b0)
+        #0.01;
+      else
+        axi_sample();
+      if (!rst_axi_n) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        aborted = 1;
+        return;
+      end
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      response_taken = s_axi_bvalid && s_axi_bready;
+      sampled_response = s_axi_bresp;
+      if (s_axi_bvalid && !(address_done && data_done))
+        fail($sformatf("write 0x%03h: s_axi_bvalid before both address and data were taken", address));
+      @(posedge axi_clk);
+      if (address_taken) begin
+        address_done = 1;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (data_taken) begin
+        data_done = 1;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (response_taken && address_done && data_done) begin
+        response_done = 1;
+        response = sampled_response;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("write 0x%03h: no response within 400 axi_clk cycles", address));
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        aborted = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit aborted, input bit immediate = 0, output int ready_edges);
+    bit address_done;
+    bit response_done;
+    bit address_taken;
+    bit response_taken;
+    logic [31:0] sampled_data;
+    logic [1:0] sampled_response;
+    int waited;
+    address_done = 0;
+    response_done = 0;
+    aborted = 0;
+    response = 2'b11;
+    data = 32'hx;
+    waited = 0;
+    ready_edges = -1;
+    if (!immediate)
+      @(posedge axi_clk);
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= 1'b1;
+    axi_transactions++;
+    while (!response_done) begin
+      if (immediate && waited == 0 && core_clk == 1'b0 && axi_clk == 1'b0)
+        #0.01;
+      else
+        axi_sample();
+      if (!rst_axi_n) begin
+        s_axi_arvalid = 1'b0;
+        aborted = 1;
+        return;
+      end
+      address_taken = s_axi_arvalid && s_axi_arready;
+      response_taken = s_axi_rvalid && s_axi_rready;
+      sampled_data = s_axi_rdata;
+      sampled_response = s_axi_rresp;
+      if (s_axi_rvalid && !address_done)
+        fail($sformatf("read 0x%03h: s_axi_rvalid before the address was taken", address));
+      @(posedge axi_clk);
+      waited++;
+      if (address_taken) begin
+        address_done = 1;
+        ready_edges = waited;
+        s_axi_arvalid <= 1'b0;
+      end
+      if (response_taken && address_done) begin
+        response_done = 1;
+        response = sampled_response;
+        data = sampled_data;
+      end
+      if (waited > 400) begin
+        fail($sformatf("read 0x%03h: no response within 400 axi_clk cycles", address));
+        s_axi_arvalid <= 1'b0;
+        aborted = 1;
+        return;
+      end
+    end
+  endtask
+
+  // One process for each direction carries out every access, so the tasks above are built once
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  bit write_immediate;
+  logic [1:0] write_response;
+  bit write_aborted;
+  bit write_go = 0;
+  bit write_lock = 0;
+  logic [11:0] read_address;
+  bit read_immediate;
+  logic [31:0] read_data;
+  logic [1:0] read_response;
+  bit read_aborted;
+  int read_edges;
+  bit read_go = 0;
+  bit read_lock = 0;
+
+  always begin : write_engine
+    wait (write_go);
+    axi_write(write_address, write_data, write_strobe, write_response, write_aborted, write_immediate);
+    write_go = 0;
+  end
+
+  always begin : read_engine
+    wait (read_go);
+    axi_read(read_address, read_data, read_response, read_aborted, read_immediate, read_edges);
+    read_go = 0;
+  end
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit aborted, input bit immediate = 0);
+    wait (!write_lock);
+    write_lock = 1;
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_immediate = immediate;
+    write_go = 1;
+    wait (!write_go);
+    response = write_response;
+    aborted = write_aborted;
+    write_lock = 0;
+  endtask
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit aborted, input bit immediate, output int ready_edges);
+    wait (!read_lock);
+    read_lock = 1;
+    read_address = address;
+    read_immediate = immediate;
+    read_go = 1;
+    wait (!read_go);
+    data = read_data;
+    response = read_response;
+    aborted = read_aborted;
+    ready_edges = read_edges;
+    read_lock = 0;
+  endtask
+
+  task automatic show_state();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    int edges;
+    string line;
+    bus_read(REG_STATUS, data, response, aborted, 0, edges);
+    line = $sformatf("STATUS %h", data);
+    bus_read(REG_STICKY, data, response, aborted, 0, edges);
+    line = {line, $sformatf(" STICKY %h", data)};
+    for (int p = 0; p < PARTITIONS; p++) begin
+      bus_read(12'h400 + 12'(p) * 12'h100 + 12'h0C, data, response, aborted, 0, edges);
+      line = {line, $sformatf(" | P%0d LANE_LOCKED %h", p, data)};
+      bus_read(12'h400 + 12'(p) * 12'h100 + 12'h10, data, response, aborted, 0, edges);
+      line = {line, $sformatf(" ADC_STATUS %h", data)};
+      bus_read(12'h400 + 12'(p) * 12'h100 + 12'h14, data, response, aborted, 0, edges);
+      line = {line, $sformatf(" WR_INDEX %h", data)};
+    end
+    note(line);
+  endtask
+
+  always @(posedge core_clk) begin : stall_report
+    if (sets_missing) begin
+      sets_missing = 0;
+      show_state();
+    end
+  end
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected = OKAY,
+                           input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit aborted;
+    bus_write(address, data, strobe, response, aborted);
+    checks++;
+    if (aborted)
+      fail($sformatf("write 0x%03h was not completed", address));
+    else if (response !== expected)
+      fail($sformatf("write 0x%03h = %h: response %0d, expected %0d", address, data, response, expected));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    bit aborted;
+    int edges;
+    bus_read(address, data, response, aborted, 0, edges);
+    checks++;
+    if (aborted)
+      fail($sformatf("read 0x%03h was not completed", address));
+    else if (response !== expected)
+      fail($sformatf("read 0x%03h: response %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = 32'hFFFFFFFF,
+                           input string name = "");
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s (0x%03h) reads %h, expected %h under mask %h", name, address, data, value, mask));
+  endtask
+
+  function automatic logic [11:0] part_reg(int partition, logic [11:0] offset);
+    return 12'h400 + 12'(partition) * 12'h100 + offset;
+  endfunction
+
+  task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                      input int timeout_cycles, input string name, output logic [31:0] data);
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(address, data);
+      if ((data & mask) == value)
+        return;
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("%s (0x%03h) still reads %h after %0d cycles, waiting for %h under mask %h", name, address,
+                       data, timeout_cycles, value, mask));
+        return;
+      end
+    end
+  endtask
+
+  // Map writes keep the scoreboard's sequence of map states
+  task automatic map_write(int register, logic [31:0] value, logic [3:0] strobe = 4'hF);
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        map_shadow[4 * register + b] = value[8 * b +: 6];
+    push_map_state();
+    reg_write(REG_XBAR_MAP + 12'(4 * register), value, OKAY, strobe);
+  endtask
+
+  task automatic map_write_all(logic [5:0] entries [48]);
+    for (int r = 0; r < 12; r++)
+      map_write(r, {2'b00, entries[4 * r + 3], 2'b00, entries[4 * r + 2], 2'b00, entries[4 * r + 1], 2'b00,
+                    entries[4 * r]});
+  endtask
+
+  task automatic random_permutation(output logic [5:0] entries [48]);
+    for (int e = 0; e < 48; e++)
+      entries[e] = 6'(e);
+    for (int e = 47; e > 0; e--) begin
+      int other;
+      logic [5:0] held;
+      other = random_range(0, e);
+      held = entries[e];
+      entries[e] = entries[other];
+      entries[other] = held;
+    end
+    if (entries[0] == 0 && entries[1] == 1) begin
+      entries[0] = 6'd1;
+      entries[1] = 6'd0;
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  task automatic pulse_core_reset(int cycles);
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_axi_reset(int axi_cycles);
+    @(negedge core_clk);
+    rst_axi_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    repeat (2 * axi_cycles) @(negedge core_clk);
+    rst_axi_n = 1'b1;
+  endtask
+
+  // Both resets at their minimum lengths, asserted together
+  task automatic pulse_both_resets();
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    repeat (4) @(negedge core_clk);
+    rst_core_n = 1'b1;
+    repeat (4) @(negedge core_clk);
+    rst_axi_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    pulse_both_resets();
+    wait_cycles(4);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Capture control
+  //--------------------------------------------------------------------------
+
+  logic [2:0] enable_shadow [PARTITIONS];
+  bit adc_dead [ADCS];
+  int lock_cycles = 0;
+
+  task automatic plan_modes();
+    for (int adc = 0; adc < ADCS; adc++)
+      planned_mode[adc] = (enable_shadow[adc / 3][adc % 3] && !adc_dead[adc]) ? MODE_DATA : MODE_ZERO;
+  endtask
+
+  task automatic set_enable(int partition, logic [2:0] enable);
+    enable_shadow[partition] = enable;
+    reg_write(part_reg(partition, ADC_ENABLE), {29'b0, enable});
+  endtask
+
+  task automatic retrain();
+    generator_train_request = 1;
+    @(posedge core_clk);
+    wait (!generator_train_request);
+  endtask
+
+  // Avoid data that a start could mistake for training, unless a test sets it on purpose
+  int lane_count = CHANNELS;
+
+  task automatic clean_epoch(int base);
+    for (int lane = 0; lane < lane_count; lane++)
+      for (int i = 0; i < 2; i++)
+        if (words[lane][(base + i) & DEPTH_MASK] == adc_pattern[lane / 4])
+          words[lane][(base + i) & DEPTH_MASK] ^= 12'h001;
+  endtask
+
+  int next_epoch_base = 0;
+  int adc_delay_bits = 24;
+  int skew_bits = 4;
+  int sub_bit_phase = 1;
+  int epochs = 0;
+
+  task automatic wait_locked(int timeout_cycles = 6000);
+    longint start;
+    start = cycle;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [11:0] mask;
+      logic [31:0] data;
+      mask = 12'h000;
+      for (int j = 0; j < 12; j++)
+        mask[j] = !lane_no_lock[12 * p + j] && enable_shadow[p][j / 4];
+      poll(part_reg(p, LANE_LOCKED), {20'b0, mask}, {20'b0, mask}, timeout_cycles, "LANE_LOCKED", data);
+    end
+    lock_cycles = int'(cycle - start);
+  endtask
+
+  task automatic release_training(int lead_words = 2);
+    int base;
+    string line;
+    line = "lane delays in bits:";
+    for (int lane = 0; lane < CHANNELS; lane++)
+      line = {line, $sformatf(" %.2f", lane_delay[lane])};
+    note(line);
+    base = next_epoch_base;
+    plan_modes();
+    for (int adc = 0; adc < ADCS; adc++) begin
+      pend_base[adc] = base;
+      pend_mode[adc] = planned_mode[adc];
+    end
+    pend_valid = 1;
+    generator_release_lead = lead_words;
+    generator_release_base = base;
+    generator_release_request = 1;
+    @(posedge core_clk);
+    wait (!generator_release_request);
+    core_quiet = 0;
+    next_epoch_base = (base + EPOCH_STRIDE) & DEPTH_MASK;
+    epochs++;
+  endtask
+
+  // Sample index that the generator is sending now, highest over the ADCs
+  function automatic int generator_index();
+    int highest;
+    highest = 0;
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      int relative;
+      relative = (int'(lane_position[lane] >>> 32) - adc_exit[lane / 4]) / 12;
+      if (relative > highest)
+        highest = relative;
+    end
+    return highest;
+  endfunction
+
+  // Data of the next epoch, sample index relative to its start
+  task automatic set_next_word(int channel, int index, logic [11:0] value);
+    words[channel][(next_epoch_base + index) & DEPTH_MASK] = value;
+  endtask
+
+  task automatic set_current_word(int channel, int index, logic [11:0] value);
+    words[channel][(sb_base[channel / 4] + index) & DEPTH_MASK] = value;
+  endtask
+
+  task automatic start_capture(int lead_words = 2, bit clean = 1);
+    retrain();
+    if (clean)
+      clean_epoch(next_epoch_base);
+    reg_write(REG_CTRL, 32'h1);
+    wait_locked();
+    release_training(lead_words);
+  endtask
+
+  task automatic resync_capture(int lead_words = 2, bit clean = 1);
+    reg_write(REG_CTRL, 32'h3);
+    retrain();
+    if (clean)
+      clean_epoch(next_epoch_base);
+    wait_locked();
+    release_training(lead_words);
+  endtask
+
+  task automatic ta_write_word(int partition, int sram, int address, logic [47:0] value);
+    logic [31:0] data;
+    reg_write(part_reg(partition, TA_WDATA_LO), value[31:0]);
+    reg_write(part_reg(partition, TA_WDATA_HI), {16'b0, value[47:32]});
+    reg_write(part_reg(partition, TA_CTRL), 32'h0001_1000 | (sram << 8) | address);
+    poll(part_reg(partition, TA_CTRL), 32'h0002_0000, 32'h0, 200, "TA_CTRL.BUSY", data);
+  endtask
+
+  task automatic ta_read_word(int partition, int sram, int address, output logic [47:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(part_reg(partition, TA_CTRL), 32'h0001_0000 | (sram << 8) | address);
+    poll(part_reg(partition, TA_CTRL), 32'h0002_0000, 32'h0, 200, "TA_CTRL.BUSY", low);
+    reg_read(part_reg(partition, TA_RDATA_LO), low);
+    reg_read(part_reg(partition, TA_RDATA_HI), high);
+    if (high[31:16] != 16'h0)
+      fail($sformatf("TA_RDATA_HI unused bits read %h", high[31:16]));
+    value = {high[15:0], low};
+  endtask
+
+  task automatic check_reset_values();
+    reg_check(REG_ID, 32'h4D420001, 32'hFFFFFFFF, "ID");
+    reg_check(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL");
+    reg_check(REG_STATUS, 32'h1, 32'hFFFFFFFF, "STATUS");
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
+    reg_check(REG_MARGIN, 32'h4, 32'hFFFFFFFF, "MARGIN");
+    reg_check(REG_SKEW_WINDOW, 32'd16, 32'hFFFFFFFF, "SKEW_WINDOW");
+    reg_check(REG_LOST_SETS, 32'h0, 32'hFFFFFFFF, "LOST_SETS");
+    reg_check(REG_SET_COUNT, 32'h0, 32'hFFFFFFFF, "SET_COUNT");
+    for (int r = 0; r < 12; r++)
+      reg_check(REG_XBAR_MAP + 12'(4 * r), {8'(4 * r + 3), 8'(4 * r + 2), 8'(4 * r + 1), 8'(4 * r)}, 32'hFFFFFFFF,
+                $sformatf("XBAR_MAP%0d", r));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_check(part_reg(p, ADC_ENABLE), 32'h7, 32'hFFFFFFFF, "ADC_ENABLE");
+      reg_check(part_reg(p, FRAME_PATTERN), 32'hFC0, 32'hFFFFFFFF, "FRAME_PATTERN");
+      reg_check(part_reg(p, LOCK_COUNT), 32'h4, 32'hFFFFFFFF, "LOCK_COUNT");
+      reg_check(part_reg(p, ADC_STATUS), 32'h0, 32'hFFFFFFFF, "ADC_STATUS");
+      reg_check(part_reg(p, WR_INDEX), 32'h0, 32'hFFFFFFFF, "WR_INDEX");
+      reg_check(part_reg(p, MBIST_CTRL), 32'h0, 32'hFFFFFFFF, "MBIST_CTRL");
+      reg_check(part_reg(p, TA_CTRL), 32'h0, 32'hFFFFFFFF, "TA_CTRL");
+      reg_check(part_reg(p, TA_WDATA_LO), 32'h0, 32'hFFFFFFFF, "TA_WDATA_LO");
+      reg_check(part_reg(p, TA_WDATA_HI), 32'h0, 32'hFFFFFFFF, "TA_WDATA_HI");
+    end
+  endtask
+
+  // Bench shadows after a core reset
+  task automatic forget_configuration();
+    for (int p = 0; p < PARTITIONS; p++)
+      enable_shadow[p] = 3'b111;
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_pattern[adc] = 12'hFC0;
+  endtask
+
+  task automatic stall_samples(int samples);
+    ready_mode = READY_LOW;
+    wait_cycles(cycles_for_samples(samples));
+  endtask
+
+  task automatic drain_and_compare_count();
+    logic [31:0] data;
+    ready_mode = READY_LOW;
+    wait_cycles(8);
+    reg_read(REG_SET_COUNT, data);
+    if (data != 32'(sets_since_reset))
+      fail($sformatf("SET_COUNT reads %0d, %0d sets were taken since reset", data, sets_since_reset));
+    checks++;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+  //--------------------------------------------------------------------------
+
+  task automatic load_cases();
+    int file;
+    string line;
+    int lines;
+    file = $fopen(CASE_WORDS, "r");
+    if (file == 0) begin
+      fail({"cannot read ", CASE_WORDS});
+      return;
+    end
+    lines = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      if (line.len() >= 144)
+        lines++;
+    end
+    $fclose(file);
+    case_samples = lines;
+    if (case_samples == 0 || case_samples > MAX_FILE_SAMPLES) begin
+      fail($sformatf("%s holds %0d samples", CASE_WORDS, case_samples));
+      return;
+    end
+    $readmemh(CASE_WORDS, case_words, 0, case_samples - 1);
+    $readmemh(CASE_MAP, case_map);
+    $readmemh(CASE_EXPECTED, case_expected, 0, 3 * case_samples - 1);
+    case_expected_sets = case_samples;
+
+    // Rate and lane delays from the header of the expected beats
+    file = $fopen(CASE_EXPECTED, "r");
+    if (file == 0) begin
+      fail({"cannot read ", CASE_EXPECTED});
+      return;
+    end
+    begin
+      bit found_ppm;
+      bit found_delays;
+      found_ppm = 0;
+      found_delays = 0;
+      while ($fgets(line, file) > 0) begin
+        int at;
+        if (line.len() < 2 || line.substr(0, 1) != "//")
+          break;
+        for (at = 0; at + 4 <= line.len(); at++)
+          if (line.substr(at, at + 3) == " ppm")
+            break;
+        if (at + 4 <= line.len()) begin
+          int first;
+          first = at - 1;
+          while (first > 0 && line.getc(first - 1) != " ")
+            first--;
+          case_ppm = line.substr(first, at - 1).atoreal();
+          found_ppm = 1;
+        end
+        for (at = 0; at + 11 <= line.len(); at++)
+          if (line.substr(at, at + 10) == "delays in b")
+            break;
+        if (at + 11 <= line.len()) begin
+          int position;
+          int lane;
+          while (at < line.len() && line.getc(at) != ":")
+            at++;
+          position = at + 1;
+          lane = 0;
+          while (lane < CHANNELS && position < line.len()) begin
+            int last;
+            while (position < line.len() && line.getc(position) == " ")
+              position++;
+            last = position;
+            while (last < line.len() && line.getc(last) != " " && line.getc(last) != "\n")
+              last++;
+            if (last > position) begin
+              case_delays[lane] = line.substr(position, last - 1).atoreal();
+              lane++;
+            end
+            position = last;
+          end
+          found_delays = (lane == CHANNELS);
+        end
+      end
+      $fclose(file);
+      if (!found_ppm || !found_delays)
+        fail({"cannot read the rate or the lane delays from ", CASE_EXPECTED});
+    end
+    for (int e = 0; e < 48; e++)
+      if (case_map[e] > 8'd63)
+        fail($sformatf("%s entry %0d is %h", CASE_MAP, e, case_map[e]));
+    note($sformatf("reference cases: %0d samples, %.1f ppm", case_samples, case_ppm));
+  endtask
+
+  // Workload: all lanes locked on noise-like data, full permuted map, then a stall and a drain
+  task automatic run_workload();
+    logic [5:0] entries [48];
+    int stall_end;
+    real set_cycles;
+    int measure_sets;
+    load_cases();
+    if (errors != 0)
+      return;
+    for (int n = 0; n < case_samples; n++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        words[channel][n] = case_words[n][12 * channel +: 12];
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_ppm[adc] = case_ppm;
+    set_lane_rates();
+    for (int lane = 0; lane < CHANNELS; lane++)
+      lane_delay[lane] = case_delays[lane];
+    set_lane_delays();
+
+    // Bench expectation against the model's beats
+    for (int e = 0; e < 48; e++)
+      entries[e] = case_map[e][5:0];
+    for (int n = 0; n < case_samples; n++)
+      for (int b = 0; b < 3; b++)
+        for (int s = 0; s < 16; s++) begin
+          int entry;
+          logic [11:0] want;
+          entry = entries[16 * b + s];
+          want = (entry >= CHANNELS) ? 12'h000 : words[entry][n];
+          if (case_expected[3 * n + b][12 * s +: 12] != want) begin
+            fail($sformatf("reference model's set %0d beat %0d slot %0d differs from its own words", n, b, s));
+            return;
+          end
+        end
+
+    power_on();
+    map_write_all(entries);
+    case_compare = 1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    start_capture(2, 0);
+    note($sformatf("all 48 lanes locked %0d cycles after CTRL.RUN", lock_cycles));
+    wait_sets(150);
+
+    // Stall, then drain at full rate
+    stall_samples(40);
+    stall_end = sets_total;
+    ready_mode = READY_HIGH;
+    measure_sets = 120;
+    wait_sets(measure_sets + 2);
+    checks++;
+    if (sets_total < stall_end + 1 + measure_sets || sets_checked < stall_end + 1 + measure_sets)
+      fail("set_cycles cannot be measured, the drain did not deliver checked sets");
+    else begin
+      set_cycles = real'(set_done_cycle[(stall_end + 1 + measure_sets) % SET_HISTORY] -
+                         set_done_cycle[(stall_end + 1) % SET_HISTORY]) / measure_sets;
+      $display("FIGURE set_cycles %.3f", set_cycles);
+      if (set_cycles > 3.0)
+        fail($sformatf("drain took %.3f cycles per set", set_cycles));
+    end
+
+    while (sets_total < case_samples + 60 && errors == 0)
+      wait_sets(1);
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
+    reg_check(REG_LOST_SETS, 32'h0, 32'hFFFFFFFF, "LOST_SETS");
+    drain_and_compare_count();
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS");
+    if (case_compared < case_expected_sets)
+      fail($sformatf("only %0d of the model's %0d sets were compared", case_compared, case_expected_sets));
+  endtask
+
+  // Resets alone and together in mid-traffic, with an access right after each
+  task automatic run_reset_traffic();
+    logic [5:0] entries [48];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    int edges;
+
+    power_on();
+    check_reset_values();
+    random_permutation(entries);
+    map_write_all(entries);
+    reg_write(REG_MARGIN, 32'd6);
+    reg_write(REG_SKEW_WINDOW, 32'd20);
+    ready_mode = READY_RANDOM;
+    ready_percent = 93;
+    start_capture();
+    wait_sets(120);
+
+    // AXI reset alone: capture goes on, the slave comes back with the configuration kept
+    note("AXI reset alone in mid-traffic");
+    pulse_axi_reset(4);
+    bus_read(REG_MARGIN, data, response, aborted, 1, edges);
+    checks++;
+    if (aborted || response != OKAY || data != 32'd6)
+      fail($sformatf("first read after rst_axi_n: response %0d data %h", response, data));
+    if (edges > 4)
+      fail($sformatf("first address after rst_axi_n taken on axi_clk edge %0d after the release", edges));
+    reg_check(REG_SKEW_WINDOW, 32'd20, 32'hFFFFFFFF, "SKEW_WINDOW");
+    wait_sets(120);
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS");
+
+    // Core reset alone: stream stops, configuration is cleared, the slave keeps working
+    note("core reset alone in mid-traffic");
+    reg_write(REG_LOST_SETS, 32'd77);
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    rst_core_n = 1'b1;
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    bus_read(REG_MARGIN, data, response, aborted, 1, edges);
+    checks++;
+    if (aborted || response != OKAY || data != 32'd4)
+      fail($sformatf("first read after the core reset ends: response %0d data %h", response, data));
+    forget_configuration();
+    check_reset_values();
+    wait_cycles(200);
+    random_permutation(entries);
+    map_write_all(entries);
+    start_capture();
+    wait_sets(120);
+
+    // Both resets together at their minimum lengths from a random state
+    note("both resets together from a random state");
+    random_permutation(entries);
+    for (int e = 0; e < 48; e += 7)
+      entries[e] = 6'(random_range(48, 63));
+    map_write_all(entries);
+    reg_write(REG_MARGIN, 32'(random_range(2, 9)));
+    reg_write(REG_LOST_SETS, random32());
+    ready_percent = random_range(85, 99);
+    wait_cycles(random_range(0, 300));
+    fork
+      pulse_both_resets();
+      begin
+        logic [31:0] value;
+        logic [1:0] answer;
+        bit dropped;
+        int count;
+        wait_cycles(random_range(0, 3));
+        bus_read(REG_MARGIN, value, answer, dropped, 0, count);
+      end
+    join
+    forget_configuration();
+    wait_cycles(4);
+    check_reset_values();
+    start_capture();
+    wait_sets(100);
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
+  endtask
+
+  // Each reset in each core cycle of an AXI write and read, from address to response
+  int outcome_effect [64];
+  logic [1:0] outcome_response [64];
+  bit outcome_answered [64];
+
+  task automatic bridge_sweep(int kind, int operation, int offsets);
+    string names [3];
+    string operations [3];
+    names = '{"rst_axi_n", "rst_core_n", "both resets"};
+    operations = '{"LOST_SETS write", "TA_CTRL.GO write", "MARGIN read"};
+    for (int d = 0; d < offsets; d++) begin
+      logic [47:0] old_word;
+      logic [47:0] new_word;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      logic [1:0] response;
+      bit aborted;
+      int edges;
+      int partition;
+
+      // Known state before the access
+      partition = d % PARTITIONS;
+      old_value = 32'h1000 + d;
+      new_value = 32'h2000 + d;
+      old_word = {16'hA000 + 16'(d), random32()};
+      new_word = {16'hB000 + 16'(d), random32()};
+      forget_configuration();
+      reg_write(REG_LOST_SETS, old_value);
+      reg_write(REG_MARGIN, 32'd7);
+      if (operation == 1) begin
+        ta_write_word(partition, d % 3, d, old_word);
+        reg_write(part_reg(partition, TA_WDATA_LO), new_word[31:0]);
+        reg_write(part_reg(partition, TA_WDATA_HI), {16'b0, new_word[47:32]});
+      end
+      wait_cycles(3);
+
+      // The access with a reset d core cycles after its valid signals rise
+      outcome_answered[d] = 0;
+      fork
+        begin
+          if (operation == 0)
+            bus_write(REG_LOST_SETS, new_value, 4'hF, response, aborted);
+          else if (operation == 1)
+            bus_write(part_reg(partition, TA_CTRL), 32'h0001_1000 | ((d % 3) << 8) | d, 4'hF, response, aborted);
+          else
+            bus_read(REG_MARGIN, data, response, aborted, 0, edges);
+          outcome_answered[d] = !aborted;
+          outcome_response[d] = response;
+        end
+        begin
+          @(posedge axi_clk);
+          repeat (d) @(negedge core_clk);
+          if (kind == 0)
+            pulse_axi_reset(4);
+          else if (kind == 1)
+            pulse_core_reset(4);
+          else
+            pulse_both_resets();
+        end
+      join
+      wait_cycles(24);
+
+      // Outcome
+      checks++;
+      if (kind != 0)
+        forget_configuration();
+      if (kind == 1 && !outcome_answered[d])
+        fail($sformatf("%s during %s at core cycle %0d: the AXI handshake did not complete", names[kind],
+                       operations[operation], d));
+      if (outcome_answered[d] && operation == 2 && outcome_response[d] == OKAY && data != 32'd7)
+        fail($sformatf("%s during %s at core cycle %0d: OKAY with data %h", names[kind], operations[operation], d,
+                       data));
+      if (kind != 0 && d > 0 && outcome_answered[d] && outcome_answered[d - 1] && outcome_response[d] == SLVERR &&
+          outcome_response[d - 1] == OKAY)
+        fail($sformatf("%s during %s: SLVERR at core cycle %0d after OKAY at %0d", names[kind],
+                       operations[operation], d, d - 1));
+      outcome_effect[d] = -1;
+      if (operation == 0) begin
+        reg_read(REG_LOST_SETS, data);
+        if (kind == 0) begin
+          if (data == new_value)
+            outcome_effect[d] = 1;
+          else if (data == old_value)
+            outcome_effect[d] = 0;
+          else
+            fail($sformatf("rst_axi_n during a LOST_SETS write at core cycle %0d: reads %h", d, data));
+        end else if (data != 32'h0)
+          fail($sformatf("%s during a LOST_SETS write at core cycle %0d: reads %h after the reset", names[kind], d,
+                         data));
+      end
+      if (operation == 1) begin
+        logic [47:0] word;
+        ta_read_word(partition, d % 3, d, word);
+        if (word == new_word)
+          outcome_effect[d] = 1;
+        else if (word == old_word)
+          outcome_effect[d] = 0;
+        else
+          fail($sformatf("%s during a TA_CTRL.GO write at core cycle %0d: SRAM word reads %h", names[kind], d,
+                         word));
+      end
+      if (kind == 0 && outcome_answered[d] && outcome_response[d] == OKAY && outcome_effect[d] == 0)
+        fail($sformatf("rst_axi_n during %s at core cycle %0d: OKAY but the write did not take effect",
+                       operations[operation], d));
+      if (kind == 0 && d > 0 && outcome_effect[d] == 0 && outcome_effect[d - 1] == 1)
+        fail($sformatf("rst_axi_n during %s: took effect at core cycle %0d but not at %0d", operations[operation],
+                       d - 1, d));
+      if (kind == 0 && operation == 2 && outcome_answered[d] && outcome_response[d] != OKAY)
+        fail($sformatf("rst_axi_n during a MARGIN read at core cycle %0d: response %0d", d, outcome_response[d]));
+
+      // The next access gets its own response
+      reg_check(REG_ID, 32'h4D420001, 32'hFFFFFFFF, "ID after the reset");
+      reg_check(REG_MARGIN, (kind == 0) ? 32'd7 : 32'd4, 32'hFFFFFFFF, "MARGIN after the reset");
+    end
+    begin
+      string line;
+      line = "";
+      for (int d = 0; d < offsets; d++)
+        line = {line, $sformatf(" %0d:%s%s", d, !outcome_answered[d] ? "-" : (outcome_response[d] == OKAY ? "O" : "E"),
+                                outcome_effect[d] < 0 ? "" : (outcome_effect[d] != 0 ? "+" : "."))};
+      note($sformatf("%s during %s, core cycle:response(O/E/- none)effect(+/.):%s", names[kind],
+                     operations[operation], line));
+    end
+  endtask
+
+  task automatic run_reset_bridge();
+    logic [31:0] data;
+    longint start;
+    int write_cycles;
+    int read_cycles;
+    logic [1:0] response;
+    bit aborted;
+    int edges;
+    power_on();
+    start = cycle;
+    bus_write(REG_LOST_SETS, 32'h55, 4'hF, response, aborted);
+    write_cycles = int'(cycle - start);
+    start = cycle;
+    bus_read(REG_LOST_SETS, data, response, aborted, 0, edges);
+    read_cycles = int'(cycle - start);
+    note($sformatf("an undisturbed write takes %0d and a read %0d core cycles", write_cycles, read_cycles));
+    for (int kind = 0; kind < 3; kind++)
+      for (int operation = 0; operation < 3; operation++)
+        bridge_sweep(kind, operation, ((operation == 2) ? read_cycles : write_cycles) + 2);
+
+    // Capture still starts normally afterwards
+    forget_configuration();
+    start_capture();
+    wait_sets(60);
+  endtask
+
+  // out_tready low for 130 and for 260 sample periods
+  task automatic run_overrun();
+    logic [31:0] data;
+    power_on();
+    ready_mode = READY_HIGH;
+    start_capture();
+    wait_sets(60);
+
+    note("out_tready low for 130 sample periods");
+    stall_samples(130);
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS during the stall");
+    reg_read(REG_SET_COUNT, data);
+    if (data != 32'(sets_since_reset))
+      fail($sformatf("SET_COUNT reads %0d, %0d sets were taken", data, sets_since_reset));
+    ready_mode = READY_HIGH;
+    begin
+      int stall_end;
+      stall_end = sets_total;
+      wait_sets(62);
+      note($sformatf("drain after the stall: %.3f cycles per set",
+                     real'(set_done_cycle[(stall_end + 61) % SET_HISTORY] - set_done_cycle[(stall_end + 1) % SET_HISTORY]) /
+                     60.0));
+    end
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY after 130");
+    reg_check(REG_LOST_SETS, 32'h0, 32'hFFFFFFFF, "LOST_SETS after 130");
+
+    // Drained when out_tvalid has gaps again
+    begin
+      longint start;
+      int idle;
+      start = cycle;
+      idle = 0;
+      while (idle < 1 && cycle - start < 8000) begin
+        @(posedge core_clk);
+        idle = out_tvalid ? 0 : idle + 1;
+      end
+      note($sformatf("backlog drained %0d cycles after the stall", cycle - start));
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), 32'h0, 32'h7000, "ADC_STATUS overrun after 130");
+
+    note("out_tready low for 260 sample periods");
+    gap_allowed = 1;
+    stall_samples(260);
+    reg_check(REG_STICKY, 32'h1, 32'h1, "STICKY.OVERRUN during the stall");
+    reg_read(REG_SET_COUNT, data);
+    if (data != 32'(sets_since_reset))
+      fail($sformatf("SET_COUNT reads %0d, %0d sets were taken", data, sets_since_reset));
+    ready_mode = READY_HIGH;
+    wait_sets(100);
+    gap_allowed = 0;
+    checks++;
+    if (gaps_observed == 0)
+      fail("no out_tuser gap after 260 sample periods of stall");
+    reg_read(REG_LOST_SETS, data);
+    if (data != 32'(lost_observed))
+      fail($sformatf("LOST_SETS reads %0d, the stream skipped %0d sets", data, lost_observed));
+    reg_check(REG_STICKY, 32'h1, 32'h3, "STICKY after 260");
+    begin
+      logic [2:0] seen;
+      seen = 3'b000;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        reg_check(part_reg(p, ADC_STATUS), 32'h0007, 32'h0777, "ADC_STATUS after 260");
+        reg_read(part_reg(p, ADC_STATUS), data);
+        seen |= data[14:12];
+      end
+      checks++;
+      if (seen == 3'b000)
+        fail("no ADC shows overrun seen in ADC_STATUS after 260 sample periods");
+    end
+    reg_write(REG_STICKY, 32'h1);
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY after clearing");
+    reg_check(REG_LOST_SETS, 32'(lost_observed), 32'hFFFFFFFF, "LOST_SETS after clearing STICKY");
+    wait_sets(60);
+
+    // Flags clear on resync, the stream restarts at index 0
+    resync_capture();
+    wait_sets(60);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), 32'h0007, 32'h7777, "ADC_STATUS after resync");
+  endtask
+
+  // ADC disabled, lane that never locks, lock lost and resync
+  task automatic run_adc_faults();
+    logic [31:0] data;
+    int stuck_start;
+    longint start;
+    power_on();
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+
+    // ADC 5 disabled, lane 29 (ADC 7) never locks
+    lane_no_lock[29] = 1;
+    adc_dead[7] = 1;
+    set_enable(1, 3'b011);
+    retrain();
+    clean_epoch(next_epoch_base);
+    reg_write(REG_CTRL, 32'h1);
+    wait_locked();
+    stream_quiet = 1;
+    release_training();
+    wait_cycles(300);
+    reg_check(REG_STATUS, 32'h2, 32'h1F, "STATUS while ADC 7 cannot sync");
+    reg_check(part_reg(2, LANE_LOCKED), 32'h0, 32'h20, "LANE_LOCKED lane 29");
+    reg_check(part_reg(2, ADC_STATUS), 32'h5, 32'h7, "ADC_STATUS synced bits of partition 2");
+    reg_check(part_reg(1, ADC_STATUS), 32'h3, 32'h7, "ADC_STATUS synced bits of partition 1");
+
+    // Disabling ADC 7 lets the engine start, and ADCs 5 and 7 read as zeros
+    stream_quiet = 0;
+    set_enable(2, 3'b101);
+    plan_modes();
+    for (int adc = 0; adc < ADCS; adc++)
+      pend_mode[adc] = planned_mode[adc];
+    wait_sets(150);
+    if (sb_mode[5] != MODE_ZERO || sb_mode[7] != MODE_ZERO)
+      fail("disabled ADCs were not expected as zeros");
+
+    // Lane 9 (ADC 2) stuck low for more than 1024 cycles loses lock
+    note("lane 9 stuck low");
+    stuck_start = generator_index() + 10;
+    for (int i = 0; i < 400; i++)
+      set_current_word(9, stuck_start + i, 12'h000);
+    sb_mode[2] = MODE_TO_ZERO;
+    wait_cycles(cycles_for_samples(10 + 330));
+    reg_check(part_reg(0, ADC_STATUS), 32'h0040, 32'h0044, "ADC_STATUS of partition 0 after the stuck lane");
+    reg_check(REG_STICKY, 32'h2, 32'h2, "STICKY.ADC_FAULT");
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS with ADC 2 lost");
+    wait_sets(200);
+    if (sb_mode[2] != MODE_ZERO)
+      fail("ADC 2's channels did not turn to zeros after it lost lock");
+
+    // Resync with every ADC enabled and every lane healthy
+    note("resync with all ADCs");
+    lane_no_lock[29] = 0;
+    adc_dead[7] = 0;
+    set_enable(1, 3'b111);
+    set_enable(2, 3'b111);
+    resync_capture();
+    wait_sets(100);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS after resync");
+    reg_check(REG_STICKY, 32'h2, 32'h2, "STICKY.ADC_FAULT before clearing");
+    reg_write(REG_STICKY, 32'h2);
+    reg_check(REG_STICKY, 32'h0, 32'h2, "STICKY.ADC_FAULT after clearing");
+    wait_sets(40);
+  endtask
+
+  // Lane skews at the limit, first data words equal to the pattern, and a misaligned lane
+  task automatic run_lane_skew();
+    logic [31:0] data;
+    power_on();
+    for (int adc = 0; adc < ADCS; adc++) begin
+      real adc_delay;
+      adc_delay = 0.3 + (random32() % 2400) / 100.0;
+      for (int j = 0; j < 4; j++) begin
+        int skew;
+        case ((adc + j) % 4)
+          0: skew = 5;
+          1: skew = -5;
+          2: skew = 5;
+          default: skew = -5;
+        endcase
+        lane_delay[4 * adc + j] = adc_delay + ((j == 0) ? 0 : skew);
+      end
+    end
+    set_lane_delays();
+    clean_epoch(next_epoch_base);
+    // Lane 13 and late lane 22 and reference lane 40 start with the pattern, ADC 8 in three lanes
+    set_next_word(13, 0, 12'hFC0);
+    set_next_word(22, 0, 12'hFC0);
+    set_next_word(40, 0, 12'hFC0);
+    set_next_word(32, 0, 12'hFC0);
+    set_next_word(33, 0, 12'hFC0);
+    set_next_word(34, 0, 12'hFC0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    start_capture(2, 0);
+    wait_sets(250);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS with skewed lanes");
+
+    // Lane 45 two words late shows the pattern in samples 0 and 1: ADC 11 misaligned
+    note("lane 45 two words late");
+    reg_write(REG_CTRL, 32'h3);
+    retrain();
+    lane_delay[45] += 24.0;
+    lane_position[45] -= to_fixed(24.0);
+    clean_epoch(next_epoch_base);
+    wait_locked();
+    stream_quiet = 1;
+    release_training();
+    wait_cycles(300);
+    reg_check(part_reg(3, ADC_STATUS), 32'h0403, 32'h0777, "ADC_STATUS with ADC 11 misaligned");
+    reg_check(REG_STICKY, 32'h2, 32'h2, "STICKY.ADC_FAULT");
+    reg_check(REG_STATUS, 32'h2, 32'h1F, "STATUS waiting for ADC 11");
+    stream_quiet = 0;
+    adc_dead[11] = 1;
+    set_enable(3, 3'b011);
+    plan_modes();
+    for (int adc = 0; adc < ADCS; adc++)
+      pend_mode[adc] = planned_mode[adc];
+    wait_sets(80);
+  endtask
+
+  // MBIST and register test access
+  task automatic run_mbist();
+    logic [31:0] data;
+    logic [47:0] word;
+    logic [47:0] value;
+    longint start;
+    power_on();
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    start_capture();
+    wait_sets(80);
+
+    // Refused during capture, and nothing changes
+    reg_write(part_reg(0, MBIST_CTRL), 32'h3, SLVERR);
+    reg_check(part_reg(0, MBIST_CTRL), 32'h0, 32'hFFFFFFFF, "MBIST_CTRL after a refused start");
+    reg_write(part_reg(1, TA_CTRL), 32'h0001_1155, SLVERR);
+    reg_check(part_reg(1, TA_CTRL), 32'h0, 32'hFFFFFFFF, "TA_CTRL after a refused start");
+    wait_sets(40);
+
+    // Stop, with the drain held by out_tready
+    ready_mode = READY_LOW;
+    wait_cycles(20);
+    reg_write(REG_CTRL, 32'h0);
+    reg_check(REG_STATUS, 32'h8, 32'h9, "STATUS while draining");
+    reg_write(part_reg(2, MBIST_CTRL), 32'h1, SLVERR);
+    ready_mode = READY_HIGH;
+    poll(REG_STATUS, 32'h1, 32'h1, 2000, "STATUS.IDLE", data);
+
+    // Test access reads the words that capture wrote at the last emitted index
+    for (int adc = 1; adc < ADCS; adc += 3) begin
+      logic [47:0] want;
+      for (int c = 0; c < 4; c++)
+        want[12 * c +: 12] = expected_word(4 * adc + c, last_index);
+      ta_read_word(adc / 3, adc % 3, last_index % 256, word);
+      checks++;
+      if (word != want)
+        fail($sformatf("test access of ADC %0d address %0d reads %h, capture wrote %h", adc, last_index % 256, word,
+                       want));
+    end
+
+    // Test access write and read back
+    for (int p = 0; p < PARTITIONS; p++) begin
+      value = {random32(), random32()};
+      ta_write_word(p, p % 3, 200 + p, value);
+      ta_read_word(p, p % 3, 200 + p, word);
+      checks++;
+      if (word != value)
+        fail($sformatf("test access of partition %0d reads %h after writing %h", p, word, value));
+    end
+
+    // MBIST in all partitions, with INJECT in partitions 2 and 3
+    start = cycle;
+    reg_write(part_reg(0, MBIST_CTRL), 32'h1);
+    reg_write(part_reg(1, MBIST_CTRL), 32'h1);
+    reg_write(part_reg(2, MBIST_CTRL), 32'h3);
+    reg_write(part_reg(3, MBIST_CTRL), 32'h3);
+    reg_check(part_reg(0, MBIST_CTRL), 32'h100, 32'h101, "MBIST_CTRL while running");
+    for (int p = 0; p < PARTITIONS; p++)
+      poll(part_reg(p, MBIST_CTRL), 32'h300, 32'h200, 8000, "MBIST_CTRL.DONE", data);
+    note($sformatf("MBIST finished within %0d cycles", cycle - start));
+    reg_check(part_reg(0, MBIST_CTRL), 32'h200, 32'h7701, "MBIST_CTRL partition 0");
+    reg_check(part_reg(1, MBIST_CTRL), 32'h200, 32'h7701, "MBIST_CTRL partition 1");
+    reg_check(part_reg(2, MBIST_CTRL), 32'h7602, 32'h7703, "MBIST_CTRL partition 2 with INJECT");
+    reg_check(part_reg(3, MBIST_CTRL), 32'h7602, 32'h7703, "MBIST_CTRL partition 3 with INJECT");
+
+    // Capture restarts with RUN and a resync
+    resync_capture();
+    wait_sets(80);
+  endtask
+
+  // Lane rates offset by +300 and -300 ppm
+  task automatic run_ppm();
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_ppm[adc] = (adc % 2 == 0) ? 300.0 : -300.0;
+    set_lane_rates();
+    power_on();
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    start_capture();
+    wait_sets(900);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS");
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
+  endtask
+
+  // Errors on the register bus and crossbar remapping
+  task automatic run_axi_errors();
+    logic [31:0] data;
+    logic [5:0] entries [48];
+    logic [11:0] unmapped [12];
+    logic [11:0] unused [7];
+    logic [1:0] response;
+    bit aborted;
+    int edges;
+    power_on();
+    check_reset_values();
+
+    // Unmapped addresses
+    unmapped = '{12'h020, 12'h03C, 12'h070, 12'h0FC, 12'h100, 12'h200, 12'h3FC, 12'h800, 12'h9A4, 12'hFFC, 12'h0E0,
+                 12'h030};
+    unused = '{12'h18, 12'h1C, 12'h24, 12'h2C, 12'h44, 12'h80, 12'hFC};
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, SLVERR);
+      reg_write(unmapped[i], 32'hFFFFFFFF, SLVERR);
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      foreach (unused[i]) begin
+        reg_read(part_reg(p, unused[i]), data, SLVERR);
+        reg_write(part_reg(p, unused[i]), 32'hFFFFFFFF, SLVERR);
+      end
+    check_reset_values();
+
+    // Write strobes, unused bits, read-only registers
+    reg_write(REG_MARGIN, 32'h3F, OKAY, 4'h0);
+    reg_check(REG_MARGIN, 32'h4, 32'hFFFFFFFF, "MARGIN after a write without strobes");
+    reg_write(REG_MARGIN, 32'hFFFFFFFF);
+    reg_check(REG_MARGIN, 32'h3F, 32'hFFFFFFFF, "MARGIN unused bits");
+    reg_write(REG_MARGIN, 32'h00000105, OKAY, 4'h2);
+    reg_check(REG_MARGIN, 32'h3F, 32'hFFFFFFFF, "MARGIN after a write to byte 1");
+    reg_write(REG_SKEW_WINDOW, 32'hFFFFFFFF);
+    reg_check(REG_SKEW_WINDOW, 32'hFF, 32'hFFFFFFFF, "SKEW_WINDOW unused bits");
+    reg_write(REG_LOST_SETS, 32'hA5A5_5A5A, OKAY, 4'h5);
+    reg_check(REG_LOST_SETS, 32'h00A5_005A, 32'hFFFFFFFF, "LOST_SETS with strobes 0101");
+    reg_write(REG_XBAR_MAP + 12'h4, 32'h3F2A_1530, OKAY, 4'h5);
+    reg_check(REG_XBAR_MAP + 12'h4, 32'h072A_0530, 32'hFFFFFFFF, "XBAR_MAP1 with strobes 0101");
+    reg_write(REG_XBAR_MAP + 12'h8, 32'hFFFFFFFF);
+    reg_check(REG_XBAR_MAP + 12'h8, 32'h3F3F_3F3F, 32'hFFFFFFFF, "XBAR_MAP2 unused bits");
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID, 32'h4D420001, 32'hFFFFFFFF, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFFFFFF);
+    reg_check(REG_STATUS, 32'h1, 32'hFFFFFFFF, "STATUS after a write");
+    reg_write(REG_SET_COUNT, 32'h55);
+    reg_check(REG_SET_COUNT, 32'h0, 32'hFFFFFFFF, "SET_COUNT after a write");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_write(part_reg(p, ADC_ENABLE), 32'hFFFFFFF8);
+      reg_check(part_reg(p, ADC_ENABLE), 32'h0, 32'hFFFFFFFF, "ADC_ENABLE unused bits");
+      reg_write(part_reg(p, ADC_ENABLE), 32'h7);
+      reg_write(part_reg(p, FRAME_PATTERN), 32'hFFFF_FFC0);
+      reg_check(part_reg(p, FRAME_PATTERN), 32'hFC0, 32'hFFFFFFFF, "FRAME_PATTERN unused bits");
+      reg_write(part_reg(p, LOCK_COUNT), 32'hFFFF_FFF4);
+      reg_check(part_reg(p, LOCK_COUNT), 32'h4, 32'hFFFFFFFF, "LOCK_COUNT unused bits");
+      reg_write(part_reg(p, WR_INDEX), 32'hFFFFFFFF);
+      reg_write(part_reg(p, LANE_LOCKED), 32'hFFFFFFFF);
+      reg_write(part_reg(p, ADC_STATUS), 32'hFFFFFFFF);
+      reg_check(part_reg(p, ADC_STATUS), 32'h0, 32'hFFFFFFFF, "ADC_STATUS after a write");
+      reg_write(part_reg(p, TA_RDATA_LO), 32'hFFFFFFFF);
+      reg_check(part_reg(p, TA_RDATA_LO), 32'h0, 32'hFFFFFFFF, "TA_RDATA_LO after a write");
+      reg_write(part_reg(p, TA_WDATA_HI), 32'hFFFFFFFF);
+      reg_check(part_reg(p, TA_WDATA_HI), 32'hFFFF, 32'hFFFFFFFF, "TA_WDATA_HI unused bits");
+      reg_write(part_reg(p, TA_CTRL), 32'hFFFE_F2FF);
+      reg_check(part_reg(p, TA_CTRL), 32'h0000_12FF, 32'hFFFFFFFF, "TA_CTRL fields");
+      reg_write(part_reg(p, TA_CTRL), 32'h0);
+    end
+    reg_write(REG_MARGIN, 32'h4);
+    reg_write(REG_SKEW_WINDOW, 32'd16);
+    reg_write(REG_LOST_SETS, 32'h0);
+    reg_write(REG_XBAR_MAP + 12'h4, 32'h0706_0504);
+    reg_write(REG_XBAR_MAP + 12'h8, 32'h0B0A_0908);
+
+    // Write and read in the same axi_clk cycle: the read returns the new value
+    fork
+      begin
+        logic [1:0] answer;
+        bit dropped;
+        bus_write(REG_MARGIN, 32'd9, 4'hF, answer, dropped);
+      end
+      begin
+        bus_read(REG_MARGIN, data, response, aborted, 0, edges);
+      end
+    join
+    checks++;
+    if (data != 32'd9)
+      fail($sformatf("read in the cycle of a write returns %0d, the written value is 9", data));
+    reg_write(REG_MARGIN, 32'd4);
+
+    // Core registers while the core is in reset
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    wait_cycles(4);
+    reg_read(REG_ID, data, SLVERR);
+    reg_write(REG_MARGIN, 32'd11, SLVERR);
+    reg_read(part_reg(2, ADC_ENABLE), data, SLVERR);
+    reg_write(part_reg(1, FRAME_PATTERN), 32'h0F0, SLVERR);
+    reg_read(12'h800, data, SLVERR);
+    @(negedge core_clk);
+    rst_core_n = 1'b1;
+    wait_cycles(4);
+    forget_configuration();
+    check_reset_values();
+
+    // Capture with a changing map
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    random_permutation(entries);
+    map_write_all(entries);
+    start_capture();
+    wait_sets(60);
+    reg_write(part_reg(3, TA_CTRL), 32'h0001_0010, SLVERR);
+    reg_write(part_reg(0, MBIST_CTRL), 32'h1, SLVERR);
+    for (int round = 0; round < 3; round++) begin
+      random_permutation(entries);
+      for (int e = round; e < 48; e += 11)
+        entries[e] = 6'(random_range(48, 63));
+      map_write_all(entries);
+      wait_sets(40);
+    end
+    note($sformatf("%0d map states were seen in the stream", map_current + 1));
+
+    // MARGIN 0 acts as 1, then a larger margin
+    reg_write(REG_MARGIN, 32'd0);
+    wait_sets(80);
+    reg_write(REG_MARGIN, 32'd12);
+    wait_sets(80);
+  endtask
+
+  // Channels clipped at 0xFFF and 0x000 while locked
+  task automatic run_clip();
+    int first;
+    power_on();
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    start_capture();
+    wait_sets(40);
+    first = generator_index() + 10;
+    begin
+      int channels [4];
+      int lengths [4];
+      logic [11:0] levels [4];
+      channels = '{3, 17, 30, 44};
+      lengths = '{32, 32, 290, 290};
+      levels = '{12'hFFF, 12'h000, 12'hFFF, 12'h000};
+      for (int k = 0; k < 4; k++) begin
+        int start;
+        logic [11:0] ahead;
+        logic [11:0] behind;
+        start = first + 20 * k;
+        for (int i = 0; i < lengths[k]; i++)
+          set_current_word(channels[k], start + i, levels[k]);
+        // A transition right at both ends, so the quiet time is exactly the clipped words
+        ahead = expected_word(channels[k], start - 1);
+        ahead[0] = ~levels[k][0];
+        set_current_word(channels[k], start - 1, ahead);
+        behind = expected_word(channels[k], start + lengths[k]);
+        behind[11] = ~levels[k][11];
+        set_current_word(channels[k], start + lengths[k], behind);
+      end
+    end
+    while (sb_index < first + 60 + 290 + 60 && errors == 0)
+      wait_sets(1);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS after clipping");
+      reg_check(part_reg(p, LANE_LOCKED), 32'hFFF, 32'hFFF, "LANE_LOCKED after clipping");
+    end
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY after clipping");
+  endtask
+
+  // Start rule, resync with sets in flight, and the skew window
+  task automatic run_resync_start();
+    logic [31:0] data;
+    power_on();
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+
+    // One ADC of partition 1 leaves training 6 samples after the others
+    note("ADC 4 leaves training 6 samples late");
+    adc_exit_offset[4] = 6;
+    start_capture();
+    wait_sets(100);
+    adc_exit_offset[4] = 0;
+
+    // Resync while out_tready is low
+    note("resync with out_tready low");
+    ready_mode = READY_LOW;
+    wait_cycles(cycles_for_samples(20));
+    reg_write(REG_CTRL, 32'h3);
+    retrain();
+    reg_check(REG_STATUS, 32'h8, 32'h1F, "STATUS draining after resync");
+    wait_cycles(200);
+    reg_write(REG_CTRL, 32'h3);
+    reg_check(REG_STATUS, 32'h8, 32'h1F, "STATUS draining after a second resync");
+    ready_mode = READY_RANDOM;
+    clean_epoch(next_epoch_base);
+    wait_locked();
+    release_training();
+    wait_sets(80);
+
+    // ADC 9 far ahead of the others, from a core reset
+    note("ADC 9 leaves training 40 samples early");
+    pulse_core_reset(4);
+    wait_cycles(4);
+    forget_configuration();
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_exit_offset[adc] = (adc == 9) ? 0 : 40;
+    retrain();
+    clean_epoch(next_epoch_base);
+    reg_write(REG_CTRL, 32'h1);
+    wait_locked();
+    stream_quiet = 1;
+    release_training();
+    wait_cycles(cycles_for_samples(90));
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS with ADC 9 ahead");
+    reg_check(REG_STATUS, 32'h12, 32'h1F, "STATUS with the skew window exceeded");
+    wait_cycles(100);
+    stream_quiet = 0;
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_exit_offset[adc] = 0;
+    resync_capture();
+    wait_sets(80);
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS after the restart");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Start, watchdog and summary
+  //--------------------------------------------------------------------------
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (sets_missing_seen)
+      show_state();
+    if (sets_checked == 0 && test_name != "reset_bridge")
+      fail("no sample set was checked");
+    $display("SUMMARY test=%s period_ns=%.3f cycles=%0d sets=%0d checked=%0d gaps=%0d axi=%0d pulser=%0d checks=%0d errors=%0d",
+             test_name, period_ns, cycle, sets_total, sets_checked, gaps_observed, axi_transactions, pulser_checked,
+             checks, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait_cycles(10);
+    while (cycle < watchdog_cycles)
+      @(posedge core_clk);
+    fail($sformatf("watchdog: run %s did not end within %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("adc_delay_bits=%d", adc_delay_bits));
+    void'($value$plusargs("skew_bits=%d", skew_bits));
+    void'($value$plusargs("sub_bit_phase=%d", sub_bit_phase));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state ^= seed * 32'h9E3779B9;
+    if (random_state == 0)
+      random_state = 1;
+
+    // Quiet inputs
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 40'b0;
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
+    out_tready = 1'b1;
+    s_axi_awaddr = 12'h0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'h0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = 12'h0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    pulser_in = {random32(), random32(), random32()};
+    lane_samples = '0;
+
+    // Pulser toggle mask with exactly 48 of 96 bits set
+    begin
+      int set_bits;
+      pulser_mask = '0;
+      set_bits = 0;
+      while (set_bits < 48) begin
+        int position;
+        position = int'(random32() % 96);
+        if (!pulser_mask[position]) begin
+          pulser_mask[position] = 1'b1;
+          set_bits++;
+        end
+      end
+    end
+
+    // Noise-like words from a generator per channel
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int unsigned state;
+      state = 32'h1234_5679 + channel * 32'h0101_0F03 + seed;
+      for (int i = 0; i < DEPTH; i++) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        words[channel][i] = state[23:12];
+      end
+      lane_no_lock[channel] = 0;
+      lane_noise[channel] = 32'hACE1 + channel;
+    end
+    for (int adc = 0; adc < ADCS; adc++) begin
+      adc_ppm[adc] = 0.0;
+      adc_exit[adc] = FAR_EXIT;
+      adc_base[adc] = 0;
+      adc_exit_offset[adc] = 0;
+      adc_pattern[adc] = 12'hFC0;
+      adc_dead[adc] = 0;
+      sb_base[adc] = 0;
+      sb_mode[adc] = MODE_DATA;
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      enable_shadow[p] = 3'b111;
+    for (int e = 0; e < 48; e++) begin
+      map_states[0][e] = 6'(e);
+      map_shadow[e] = 6'(e);
+    end
+    set_lane_rates();
+    random_lane_delays(adc_delay_bits, skew_bits, sub_bit_phase);
+
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "reset_bridge": watchdog_cycles = 150000;
+      default: watchdog_cycles = 60000;
+    endcase
+    note($sformatf("run %s, core period %.3f ns", test_name, period_ns));
+
+    case (test_name)
+      "workload": run_workload();
+      "reset_traffic": run_reset_traffic();
+      "reset_bridge": run_reset_bridge();
+      "overrun": run_overrun();
+      "adc_faults": run_adc_faults();
+      "lane_skew": run_lane_skew();
+      "mbist": run_mbist();
+      "ppm": run_ppm();
+      "axi_errors": run_axi_errors();
+      "clip": run_clip();
+      "resync_start": run_resync_start();
+      default: fail({"unknown test ", test_name});
+    endcase
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
