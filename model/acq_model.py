@@ -10,11 +10,9 @@ BIT_RATE_MHZ = 480.0
 WORD_BITS = 12
 WORD_MASK = (1 << WORD_BITS) - 1
 LANES_PER_ADC = 4
-ADCS = 12
-CHANNELS = ADCS * LANES_PER_ADC
+PARTITIONS = 4
+LANE_CHOICES = (8, 12)
 SLOTS = 16
-BEATS = 3
-MAP_ENTRIES = 48
 
 FRAME_PATTERN = 0xFC0
 LOCK_COUNT = 4
@@ -47,6 +45,31 @@ READ_SPACING = 3
 
 class ModelError(Exception):
     pass
+
+
+@dataclass(frozen=True)
+class Size:
+    lanes: int
+
+    def __post_init__(self):
+        if self.lanes not in LANE_CHOICES:
+            raise ModelError(f"{self.lanes} lanes per partition, the design takes 8 or 12")
+
+    @property
+    def channels(self):
+        return PARTITIONS * self.lanes
+
+    @property
+    def adcs(self):
+        return self.channels // LANES_PER_ADC
+
+    @property
+    def beats(self):
+        return self.channels // SLOTS
+
+    @property
+    def map_entries(self):
+        return self.channels
 
 
 @dataclass
@@ -299,7 +322,8 @@ class ReadSet:
     adc_words: list
 
     def channels(self):
-        return [(self.adc_words[c // LANES_PER_ADC] >> (WORD_BITS * (c % LANES_PER_ADC))) & WORD_MASK for c in range(CHANNELS)]
+        count = LANES_PER_ADC * len(self.adc_words)
+        return [(self.adc_words[c // LANES_PER_ADC] >> (WORD_BITS * (c % LANES_PER_ADC))) & WORD_MASK for c in range(count)]
 
 
 def read_sets(adcs, enabled=None, margin=MARGIN, skew_window=SKEW_WINDOW, last_cycle=None):
@@ -356,10 +380,12 @@ def read_sets(adcs, enabled=None, margin=MARGIN, skew_window=SKEW_WINDOW, last_c
 
 
 def crossbar(channels, mapping):
+    if len(mapping) != len(channels) or len(channels) % SLOTS:
+        raise ModelError(f"{len(mapping)} map entries for {len(channels)} channels")
     beats = []
-    for beat in range(BEATS):
+    for beat in range(len(channels) // SLOTS):
         entries = mapping[SLOTS * beat:SLOTS * (beat + 1)]
-        beats.append([channels[e] if e < CHANNELS else 0 for e in entries])
+        beats.append([channels[e] if e < len(channels) else 0 for e in entries])
     return beats
 
 
@@ -370,23 +396,28 @@ class CaptureResult:
     sets: list
 
 
-def capture(stimulus, enabled=None, pattern=FRAME_PATTERN, lock_count=LOCK_COUNT, margin=MARGIN,
+def capture(stimulus, lanes, enabled=None, pattern=FRAME_PATTERN, lock_count=LOCK_COUNT, margin=MARGIN,
             skew_window=SKEW_WINDOW, holdover_limit=HOLDOVER_LIMIT):
+    size = Size(lanes)
+    if stimulus.words.shape[1] != size.channels or len(stimulus.delays) != size.channels:
+        raise ModelError(f"stimulus of {stimulus.words.shape[1]} channels and {len(stimulus.delays)} delays for {size.channels} channels")
     if enabled is None:
-        enabled = [True] * ADCS
+        enabled = [True] * size.adcs
+    if len(enabled) != size.adcs:
+        raise ModelError(f"{len(enabled)} enables for {size.adcs} ADCs")
     cycles = stimulus.cycles()
-    lanes = []
+    lane_results = []
     adcs = []
-    for a in range(ADCS):
+    for a in range(size.adcs):
         if not enabled[a]:
             adc_lanes = [LaneResult() for _ in range(LANES_PER_ADC)]
         else:
             adc_lanes = [run_lane(stimulus.lane_samples(LANES_PER_ADC * a + c, cycles), pattern, lock_count, holdover_limit)
                          for c in range(LANES_PER_ADC)]
-        lanes.extend(adc_lanes)
+        lane_results.extend(adc_lanes)
         adcs.append(assemble_adc(adc_lanes, pattern))
     sets = read_sets(adcs, enabled, margin, skew_window, last_cycle=cycles + 8)
-    return CaptureResult(lanes=lanes, adcs=adcs, sets=sets)
+    return CaptureResult(lanes=lane_results, adcs=adcs, sets=sets)
 
 
 def channel_line(channels):
