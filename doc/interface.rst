@@ -272,13 +272,19 @@ into words, and the frame aligner slips one bit at a time until ``LOCK_COUNT`` w
 row equal ``FRAME_PATTERN``, then reports lock.
 
 Once all four lanes of an enabled ADC are locked, its words are grouped into samples by
-arrival. A lane's word belongs to the sample of lane 0's word whose end lies within −5 to
-+6 bits of its own end, so lanes of one ADC may be skewed by up to ±5 bits. The first
-sample in which any lane differs from the pattern is the ADC's sample index 0, and the ADC
-is synced from then on. If a lane of that ADC still equals the pattern in samples 0 and 1,
-the ADC is flagged as misaligned and never becomes synced until a resync. An ADC that was
-synced and loses lock on any lane stops writing and is flagged. Flags show in
-``ADC_STATUS`` and in ``STICKY``.
+their time of arrival. A word's time is the lane sample, one of the 14 per core cycle, in
+which its last bit was taken. A lane's word belongs to the sample of lane 0's word when it
+was taken from 24 lane samples before to 23 lane samples after lane 0's word, about ±6
+bits, so lanes of one ADC may be skewed by up to ±5 bits. The grouping does not depend on
+when each lane's tracker began to pass bits, so it holds after every start and every
+resync. The first sample in which any lane differs from the pattern is the ADC's sample
+index 0, and the ADC is synced from then on. If a lane of that ADC still equals the
+pattern in samples 0 and 1, the ADC is flagged as misaligned and never becomes synced
+until a resync. An ADC that was synced and loses lock on any lane stops writing and is
+flagged. Flags show in ``ADC_STATUS`` and in ``STICKY``. An ADC takes part only while it
+stays enabled from its end of training on. An ADC that is disabled stops writing at once,
+and an ADC that is enabled during capture joins only at the next resync, because its SRAM
+holds no words of the time before.
 
 Every synced ADC writes one 48-bit word per sample into its SRAM at address
 ``index mod 256`` and counts a 9-bit index (8 address bits and a lap bit).
@@ -291,6 +297,12 @@ every partition has ``wr_all_synced``, and over the partitions with ``wr_valid``
 most-advanced index leads the least-advanced one by at most ``SKEW_WINDOW`` samples. If the indices are
 further apart, ``STATUS.SKEW_ERROR`` is set and the engine waits. It starts reading at
 index 0, so the first set it emits is sample 0 of every ADC.
+
+The start condition is judged only after every partition has shown no ``wr_valid`` and no
+``overrun`` since the last resync or the setting of ``CTRL.RUN``, so flags left from before
+the restart can't start the engine. If a partition raises ``overrun`` before the engine
+starts, sample 0 is lost. ``STATUS.SKEW_ERROR`` is then set once the rest of the start
+condition holds, and the engine waits for the next resync.
 
 The read limit is the least-advanced index of the partitions with ``wr_valid``, minus
 ``MARGIN``. The engine issues a read for index ``R`` whenever the limit is ahead of ``R``
@@ -375,7 +387,8 @@ Top registers (0x000 to 0x0FC)
      - RO
      - 1
      - bit 0 ``IDLE``, bit 1 ``WAIT_START``, bit 2 ``READING``, bit 3 ``DRAINING``, bit 4
-       ``SKEW_ERROR``
+       ``SKEW_ERROR``. Every bit shows the present state. ``SKEW_ERROR`` is 0 after a resync
+       until the new indices have been judged
    * - 0x00C
      - ``STICKY``
      - W1C

@@ -140,9 +140,10 @@ Binning by position within the cycle instead would put every edge at two phases 
 The tracker bins the transitions of each cycle by phase and uses them to steer a
 second-order loop. A phase accumulator holds the edge position in fractions of a sample, and
 a frequency word, learned from the same corrections, holds the drift per cycle. Each bit is
-taken two samples after the edge, and the picked bits go to the gearbox with their count.
-That is 3 or 4 bits per cycle in steady state. When the phase steps back by a whole sample
-one extra bit falls due, and the gearbox accepts up to 5 bits in a cycle.
+taken two samples after the edge, and the picked bits go to the gearbox with their count and
+the position of the first one among the cycle's samples. That is 3 or 4 bits per cycle in
+steady state. When the phase steps back by a whole sample one extra bit falls due, and the
+gearbox accepts up to 5 bits in a cycle.
 
 A lane with no transitions gives the loop nothing to work with. This happens on a clipped
 channel, whose ADC sits at full scale. The accumulator then carries the phase on at the
@@ -157,7 +158,10 @@ Gearbox and frame aligner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The gearbox packs the 3 to 5 bits of each cycle into 12-bit words, MSB first. A slip request
-drops one bit, which moves the word boundary by one bit.
+drops one bit, which moves the word boundary by one bit. Each word leaves with its time, the
+sample in which its last bit was taken. It is counted in samples modulo 256 from a cycle
+counter of the partition, which advances by 14 per cycle, plus the bit's position within the
+cycle.
 
 The frame aligner compares each word with ``FRAME_PATTERN``. While the lane is unlocked, a
 mismatch requests a slip, and the next word formed after the slip is compared again. After
@@ -168,12 +172,18 @@ ADC word assembly
 ~~~~~~~~~~~~~~~~~
 
 The assembler waits until all four lanes of an enabled ADC are locked. It then groups the
-lanes' words into samples by arrival, taking lane 0 as the reference, within the window that
-the interface gives. The end of training is decided once for the whole ADC. The first sample
-in which any lane differs from the pattern is the ADC's sample index 0. A data word can
-equal the pattern, so one lane's own first mismatch is never used alone. An ADC whose lanes
-leave the pattern more than one word apart is flagged as misaligned and never becomes
-synced before a resync.
+lanes' words into samples by their time, taking lane 0 as the reference, within the window
+that the interface gives. A bit lasts about 4 samples and a word about 48, so a skew of ±5
+bits moves a lane by at most about 22 samples, sub-bit phase and the picking grid included,
+and the window of 24 samples before to 23 samples after lane 0's word separates it from the
+neighbouring words. A count of bits would not do, because each lane's tracker starts to pass
+bits in a cycle of its own once it has settled. The end of training is decided once for the
+whole ADC. The first sample in which any lane differs from the pattern is the ADC's sample
+index 0. A data word can equal the pattern, so one lane's own first mismatch is never used
+alone. An ADC whose lanes leave the pattern more than one word apart is flagged as
+misaligned and never becomes synced before a resync. An ADC takes part only if it stays
+enabled from its end of training on. One that is enabled during capture waits for the next
+resync, because its SRAM holds no words of the time it was out.
 
 From index 0 on, the ADC is synced. The assembler forms one 48-bit word per sample (channel
 ``c`` in bits ``12c+11:12c``) and counts the ADC's 9-bit index, 8 address bits and a lap
@@ -223,7 +233,11 @@ reports ``wr_valid``, and the most-advanced index minus the least-advanced one o
 partitions with ``wr_valid`` is at most ``SKEW_WINDOW``. A partition's ``wr_index`` alone
 can't show that one of its enabled ADCs is not yet synced, or that another is far ahead,
 which is why the partition also reports ``wr_all_synced`` and ``wr_index_max``. If the
-indices are too far apart, ``STATUS.SKEW_ERROR`` is set and the engine waits.
+indices are too far apart, ``STATUS.SKEW_ERROR`` is set and the engine waits. The
+condition is judged only once every partition has shown no valid index and no overrun since
+the last resync or start, because the partitions' flags take a few cycles to clear. An
+overrun before the start means that sample 0 has been overwritten, so the engine then shows
+``SKEW_ERROR`` and waits for the next resync.
 
 Once started, the engine issues a read whenever the limit is ahead of the read index and the
 set buffer has a credit. It keeps no fixed spacing between reads. A cycle with 5 bits can
@@ -625,7 +639,9 @@ offset, which also gives the ``DOUT`` path more of the cycle. The offset and the
 hold cells come from the first clock tree run.
 
 Every clock gate is ``acq_clock_gate``, with its test enable on ``scan_en`` so that every
-chain shifts.
+chain shifts. At both levels the test enable is also high while the domain's reset is
+asserted. A register behind a gate is then clocked during reset, so that simulation clears it
+even when the reset has been low since power-on and has no falling edge.
 
 Scan and test
 -------------

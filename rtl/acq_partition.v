@@ -42,6 +42,7 @@ module acq_partition (
 
     reg                  reset_stage;
     wire                 partition_rst_n;
+    wire                 gate_open;
     reg  [14*LANES-1:0]  samples;
     reg                  run;
     reg                  resync_request;
@@ -52,15 +53,17 @@ module acq_partition (
     reg                  read_stage1;
     reg                  read_stage2;
     reg  [7:0]           read_address_stage;
+    reg  [7:0]           cycle_time;
 
     wire [5*LANES-1:0]   lane_bits;
     wire [3*LANES-1:0]   lane_count;
+    wire [3*LANES-1:0]   lane_position;
     wire [LANES-1:0]     lane_tracking;
     wire [LANES-1:0]     lane_lost;
     wire [LANES-1:0]     lane_slip;
     wire [12*LANES-1:0]  lane_word;
     wire [LANES-1:0]     lane_word_valid;
-    wire [6*LANES-1:0]   lane_word_end;
+    wire [8*LANES-1:0]   lane_word_time;
     wire [LANES-1:0]     lane_locked;
     wire [LANES-1:0]     lane_lost_lock;
 
@@ -120,6 +123,11 @@ module acq_partition (
 
     assign partition_rst_n = test_mode ? rst_n : reset_stage;
 
+    // Clock gates open in scan shift and during reset. A register behind a gate
+    // is otherwise cleared in simulation only by a falling edge of the reset, and
+    // a reset that is low from power-on has none.
+    assign gate_open = scan_en || !partition_rst_n;
+
     // Input registers
     always @(posedge core_clk or negedge partition_rst_n) begin
         if (!partition_rst_n) begin
@@ -148,6 +156,15 @@ module acq_partition (
         end
     end
 
+    // Time in samples, modulo 256, for grouping the lanes' words
+    always @(posedge core_clk or negedge partition_rst_n) begin
+        if (!partition_rst_n) begin
+            cycle_time <= 8'd0;
+        end else begin
+            cycle_time <= cycle_time + 8'd14;
+        end
+    end
+
     // Lanes
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -158,6 +175,7 @@ module acq_partition (
                 .samples  (samples[14*lane +: 14]),
                 .bits     (lane_bits[5*lane +: 5]),
                 .count    (lane_count[3*lane +: 3]),
+                .position (lane_position[3*lane +: 3]),
                 .tracking (lane_tracking[lane]),
                 .lost     (lane_lost[lane])
             );
@@ -168,10 +186,12 @@ module acq_partition (
                 .hold       (hold),
                 .bits       (lane_bits[5*lane +: 5]),
                 .count      (lane_count[3*lane +: 3]),
+                .position   (lane_position[3*lane +: 3]),
+                .cycle_time (cycle_time),
                 .slip       (lane_slip[lane]),
                 .word       (lane_word[12*lane +: 12]),
                 .word_valid (lane_word_valid[lane]),
-                .word_end   (lane_word_end[6*lane +: 6])
+                .word_time  (lane_word_time[8*lane +: 8])
             );
 
             lane_frame_aligner u_aligner (
@@ -203,7 +223,7 @@ module acq_partition (
                 .pattern         (frame_pattern),
                 .lane_word       (lane_word[48*adc +: 48]),
                 .lane_word_valid (lane_word_valid[4*adc +: 4]),
-                .lane_word_end   (lane_word_end[24*adc +: 24]),
+                .lane_word_time  (lane_word_time[32*adc +: 32]),
                 .lane_locked     (lane_locked[4*adc +: 4]),
                 .lane_lost_lock  (lane_lost_lock[4*adc +: 4]),
                 .sample_word     (sample_word[48*adc +: 48]),
@@ -218,7 +238,7 @@ module acq_partition (
             buffer_port u_buffer_port (
                 .clk               (core_clk),
                 .rst_n             (partition_rst_n),
-                .test_enable       (scan_en),
+                .test_enable       (gate_open),
                 .read_strobe       (read_strobe),
                 .read_index        (read_index),
                 .write_valid       (sample_valid[adc]),
@@ -299,8 +319,28 @@ module acq_partition (
         end
     end
 
+    // Checks in simulation
+    // Registers start with any value, so the checks are judged only from the first
+    // edge after a reset has acted and ended.
+    reg reset_seen;
+    reg checks_on;
+
+    initial begin
+        reset_seen = 1'b0;
+        checks_on = 1'b0;
+    end
+
+    always @(posedge core_clk or negedge partition_rst_n) begin
+        if (!partition_rst_n) begin
+            reset_seen <= 1'b1;
+            checks_on <= 1'b0;
+        end else begin
+            checks_on <= reset_seen;
+        end
+    end
+
     always @(posedge core_clk) begin
-        if (read_stage1) begin
+        if (checks_on && read_stage1) begin
             for (i = 0; i < ADCS; i = i + 1) begin
                 assert (port_mem_enable[i] && port_read_enable[i] && port_address[8*i +: 8] == read_address_stage);
             end
@@ -313,7 +353,7 @@ module acq_partition (
     ) u_mbist_engine (
         .clk               (core_clk),
         .rst_n             (partition_rst_n),
-        .test_enable       (scan_en),
+        .test_enable       (gate_open),
         .start             (mbist_start),
         .inject            (mbist_inject),
         .ta_go             (ta_go),
@@ -343,7 +383,7 @@ module acq_partition (
     ) u_partition_regs (
         .clk            (core_clk),
         .rst_n          (partition_rst_n),
-        .test_enable    (scan_en),
+        .test_enable    (gate_open),
         .reg_req        (reg_req),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),

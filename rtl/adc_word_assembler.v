@@ -1,10 +1,10 @@
 // Forms one 48-bit sample per sampling instant from the four lanes of an ADC
 // and counts the ADC's sample index. Words wait in two-entry queues per lane
-// and are grouped by their bit position, a lane's word joining the lane 0 word
-// whose end lies 5 bits before to 6 bits after its own. Once all four lanes are
-// locked, the first sample in which any lane differs from the frame pattern is
-// index 0, and the ADC is synced when sample 1 shows no lane still on the
-// pattern.
+// and are grouped by arrival time, a lane's word joining the lane 0 word whose
+// last bit was taken 24 samples before to 23 samples after its own. Once all
+// four lanes are locked, the first sample in which any lane differs from the
+// frame pattern is index 0, and the ADC is synced when sample 1 shows no lane
+// still on the pattern, as long as it stays enabled.
 
 module adc_word_assembler (
     input  wire        clk,
@@ -15,7 +15,7 @@ module adc_word_assembler (
     input  wire [11:0] pattern,
     input  wire [47:0] lane_word,
     input  wire [3:0]  lane_word_valid,
-    input  wire [23:0] lane_word_end,
+    input  wire [31:0] lane_word_time,
     input  wire [3:0]  lane_locked,
     input  wire [3:0]  lane_lost_lock,
     output wire [47:0] sample_word,
@@ -33,10 +33,10 @@ module adc_word_assembler (
     localparam STATE_STOPPED = 2'd3;
 
     reg  [11:0] head_word [0:3];
-    reg  [5:0]  head_end [0:3];
+    reg  [7:0]  head_time [0:3];
     reg  [3:0]  head_valid;
     reg  [11:0] next_word [0:3];
-    reg  [5:0]  next_end [0:3];
+    reg  [7:0]  next_time [0:3];
     reg  [3:0]  next_valid;
     reg  [47:0] sample;
     reg         sample_pending;
@@ -50,7 +50,7 @@ module adc_word_assembler (
     reg  [3:0]  match;
     reg  [3:0]  stale;
     reg  [3:0]  late;
-    reg  [5:0]  offset;
+    reg  [7:0]  offset;
     wire        all_locked;
     wire        emit;
     wire [3:0]  head_equal;
@@ -62,18 +62,19 @@ module adc_word_assembler (
 
     assign all_locked = &lane_locked;
 
-    // Word grouping. With offset = end0 - end + 5 (mod 64), the lane's word
-    // belongs to lane 0's head word for 0..11, ended before it for 12..36 and
-    // after it for 37..63.
+    // Word grouping
+    // Times are in samples modulo 256, and words of one lane are about 48 samples apart.
+    // With offset = time - time0 + 24, the lane's word belongs to lane 0's head
+    // word for 0..47, ended after it for 48..151 and before it for 152..255.
     always @(*) begin
         match[0] = head_valid[0];
         stale[0] = 1'b0;
         late[0]  = 1'b0;
         for (c = 1; c < 4; c = c + 1) begin
-            offset   = head_end[0] - head_end[c] + 6'd5;
-            match[c] = head_valid[0] && head_valid[c] && offset < 6'd12;
-            stale[c] = head_valid[0] && head_valid[c] && offset >= 6'd12 && offset < 6'd37;
-            late[c]  = head_valid[0] && head_valid[c] && offset >= 6'd37;
+            offset   = head_time[c] - head_time[0] + 8'd24;
+            match[c] = head_valid[0] && head_valid[c] && offset < 8'd48;
+            late[c]  = head_valid[0] && head_valid[c] && offset >= 8'd48 && offset < 8'd152;
+            stale[c] = head_valid[0] && head_valid[c] && offset >= 8'd152;
         end
     end
 
@@ -93,9 +94,9 @@ module adc_word_assembler (
             next_valid <= 4'd0;
             for (c = 0; c < 4; c = c + 1) begin
                 head_word[c] <= 12'd0;
-                head_end[c]  <= 6'd0;
+                head_time[c] <= 8'd0;
                 next_word[c] <= 12'd0;
-                next_end[c]  <= 6'd0;
+                next_time[c] <= 8'd0;
             end
         end else if (hold || !all_locked) begin
             head_valid <= 4'd0;
@@ -107,22 +108,22 @@ module adc_word_assembler (
                     next_valid[c] <= next_valid[c] && lane_word_valid[c];
                     if (next_valid[c]) begin
                         head_word[c] <= next_word[c];
-                        head_end[c]  <= next_end[c];
+                        head_time[c] <= next_time[c];
                     end else begin
                         head_word[c] <= lane_word[12*c +: 12];
-                        head_end[c]  <= lane_word_end[6*c +: 6];
+                        head_time[c] <= lane_word_time[8*c +: 8];
                     end
                     next_word[c] <= lane_word[12*c +: 12];
-                    next_end[c]  <= lane_word_end[6*c +: 6];
+                    next_time[c] <= lane_word_time[8*c +: 8];
                 end else if (lane_word_valid[c]) begin
                     if (!head_valid[c]) begin
                         head_valid[c] <= 1'b1;
                         head_word[c]  <= lane_word[12*c +: 12];
-                        head_end[c]   <= lane_word_end[6*c +: 6];
+                        head_time[c]  <= lane_word_time[8*c +: 8];
                     end else begin
                         next_valid[c] <= 1'b1;
                         next_word[c]  <= lane_word[12*c +: 12];
-                        next_end[c]   <= lane_word_end[6*c +: 6];
+                        next_time[c]  <= lane_word_time[8*c +: 8];
                     end
                 end
             end
@@ -150,6 +151,9 @@ module adc_word_assembler (
     end
 
     // End of training and sample index
+    // An ADC takes part only if it is enabled from its end of training on. Its
+    // SRAM holds no words of the time it was disabled, so it rejoins only through
+    // a resync.
     assign lock_dropped = (|lane_lost_lock) || !all_locked;
     assign counting = state == STATE_FIRST || state == STATE_SYNCED;
     assign sample_differs = !(&sample_equal);
@@ -167,12 +171,12 @@ module adc_word_assembler (
             first_equal <= 4'd0;
         end else begin
             index_count <= index_next;
-            if (counting && lock_dropped) begin
+            if (counting && (lock_dropped || !enable)) begin
                 state <= STATE_STOPPED;
             end else if (advance) begin
                 case (state)
                     STATE_TRAIN: begin
-                        state       <= STATE_FIRST;
+                        state       <= enable ? STATE_FIRST : STATE_STOPPED;
                         first_equal <= sample_equal;
                     end
                     STATE_FIRST: begin

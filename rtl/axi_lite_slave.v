@@ -42,6 +42,11 @@ module axi_lite_slave (
   localparam OKAY   = 2'b00;
   localparam SLVERR = 2'b10;
 
+  // Clock gates open in scan shift and during reset. A register behind a gate is otherwise
+  // cleared in simulation only by a falling edge of the reset, and a reset that is low from
+  // power-on has none.
+  wire gate_open = scan_en | ~rst_n;
+
   reg [2:0] state;
 
   wire write_presented = s_axi_awvalid | s_axi_wvalid;
@@ -133,7 +138,7 @@ module axi_lite_slave (
   acq_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (accept),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (request_clk)
   );
 
@@ -158,7 +163,7 @@ module axi_lite_slave (
   acq_clock_gate u_rdata_gate (
     .clk         (clk),
     .enable      (read_done | (state == ACCEPT_READ)),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (rdata_clk)
   );
 

@@ -22,6 +22,11 @@ module channel_crossbar (
   localparam CHANNELS = 16 * BEATS;
   localparam ENTRIES = 16 * BEATS;
 
+  // Clock gates open in scan shift and during reset. A register behind a gate is otherwise
+  // cleared in simulation only by a falling edge of the reset, and a reset that is low from
+  // power-on has none.
+  wire gate_open = scan_en | ~rst_n;
+
   // Map copy, loaded at a set boundary
   wire beat_taken = beat_valid & beat_ready;
   wire set_boundary = (beat_taken & beat_last) | (~beat_taken & (beat == 2'd0));
@@ -42,7 +47,7 @@ module channel_crossbar (
   acq_clock_gate u_map_gate (
     .clk         (clk),
     .enable      (map_load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (map_clk)
   );
 

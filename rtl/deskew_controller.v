@@ -151,9 +151,42 @@ module deskew_controller (
     end
   end
 
+  // Engine state registers
+  reg  [1:0] state;
+  reg  [8:0] read_index;
+  reg  [1:0] credits;
+  reg  [2:0] holdoff;
+  reg        first_pending;
+
+  wire       stop = ~run | resync;
+
+  // Restart tracking
+  // After a stop the partitions' flags still describe the old capture for a few cycles. A start
+  // is judged only once every partition has shown no valid index and no overrun. Outside
+  // reading the read index is 0, so an overrun means that sample 0 has been overwritten and
+  // the start can't take place before the next stop.
+  reg restarted;
+  reg start_lost;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restarted <= 1'b0;
+      start_lost <= 1'b0;
+    end else if (stop) begin
+      restarted <= 1'b0;
+      start_lost <= 1'b0;
+    end else begin
+      if ((valid_q == 4'd0) & (overrun_q == 4'd0))
+        restarted <= 1'b1;
+      if (restarted & (state != READING) & (|overrun_q))
+        start_lost <= 1'b1;
+    end
+  end
+
   // Skew window check
+  // Without a least-advanced index the modular order is broken and the skew is meaningless.
   wire [8:0] skew = most_q - least_q;
-  wire       skew_ok = skew <= {1'b0, skew_window};
+  wire       skew_ok = limit_valid_q & (skew <= {1'b0, skew_window}) & ~start_lost;
   reg        start_ok_q;
   reg        skew_bad_q;
 
@@ -168,21 +201,14 @@ module deskew_controller (
   end
 
   // Engine decisions
-  reg  [1:0] state;
-  reg  [8:0] read_index;
-  reg  [1:0] credits;
-  reg  [2:0] holdoff;
-  reg        first_pending;
-
   wire [8:0] limit_distance = limit_q - read_index;
   wire       limit_ahead = limit_valid_q & (limit_distance != 9'd0) & ~limit_distance[8];
-  wire       stop = ~run | resync;
   wire       reading = state == READING;
   wire       overrun_move = reading & ~stop & (|overrun_q) & (holdoff == 3'd0);
   wire       slot_free = credits != 2'd0;
   wire       read_issue = reading & ~stop & ~overrun_move & slot_free & limit_ahead;
   wire       drained = (credits == SLOTS) & stream_empty;
-  wire       start = (state == WAIT_START) & run & ~resync & (holdoff == 3'd0) & start_ok_q;
+  wire       start = (state == WAIT_START) & run & ~resync & (holdoff == 3'd0) & restarted & start_ok_q;
 
   // Engine state
   always @(posedge clk or negedge rst_n) begin
@@ -282,13 +308,33 @@ module deskew_controller (
   assign status_wait_start = state == WAIT_START;
   assign status_reading = reading;
   assign status_draining = state == DRAINING;
-  assign status_skew_error = (state == WAIT_START) & skew_bad_q & (holdoff == 3'd0);
+  assign status_skew_error = (state == WAIT_START) & skew_bad_q & (holdoff == 3'd0) & restarted;
+
+  // Checks in simulation
+  // Registers start with any value, so the checks are judged only from the first edge after a
+  // reset has acted and ended.
+  reg reset_seen;
+  reg checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
 
   // Deskew bound
   // The limit register takes the least-advanced index of the edge-1 registers on every edge,
   // and the engine must use a limit ahead of its read index on the next edge whenever a slot is free.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       if (reading) begin
         for (k = 0; k < 4; k = k + 1) begin
           if (valid_q[k])

@@ -11,6 +11,7 @@ module lane_phase_tracker (
     input  wire [13:0] samples,
     output reg  [4:0]  bits,
     output reg  [2:0]  count,
+    output reg  [2:0]  position,
     output reg         tracking,
     output reg         lost
 );
@@ -137,6 +138,8 @@ module lane_phase_tracker (
     // Window index 0 is the previous cycle's last sample. Picks are four samples apart,
     // and the first pick of the next cycle moves by one for every whole-sample step of
     // the phase, which gives the five-sample or three-sample gap at a phase step.
+    // The window index of the first pick goes out with the bits, so that the gearbox
+    // can tell in which sample each bit was taken.
     wire [14:0] window = {samples, last_sample};
     wire        four_picks = (pick_start <= 3'd2);
     wire [2:0]  pick_base = four_picks ? pick_start + 3'd2 : pick_start - 3'd2;
@@ -159,14 +162,17 @@ module lane_phase_tracker (
             pick_start <= PICK_START_RESET;
             bits <= 5'd0;
             count <= 3'd0;
+            position <= 3'd0;
         end else if (hold) begin
             pick_start <= PICK_START_RESET;
             bits <= 5'd0;
             count <= 3'd0;
+            position <= 3'd0;
         end else begin
             pick_start <= pick_start_next;
             bits <= tracking ? {1'b0, picks} : 5'd0;
             count <= tracking ? {four_picks, ~four_picks, ~four_picks} : 3'd0;
+            position <= pick_start;
         end
     end
 

@@ -108,8 +108,30 @@ module partition_regs #(
         end
     end
 
+    // Checks in simulation
+    // Registers start with any value, so the checks are judged only from the first
+    // edge after a reset has acted and ended.
+    reg reset_seen;
+    reg checks_on;
+
+    initial begin
+        reset_seen = 1'b0;
+        checks_on = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+            checks_on <= 1'b0;
+        end else begin
+            checks_on <= reset_seen;
+        end
+    end
+
     always @(posedge clk) begin
-        assert (!(request && respond));
+        if (checks_on) begin
+            assert (!(request && respond));
+        end
     end
 
     // Register fields as read

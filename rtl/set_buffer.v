@@ -25,6 +25,11 @@ module set_buffer (
   localparam BEATS = `ACQ_LANES / 4;
   localparam [1:0] LAST_BEAT = BEATS[1:0] - 2'd1;
 
+  // Clock gates open in scan shift and during reset. A register behind a gate is otherwise
+  // cleared in simulation only by a falling edge of the reset, and a reset that is low from
+  // power-on has none.
+  wire gate_open = scan_en | ~rst_n;
+
   // Read return timing
   // Strobe at edge 3, partition command register 4, SRAM port register 5, SRAM edge 6,
   // partition read data register 7, slot write here at 8.
@@ -85,7 +90,7 @@ module set_buffer (
       acq_clock_gate u_slot_gate (
         .clk         (clk),
         .enable      (capture & write_slot[s]),
-        .test_enable (scan_en),
+        .test_enable (gate_open),
         .gated_clk   (slot_clk)
       );
 
@@ -118,9 +123,29 @@ module set_buffer (
   assign beat_user = (beat == 2'd0) & (|(slot_first & read_slot));
   assign credit_return = slot_done;
 
+  // Checks in simulation
+  // Registers start with any value, so the checks are judged only from the first edge after a
+  // reset has acted and ended.
+  reg reset_seen;
+  reg checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // Read return checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (rd_valid == {4{capture}});
       assert (!(capture && (slot_full & write_slot) != 3'd0));
     end

@@ -63,9 +63,29 @@ module sram_256x48 (
         .A_BIST_BM   ({48{1'b1}})
     );
 
+    // Checks in simulation
+    // Registers start with any value, so the checks are judged only from the first
+    // edge after a reset has acted and ended.
+    reg reset_seen;
+    reg checks_on;
+
+    initial begin
+        reset_seen = 1'b0;
+        checks_on = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+            checks_on <= 1'b0;
+        end else begin
+            checks_on <= reset_seen;
+        end
+    end
+
     // Idle window around A_BIST_EN
     always @(posedge clk) begin
-        if (quiet) begin
+        if (checks_on && quiet) begin
             assert (!sram_mem_enable && !sram_bist_mem_enable);
             assert (!mem_enable && !bist_mem_enable);
         end

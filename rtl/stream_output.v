@@ -18,6 +18,11 @@ module stream_output (
   output reg          set_done
 );
 
+  // Clock gates open in scan shift and during reset. A register behind a gate is otherwise
+  // cleared in simulation only by a falling edge of the reset, and a reset that is low from
+  // power-on has none.
+  wire gate_open = scan_en | ~rst_n;
+
   reg [191:0] skid_data;
   reg         skid_last;
   reg         skid_user;
@@ -53,7 +58,7 @@ module stream_output (
   acq_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (output_load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (output_clk)
   );
 
@@ -79,7 +84,7 @@ module stream_output (
   acq_clock_gate u_skid_gate (
     .clk         (clk),
     .enable      (skid_load),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (skid_clk)
   );
 

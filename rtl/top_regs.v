@@ -58,6 +58,11 @@ module top_regs (
   localparam [5:0] SET_COUNT   = 6'h07;
   localparam [5:0] XBAR_MAP    = 6'h10;
 
+  // Clock gates open in scan shift and during reset. A register behind a gate is otherwise
+  // cleared in simulation only by a falling edge of the reset, and a reset that is low from
+  // power-on has none.
+  wire gate_open = scan_en | ~rst_n;
+
   // Address decode
   wire [5:0] offset = access_address[5:0];
   wire       top_window = access_address[9:6] == 4'b0000;
@@ -139,14 +144,14 @@ module top_regs (
   acq_clock_gate u_margin_gate (
     .clk         (clk),
     .enable      (top_write & (offset == MARGIN) & access_wstrb[0]),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (margin_clk)
   );
 
   acq_clock_gate u_skew_gate (
     .clk         (clk),
     .enable      (top_write & (offset == SKEW_WINDOW) & access_wstrb[0]),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (skew_clk)
   );
 
@@ -175,7 +180,7 @@ module top_regs (
   acq_clock_gate u_lost_gate (
     .clk         (clk),
     .enable      (lost_write | lost_add),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (lost_clk)
   );
 
@@ -198,7 +203,7 @@ module top_regs (
   acq_clock_gate u_set_gate (
     .clk         (clk),
     .enable      (set_done),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (set_clk)
   );
 
@@ -221,7 +226,7 @@ module top_regs (
       acq_clock_gate u_entry_gate (
         .clk         (clk),
         .enable      (top_write & map_offset & (map_register == e / 4) & access_wstrb[e % 4]),
-        .test_enable (scan_en),
+        .test_enable (gate_open),
         .gated_clk   (entry_clk)
       );
 
@@ -281,7 +286,7 @@ module top_regs (
   acq_clock_gate u_bus_gate (
     .clk         (clk),
     .enable      (partition_access),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (bus_clk)
   );
 
@@ -309,7 +314,7 @@ module top_regs (
   acq_clock_gate u_rdata_gate (
     .clk         (clk),
     .enable      (waiting),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (rdata_clk)
   );
 
@@ -343,7 +348,7 @@ module top_regs (
   acq_clock_gate u_response_gate (
     .clk         (clk),
     .enable      (access_strobe | partition_done),
-    .test_enable (scan_en),
+    .test_enable (gate_open),
     .gated_clk   (response_clk)
   );
 
@@ -367,9 +372,29 @@ module top_regs (
     end
   end
 
+  // Checks in simulation
+  // Registers start with any value, so the checks are judged only from the first edge after a
+  // reset has acted and ended.
+  reg reset_seen;
+  reg checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // Register bus checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert ((ack_q & ~(4'd1 << waiting_partition)) == 4'd0 || !waiting);
       assert (!(ack_q != 4'd0 && !waiting));
       assert (!(access_strobe && waiting));
