@@ -18,7 +18,7 @@ help:
 
 test: ci
 
-ci: model-check signoff-bench ci-place
+ci: model-check signoff-bench signoff-early
 
 # Reference model and its committed vectors
 model-check:
@@ -32,3 +32,13 @@ signoff-bench:
 
 mutants:
 	$(SIGNOFF) run signoff/acq_top.toml --only mutants
+
+# Early sign-off: constraints of the partition placed by ci-place, and of the top's netlist
+signoff-early: ci-place top-netlist
+	$(SIGNOFF) run signoff/acq_partition.toml --early $(CI_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/acq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# The flow ends at placement so far, so there is no layout to sign off or hand over yet
+signoff views:
+	@echo "make $@: clock tree, routing and GDS are not scripted yet; the flow ends at placement" >&2
+	@exit 1

@@ -20,12 +20,16 @@ $(SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
 	grep -q 'max_capacitance  : "0.064"' $@
 
-PARTITION_WORK := $(BUILD_DIR)/acq_partition
+# Build folders of both levels. A build of another configuration takes a folder of its own
+# (WORK_ROOT) and names its copy of the RTL (PROJECT_RTL).
+WORK_ROOT ?= $(BUILD_DIR)
+
+PARTITION_WORK := $(WORK_ROOT)/acq_partition
 PARTITION_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_partition/config.mk WORK_HOME=$(PARTITION_WORK)/orfs
 PARTITION_RESULTS := $(PARTITION_WORK)/orfs/results/ihp-sg13g2/acq_partition/base
 PARTITION_VIEWS := $(PARTITION_WORK)/views
 
-TOP_WORK := $(BUILD_DIR)/acq_top
+TOP_WORK := $(WORK_ROOT)/acq_top
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_top/config.mk WORK_HOME=$(TOP_WORK)/orfs PARTITION_VIEWS=$(PARTITION_VIEWS)
 TOP_RESULTS := $(TOP_WORK)/orfs/results/ihp-sg13g2/acq_top/base
 
@@ -53,7 +57,7 @@ partition-place: partition-floorplan
 # Views of the placed partition for the top, rewritten when the placed partition is newer
 partition-abstract: partition-place
 	mkdir -p $(PARTITION_VIEWS)
-	for corner in fast typ slow; do \
+	for corner in fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C; do \
 	  if [ $(PARTITION_VIEWS)/acq_partition_$$corner.lib -nt $(PARTITION_RESULTS)/3_place.odb ]; then continue; fi; \
 	  ACQ_ODB=$(PARTITION_RESULTS)/3_place.odb ACQ_CORNER=$$corner ACQ_VIEWS=$(PARTITION_VIEWS) \
 	    ACQ_SDC=$(CURDIR)/constraints/acq_partition.flow.sdc SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
@@ -62,7 +66,7 @@ partition-abstract: partition-place
 
 # Top level
 # The top's netlist needs no partition views. Its database does, for the partition's size and pins.
-top-netlist:
+top-netlist: $(SRAM_LIBS)
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 
 top-synth: partition-abstract
@@ -100,7 +104,7 @@ check-floorplan: place
 # Continuous integration: the partition through global placement, in a folder of its own
 # Constraints, macros and supplies are checked on the global placement. The floorplan check needs
 # legal cell positions for its keep-outs, so it runs after detailed placement.
-CI_WORK := $(BUILD_DIR)/ci/acq_partition
+CI_WORK ?= $(BUILD_DIR)/ci/acq_partition
 CI_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_partition/config.mk WORK_HOME=$(CI_WORK)/orfs
 CI_RESULTS := $(CI_WORK)/orfs/results/ihp-sg13g2/acq_partition/base
 ci-place: $(SRAM_LIBS)
@@ -119,18 +123,19 @@ images: place
 	ACQ_ODB=$(TOP_RESULTS)/3_place.odb ACQ_IMAGE=$(TOP_WORK)/acq_top_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
 
-# Both levels' netlists at 8 lanes a partition, from a copy of the RTL with the header changed
+# Both levels at 8 lanes a partition, from a copy of the RTL with the header changed
 LANES8_WORK := $(BUILD_DIR)/lanes8
-synth-lanes8: $(SRAM_LIBS)
-	rm -rf $(LANES8_WORK)
+LANES8_RTL := $(LANES8_WORK)/rtl
+$(LANES8_RTL)/acq_config.vh: $(wildcard rtl/*.v rtl/*.vh)
+	rm -rf $(LANES8_RTL)
 	mkdir -p $(LANES8_WORK)
-	cp -r rtl $(LANES8_WORK)/rtl
-	sed -i 's/`define ACQ_LANES 12/`define ACQ_LANES 8/' $(LANES8_WORK)/rtl/acq_config.vh
-	grep -q '`define ACQ_LANES 8' $(LANES8_WORK)/rtl/acq_config.vh
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_partition/config.mk WORK_HOME=$(LANES8_WORK)/acq_partition \
-	  PROJECT_RTL=$(LANES8_WORK)/rtl $(LANES8_WORK)/acq_partition/results/ihp-sg13g2/acq_partition/base/1_2_yosys.v
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/acq_top/config.mk WORK_HOME=$(LANES8_WORK)/acq_top \
-	  PROJECT_RTL=$(LANES8_WORK)/rtl $(LANES8_WORK)/acq_top/results/ihp-sg13g2/acq_top/base/1_2_yosys.v
-	@for level in acq_partition acq_top; do \
-	  grep -m1 -B0 ' cells$$' $(LANES8_WORK)/$$level/reports/ihp-sg13g2/$$level/base/synth_stat.txt | sed "s/^/$$level at 8 lanes: /"; \
-	done
+	cp -r rtl $(LANES8_RTL)
+	sed -i 's/`define ACQ_LANES [0-9]*/`define ACQ_LANES 8/' $@
+	grep -q '`define ACQ_LANES 8' $@
+
+.PHONY: place-lanes8 ci-place-lanes8
+place-lanes8: $(LANES8_RTL)/acq_config.vh
+	$(MAKE) --no-print-directory place images WORK_ROOT=$(LANES8_WORK) PROJECT_RTL=$(LANES8_RTL)
+
+ci-place-lanes8: $(LANES8_RTL)/acq_config.vh
+	$(MAKE) --no-print-directory ci-place CI_WORK=$(LANES8_WORK)/ci/acq_partition PROJECT_RTL=$(LANES8_RTL)

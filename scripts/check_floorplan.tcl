@@ -34,8 +34,11 @@ foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
 # Targets of each level
 if {$level eq "acq_partition"} {
   set utilization_limit 53.0
+  # One SRAM for each ADC of four lanes, 14 sampler bits a lane
   set macro_master RM_IHPSG13_1P_256x48_c2_bm_bist
-  set macro_count 3
+  set lane_bits [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {lane_samples\[*}]]
+  set macro_count [expr {$lane_bits / 14 / 4}]
+  if {!$macro_count || $lane_bits % 56} { fail "$lane_bits sampler bits are no whole number of ADCs" }
   set keep_out 6.0
   set sides {lane_samples south pulser_in west pulser_out east}
   set supply_layers {Metal1 Metal4 Metal5 TopMetal1}

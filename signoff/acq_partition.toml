@@ -22,3 +22,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the power grid and chained after placement"
+
+# Port budgets, derived in the specification: every crossing to the top is one cycle from
+# register to register, with 60% of the period outside the partition, and the sampler lanes
+# add the top's port buffer to the top's own 2.9 ns.
+[[timing.port]]
+name = "lane_samples*"
+input_ns = [0.0, 3.96]
+driver = "sg13g2_buf_2"
+load_ff = 20
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.36]
+output_ns = [0.0, 4.36]
+driver = "sg13g2_buf_2"
+load_ff = 20

@@ -2,6 +2,9 @@ include = "signoff/acq_top.limits.toml"
 design = "designs/acq_top.json"
 patience = 4
 
+[vars]
+views = "build/acq_partition/views"
+
 [files]
 synth = "build/acq_top/orfs/results/ihp-sg13g2/acq_top/base/1_2_yosys.v"
 odb = "build/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.odb"
@@ -20,9 +23,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "acq_partition"
-lef = "build/acq_partition/views/acq_partition.lef"
-gds = "build/acq_partition/views/acq_partition.gds"
-lib = { slow = "build/acq_partition/views/acq_partition_slow.lib", fast = "build/acq_partition/views/acq_partition_fast.lib" }
+lef = "$views/acq_partition.lef"
+gds = "$views/acq_partition.gds"
+lib = { slow_1p08V_125C = "$views/acq_partition_slow_1p08V_125C.lib", fast_1p32V_m40C = "$views/acq_partition_fast_1p32V_m40C.lib", typ_1p20V_25C = "$views/acq_partition_typ_1p20V_25C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -43,3 +46,34 @@ scheme = "static"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["shift"]
 reason = "resets are held inactive while chains shift, and the synchronizers are bypassed in test mode"
+
+# Ports that the specification's limits leave to the project
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+modes = ["shift"]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+modes = ["func"]

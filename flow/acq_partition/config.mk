@@ -8,10 +8,10 @@ ifeq ($(origin PROJECT_DIR), undefined)
 endif
 export PROJECT_FLOW = $(PROJECT_DIR)/flow
 export NUM_CORES ?= 4
+export PROJECT_RTL ?= $(PROJECT_DIR)/rtl
 include $(PROJECT_FLOW)/outline.mk
 
 # Synthesis
-export PROJECT_RTL ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_RTL)/*.v))
 export VERILOG_INCLUDE_DIRS = $(PROJECT_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/acq_partition.flow.sdc

@@ -1,13 +1,11 @@
 # SRAM placement
 source $::env(PROJECT_FLOW)/acq_partition/plan.tcl
 
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SRAM)} { lappend srams [$inst getName] }
-}
-set srams [lsort -dictionary $srams]
-if {[llength $srams] != 3} {
-  utl::error FLW 910 "Expected 3 SRAMs in the column, found [llength $srams]."
+# One SRAM for each ADC of four lanes, 14 sampler bits a lane
+set lane_bits [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {lane_samples\[*}]]
+set adcs [expr {$lane_bits / 14 / 4}]
+if {[llength $srams] != $adcs || $adcs == 0} {
+  utl::error FLW 910 "Expected $adcs SRAMs in the column for $lane_bits lane bits, found [llength $srams]."
 }
 
 # ADC 0's SRAM lowest, nearest the lanes

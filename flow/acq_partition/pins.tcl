@@ -37,7 +37,7 @@ proc place_along {edge pins from to layers} {
 }
 
 # Sampler lanes, south
-# Each lane's 14 pins sit at the centre of its twelfth of the width, under the lane's logic.
+# Each lane's 14 pins sit at the centre of its share of the width, under the lane's logic.
 set lane_pins [ports_named lane_samples]
 set lanes [expr {[llength $lane_pins] / 14}]
 set lane_width [expr {($core_ux - $core_lx) / $lanes}]
@@ -65,15 +65,18 @@ place_pin -pin_name core_clk -layer Metal4 -location [list [expr {round($column_
 
 # North bands beside the SRAM column
 # The column blocks Metal1 to Metal4, so the pins to the top stand over the side bands. The register
-# bus, control and test ports take the west band, the write index and read ports the east band.
+# bus, control and test ports take the west band, the write index and read ports the east band, and
+# the read data is shared out half to each.
+set read_data [ports_named rd_data]
+set read_half [expr {[llength $read_data] / 2}]
 set west_band [concat \
   [ports_named {scan_in scan_out scan_en test_mode rst_n cap_run cap_resync}] \
   [ports_named {reg_req reg_write reg_addr reg_wstrb reg_wdata reg_ack reg_rdata}] \
-  [lrange [ports_named rd_data] 0 47]]
+  [lrange $read_data 0 [expr {$read_half - 1}]]]
 set east_band [concat \
   [ports_named {wr_index wr_index_max wr_valid wr_all_synced overrun adc_fault}] \
   [ports_named {rd_strobe rd_index rd_valid}] \
-  [lrange [ports_named rd_data] 48 end]]
+  [lrange $read_data $read_half end]]
 place_along north $west_band [expr {$core_lx + 10.0}] [expr {$sram_x - 20.0}] {Metal2 Metal4}
 place_along north $east_band [expr {$sram_x + $sram_width + 20.0}] [expr {$core_ux - 10.0}] {Metal2 Metal4}
 

@@ -1,5 +1,5 @@
 # Partition plan: SRAM column and lane region
-# The three SRAMs stand in a column at the north centre, pins facing south. Their top edges sit
+# The SRAMs, one an ADC, stand in a column at the north centre, pins facing south. Their top edges sit
 # 0.8 um above a multiple of 6.9 um, where macro channels have routed cleanly before, and about
 # 60 um of channel lies between them for each SRAM's port and read data registers.
 set block [ord::get_db_block]
@@ -13,6 +13,13 @@ set die [$block getDieArea]
 set die_ux [expr {[$die xMax] / double($dbu)}]
 set die_uy [expr {[$die yMax] / double($dbu)}]
 
+# SRAMs of the netlist, ADC 0's first
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM)} { lappend srams [$inst getName] }
+}
+set srams [lsort -dictionary $srams]
+
 set sram_master [[ord::get_db] findMaster $::env(SRAM)]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
@@ -23,7 +30,7 @@ set sram_grid_offset 0.8
 set sram_x [expr {round((($core_lx + $core_ux) / 2 - $sram_width / 2) / 0.48) * 0.48}]
 set sram_y {}
 set top_limit $core_uy
-for {set level 0} {$level < 3} {incr level} {
+foreach sram $srams {
   set top_edge [expr {floor(($top_limit - $sram_grid_offset) / $sram_grid) * $sram_grid + $sram_grid_offset}]
   set bottom [expr {round(($top_edge - $sram_height) * 1000) / 1000.0}]
   set sram_y [linsert $sram_y 0 $bottom]

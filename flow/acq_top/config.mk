@@ -8,12 +8,12 @@ ifeq ($(origin PROJECT_DIR), undefined)
 endif
 export PROJECT_FLOW = $(PROJECT_DIR)/flow
 export NUM_CORES ?= 4
+export PROJECT_RTL ?= $(PROJECT_DIR)/rtl
 include $(PROJECT_FLOW)/outline.mk
 
 # Synthesis
 # The partition is hardened on its own, so the top reads it as a black box and, from the
 # floorplan on, as the placed partition's abstract.
-export PROJECT_RTL ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_RTL)/*.v))
 export VERILOG_INCLUDE_DIRS = $(PROJECT_RTL)
 export SYNTH_BLACKBOXES = acq_partition
@@ -29,8 +29,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 export CORNERS = slow fast
 export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/acq_partition/views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/acq_partition.lef
-export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/acq_partition_slow.lib
-export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/acq_partition_fast.lib
+export ADDITIONAL_SLOW_LIBS = $(PARTITION_VIEWS)/acq_partition_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/acq_partition_fast_1p32V_m40C.lib
 
 # Floorplan
 # Four partitions in a row with plain channels, the top's own logic in a strip along the north
@@ -52,9 +52,11 @@ export PDN_TCL = $(PROJECT_FLOW)/acq_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_FLOW)/acq_top/taps.tcl
 
 # Placement
+# Routability-driven placement inflated the strip's cells by 187% around the crossbar and pushed
+# flops into the side margins, where detailed placement then failed (DPL-0036).
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/common/connect_supplies.tcl
 

@@ -76,16 +76,16 @@ foreach port [ports_named pulser_out] {
 }
 
 # North edge
-# The stream sits at the centre above the crossbar, in two halves on either side of the clocks.
-# The AXI slave and the resets lie west of centre, the test ports east of it.
+# The stream sits at the centre above the crossbar, in two halves on either side of the clocks
+# and resets. The core reset's synchronizer then stands beside the set buffer, the largest load of
+# its tree. The AXI slave lies west of centre, the test ports east of it.
 set centre [expr {$die_ux / 2}]
 set stream [ports_named {out_tdata out_tvalid out_tready out_tlast out_tuser}]
 set half [expr {[llength $stream] / 2}]
 place_north [lrange $stream 0 [expr {$half - 1}]] [expr {$centre - 320.0}] [expr {$centre - 20.0}]
-place_north {core_clk axi_clk} [expr {$centre - 5.0}] [expr {$centre + 5.0}]
+place_north {rst_axi_n core_clk axi_clk rst_core_n} [expr {$centre - 10.0}] [expr {$centre + 10.0}]
 place_north [lrange $stream $half end] [expr {$centre + 20.0}] [expr {$centre + 320.0}]
-place_north [concat [ports_named {rst_core_n rst_axi_n}] [ports_named s_axi_.*]] \
-  [expr {$centre - 900.0}] [expr {$centre - 400.0}]
+place_north [ports_named s_axi_.*] [expr {$centre - 900.0}] [expr {$centre - 400.0}]
 place_north [ports_named {test_mode scan_en scan_in scan_out}] [expr {$centre + 400.0}] [expr {$centre + 900.0}]
 
 # Every port placed

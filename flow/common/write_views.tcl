@@ -4,10 +4,11 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(ACQ_CORNER)
 set sram_lib_dir $::env(SRAM_LIB_DIR)
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C. The view takes the cells' name.
 switch $corner {
-  slow { set cell_lib sg13g2_stdcell_slow_1p08V_125C.lib; set sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib }
-  typ { set cell_lib sg13g2_stdcell_typ_1p20V_25C.lib; set sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib }
-  fast { set cell_lib sg13g2_stdcell_fast_1p32V_m40C.lib; set sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib }
+  slow_1p08V_125C { set cell_lib sg13g2_stdcell_slow_1p08V_125C.lib; set sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib }
+  typ_1p20V_25C { set cell_lib sg13g2_stdcell_typ_1p20V_25C.lib; set sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib }
+  fast_1p32V_m40C { set cell_lib sg13g2_stdcell_fast_1p32V_m40C.lib; set sram_lib RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib }
   default { error "Unknown corner $corner" }
 }
 read_liberty $platform/lib/$cell_lib
@@ -30,6 +31,6 @@ set_clock_latency -source 0 [all_clocks]
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$corner $::env(ACQ_VIEWS)/${design}_$corner.lib
 puts "Wrote ${design}_$corner.lib"
-if {$corner eq "slow"} {
+if {$corner eq "slow_1p08V_125C"} {
   write_abstract_lef -bloat_occupied_layers $::env(ACQ_VIEWS)/$design.lef
 }
