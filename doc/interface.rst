@@ -309,8 +309,10 @@ The read limit is the least-advanced index of the partitions with ``wr_valid``, 
 by 1 to 255 (modulo 512) and the set buffer has a free slot. A read reads the same index
 in all twelve SRAMs. From a change of a partition's ``wr_index`` to the SRAM edge of the
 first read that uses it takes at most 6 ``core_clk`` cycles while the set buffer has a
-free slot. The set buffer holds three sets, so a backlog drains at one set every 3
-cycles.
+free slot. The set buffer holds three sets, and a credit returns 6 + lanes/4 cycles after
+its read is issued (9 cycles at 12 lanes, 8 at 8 lanes). A backlog therefore drains at one set
+every max(lanes/4, (6 + lanes/4)/3) cycles, which is 3 cycles at 12 lanes and 8/3 = 2.67
+cycles at 8 lanes.
 
 Overrun
 ~~~~~~~
@@ -352,7 +354,8 @@ word aligned. ``s_axi_wstrb`` selects the bytes that a write changes. Reads of u
 return 0. Writes to read-only registers are ignored with OKAY.
 
 Addresses 0x000 to 0x0FC hold the top's registers and 0x400 to 0x7FC the four partitions'.
-SLVERR is returned for an address that no register occupies, for any access to a core
+SLVERR is returned for an address that no register occupies, for an address that is not
+word aligned (read data 0, and a write changes nothing), for any access to a core
 register while the core is in reset, and for a write of 1 to ``MBIST_CTRL.START`` or
 ``TA_CTRL.GO`` of any partition while capture is not idle. Capture is idle when
 ``CTRL.RUN`` is 0 and the drain has finished (``STATUS.IDLE`` is 1). A refused write

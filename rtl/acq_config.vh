@@ -2,6 +2,6 @@
 `ifndef ACQ_CONFIG_VH
 `define ACQ_CONFIG_VH
 
-`define ACQ_LANES 12
+`define ACQ_LANES 8
 
 `endif

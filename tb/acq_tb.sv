@@ -1,11 +1,22 @@
 `timescale 1ns/1ps
+`include "acq_config.vh"
 
 // Self-checking top-level testbench of acq_top
 module acq_tb;
 
-  localparam int CHANNELS = 48;
-  localparam int ADCS = 12;
+  // Sizes from the lanes per partition
+  localparam int LANES = `ACQ_LANES;
   localparam int PARTITIONS = 4;
+  localparam int CHANNELS = PARTITIONS * LANES;
+  localparam int ADCS = CHANNELS / 4;
+  localparam int PARTITION_ADCS = LANES / 4;
+  localparam int BEATS = LANES / 4;
+  localparam int ENTRIES = 16 * BEATS;
+  localparam int MAP_REGISTERS = ENTRIES / 4;
+  localparam logic [31:0] ALL_ADCS = (32'd1 << PARTITION_ADCS) - 32'd1;
+  localparam logic [31:0] ALL_LANES = (32'd1 << LANES) - 32'd1;
+  localparam logic [31:0] ADC_FLAGS = ALL_ADCS | (ALL_ADCS << 4) | (ALL_ADCS << 8);
+  localparam logic [31:0] ADC_FLAGS_OVERRUN = ADC_FLAGS | (ALL_ADCS << 12);
   localparam int DEPTH = 16384;
   localparam int DEPTH_MASK = DEPTH - 1;
   localparam int EPOCH_STRIDE = 4096;
@@ -52,16 +63,13 @@ module acq_tb;
   localparam logic [11:0] TA_RDATA_LO = 12'h3C;
   localparam logic [11:0] TA_RDATA_HI = 12'h40;
 
-  localparam string CASE_WORDS = "tests/cases/workload_words.hex";
-  localparam string CASE_MAP = "tests/cases/workload_map.hex";
-  localparam string CASE_EXPECTED = "tests/cases/workload_expected.hex";
 
   // Ports
   logic core_clk;
   logic axi_clk;
   logic rst_core_n;
   logic rst_axi_n;
-  logic [671:0] lane_samples;
+  logic [14 * CHANNELS - 1:0] lane_samples;
   wire [191:0] out_tdata;
   wire out_tvalid;
   logic out_tready;
@@ -267,7 +275,7 @@ module acq_tb;
   endfunction
 
   always @(posedge core_clk) begin : lane_generator
-    logic [671:0] next;
+    logic [14 * CHANNELS - 1:0] next;
 
     // Training and release of all ADCs
     if (generator_train_request) begin
@@ -350,10 +358,10 @@ module acq_tb;
   end
 
   // Scoreboard state
-  logic [5:0] map_states [MAX_MAPS][48];
+  logic [5:0] map_states [MAX_MAPS][ENTRIES];
   int map_count = 1;
   int map_current = 0;
-  logic [5:0] map_shadow [48];
+  logic [5:0] map_shadow [ENTRIES];
   int sb_base [ADCS];
   int sb_mode [ADCS];
   int pend_base [ADCS];
@@ -373,8 +381,8 @@ module acq_tb;
   bit core_quiet = 0;
   int core_low_edges = 0;
   longint set_done_cycle [SET_HISTORY];
-  logic [191:0] beat_data [3];
-  bit beat_user [3];
+  logic [191:0] beat_data [BEATS];
+  bit beat_user [BEATS];
   int beat_count = 0;
   bit held_valid = 0;
   logic [191:0] held_data;
@@ -384,9 +392,9 @@ module acq_tb;
   int adc_zeroed [ADCS];
 
   // Workload case files
-  logic [575:0] case_words [MAX_FILE_SAMPLES];
-  logic [7:0] case_map [48];
-  logic [191:0] case_expected [3 * MAX_FILE_SAMPLES];
+  logic [12 * CHANNELS - 1:0] case_words [MAX_FILE_SAMPLES];
+  logic [7:0] case_map [ENTRIES];
+  logic [191:0] case_expected [BEATS * MAX_FILE_SAMPLES];
   int case_samples = 0;
   int case_expected_sets = 0;
   bit case_compare = 0;
@@ -416,7 +424,7 @@ module acq_tb;
       seen_zero[adc] = 0;
       adc_zeroed[adc] = 0;
     end
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BEATS; b++) begin
       for (int s = 0; s < 16; s++) begin
         int entry;
         logic [11:0] got;
@@ -473,8 +481,8 @@ module acq_tb;
     sets_checked++;
     checks++;
     if (case_compare && index < case_expected_sets) begin
-      for (int b = 0; b < 3; b++)
-        if (beat_data[b] != case_expected[3 * index + b])
+      for (int b = 0; b < BEATS; b++)
+        if (beat_data[b] != case_expected[BEATS * index + b])
           fail($sformatf("set %0d beat %0d differs from the reference model's expected beat", index, b));
       case_compared++;
     end
@@ -579,14 +587,14 @@ module acq_tb;
     if (core_reset_seen && out_tvalid && out_tready && !core_quiet) begin
       if (out_tuser && beat_count != 0)
         fail($sformatf("out_tuser on beat %0d of a set", beat_count));
-      if (out_tlast != (beat_count == 2)) begin
+      if (out_tlast != (beat_count == BEATS - 1)) begin
         fail($sformatf("out_tlast is %0d on beat %0d", out_tlast, beat_count));
-        beat_count = out_tlast ? 2 : beat_count;
+        beat_count = out_tlast ? BEATS - 1 : beat_count;
       end
       beat_data[beat_count] = out_tdata;
       beat_user[beat_count] = out_tuser;
       beat_count++;
-      if (beat_count == 3) begin
+      if (beat_count == BEATS) begin
         beat_count = 0;
         check_set();
       end
@@ -606,7 +614,7 @@ module acq_tb;
         sets_since_reset = 0;
         map_count = 1;
         map_current = 0;
-        for (int e = 0; e < 48; e++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
           map_states[0][e] = 6'(e);
           map_shadow[e] = 6'(e);
         end
@@ -618,12 +626,12 @@ module acq_tb;
   task automatic push_map_state();
     if (map_count == MAX_MAPS) begin
       for (int m = map_current; m < map_count; m++)
-        for (int e = 0; e < 48; e++)
+        for (int e = 0; e < ENTRIES; e++)
           map_states[m - map_current][e] = map_states[m][e];
       map_count -= map_current;
       map_current = 0;
     end
-    for (int e = 0; e < 48; e++)
+    for (int e = 0; e < ENTRIES; e++)
       map_states[map_count][e] = map_shadow[e];
     map_count++;
   endtask
@@ -977,16 +985,16 @@ module acq_tb;
     reg_write(REG_XBAR_MAP + 12'(4 * register), value, OKAY, strobe);
   endtask
 
-  task automatic map_write_all(logic [5:0] entries [48]);
-    for (int r = 0; r < 12; r++)
+  task automatic map_write_all(logic [5:0] entries [ENTRIES]);
+    for (int r = 0; r < MAP_REGISTERS; r++)
       map_write(r, {2'b00, entries[4 * r + 3], 2'b00, entries[4 * r + 2], 2'b00, entries[4 * r + 1], 2'b00,
                     entries[4 * r]});
   endtask
 
-  task automatic random_permutation(output logic [5:0] entries [48]);
-    for (int e = 0; e < 48; e++)
+  task automatic random_permutation(output logic [5:0] entries [ENTRIES]);
+    for (int e = 0; e < ENTRIES; e++)
       entries[e] = 6'(e);
-    for (int e = 47; e > 0; e--) begin
+    for (int e = ENTRIES - 1; e > 0; e--) begin
       int other;
       logic [5:0] held;
       other = random_range(0, e);
@@ -1044,18 +1052,18 @@ module acq_tb;
   // Capture control
   //--------------------------------------------------------------------------
 
-  logic [2:0] enable_shadow [PARTITIONS];
+  logic [PARTITION_ADCS - 1:0] enable_shadow [PARTITIONS];
   bit adc_dead [ADCS];
   int lock_cycles = 0;
 
   task automatic plan_modes();
     for (int adc = 0; adc < ADCS; adc++)
-      planned_mode[adc] = (enable_shadow[adc / 3][adc % 3] && !adc_dead[adc]) ? MODE_DATA : MODE_ZERO;
+      planned_mode[adc] = (enable_shadow[adc / PARTITION_ADCS][adc % PARTITION_ADCS] && !adc_dead[adc]) ? MODE_DATA : MODE_ZERO;
   endtask
 
-  task automatic set_enable(int partition, logic [2:0] enable);
+  task automatic set_enable(int partition, logic [PARTITION_ADCS - 1:0] enable);
     enable_shadow[partition] = enable;
-    reg_write(part_reg(partition, ADC_ENABLE), {29'b0, enable});
+    reg_write(part_reg(partition, ADC_ENABLE), 32'(enable));
   endtask
 
   task automatic retrain();
@@ -1084,12 +1092,12 @@ module acq_tb;
     longint start;
     start = cycle;
     for (int p = 0; p < PARTITIONS; p++) begin
-      logic [11:0] mask;
+      logic [LANES - 1:0] mask;
       logic [31:0] data;
-      mask = 12'h000;
-      for (int j = 0; j < 12; j++)
-        mask[j] = !lane_no_lock[12 * p + j] && enable_shadow[p][j / 4];
-      poll(part_reg(p, LANE_LOCKED), {20'b0, mask}, {20'b0, mask}, timeout_cycles, "LANE_LOCKED", data);
+      mask = '0;
+      for (int j = 0; j < LANES; j++)
+        mask[j] = !lane_no_lock[LANES * p + j] && enable_shadow[p][j / 4];
+      poll(part_reg(p, LANE_LOCKED), 32'(mask), 32'(mask), timeout_cycles, "LANE_LOCKED", data);
     end
     lock_cycles = int'(cycle - start);
   endtask
@@ -1187,11 +1195,11 @@ module acq_tb;
     reg_check(REG_SKEW_WINDOW, 32'd16, 32'hFFFFFFFF, "SKEW_WINDOW");
     reg_check(REG_LOST_SETS, 32'h0, 32'hFFFFFFFF, "LOST_SETS");
     reg_check(REG_SET_COUNT, 32'h0, 32'hFFFFFFFF, "SET_COUNT");
-    for (int r = 0; r < 12; r++)
+    for (int r = 0; r < MAP_REGISTERS; r++)
       reg_check(REG_XBAR_MAP + 12'(4 * r), {8'(4 * r + 3), 8'(4 * r + 2), 8'(4 * r + 1), 8'(4 * r)}, 32'hFFFFFFFF,
                 $sformatf("XBAR_MAP%0d", r));
     for (int p = 0; p < PARTITIONS; p++) begin
-      reg_check(part_reg(p, ADC_ENABLE), 32'h7, 32'hFFFFFFFF, "ADC_ENABLE");
+      reg_check(part_reg(p, ADC_ENABLE), ALL_ADCS, 32'hFFFFFFFF, "ADC_ENABLE");
       reg_check(part_reg(p, FRAME_PATTERN), 32'hFC0, 32'hFFFFFFFF, "FRAME_PATTERN");
       reg_check(part_reg(p, LOCK_COUNT), 32'h4, 32'hFFFFFFFF, "LOCK_COUNT");
       reg_check(part_reg(p, ADC_STATUS), 32'h0, 32'hFFFFFFFF, "ADC_STATUS");
@@ -1206,7 +1214,7 @@ module acq_tb;
   // Bench shadows after a core reset
   task automatic forget_configuration();
     for (int p = 0; p < PARTITIONS; p++)
-      enable_shadow[p] = 3'b111;
+      enable_shadow[p] = '1;
     for (int adc = 0; adc < ADCS; adc++)
       adc_pattern[adc] = 12'hFC0;
   endtask
@@ -1230,37 +1238,78 @@ module acq_tb;
   // Runs
   //--------------------------------------------------------------------------
 
+  // Case files of the model for this number of lanes
+  function automatic string case_file(string kind);
+    return $sformatf("tests/cases/workload_l%0d_%s.hex", LANES, kind);
+  endfunction
+
+  // Data lines of a case file, each with exactly the given number of hex digits
+  function automatic int case_lines(string name, int digits);
+    int file;
+    string line;
+    int count;
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      fail({"cannot read ", name});
+      return -1;
+    end
+    count = 0;
+    while ($fgets(line, file) > 0) begin
+      int length;
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      length = line.len();
+      while (length > 0 && (line.getc(length - 1) == "\n" || line.getc(length - 1) == "\r" || line.getc(length - 1) == " "))
+        length--;
+      if (length == 0)
+        continue;
+      if (length != digits) begin
+        fail($sformatf("%s line %0d holds %0d hex digits, %0d expected", name, count + 1, length, digits));
+        $fclose(file);
+        return -1;
+      end
+      count++;
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
   task automatic load_cases();
     int file;
     string line;
+    string words_file;
+    string map_file;
+    string expected_file;
     int lines;
-    file = $fopen(CASE_WORDS, "r");
-    if (file == 0) begin
-      fail({"cannot read ", CASE_WORDS});
+    words_file = case_file("words");
+    map_file = case_file("map");
+    expected_file = case_file("expected");
+
+    // Sizes of the three files
+    case_samples = case_lines(words_file, 3 * CHANNELS);
+    if (case_samples <= 0 || case_samples > MAX_FILE_SAMPLES) begin
+      fail($sformatf("%s holds %0d samples", words_file, case_samples));
       return;
     end
-    lines = 0;
-    while ($fgets(line, file) > 0) begin
-      if (line.len() >= 2 && line.substr(0, 1) == "//")
-        continue;
-      if (line.len() >= 144)
-        lines++;
-    end
-    $fclose(file);
-    case_samples = lines;
-    if (case_samples == 0 || case_samples > MAX_FILE_SAMPLES) begin
-      fail($sformatf("%s holds %0d samples", CASE_WORDS, case_samples));
+    lines = case_lines(map_file, 2);
+    if (lines != ENTRIES) begin
+      fail($sformatf("%s holds %0d map entries, %0d expected", map_file, lines, ENTRIES));
       return;
     end
-    $readmemh(CASE_WORDS, case_words, 0, case_samples - 1);
-    $readmemh(CASE_MAP, case_map);
-    $readmemh(CASE_EXPECTED, case_expected, 0, 3 * case_samples - 1);
+    lines = case_lines(expected_file, 192 / 4);
+    if (lines != BEATS * case_samples) begin
+      fail($sformatf("%s holds %0d beats, %0d expected", expected_file, lines, BEATS * case_samples));
+      return;
+    end
+    $readmemh(words_file, case_words, 0, case_samples - 1);
+    $readmemh(map_file, case_map);
+    $readmemh(expected_file, case_expected, 0, BEATS * case_samples - 1);
     case_expected_sets = case_samples;
 
     // Rate and lane delays from the header of the expected beats
-    file = $fopen(CASE_EXPECTED, "r");
+    file = $fopen(expected_file, "r");
     if (file == 0) begin
-      fail({"cannot read ", CASE_EXPECTED});
+      fail({"cannot read ", expected_file});
       return;
     end
     begin
@@ -1288,40 +1337,43 @@ module acq_tb;
             break;
         if (at + 11 <= line.len()) begin
           int position;
-          int lane;
+          int count;
           while (at < line.len() && line.getc(at) != ":")
             at++;
           position = at + 1;
-          lane = 0;
-          while (lane < CHANNELS && position < line.len()) begin
+          count = 0;
+          while (position < line.len()) begin
             int last;
             while (position < line.len() && line.getc(position) == " ")
               position++;
             last = position;
-            while (last < line.len() && line.getc(last) != " " && line.getc(last) != "\n")
+            while (last < line.len() && line.getc(last) != " " && line.getc(last) != "\n" && line.getc(last) != "\r")
               last++;
-            if (last > position) begin
-              case_delays[lane] = line.substr(position, last - 1).atoreal();
-              lane++;
-            end
+            if (last == position)
+              break;
+            if (count < CHANNELS)
+              case_delays[count] = line.substr(position, last - 1).atoreal();
+            count++;
             position = last;
           end
-          found_delays = (lane == CHANNELS);
+          found_delays = (count == CHANNELS);
+          if (count != CHANNELS)
+            fail($sformatf("%s gives %0d lane delays for %0d lanes", expected_file, count, CHANNELS));
         end
       end
       $fclose(file);
       if (!found_ppm || !found_delays)
-        fail({"cannot read the rate or the lane delays from ", CASE_EXPECTED});
+        fail({"cannot read the rate or the lane delays from ", expected_file});
     end
-    for (int e = 0; e < 48; e++)
+    for (int e = 0; e < ENTRIES; e++)
       if (case_map[e] > 8'd63)
-        fail($sformatf("%s entry %0d is %h", CASE_MAP, e, case_map[e]));
-    note($sformatf("reference cases: %0d samples, %.1f ppm", case_samples, case_ppm));
+        fail($sformatf("%s entry %0d is %h", map_file, e, case_map[e]));
+    note($sformatf("reference cases for %0d lanes: %0d samples, %.1f ppm", CHANNELS, case_samples, case_ppm));
   endtask
 
   // Workload: all lanes locked on noise-like data, full permuted map, then a stall and a drain
   task automatic run_workload();
-    logic [5:0] entries [48];
+    logic [5:0] entries [ENTRIES];
     int stall_end;
     real set_cycles;
     int measure_sets;
@@ -1339,16 +1391,16 @@ module acq_tb;
     set_lane_delays();
 
     // Bench expectation against the model's beats
-    for (int e = 0; e < 48; e++)
+    for (int e = 0; e < ENTRIES; e++)
       entries[e] = case_map[e][5:0];
     for (int n = 0; n < case_samples; n++)
-      for (int b = 0; b < 3; b++)
+      for (int b = 0; b < BEATS; b++)
         for (int s = 0; s < 16; s++) begin
           int entry;
           logic [11:0] want;
           entry = entries[16 * b + s];
           want = (entry >= CHANNELS) ? 12'h000 : words[entry][n];
-          if (case_expected[3 * n + b][12 * s +: 12] != want) begin
+          if (case_expected[BEATS * n + b][12 * s +: 12] != want) begin
             fail($sformatf("reference model's set %0d beat %0d slot %0d differs from its own words", n, b, s));
             return;
           end
@@ -1360,7 +1412,7 @@ module acq_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 95;
     start_capture(2, 0);
-    note($sformatf("all 48 lanes locked %0d cycles after CTRL.RUN", lock_cycles));
+    note($sformatf("all %0d lanes locked %0d cycles after CTRL.RUN", CHANNELS, lock_cycles));
     wait_sets(150);
 
     // Stall, then drain at full rate
@@ -1376,7 +1428,7 @@ module acq_tb;
       set_cycles = real'(set_done_cycle[(stall_end + 1 + measure_sets) % SET_HISTORY] -
                          set_done_cycle[(stall_end + 1) % SET_HISTORY]) / measure_sets;
       $display("FIGURE set_cycles %.3f", set_cycles);
-      if (set_cycles > 3.0)
+      if (set_cycles > real'(BEATS))
         fail($sformatf("drain took %.3f cycles per set", set_cycles));
     end
 
@@ -1392,7 +1444,7 @@ module acq_tb;
 
   // Resets alone and together in mid-traffic, with an access right after each
   task automatic run_reset_traffic();
-    logic [5:0] entries [48];
+    logic [5:0] entries [ENTRIES];
     logic [31:0] data;
     logic [1:0] response;
     bit aborted;
@@ -1446,8 +1498,8 @@ module acq_tb;
     // Both resets together at their minimum lengths from a random state
     note("both resets together from a random state");
     random_permutation(entries);
-    for (int e = 0; e < 48; e += 7)
-      entries[e] = 6'(random_range(48, 63));
+    for (int e = 0; e < ENTRIES; e += 7)
+      entries[e] = 6'(random_range(ENTRIES, 63));
     map_write_all(entries);
     reg_write(REG_MARGIN, 32'(random_range(2, 9)));
     reg_write(REG_LOST_SETS, random32());
@@ -1503,7 +1555,7 @@ module acq_tb;
       reg_write(REG_LOST_SETS, old_value);
       reg_write(REG_MARGIN, 32'd7);
       if (operation == 1) begin
-        ta_write_word(partition, d % 3, d, old_word);
+        ta_write_word(partition, d % PARTITION_ADCS, d, old_word);
         reg_write(part_reg(partition, TA_WDATA_LO), new_word[31:0]);
         reg_write(part_reg(partition, TA_WDATA_HI), {16'b0, new_word[47:32]});
       end
@@ -1516,7 +1568,8 @@ module acq_tb;
           if (operation == 0)
             bus_write(REG_LOST_SETS, new_value, 4'hF, response, aborted);
           else if (operation == 1)
-            bus_write(part_reg(partition, TA_CTRL), 32'h0001_1000 | ((d % 3) << 8) | d, 4'hF, response, aborted);
+            bus_write(part_reg(partition, TA_CTRL), 32'h0001_1000 | ((d % PARTITION_ADCS) << 8) | d, 4'hF, response,
+                      aborted);
           else
             bus_read(REG_MARGIN, data, response, aborted, 0, edges);
           outcome_answered[d] = !aborted;
@@ -1565,7 +1618,7 @@ module acq_tb;
       end
       if (operation == 1) begin
         logic [47:0] word;
-        ta_read_word(partition, d % 3, d, word);
+        ta_read_word(partition, d % PARTITION_ADCS, d, word);
         if (word == new_word)
           outcome_effect[d] = 1;
         else if (word == old_word)
@@ -1663,7 +1716,7 @@ module acq_tb;
       note($sformatf("backlog drained %0d cycles after the stall", cycle - start));
     end
     for (int p = 0; p < PARTITIONS; p++)
-      reg_check(part_reg(p, ADC_STATUS), 32'h0, 32'h7000, "ADC_STATUS overrun after 130");
+      reg_check(part_reg(p, ADC_STATUS), 32'h0, ALL_ADCS << 12, "ADC_STATUS overrun after 130");
 
     note("out_tready low for 260 sample periods");
     gap_allowed = 1;
@@ -1683,15 +1736,15 @@ module acq_tb;
       fail($sformatf("LOST_SETS reads %0d, the stream skipped %0d sets", data, lost_observed));
     reg_check(REG_STICKY, 32'h1, 32'h3, "STICKY after 260");
     begin
-      logic [2:0] seen;
-      seen = 3'b000;
+      logic [PARTITION_ADCS - 1:0] seen;
+      seen = '0;
       for (int p = 0; p < PARTITIONS; p++) begin
-        reg_check(part_reg(p, ADC_STATUS), 32'h0007, 32'h0777, "ADC_STATUS after 260");
+        reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after 260");
         reg_read(part_reg(p, ADC_STATUS), data);
-        seen |= data[14:12];
+        seen |= data[12 +: PARTITION_ADCS];
       end
       checks++;
-      if (seen == 3'b000)
+      if (seen == '0)
         fail("no ADC shows overrun seen in ADC_STATUS after 260 sample periods");
     end
     reg_write(REG_STICKY, 32'h1);
@@ -1703,7 +1756,7 @@ module acq_tb;
     resync_capture();
     wait_sets(60);
     for (int p = 0; p < PARTITIONS; p++)
-      reg_check(part_reg(p, ADC_STATUS), 32'h0007, 32'h7777, "ADC_STATUS after resync");
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS_OVERRUN, "ADC_STATUS after resync");
   endtask
 
   // ADC disabled, lane that never locks, lock lost and resync
@@ -1711,14 +1764,29 @@ module acq_tb;
     logic [31:0] data;
     int stuck_start;
     longint start;
+    int disabled_adc;
+    int silent_adc;
+    int silent_lane;
+    int stuck_adc;
+    int stuck_lane;
+    logic [PARTITION_ADCS - 1:0] enable_1;
+    logic [PARTITION_ADCS - 1:0] enable_2;
     power_on();
     ready_mode = READY_RANDOM;
     ready_percent = 95;
 
-    // ADC 5 disabled, lane 29 (ADC 7) never locks
-    lane_no_lock[29] = 1;
-    adc_dead[7] = 1;
-    set_enable(1, 3'b011);
+    // Last ADC of partition 1 disabled, lane 1 of ADC 1 of partition 2 never locks
+    disabled_adc = 2 * PARTITION_ADCS - 1;
+    silent_adc = 2 * PARTITION_ADCS + 1;
+    silent_lane = 4 * silent_adc + 1;
+    enable_1 = '1;
+    enable_1[PARTITION_ADCS - 1] = 1'b0;
+    enable_2 = '1;
+    enable_2[1] = 1'b0;
+    note($sformatf("ADC %0d disabled, lane %0d (ADC %0d) never locks", disabled_adc, silent_lane, silent_adc));
+    lane_no_lock[silent_lane] = 1;
+    adc_dead[silent_adc] = 1;
+    set_enable(1, enable_1);
     retrain();
     clean_epoch(next_epoch_base);
     reg_write(REG_CTRL, 32'h1);
@@ -1726,45 +1794,49 @@ module acq_tb;
     stream_quiet = 1;
     release_training();
     wait_cycles(300);
-    reg_check(REG_STATUS, 32'h2, 32'h1F, "STATUS while ADC 7 cannot sync");
-    reg_check(part_reg(2, LANE_LOCKED), 32'h0, 32'h20, "LANE_LOCKED lane 29");
-    reg_check(part_reg(2, ADC_STATUS), 32'h5, 32'h7, "ADC_STATUS synced bits of partition 2");
-    reg_check(part_reg(1, ADC_STATUS), 32'h3, 32'h7, "ADC_STATUS synced bits of partition 1");
+    reg_check(REG_STATUS, 32'h2, 32'h1F, $sformatf("STATUS while ADC %0d cannot sync", silent_adc));
+    reg_check(part_reg(2, LANE_LOCKED), 32'h0, 32'h1 << (silent_lane - 2 * LANES),
+              $sformatf("LANE_LOCKED lane %0d", silent_lane));
+    reg_check(part_reg(2, ADC_STATUS), 32'(enable_2), ALL_ADCS, "ADC_STATUS synced bits of partition 2");
+    reg_check(part_reg(1, ADC_STATUS), 32'(enable_1), ALL_ADCS, "ADC_STATUS synced bits of partition 1");
 
-    // Disabling ADC 7 lets the engine start, and ADCs 5 and 7 read as zeros
+    // Disabling the silent ADC lets the engine start, and both ADCs read as zeros
     stream_quiet = 0;
-    set_enable(2, 3'b101);
+    set_enable(2, enable_2);
     plan_modes();
     for (int adc = 0; adc < ADCS; adc++)
       pend_mode[adc] = planned_mode[adc];
     wait_sets(150);
-    if (sb_mode[5] != MODE_ZERO || sb_mode[7] != MODE_ZERO)
+    if (sb_mode[disabled_adc] != MODE_ZERO || sb_mode[silent_adc] != MODE_ZERO)
       fail("disabled ADCs were not expected as zeros");
 
-    // Lane 9 (ADC 2) stuck low for more than 1024 cycles loses lock
-    note("lane 9 stuck low");
+    // Lane 1 of the last ADC of partition 0 stuck low for more than 1024 cycles loses lock
+    stuck_adc = PARTITION_ADCS - 1;
+    stuck_lane = 4 * stuck_adc + 1;
+    note($sformatf("lane %0d (ADC %0d) stuck low", stuck_lane, stuck_adc));
     stuck_start = generator_index() + 10;
     for (int i = 0; i < 400; i++)
-      set_current_word(9, stuck_start + i, 12'h000);
-    sb_mode[2] = MODE_TO_ZERO;
+      set_current_word(stuck_lane, stuck_start + i, 12'h000);
+    sb_mode[stuck_adc] = MODE_TO_ZERO;
     wait_cycles(cycles_for_samples(10 + 330));
-    reg_check(part_reg(0, ADC_STATUS), 32'h0040, 32'h0044, "ADC_STATUS of partition 0 after the stuck lane");
+    reg_check(part_reg(0, ADC_STATUS), 32'h10 << stuck_adc, 32'h11 << stuck_adc,
+              "ADC_STATUS of partition 0 after the stuck lane");
     reg_check(REG_STICKY, 32'h2, 32'h2, "STICKY.ADC_FAULT");
-    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS with ADC 2 lost");
+    reg_check(REG_STATUS, 32'h4, 32'h1F, $sformatf("STATUS with ADC %0d lost", stuck_adc));
     wait_sets(200);
-    if (sb_mode[2] != MODE_ZERO)
-      fail("ADC 2's channels did not turn to zeros after it lost lock");
+    if (sb_mode[stuck_adc] != MODE_ZERO)
+      fail($sformatf("ADC %0d's channels did not turn to zeros after it lost lock", stuck_adc));
 
     // Resync with every ADC enabled and every lane healthy
     note("resync with all ADCs");
-    lane_no_lock[29] = 0;
-    adc_dead[7] = 0;
-    set_enable(1, 3'b111);
-    set_enable(2, 3'b111);
+    lane_no_lock[silent_lane] = 0;
+    adc_dead[silent_adc] = 0;
+    set_enable(1, '1);
+    set_enable(2, '1);
     resync_capture();
     wait_sets(100);
     for (int p = 0; p < PARTITIONS; p++)
-      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS after resync");
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after resync");
     reg_check(REG_STICKY, 32'h2, 32'h2, "STICKY.ADC_FAULT before clearing");
     reg_write(REG_STICKY, 32'h2);
     reg_check(REG_STICKY, 32'h0, 32'h2, "STICKY.ADC_FAULT after clearing");
@@ -1774,6 +1846,10 @@ module acq_tb;
   // Lane skews at the limit, first data words equal to the pattern, and a misaligned lane
   task automatic run_lane_skew();
     logic [31:0] data;
+    int reference_lane;
+    int pattern_adc;
+    int late_adc;
+    int late_lane;
     power_on();
     for (int adc = 0; adc < ADCS; adc++) begin
       real adc_delay;
@@ -1791,37 +1867,43 @@ module acq_tb;
     end
     set_lane_delays();
     clean_epoch(next_epoch_base);
-    // Lane 13 and late lane 22 and reference lane 40 start with the pattern, ADC 8 in three lanes
+    // Lane 13 and late lane 22 and a reference lane start with the pattern, one more ADC in three lanes
+    reference_lane = 4 * (ADCS - 2);
+    pattern_adc = ADCS - 4;
+    note($sformatf("lanes 13, 22 and %0d and three lanes of ADC %0d start with the pattern", reference_lane,
+                   pattern_adc));
     set_next_word(13, 0, 12'hFC0);
     set_next_word(22, 0, 12'hFC0);
-    set_next_word(40, 0, 12'hFC0);
-    set_next_word(32, 0, 12'hFC0);
-    set_next_word(33, 0, 12'hFC0);
-    set_next_word(34, 0, 12'hFC0);
+    set_next_word(reference_lane, 0, 12'hFC0);
+    for (int j = 0; j < 3; j++)
+      set_next_word(4 * pattern_adc + j, 0, 12'hFC0);
     ready_mode = READY_RANDOM;
     ready_percent = 95;
     start_capture(2, 0);
     wait_sets(250);
     for (int p = 0; p < PARTITIONS; p++)
-      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS with skewed lanes");
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS with skewed lanes");
 
-    // Lane 45 two words late shows the pattern in samples 0 and 1: ADC 11 misaligned
-    note("lane 45 two words late");
+    // Lane 1 of the last ADC two words late shows the pattern in samples 0 and 1: that ADC misaligned
+    late_adc = ADCS - 1;
+    late_lane = 4 * late_adc + 1;
+    note($sformatf("lane %0d two words late", late_lane));
     reg_write(REG_CTRL, 32'h3);
     retrain();
-    lane_delay[45] += 24.0;
-    lane_position[45] -= to_fixed(24.0);
+    lane_delay[late_lane] += 24.0;
+    lane_position[late_lane] -= to_fixed(24.0);
     clean_epoch(next_epoch_base);
     wait_locked();
     stream_quiet = 1;
     release_training();
     wait_cycles(300);
-    reg_check(part_reg(3, ADC_STATUS), 32'h0403, 32'h0777, "ADC_STATUS with ADC 11 misaligned");
+    reg_check(part_reg(3, ADC_STATUS), (ALL_ADCS >> 1) | (32'h100 << (PARTITION_ADCS - 1)), ADC_FLAGS,
+              $sformatf("ADC_STATUS with ADC %0d misaligned", late_adc));
     reg_check(REG_STICKY, 32'h2, 32'h2, "STICKY.ADC_FAULT");
-    reg_check(REG_STATUS, 32'h2, 32'h1F, "STATUS waiting for ADC 11");
+    reg_check(REG_STATUS, 32'h2, 32'h1F, $sformatf("STATUS waiting for ADC %0d", late_adc));
     stream_quiet = 0;
-    adc_dead[11] = 1;
-    set_enable(3, 3'b011);
+    adc_dead[late_adc] = 1;
+    set_enable(3, PARTITION_ADCS'(ALL_ADCS >> 1));
     plan_modes();
     for (int adc = 0; adc < ADCS; adc++)
       pend_mode[adc] = planned_mode[adc];
@@ -1857,11 +1939,11 @@ module acq_tb;
     poll(REG_STATUS, 32'h1, 32'h1, 2000, "STATUS.IDLE", data);
 
     // Test access reads the words that capture wrote at the last emitted index
-    for (int adc = 1; adc < ADCS; adc += 3) begin
+    for (int adc = 1; adc < ADCS; adc += PARTITION_ADCS) begin
       logic [47:0] want;
       for (int c = 0; c < 4; c++)
         want[12 * c +: 12] = expected_word(4 * adc + c, last_index);
-      ta_read_word(adc / 3, adc % 3, last_index % 256, word);
+      ta_read_word(adc / PARTITION_ADCS, adc % PARTITION_ADCS, last_index % 256, word);
       checks++;
       if (word != want)
         fail($sformatf("test access of ADC %0d address %0d reads %h, capture wrote %h", adc, last_index % 256, word,
@@ -1871,8 +1953,8 @@ module acq_tb;
     // Test access write and read back
     for (int p = 0; p < PARTITIONS; p++) begin
       value = {random32(), random32()};
-      ta_write_word(p, p % 3, 200 + p, value);
-      ta_read_word(p, p % 3, 200 + p, word);
+      ta_write_word(p, p % PARTITION_ADCS, 200 + p, value);
+      ta_read_word(p, p % PARTITION_ADCS, 200 + p, word);
       checks++;
       if (word != value)
         fail($sformatf("test access of partition %0d reads %h after writing %h", p, word, value));
@@ -1890,8 +1972,8 @@ module acq_tb;
     note($sformatf("MBIST finished within %0d cycles", cycle - start));
     reg_check(part_reg(0, MBIST_CTRL), 32'h200, 32'h7701, "MBIST_CTRL partition 0");
     reg_check(part_reg(1, MBIST_CTRL), 32'h200, 32'h7701, "MBIST_CTRL partition 1");
-    reg_check(part_reg(2, MBIST_CTRL), 32'h7602, 32'h7703, "MBIST_CTRL partition 2 with INJECT");
-    reg_check(part_reg(3, MBIST_CTRL), 32'h7602, 32'h7703, "MBIST_CTRL partition 3 with INJECT");
+    reg_check(part_reg(2, MBIST_CTRL), (ALL_ADCS << 12) | 32'h602, 32'h7703, "MBIST_CTRL partition 2 with INJECT");
+    reg_check(part_reg(3, MBIST_CTRL), (ALL_ADCS << 12) | 32'h602, 32'h7703, "MBIST_CTRL partition 3 with INJECT");
 
     // Capture restarts with RUN and a resync
     resync_capture();
@@ -1909,14 +1991,14 @@ module acq_tb;
     start_capture();
     wait_sets(900);
     for (int p = 0; p < PARTITIONS; p++)
-      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS");
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS");
     reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
   endtask
 
   // Errors on the register bus and crossbar remapping
   task automatic run_axi_errors();
     logic [31:0] data;
-    logic [5:0] entries [48];
+    logic [5:0] entries [ENTRIES];
     logic [11:0] unmapped [12];
     logic [11:0] unused [7];
     logic [1:0] response;
@@ -1926,7 +2008,7 @@ module acq_tb;
     check_reset_values();
 
     // Unmapped addresses
-    unmapped = '{12'h020, 12'h03C, 12'h070, 12'h0FC, 12'h100, 12'h200, 12'h3FC, 12'h800, 12'h9A4, 12'hFFC, 12'h0E0,
+    unmapped = '{12'h020, 12'h03C, REG_XBAR_MAP + 12'(4 * MAP_REGISTERS), 12'h0FC, 12'h100, 12'h200, 12'h3FC, 12'h800, 12'h9A4, 12'hFFC, 12'h0E0,
                  12'h030};
     unused = '{12'h18, 12'h1C, 12'h24, 12'h2C, 12'h44, 12'h80, 12'hFC};
     foreach (unmapped[i]) begin
@@ -1962,9 +2044,9 @@ module acq_tb;
     reg_write(REG_SET_COUNT, 32'h55);
     reg_check(REG_SET_COUNT, 32'h0, 32'hFFFFFFFF, "SET_COUNT after a write");
     for (int p = 0; p < PARTITIONS; p++) begin
-      reg_write(part_reg(p, ADC_ENABLE), 32'hFFFFFFF8);
+      reg_write(part_reg(p, ADC_ENABLE), ~ALL_ADCS);
       reg_check(part_reg(p, ADC_ENABLE), 32'h0, 32'hFFFFFFFF, "ADC_ENABLE unused bits");
-      reg_write(part_reg(p, ADC_ENABLE), 32'h7);
+      reg_write(part_reg(p, ADC_ENABLE), ALL_ADCS);
       reg_write(part_reg(p, FRAME_PATTERN), 32'hFFFF_FFC0);
       reg_check(part_reg(p, FRAME_PATTERN), 32'hFC0, 32'hFFFFFFFF, "FRAME_PATTERN unused bits");
       reg_write(part_reg(p, LOCK_COUNT), 32'hFFFF_FFF4);
@@ -1977,8 +2059,8 @@ module acq_tb;
       reg_check(part_reg(p, TA_RDATA_LO), 32'h0, 32'hFFFFFFFF, "TA_RDATA_LO after a write");
       reg_write(part_reg(p, TA_WDATA_HI), 32'hFFFFFFFF);
       reg_check(part_reg(p, TA_WDATA_HI), 32'hFFFF, 32'hFFFFFFFF, "TA_WDATA_HI unused bits");
-      reg_write(part_reg(p, TA_CTRL), 32'hFFFE_F2FF);
-      reg_check(part_reg(p, TA_CTRL), 32'h0000_12FF, 32'hFFFFFFFF, "TA_CTRL fields");
+      reg_write(part_reg(p, TA_CTRL), 32'hFFFE_F0FF | ((PARTITION_ADCS - 1) << 8));
+      reg_check(part_reg(p, TA_CTRL), 32'h0000_10FF | ((PARTITION_ADCS - 1) << 8), 32'hFFFFFFFF, "TA_CTRL fields");
       reg_write(part_reg(p, TA_CTRL), 32'h0);
     end
     reg_write(REG_MARGIN, 32'h4);
@@ -2029,8 +2111,8 @@ module acq_tb;
     reg_write(part_reg(0, MBIST_CTRL), 32'h1, SLVERR);
     for (int round = 0; round < 3; round++) begin
       random_permutation(entries);
-      for (int e = round; e < 48; e += 11)
-        entries[e] = 6'(random_range(48, 63));
+      for (int e = round; e < ENTRIES; e += 11)
+        entries[e] = 6'(random_range(ENTRIES, 63));
       map_write_all(entries);
       wait_sets(40);
     end
@@ -2054,9 +2136,15 @@ module acq_tb;
     first = generator_index() + 10;
     begin
       int channels [4];
+      int offsets [4];
       int lengths [4];
       logic [11:0] levels [4];
-      channels = '{3, 17, 30, 44};
+
+      // One channel in each partition, at lane offsets 3, 5, 6 and 8 taken modulo the lanes
+      offsets = '{3, 5, 6, 8};
+      for (int k = 0; k < 4; k++)
+        channels[k] = k * LANES + offsets[k] % LANES;
+      note($sformatf("channels %0d, %0d, %0d and %0d clipped", channels[0], channels[1], channels[2], channels[3]));
       lengths = '{32, 32, 290, 290};
       levels = '{12'hFFF, 12'h000, 12'hFFF, 12'h000};
       for (int k = 0; k < 4; k++) begin
@@ -2078,8 +2166,8 @@ module acq_tb;
     while (sb_index < first + 60 + 290 + 60 && errors == 0)
       wait_sets(1);
     for (int p = 0; p < PARTITIONS; p++) begin
-      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS after clipping");
-      reg_check(part_reg(p, LANE_LOCKED), 32'hFFF, 32'hFFF, "LANE_LOCKED after clipping");
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after clipping");
+      reg_check(part_reg(p, LANE_LOCKED), ALL_LANES, ALL_LANES, "LANE_LOCKED after clipping");
     end
     reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY after clipping");
   endtask
@@ -2087,16 +2175,19 @@ module acq_tb;
   // Start rule, resync with sets in flight, and the skew window
   task automatic run_resync_start();
     logic [31:0] data;
+    int late_adc;
+    int early_adc;
     power_on();
     ready_mode = READY_RANDOM;
     ready_percent = 95;
 
-    // One ADC of partition 1 leaves training 6 samples after the others
-    note("ADC 4 leaves training 6 samples late");
-    adc_exit_offset[4] = 6;
+    // ADC 1 of partition 1 leaves training 6 samples after the others
+    late_adc = PARTITION_ADCS + 1;
+    note($sformatf("ADC %0d leaves training 6 samples late", late_adc));
+    adc_exit_offset[late_adc] = 6;
     start_capture();
     wait_sets(100);
-    adc_exit_offset[4] = 0;
+    adc_exit_offset[late_adc] = 0;
 
     // Resync while out_tready is low
     note("resync with out_tready low");
@@ -2114,13 +2205,14 @@ module acq_tb;
     release_training();
     wait_sets(80);
 
-    // ADC 9 far ahead of the others, from a core reset
-    note("ADC 9 leaves training 40 samples early");
+    // ADC 0 of partition 3 far ahead of the others, from a core reset
+    early_adc = 3 * PARTITION_ADCS;
+    note($sformatf("ADC %0d leaves training 40 samples early", early_adc));
     pulse_core_reset(4);
     wait_cycles(4);
     forget_configuration();
     for (int adc = 0; adc < ADCS; adc++)
-      adc_exit_offset[adc] = (adc == 9) ? 0 : 40;
+      adc_exit_offset[adc] = (adc == early_adc) ? 0 : 40;
     retrain();
     clean_epoch(next_epoch_base);
     reg_write(REG_CTRL, 32'h1);
@@ -2129,7 +2221,7 @@ module acq_tb;
     release_training();
     wait_cycles(cycles_for_samples(90));
     for (int p = 0; p < PARTITIONS; p++)
-      reg_check(part_reg(p, ADC_STATUS), 32'h7, 32'h777, "ADC_STATUS with ADC 9 ahead");
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, $sformatf("ADC_STATUS with ADC %0d ahead", early_adc));
     reg_check(REG_STATUS, 32'h12, 32'h1F, "STATUS with the skew window exceeded");
     wait_cycles(100);
     stream_quiet = 0;
@@ -2177,6 +2269,8 @@ module acq_tb;
     void'($value$plusargs("skew_bits=%d", skew_bits));
     void'($value$plusargs("sub_bit_phase=%d", sub_bit_phase));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (LANES != 8 && LANES != 12)
+      fail($sformatf("ACQ_LANES is %0d, the bench takes 8 or 12", LANES));
     random_state ^= seed * 32'h9E3779B9;
     if (random_state == 0)
       random_state = 1;
@@ -2239,8 +2333,8 @@ module acq_tb;
       sb_mode[adc] = MODE_DATA;
     end
     for (int p = 0; p < PARTITIONS; p++)
-      enable_shadow[p] = 3'b111;
-    for (int e = 0; e < 48; e++) begin
+      enable_shadow[p] = '1;
+    for (int e = 0; e < ENTRIES; e++) begin
       map_states[0][e] = 6'(e);
       map_shadow[e] = 6'(e);
     end
