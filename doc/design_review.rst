@@ -4,8 +4,9 @@ Mbarara-ACQ design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it and recomputing its budgets. Findings R1 to R16 come from the first review
 and R17 to R20 from a second review of the fixed plan. Every fix below is part of the
-Mbarara-ACQ specification. Bench runs are named by their plusargs. None of the runs in the
-table has been made yet, and the physical-design runs are marked as such.
+Mbarara-ACQ specification. Bench runs are named by their plusargs. Only the synthesis and
+placement runs of R14 have their results recorded so far. The other runs in the table have
+no recorded result yet, and the physical-design runs among them are marked as not run.
 
 .. list-table::
    :header-rows: 1
@@ -25,18 +26,18 @@ table has been made yet, and the physical-design runs are marked as such.
      - 9-bit indices with a lap bit. ``buffer_port`` detects overrun against the last
        ``rd_index``. Sticky status, lost-set count, read index moved to the limit and
        ``out_tuser`` on the first set after the gap.
-     - ``+test=stall`` with ``out_tready`` low for 130 and for 260 sample periods,
+     - ``+test=overrun`` with ``out_tready`` low for 130 and for 260 sample periods,
        checking status, count and alignment after recovery
    * - R2
      - critical
      - An ADC that is unpowered, disabled or never locks stays at index 0. The minimum
-       stalls all 48 channels, or jumps ahead after 128 samples and streams unwritten
+       stalls every channel, or jumps ahead after 128 samples and streams unwritten
        words. An ADC retrained alone restarts at its own index 0 and stays misaligned.
      - Enable and sync mask in ``write_index_min`` with ``wr_valid``. Start only with every
        enabled ADC synced within ``SKEW_WINDOW``. Lock loss drops and flags the ADC, which
        rejoins only through a resync that keeps the configuration.
-     - ``+test=adcfault`` with one ADC disabled, one lane that never locks, and lock lost
-       in mid-run, followed by ``+test=resync``
+     - ``+test=adc_faults`` with one ADC disabled, one lane that never locks, and lock
+       lost in mid-run, followed by a resync
    * - R3
      - major
      - A lane whose first data word equals the frame pattern sees the end of training one
@@ -45,8 +46,8 @@ table has been made yet, and the physical-design runs are marked as such.
      - End of training decided once per ADC after all four lanes lock, at the first sample
        in which any lane differs. Lanes grouped by arrival. An ADC whose lanes leave the
        pattern more than one word apart is flagged.
-     - ``+test=skew`` with one lane's first data word equal to the pattern and lane skews
-       up to the window's edges
+     - ``+test=lane_skew`` with one lane's first data word equal to the pattern and lane
+       skews up to the window's edges
    * - R4
      - major
      - MBIST is started during capture. A read in flight falls into the idle cycles around
@@ -73,16 +74,17 @@ table has been made yet, and the physical-design runs are marked as such.
      - Core-domain phase register sampling an AXI toggle, one-cycle core strobes, responses
        held to an AXI edge, and an AXI reset that clears the AXI half and drops a pending
        response.
-     - ``+test=bridge`` and ``+test=resets``, each reset in each core cycle of a read and
-       of a write, on a register whose write has a side effect
+     - ``+test=reset_bridge``, each reset in each core cycle of a read and of a write, on a
+       register whose write has a side effect, and ``+test=reset_traffic``
    * - R7
      - major
      - With a fixed read spacing of 3 cycles, a 5-bit cycle moves an ADC's index at t and
        t+2, and the second read lands at t+9, 7 cycles after its update.
      - No fixed spacing. The engine reads whenever the limit is ahead and a credit is free.
        A two-word write buffer with an overflow assertion.
-     - ``+test=ppm`` with lane rates offset so that 5-bit cycles occur, with the 6-cycle
-       assertion and the write buffer assertion active in every run
+     - the 6-cycle assertion and the write buffer assertion, active in every run.
+       ``+test=ppm`` offsets the lane rates by ±300 ppm, which gives no 5-bit cycle (see
+       R13)
    * - R8
      - major
      - TopMetal2 runs east-west and the taps sit on the north and south edges, so the
@@ -94,11 +96,12 @@ table has been made yet, and the physical-design runs are marked as such.
      - signoff ir at both levels and the EM script on both levels' currents (not run yet)
    * - R9
      - minor
-     - A set buffer of two sets, with its 9-cycle credit loop, sustains 2 sets per 9
-       cycles (30.6 MSPS), and the SRAMs overrun after about 27 us.
+     - A set buffer of two sets sustains 2 sets per credit loop of ``6 + LANES/4``
+       cycles, 34.4 MSPS at 8 lanes and 30.6 MSPS at 12, and the SRAMs overrun after
+       about 45 us and 27 us.
      - Three sets in ``set_buffer``, counted in the top's area.
      - ``+test=workload``, reporting ``set_cycles`` while draining after a stall against
-       the goal of at most 3 cycles
+       the drain rate of the Mbarara-ACQ interface, section Read engine
    * - R10
      - minor
      - An outline chosen for 53% from the synthesized area ends near 60% after the clock
@@ -125,15 +128,20 @@ table has been made yet, and the physical-design runs are marked as such.
      - minor
      - Binning transitions by sample position in the cycle puts every edge at two phases
        two apart, because 14 is not a multiple of 4.
-     - Phase on a running sample count, with the sampler drift stated in the
-       specification.
-     - ``+test=ppm`` with that drift and ADC clock offsets in both directions
+     - Phase on a running sample count, with the sampler drift and the range of the ADC
+       clocks stated in the specification.
+     - ``+test=ppm`` with that drift and ADC clock offsets in both directions. Within the
+       stated ±300 ppm the tracker's phase only wraps forward, because the nominal drift
+       of 1925/1920 is +2604 ppm. The backward wrap that the Mbarara-ACQ specification
+       allows for (section Phase tracker) is therefore unreachable in the specified range.
+       It was exercised only in a unit bench outside the project's bench
    * - R14
      - minor
      - Changing ``LANES`` in the partition alone breaks the top's fixed widths, beat count
        and read spacing.
      - ``LANES`` defined once for both levels, with the top's widths derived from it.
-     - trial synthesis of both levels at 8 and at 12 lanes (not run yet)
+     - synthesis of both levels at 8 and at 12 lanes (run r01), placement at 12 lanes
+       (run r02) and the 8-lane placement, which set the default to 8 lanes
    * - R15
      - minor
      - In mode ``shift`` the divided clock shifts at half the rate, and chains stitched by
@@ -143,8 +151,8 @@ table has been made yet, and the physical-design runs are marked as such.
      - signoff timing in mode ``shift`` and the scan shift simulation (not run yet)
    * - R16
      - minor
-     - The SRAM's input hold of about 1.05 ns at the slow corner would cost 640 to 1,300
-       delay cells per partition in the SRAM channels.
+     - The SRAM's input hold of about 1.05 ns at the slow corner would cost about 210 to
+       430 delay cells per SRAM in the SRAM channels.
      - The SRAM clock pin is placed ahead of its port registers by a designed offset.
      - signoff hold at the slow and fast corners, with the hold cell count in the run
        record (not run yet)
@@ -164,8 +172,8 @@ table has been made yet, and the physical-design runs are marked as such.
        is cleared by the synchronizer's output, so the bridge registers that the other
        domain reads change only on timed edges. The minimum reset lengths include those
        stages.
-     - ``+test=resets``, each reset alone and together at its minimum length, in each
-       cycle of a transfer between the clocks
+     - ``+test=reset_traffic``, each reset alone and together at its minimum length, and
+       ``+test=reset_bridge``, in each cycle of a transfer between the clocks
    * - R19
      - major
      - The top can't see that an enabled ADC of a partition is not yet synced, or that one
@@ -173,10 +181,10 @@ table has been made yet, and the physical-design runs are marked as such.
      - Each partition also reports ``wr_all_synced`` and ``wr_index_max``. The engine
        starts only when every partition is all-synced, at least one is valid and the spread
        over the valid partitions is within ``SKEW_WINDOW``.
-     - ``+test=skew`` and ``+test=adcfault``
+     - ``+test=resync_start`` and ``+test=adc_faults``
    * - R20
      - major
      - A resync restarts the read engine with credits still out.
      - New reads stop, every set already read leaves complete, the engine restarts only
        after every credit has returned, and the first new set carries ``out_tuser``.
-     - ``+test=resync``
+     - ``+test=resync_start``, with sets in flight at the resync

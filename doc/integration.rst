@@ -9,14 +9,25 @@ list what the chip around it must provide and what it receives.
 ADCs and samplers
 -----------------
 
-The block aligns the ADCs by the end of their training pattern, so all twelve ADCs must
-leave the pattern on the same sampling instant, which needs them to be synchronized at the
-source. The block can't correct an ADC that leaves training one sample early or late,
-because that sample index is taken to be the same instant in every ADC.
+The block takes the lanes of eight quad-channel ADCs, 32 channels, on a 448-bit
+``lane_samples`` bus from the samplers. It aligns the ADCs by the end of their training
+pattern, so every ADC must leave the pattern on the same sampling instant, which needs them
+to be synchronized at the source. The block can't correct an ADC that leaves training one
+sample early or late, because that sample index is taken to be the same instant in every
+ADC.
 
 The four lanes of one ADC must arrive within +-5 bits of each other at the samplers. Skew
-between ADCs is allowed up to ``SKEW_WINDOW`` samples, and a larger skew stops the start with
-``STATUS.SKEW_ERROR``.
+between ADCs is allowed up to ``SKEW_WINDOW`` samples, and a larger skew stops the start
+with ``STATUS.SKEW_ERROR``. Each ADC's clock must stay within ±300 ppm of nominal.
+
+Lane count
+----------
+
+The lane count is fixed when the block is built, and the default is 8 lanes a partition.
+The block can also be built with 12 lanes a partition. It then takes twelve ADCs (48
+channels) on a 672-bit ``lane_samples`` bus, sends each sample set in three beats instead of
+two, and has a larger outline (Mbarara-ACQ specification, section Floorplan). The hand-off
+views of one build serve only its lane count.
 
 Clocks and resets
 -----------------

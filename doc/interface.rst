@@ -4,16 +4,71 @@ Mbarara-ACQ interface
 This page specifies what is seen at the ports and registers of the two hardened levels,
 ``acq_top`` and ``acq_partition``. It is written to verify from. Where two requests can
 meet on one address or resource, the outcome is given, or the order is stated to be free.
-Sizes are given for the default ``LANES`` of 12 (lanes per partition). A sample set is
-the 48 channel words of one sampling instant.
+Sizes are given for the default ``LANES`` of 8 lanes per partition. A sample set is the
+channel words of one sampling instant, 32 at the default.
+
+Lane count
+----------
+
+``LANES`` is 8 by default, and the block can also be built with 12. The sizes that depend
+on it are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - 8 lanes (default)
+     - 12 lanes
+   * - ADCs and SRAMs per partition
+     - 2
+     - 3
+   * - ADCs and channels of the array
+     - 8 and 32
+     - 12 and 48
+   * - ``lane_samples`` width at the top and at a partition
+     - 448 and 112
+     - 672 and 168
+   * - ``rd_data`` width of a partition
+     - 96
+     - 144
+   * - beats per set, beat with ``out_tlast``
+     - 2, beat 1
+     - 3, beat 2
+   * - crossbar map registers
+     - ``XBAR_MAP0`` to ``XBAR_MAP7`` (0x040 to 0x05C)
+     - ``XBAR_MAP0`` to ``XBAR_MAP11`` (0x040 to 0x06C)
+   * - map entries that give 0
+     - 32 to 63
+     - 48 to 63
+   * - ``ADC_ENABLE`` reset value
+     - 0x3
+     - 0x7
+   * - width of each ADC field (``ADC_ENABLE``, each ``ADC_STATUS`` group, failing SRAMs
+       in ``MBIST_CTRL``), from the same low bit
+     - 2 bits
+     - 3 bits
+   * - ``LANE_LOCKED``
+     - bits 7:0
+     - bits 11:0
+   * - SRAM number in ``TA_CTRL``
+     - 0 to 1
+     - 0 to 2
+   * - credit loop
+     - 8 cycles
+     - 9 cycles
+   * - cycles per set while a backlog drains
+     - 8/3
+     - 3
 
 Numbering
 ---------
 
-Lane ``L`` (0 to 47) is lane ``j = L mod 12`` of partition ``k = L / 12``. It carries
-channel ``L``, which is channel ``c = L mod 4`` of ADC ``a = L / 4``. ADC ``a`` belongs to
-partition ``a / 3`` and uses SRAM ``a mod 3`` there. Channel ``c`` of an ADC occupies bits
-``12c+11:12c`` of that ADC's 48-bit SRAM word.
+Lane ``L`` (0 to ``4*LANES-1``) is lane ``j = L mod LANES`` of partition ``k = L / LANES``.
+It carries channel ``L``, which is channel ``c = L mod 4`` of ADC ``a = L / 4``. ADC ``a``
+belongs to partition ``a / (LANES/4)`` and uses SRAM ``a mod (LANES/4)`` there. Channel
+``c`` of an ADC occupies bits ``12c+11:12c`` of that ADC's 48-bit SRAM word. For example,
+at the default lane 13 is lane 5 of partition 1 and carries channel 1 of ADC 3, which uses
+SRAM 1 of partition 1.
 
 Each ADC sends its 12-bit words MSB first. During training it sends the frame pattern
 (register ``FRAME_PATTERN``, reset value ``0xFC0``) on all four lanes, continuously.
@@ -50,7 +105,7 @@ says ``axi_clk``.
      - AXI reset, active low, asynchronous
    * - ``lane_samples``
      - in
-     - 672
+     - 448
      - 14 samples of each lane per core cycle. Lane ``L`` occupies bits ``14L+13:14L``,
        and bit ``14L`` is the earliest sample of the cycle
    * - ``out_tdata``
@@ -68,7 +123,7 @@ says ``axi_clk``.
    * - ``out_tlast``
      - out
      - 1
-     - last beat of a sample set (beat 2)
+     - last beat of a sample set (beat 1)
    * - ``out_tuser``
      - out
      - 1
@@ -143,8 +198,8 @@ crossing between the levels takes exactly one cycle of wire. ``core_clk``, ``tes
      - core reset from the top's synchronizer, passed through one register stage inside
    * - ``lane_samples``
      - in
-     - 168
-     - samples of the partition's 12 lanes, same layout as at the top
+     - 112
+     - samples of the partition's lanes, same layout as at the top
    * - ``pulser_in``, ``pulser_out``
      - in, out
      - 96, 96
@@ -192,8 +247,8 @@ crossing between the levels takes exactly one cycle of wire. ``core_clk``, ``tes
      - the read engine's next read index, valid in every cycle
    * - ``rd_data``
      - out
-     - 144
-     - SRAM words of the partition's three ADCs, ADC ``i`` in bits ``48i+47:48i``. The
+     - 96
+     - SRAM words of the partition's ADCs, ADC ``i`` in bits ``48i+47:48i``. The
        word of an ADC that is not enabled and synced reads as 0
    * - ``rd_valid``
      - out
@@ -307,12 +362,11 @@ condition holds, and the engine waits for the next resync.
 The read limit is the least-advanced index of the partitions with ``wr_valid``, minus
 ``MARGIN``. The engine issues a read for index ``R`` whenever the limit is ahead of ``R``
 by 1 to 255 (modulo 512) and the set buffer has a free slot. A read reads the same index
-in all twelve SRAMs. From a change of a partition's ``wr_index`` to the SRAM edge of the
-first read that uses it takes at most 6 ``core_clk`` cycles while the set buffer has a
-free slot. The set buffer holds three sets, and a credit returns 6 + lanes/4 cycles after
-its read is issued (9 cycles at 12 lanes, 8 at 8 lanes). A backlog therefore drains at one set
-every max(lanes/4, (6 + lanes/4)/3) cycles, which is 3 cycles at 12 lanes and 8/3 = 2.67
-cycles at 8 lanes.
+in every SRAM of the array. From a change of a partition's ``wr_index`` to the SRAM edge of
+the first read that uses it takes at most 6 ``core_clk`` cycles while the set buffer has a
+free slot. The set buffer holds three sets, and a credit returns ``6 + LANES/4`` cycles
+after its read is issued. A backlog therefore drains at one set every
+``max(LANES/4, (6 + LANES/4)/3)`` cycles, which is 8/3 = 2.67 cycles at the default.
 
 Overrun
 ~~~~~~~
@@ -328,23 +382,23 @@ move, the time the new ``R`` takes to reach the partitions and come back.
 Resync and stop
 ~~~~~~~~~~~~~~~
 
-Writing 1 to ``CTRL.RESYNC`` pulses ``cap_resync`` in all partitions, which restart
-training at once. The read engine stops issuing reads, lets every set already read leave
-the stream complete (all three beats, with ``out_tlast``), waits until every set buffer
-slot is free again, and then waits for the start condition as after reset. The first set
-after the restart carries ``out_tuser``. Clearing ``CTRL.RUN`` drains the same way and
-then leaves the engine idle. While ``out_tready`` is low the drain waits, and
-``STATUS.DRAINING`` stays 1. Configuration is kept.
+Writing 1 to ``CTRL.RESYNC`` pulses ``cap_resync`` in all partitions, which restart training
+at once. The read engine stops issuing reads, lets every set already read leave the stream
+complete (every beat, with ``out_tlast`` on the last), waits until every set buffer slot is
+free again, and then waits for the start condition as after reset. The first set after the
+restart carries ``out_tuser``. Clearing ``CTRL.RUN`` drains the same way and then leaves the
+engine idle. While ``out_tready`` is low the drain waits, and ``STATUS.DRAINING`` stays 1.
+Configuration is kept.
 
 Output stream
 -------------
 
-A sample set leaves as three beats. In beat ``b`` slot ``s`` carries the 12-bit word of
-the channel that map entry ``16b+s`` names. An entry of 48 to 63 gives 0 in that slot. The
-stream follows the AXI4-Stream rules: once ``out_tvalid`` is 1, ``out_tdata``,
-``out_tlast`` and ``out_tuser`` hold until ``out_tready`` is 1 in that cycle. Sets are
-emitted in index order without repeats. A change of the map takes effect at a set
-boundary: every beat of one set uses the same map.
+A sample set leaves as ``LANES/4`` beats, two at the default. In beat ``b`` slot ``s``
+carries the 12-bit word of the channel that map entry ``16b+s`` names. An entry beyond the
+last channel (32 to 63) gives 0 in that slot. The stream follows the AXI4-Stream rules: once
+``out_tvalid`` is 1, ``out_tdata``, ``out_tlast`` and ``out_tuser`` hold until
+``out_tready`` is 1 in that cycle. Sets are emitted in index order without repeats. A change
+of the map takes effect at a set boundary: every beat of one set uses the same map.
 
 Register map
 ------------
@@ -417,12 +471,13 @@ Top registers (0x000 to 0x0FC)
      - RO
      - 0
      - bits 31:0, sets emitted since reset (last beat taken), wrapping
-   * - 0x040 to 0x06C
-     - ``XBAR_MAP0`` to ``XBAR_MAP11``
+   * - 0x040 to 0x05C
+     - ``XBAR_MAP0`` to ``XBAR_MAP7``
      - RW
      - identity
      - register ``n`` holds map entries ``4n`` to ``4n+3``, entry ``4n+b`` in bits
-       ``8b+5:8b``. Reset: entry ``e`` holds ``e``
+       ``8b+5:8b``. Reset: entry ``e`` holds ``e``. Addresses 0x060 to 0x06C are then unused
+       and give SLVERR
 
 Partition registers (0x400 + 0x100k, k = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,8 +496,8 @@ The top decodes them and answers SLVERR without a partition access.
    * - 0x00
      - ``ADC_ENABLE``
      - RW
-     - 0x7
-     - bits 2:0, ADC ``i`` of the partition takes part
+     - 0x3
+     - bits 1:0, ADC ``i`` of the partition takes part
    * - 0x04
      - ``FRAME_PATTERN``
      - RW
@@ -457,12 +512,12 @@ The top decodes them and answers SLVERR without a partition access.
      - ``LANE_LOCKED``
      - RO
      - 0
-     - bits 11:0, lane ``j`` locked
+     - bits 7:0, lane ``j`` locked
    * - 0x10
      - ``ADC_STATUS``
      - RO
      - 0
-     - bits 2:0 synced, bits 6:4 lost lock, bits 10:8 misaligned, bits 14:12 overrun seen
+     - bits 1:0 synced, bits 5:4 lost lock, bits 9:8 misaligned, bits 13:12 overrun seen
        (ADC ``i`` at bit ``i`` of each group). Flags clear on resync
    * - 0x14
      - ``WR_INDEX``
@@ -475,13 +530,14 @@ The top decodes them and answers SLVERR without a partition access.
      - 0
      - bit 0 ``START`` (write 1, reads 0), bit 1 ``INJECT`` (the engine inverts its
        expected data, to prove the fail path), bit 8 ``BUSY``, bit 9 ``DONE``, bit 10
-       ``FAIL``, bits 14:12 failing SRAMs
+       ``FAIL``, bits 13:12 failing SRAMs
    * - 0x30
      - ``TA_CTRL``
      - RW
      - 0
-     - bits 7:0 word address, bits 9:8 SRAM (0 to 2), bit 12 ``WRITE``, bit 16 ``GO``
-       (write 1, reads 0), bit 17 ``BUSY``
+     - bits 7:0 word address, bits 9:8 SRAM (0 to 1), bit 12 ``WRITE``, bit 16 ``GO``
+       (write 1, reads 0), bit 17 ``BUSY``. An access to an SRAM number that the partition
+       doesn't have touches no SRAM and reads 0
    * - 0x34
      - ``TA_WDATA_LO``
      - RW
@@ -503,7 +559,7 @@ The top decodes them and answers SLVERR without a partition access.
      - 0
      - read data bits 47:32 in bits 15:0
 
-MBIST runs March C− over all three SRAMs of the partition through their BIST ports,
+MBIST runs March C− over every SRAM of the partition through the BIST ports,
 words of all zeros and all ones, and takes about 2600 ``core_clk`` cycles. A test access
 reads or writes one word through the BIST port and takes at most 8 cycles. After either,
 capture restarts with ``CTRL.RUN`` and a resync.

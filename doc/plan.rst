@@ -1,10 +1,10 @@
 Mbarara-ACQ specification
 =========================
 
-Mbarara-ACQ captures the LVDS lanes of twelve quad-channel 12-bit ADCs running at 40 MSPS,
+Mbarara-ACQ captures the LVDS lanes of eight quad-channel 12-bit ADCs running at 40 MSPS,
 lines every channel up on a common sample index and sends the aligned channels out as a
 192-bit valid/ready stream. It runs on a 137.5 MHz core clock on IHP SG13G2 and is hardened
-in two levels. The partition ``acq_partition`` serves three ADCs (12 lanes) and is placed
+in two levels. The partition ``acq_partition`` serves two ADCs (8 lanes) and is placed
 four times. The top ``acq_top`` holds the deskew controller, the set buffer, the channel
 crossbar, the stream output, the AXI4-Lite slave with its register bridge, and the test
 control. What is seen at the ports and registers is specified in the Mbarara-ACQ interface.
@@ -16,30 +16,91 @@ centre, the gearbox packs the bits into 12-bit words and the frame aligner finds
 boundary from the ADC's frame pattern. The ADC's four lanes are then joined into one 48-bit
 word per sample, which is written into the ADC's SRAM at the ADC's own sample index. The
 partition reports its least-advanced and most-advanced write index to the top. The top
-sets one read index for all twelve SRAMs, a few samples behind the slowest ADC, so every
-read returns the same sampling instant from all 48 channels. The read words go into the set
-buffer, and the crossbar and stream output send each set as three beats of 16 channels.
+sets one read index for every SRAM, a few samples behind the slowest ADC, so every read
+returns the same sampling instant from all 32 channels. The read words go into the set
+buffer, and the crossbar and stream output send each set as two beats of 16 channels.
 
 Sizing parameter
 ----------------
 
 ``LANES`` is the number of lanes per partition. It is defined once, in a header that both
 levels include, and the top instantiates the partitions without overriding it. It must be a
-whole number of ADCs, so it is 8 or 12, and the default is 12. A partition has ``LANES/4``
+whole number of ADCs in the range that the requirements accept, so it is 8 or 12, and the
+default is 8. The 12-lane build remains supported. A partition has ``LANES/4``
 ADCs and SRAMs. A sample set has ``4*LANES`` channels and leaves in ``LANES/4`` beats of 16
 slots, and every width of the top (``lane_samples``, ``rd_data``, the crossbar inputs, the
 map and the beat count) is derived from it.
 
-A set takes ``LANES/4`` cycles of the stream, and that must fit in the 3.4375 cycles that a
-40 MSPS sample lasts at 137.5 MHz. At 12 lanes a set takes 3 cycles (45.8 MSPS). At 8 lanes
-it takes 2 beats, the credit loop below shortens to 8 cycles and three sets give one set
-every 2.67 cycles (51.6 MSPS).
+A set takes ``LANES/4`` cycles of the stream, and the set buffer's credit loop of
+``6 + LANES/4`` cycles passes three sets (see `Set buffer credit loop`_). A backlog drains
+at the slower of the two rates, which must fit in the 3.4375 cycles that a 40 MSPS sample
+lasts at 137.5 MHz. Both sizes fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - ADCs and SRAMs per partition
+     - channels
+     - beats per set
+     - credit loop
+     - cycles per set while draining
+     - drain rate
+   * - 8 (default)
+     - 2
+     - 32
+     - 2
+     - 8 cycles
+     - 8/3 = 2.67
+     - 51.6 MSPS
+   * - 12
+     - 3
+     - 48
+     - 3
+     - 9 cycles
+     - 3
+     - 45.8 MSPS
+
+Lane count
+----------
 
 The requirements plan about 17,000 cells for the partition and 14,000 for the top's own
-logic, about 82,000 placed cells in all. After the trial synthesis of both levels at 8 and
-at 12 lanes, the default is set to the value whose count comes nearest, and the planned size
-in these documents is corrected to the count. Logic is neither padded nor cut to reach a
-size. The cell counts are filled in from the trial synthesis.
+logic, about 82,000 placed cells in all. The default is the lane count whose placed total
+comes nearest 82,000. Both levels were synthesized at 8 and at 12 lanes from the RTL of
+commit d566954 (run r01) and placed at 12 lanes from the same RTL (run r02). The 8-lane
+placement of both levels was made at commit b6e4598, after the fixes that run r02 led to.
+SRAMs count as one cell each, and the top's counts are of its own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - partition, synthesized
+     - top, synthesized
+     - 4 x partition + top, synthesized
+     - partition, placed
+     - top, placed
+     - 4 x partition + top, placed
+   * - 8
+     - 14,531
+     - 14,436
+     - 72,560
+     - 16,228
+     - 18,886
+     - 83,798
+   * - 12
+     - 21,260
+     - 20,608
+     - 105,648
+     - 23,161
+     - 32,191
+     - 124,835
+
+At 12 lanes the placed total is 52% over the plan, and at 8 lanes it is 2.2% over. The
+default is therefore 8 lanes. At the default the array captures 32 channels from 8 ADCs,
+within the accepted range of 8 to 12 lanes a partition, and a partition holds 2 SRAMs. The
+planned size in these documents is the 8-lane placed count. Logic is neither padded nor cut
+to reach a size.
 
 Units
 -----
@@ -143,7 +204,9 @@ a frequency word, learned from the same corrections, holds the drift per cycle. 
 taken two samples after the edge, and the picked bits go to the gearbox with their count and
 the position of the first one among the cycle's samples. That is 3 or 4 bits per cycle in
 steady state. When the phase steps back by a whole sample one extra bit falls due, and the
-gearbox accepts up to 5 bits in a cycle.
+gearbox accepts up to 5 bits in a cycle. The ADCs' clocks may be offset from nominal by up
+to ±300 ppm, which keeps the drift positive, so within that range the phase only wraps
+forward and no 5-bit cycle occurs. The gearbox and the read path still allow for one.
 
 A lane with no transitions gives the loop nothing to work with. This happens on a clipped
 channel, whose ADC sits at full scale. The accumulator then carries the phase on at the
@@ -261,15 +324,22 @@ returned to it, and after a resync it waits for the start condition again. The f
 after the restart carries ``out_tuser``. Restarting with a credit still out would let a new
 set overwrite a slot whose old set has not yet left, or count the returning credit twice.
 
+Note that this depends on the partition's timing. The sets already read when ``CTRL.RUN``
+is cleared or a resync is written carry real data only because the partition drops an ADC's
+synced state at least two edges after its input register for ``cap_run`` and
+``cap_resync``. The ``DOUT`` register replaces the word of an ADC that is not synced by 0,
+so a faster drop would turn those last sets into zeros.
+
 Set buffer, crossbar and stream output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``set_buffer`` holds three sample sets of 48 words of 12 bits, each slot with a credit of the
-read engine. A slot's credit is returned when its last beat has been taken. Three is the
-least number that sustains one set every 3 cycles (see `Set buffer credit loop`_).
+``set_buffer`` holds three sample sets of 32 words of 12 bits, each with a credit of the
+read engine. A set's credit is returned when its last beat has been taken. Three is the
+least number that keeps up with 40 MSPS at either lane count (see `Set buffer credit
+loop`_).
 
-``channel_crossbar`` forms each beat. For beat ``b``, slot ``s`` selects one of the 48
-channel words of the set by map entry ``16b+s``, and an entry of 48 or more gives 0. The
+``channel_crossbar`` forms each beat. For beat ``b``, slot ``s`` selects one of the 32
+channel words of the set by map entry ``16b+s``, and an entry of 32 or more gives 0. The
 crossbar works from its own copy of the map, loaded only between two sets, so every beat of
 a set uses the same map.
 
@@ -292,8 +362,8 @@ forced to 0 while ``test_mode`` is 1, so scan shifting never reaches the pulser 
 MBIST and test access
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each partition has one ``mbist_engine``, which runs March C- over the partition's three
-SRAMs in parallel through their BIST ports. It also performs the single-word reads and
+Each partition has one ``mbist_engine``, which runs March C- over the partition's SRAMs
+in parallel through their BIST ports. It also performs the single-word reads and
 writes that the ``TA_*`` registers request, through the same ports. Both are allowed only
 while capture is idle, after the read pipeline and the set buffer have drained. The top's
 ``test_access`` refuses a start during capture with SLVERR,
@@ -353,7 +423,7 @@ Set buffer credit loop
 ----------------------
 
 A credit is taken when a read is issued and returns when the set's last beat has left. With
-``out_tready`` high the loop takes 9 cycles.
+``out_tready`` high the loop takes ``6 + LANES/4`` cycles, 8 at the default.
 
 .. list-table::
    :header-rows: 1
@@ -368,21 +438,22 @@ A credit is taken when a read is issued and returns when the set's last beat has
      - ``DOUT`` registered in the partition (``rd_data``, ``rd_valid``)
    * - 8
      - set captured in a set buffer slot at the top
-   * - 9, 10, 11
-     - beats 0, 1 and 2 on the stream
-   * - 12
+   * - 9, 10
+     - beats 0 and 1 on the stream
+   * - 11
      - credit usable for the next read
 
-Three credits allow three reads in each 9 cycles, which is one set every 3 cycles and
-matches the stream. Two credits would give only 2 sets per 9 cycles, or 30.6 MSPS, and the
-SRAMs would overrun while draining any backlog.
+Three credits allow three reads per loop, and at the default the loop rather than the
+beats sets the drain rate given in `Sizing parameter`_. Two credits would give only 2 sets
+per loop, 4 cycles a set or 34.4 MSPS at the default, and the SRAMs would overrun while
+draining any backlog.
 
 SRAM read and write sharing
 ---------------------------
 
 The SRAM has a single port, and each ADC needs one write and one read per sample. Two
 accesses fit easily in the 3.4375 cycles of a sample. Even while a backlog drains at one
-read every 3 cycles, the port is busy in less than two thirds of the cycles.
+read every 8/3 cycles, the port is busy in at most two thirds of the cycles.
 
 The read always wins, because it belongs to the fixed timing of the deskew and credit loops,
 while the ADCs' writes can wait. A write that meets a read goes into a two-word write buffer
@@ -468,6 +539,36 @@ written beside it in the SDC.
      - project's own
      - own clock or mode ``shift``
 
+The partition's ports get budgets of their own. Every crossing between the partition and
+the top is one cycle from a register to a register. Each level gets 40% of the period
+inside and the top's wire 20%, so a partition port sees 60% of the period outside. Where a
+partition pin faces a top port, the outside time is instead the top port's budget plus
+1.06 ns for the top's port buffer and the wire across the top's margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - mode
+     - time outside the partition
+     - derivation
+   * - ``lane_samples``
+     - ``func``
+     - 3.96 ns in
+     - 2.9 + 1.06 ns
+   * - ``pulser_in``, ``pulser_out``
+     - ``func``
+     - 4.36 ns in and out
+     - 3.3 + 1.06 ns
+   * - every other port
+     - ``func``
+     - 4.36 ns in and out
+     - 60% of 7.27 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``shift``
+     - 24 ns in and out
+     - 60% of 40 ns
+
 Resets
 ------
 
@@ -509,59 +610,73 @@ Floorplan
 ---------
 
 The die holds the four partitions in a row, ``u_part0`` at the west to ``u_part3`` at the
-east, all in orientation R0, with plain channels of 30 um between them. A strip along the
+east, all in orientation R0, with plain channels of 29.76 um between them. A strip along the
 north edge holds the top's own logic. The set buffer and the crossbar sit at its centre
 under the stream pins, the deskew controller beside them, and the AXI slave and registers
-west of centre. Margins of 40 um at the south, west and east edges hold the top's port
-buffers.
+west of centre. Margins of 40.32 um at the south, west and east edges hold the top's port
+buffers. Channels and margins are whole multiples of the 0.48 um and 0.42 um track pitches,
+so the partitions' pins stay on the top's tracks.
 
-Inside a partition the three SRAMs stand in a column at the north centre, in orientation R0
-so that their pins face south. Below each SRAM a channel of about 60 um holds its port
-registers and its ``DOUT`` registers. The twelve lanes fill the southern part, each under its
-``lane_samples`` pins. The bands on either side of the SRAM column carry the signals to the
-north pins. The pulser bus runs west to east through the lane region, so it never crosses a
-macro, with its register stage at the partition's centre line and its pins on Metal3 and
-Metal5. Bit ``i`` of ``pulser_in`` and of ``pulser_out`` sits at the same y.
+Inside a partition the ``LANES/4`` SRAMs stand in a column at the north centre, ADC 0's
+lowest, in orientation R0 so that their pins face south. Below each SRAM a channel of about
+60 um holds its port registers and its ``DOUT`` registers. The lanes fill the southern part,
+each under its ``lane_samples`` pins. The bands on either side of the SRAM column carry the
+signals to the north pins. The pulser bus runs west to east through the lane region, so it
+never crosses a macro, with its register stage at the partition's centre line and its pins
+on Metal3 and Metal5. Bit ``i`` of ``pulser_in`` and of ``pulser_out`` sits at the same y.
+
+The outline is sized for 53% utilization of the final layout from the placed cell area.
+Placed standard cells of a partition, with scan flops and placement repair, take 277,135 um²
+at 8 lanes and 391,789 um² at 12 in the placements of `Lane count`_, which is 47,827 um²
+plus 28,663.5 um² a lane. The top's own cells take 310,087 um² at 8 lanes. For 12 lanes we
+scale that by the top's synthesized area (317,286 against 232,564 um²), which gives 84,155
+um² plus 28,241.5 um² a lane. The clock tree, repair and the SRAM hold cells add 15 to 20%
+after placement, and we allow 20%, so the final utilization ends between 51% and 53%. A
+partition's core area is then 1.2 times its cells plus ``LANES/4`` SRAMs of 70,850 um², over
+0.53. The strip holds 1.2 times the top's own cells at 0.53 across the die's width. The die
+is four times as wide as it is high, so the partition's shape and the strip's height are
+solved together.
 
 .. list-table::
    :header-rows: 1
 
    * - size
-     - value
+     - 8 lanes (default)
+     - 12 lanes
      - derivation
-   * - SRAM macro
-     - 596.48 x 118.78 um
-     - macro LEF
+   * - partition core area
+     - 894,800 um²
+     - 1,288,100 um²
+     - cells and SRAMs as above
    * - SRAM column
-     - 596.48 x 536 um
-     - three macros and three channels of 60 um
-   * - side bands
-     - 272 um each
-     - partition width less the column, halved
+     - about 358 um high
+     - about 536 um high
+     - ``LANES/4`` macros of 596.48 x 118.78 um (macro LEF), each with its channel
    * - partition
-     - 1140 x 980 um
-     - first estimate, checked against the trial synthesis's cell area
-   * - lane region
-     - 444 um high
-     - partition height less the column
-   * - die width
-     - 4730 um
-     - 40 + 4 x 1140 + 3 x 30 + 40
-   * - die height
-     - 1200 um
-     - 40 + 980 + 160 = 1180, rounded up, the 20 um going to the north strip
+     - 1051.20 x 892.08 um
+     - 1252.80 x 1069.32 um
+     - core area, the die's aspect ratio and the site and row grids
+   * - side bands
+     - 227.36 um each
+     - 328.16 um each
+     - partition width less the column, halved
+   * - north strip
+     - 161.28 um
+     - 185.64 um
+     - top's own cells over the die's width
+   * - die
+     - 4374.72 x 1093.68 um
+     - 5181.12 x 1295.28 um
+     - width of two margins, four partitions and three channels, height of one margin,
+       a partition and the strip
    * - aspect ratio
-     - 3.9 to 1
+     - 4.0 to 1
+     - 4.0 to 1
      - die width over height
 
-The macros take 19% of the first partition estimate. At 53% utilization this leaves about
-0.38 mm² for standard cells and taps in the final layout. The clock tree, repair and the SRAM
-hold cells add 15 to 20% to the synthesized area, so the trial synthesis's cell area must
-come to about 0.32 mm² for the estimate to hold. Utilization is counted as standard cells,
-taps and macros over the core area, by our own script, on the placed design in CI and on the
-final layout. At RTL freeze the outline is recomputed from the growth measured in the first
-routed pass, and the die follows. The measured utilization is filled in from the trial
-synthesis and that pass.
+Utilization is counted as standard cells, taps and macros over the core area, by our own
+script, on the placed design in CI and on the final layout. The outline is recomputed at
+RTL freeze from the growth measured in the first routed pass, and the die follows.
 
 Power grid
 ----------
@@ -608,9 +723,9 @@ because their drops add.
 
 The SRAM Liberty gives about 32 pJ per read and 41 pJ per write at the slow corner,
 conditioned on ``A_MEN``, ``A_WEN`` and ``A_REN``. At one read and one write per sample this
-is about 35 mW for the twelve SRAMs. The power run's SRAM figure is compared with the
-workload's counted reads and writes times these energies, and only a shortfall is added
-with ``power.macro_mw``, stated in the run's record.
+is about 23 mW for the eight SRAMs of the default. The power run's SRAM figure is compared
+with the workload's counted reads and writes times these energies, and only a shortfall is
+added with ``power.macro_mw``, stated in the run's record.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -662,5 +777,6 @@ the final netlist as well.
 Results
 -------
 
-Cell counts, placed timing and utilization are filled in from the trial synthesis and the
-first placed run. Until then no figure of the layout has been measured.
+The cell counts of the trial synthesis and placement are given in `Lane count`_. Run r02
+gives the placed timing and utilization at 12 lanes, before the fixes that it led to. No
+placed timing at 8 lanes and no figure of a routed layout has been recorded yet.
