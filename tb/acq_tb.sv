@@ -199,6 +199,10 @@ module acq_tb;
   longint lane_step [CHANNELS];
   real lane_delay [CHANNELS];
   bit lane_no_lock [CHANNELS];
+
+  // Training words in runs of train_run patterns, each run followed by one break word
+  int train_run = 0;
+  logic [11:0] train_break = 12'h5A5;
   int unsigned lane_noise [CHANNELS];
   int lane_last_bit [CHANNELS];
   bit lane_value [CHANNELS];
@@ -265,6 +269,14 @@ module acq_tb;
       offset = relative % 12;
       if (offset < 0)
         offset += 12;
+      if (train_run > 0) begin
+        int place;
+        place = ((relative - offset) / 12) % (train_run + 1);
+        if (place < 0)
+          place += train_run + 1;
+        if (place == train_run)
+          return train_break[11 - offset];
+      end
       return adc_pattern[adc][11 - offset];
     end
     begin
@@ -956,6 +968,13 @@ module acq_tb;
       fail($sformatf("%s (0x%03h) reads %h, expected %h under mask %h", name, address, data, value, mask));
   endtask
 
+  task automatic misaligned_read(input logic [11:0] address);
+    logic [31:0] data;
+    reg_read(address, data, SLVERR);
+    if (data !== 32'h0)
+      fail($sformatf("read of misaligned address 0x%03h returns %h, expected 0", address, data));
+  endtask
+
   function automatic logic [11:0] part_reg(int partition, logic [11:0] offset);
     return 12'h400 + 12'(partition) * 12'h100 + offset;
   endfunction
@@ -1376,7 +1395,9 @@ module acq_tb;
     logic [5:0] entries [ENTRIES];
     int stall_end;
     real set_cycles;
+    real drain_cycles;
     int measure_sets;
+    int measure_start;
     load_cases();
     if (errors != 0)
       return;
@@ -1416,20 +1437,26 @@ module acq_tb;
     wait_sets(150);
 
     // Stall, then drain at full rate
+    // The sets that the set buffer holds when out_tready rises leave at the beat rate, so the
+    // window starts after them. It spans a whole number of three-set credit rounds, and the
+    // tolerance of two cycles over the window covers where its ends fall in a round.
     stall_samples(40);
     stall_end = sets_total;
     ready_mode = READY_HIGH;
     measure_sets = 120;
-    wait_sets(measure_sets + 2);
+    measure_start = stall_end + 1 + 3;
+    drain_cycles = (BEATS > (6 + BEATS) / 3.0) ? real'(BEATS) : (6 + BEATS) / 3.0;
+    wait_sets(measure_start - stall_end + measure_sets + 1);
     checks++;
-    if (sets_total < stall_end + 1 + measure_sets || sets_checked < stall_end + 1 + measure_sets)
+    if (sets_total < measure_start + measure_sets || sets_checked < measure_start + measure_sets)
       fail("set_cycles cannot be measured, the drain did not deliver checked sets");
     else begin
-      set_cycles = real'(set_done_cycle[(stall_end + 1 + measure_sets) % SET_HISTORY] -
-                         set_done_cycle[(stall_end + 1) % SET_HISTORY]) / measure_sets;
+      set_cycles = real'(set_done_cycle[(measure_start + measure_sets) % SET_HISTORY] -
+                         set_done_cycle[measure_start % SET_HISTORY]) / measure_sets;
       $display("FIGURE set_cycles %.3f", set_cycles);
-      if (set_cycles > real'(BEATS))
-        fail($sformatf("drain took %.3f cycles per set", set_cycles));
+      if (set_cycles > drain_cycles + 2.0 / measure_sets || set_cycles < drain_cycles - 2.0 / measure_sets)
+        fail($sformatf("backlog drained at %.3f cycles per set, the specified rate is %.3f", set_cycles,
+                       drain_cycles));
     end
 
     while (sets_total < case_samples + 60 && errors == 0)
@@ -1843,7 +1870,32 @@ module acq_tb;
     wait_sets(40);
   endtask
 
-  // Lane skews at the limit, first data words equal to the pattern, and a misaligned lane
+  task automatic set_lock_count(int count);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_write(part_reg(p, LOCK_COUNT), 32'(count));
+  endtask
+
+  task automatic check_no_lock(string name);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_check(part_reg(p, LANE_LOCKED), 32'h0, 32'hFFFFFFFF, {"LANE_LOCKED with ", name});
+      reg_check(part_reg(p, ADC_STATUS), 32'h0, 32'hFFFFFFFF, {"ADC_STATUS with ", name});
+    end
+    reg_check(REG_STATUS, 32'h2, 32'h1F, {"STATUS with ", name});
+  endtask
+
+  // Training restarts with runs one word shorter than LOCK_COUNT
+  task automatic lock_rule_round(int count, int run);
+    string name;
+    name = $sformatf("pattern runs of %0d words, LOCK_COUNT %0d", run, count);
+    note({"training in ", name});
+    set_lock_count(count);
+    train_run = run;
+    reg_write(REG_CTRL, 32'h3);
+    wait_cycles(2500);
+    check_no_lock(name);
+  endtask
+
+  // Lock rule, lane skews at the limit, first data words equal to the pattern, and a misaligned lane
   task automatic run_lane_skew();
     logic [31:0] data;
     int reference_lane;
@@ -1866,7 +1918,30 @@ module acq_tb;
       end
     end
     set_lane_delays();
+
+    // Pattern runs one word shorter than LOCK_COUNT lock no lane, a clean pattern locks all
+    stream_quiet = 1;
+    note("training in pattern runs of 3 words, LOCK_COUNT 4");
+    train_run = 3;
+    retrain();
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(2500);
+    check_no_lock("pattern runs of 3 words, LOCK_COUNT 4");
+    lock_rule_round(15, 14);
+    lock_rule_round(2, 1);
+    note("clean training with LOCK_COUNT 0");
+    set_lock_count(0);
+    train_run = 0;
+    reg_write(REG_CTRL, 32'h3);
+    wait_locked();
+    note($sformatf("all lanes locked %0d cycles after the resync", lock_cycles));
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, LANE_LOCKED), ALL_LANES, 32'hFFFFFFFF, "LANE_LOCKED with LOCK_COUNT 0");
+    reg_check(REG_STATUS, 32'h2, 32'h1F, "STATUS in training");
+    set_lock_count(15);
+    stream_quiet = 0;
     clean_epoch(next_epoch_base);
+
     // Lane 13 and late lane 22 and a reference lane start with the pattern, one more ADC in three lanes
     reference_lane = 4 * (ADCS - 2);
     pattern_adc = ADCS - 4;
@@ -1879,10 +1954,12 @@ module acq_tb;
       set_next_word(4 * pattern_adc + j, 0, 12'hFC0);
     ready_mode = READY_RANDOM;
     ready_percent = 95;
-    start_capture(2, 0);
+    resync_capture(2, 0);
     wait_sets(250);
-    for (int p = 0; p < PARTITIONS; p++)
+    for (int p = 0; p < PARTITIONS; p++) begin
       reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS with skewed lanes");
+      reg_check(part_reg(p, LOCK_COUNT), 32'd15, 32'hFFFFFFFF, "LOCK_COUNT kept through resyncs");
+    end
 
     // Lane 1 of the last ADC two words late shows the pattern in samples 0 and 1: that ADC misaligned
     late_adc = ADCS - 1;
@@ -1911,10 +1988,11 @@ module acq_tb;
   endtask
 
   // MBIST and register test access
+  logic [47:0] ta_values [PARTITIONS][3][2];
+
   task automatic run_mbist();
     logic [31:0] data;
     logic [47:0] word;
-    logic [47:0] value;
     longint start;
     power_on();
     ready_mode = READY_RANDOM;
@@ -1938,8 +2016,8 @@ module acq_tb;
     ready_mode = READY_HIGH;
     poll(REG_STATUS, 32'h1, 32'h1, 2000, "STATUS.IDLE", data);
 
-    // Test access reads the words that capture wrote at the last emitted index
-    for (int adc = 1; adc < ADCS; adc += PARTITION_ADCS) begin
+    // Test access reads the words that capture wrote at the last emitted index, in every SRAM
+    for (int adc = 0; adc < ADCS; adc++) begin
       logic [47:0] want;
       for (int c = 0; c < 4; c++)
         want[12 * c +: 12] = expected_word(4 * adc + c, last_index);
@@ -1950,30 +2028,86 @@ module acq_tb;
                        want));
     end
 
-    // Test access write and read back
-    for (int p = 0; p < PARTITIONS; p++) begin
-      value = {random32(), random32()};
-      ta_write_word(p, p % PARTITION_ADCS, 200 + p, value);
-      ta_read_word(p, p % PARTITION_ADCS, 200 + p, word);
-      checks++;
-      if (word != value)
-        fail($sformatf("test access of partition %0d reads %h after writing %h", p, word, value));
-    end
-
-    // MBIST in all partitions, with INJECT in partitions 2 and 3
-    start = cycle;
-    reg_write(part_reg(0, MBIST_CTRL), 32'h1);
-    reg_write(part_reg(1, MBIST_CTRL), 32'h1);
-    reg_write(part_reg(2, MBIST_CTRL), 32'h3);
-    reg_write(part_reg(3, MBIST_CTRL), 32'h3);
-    reg_check(part_reg(0, MBIST_CTRL), 32'h100, 32'h101, "MBIST_CTRL while running");
+    // Test access writes to the first and last word of every SRAM, then reads them all back
     for (int p = 0; p < PARTITIONS; p++)
-      poll(part_reg(p, MBIST_CTRL), 32'h300, 32'h200, 8000, "MBIST_CTRL.DONE", data);
-    note($sformatf("MBIST finished within %0d cycles", cycle - start));
-    reg_check(part_reg(0, MBIST_CTRL), 32'h200, 32'h7701, "MBIST_CTRL partition 0");
-    reg_check(part_reg(1, MBIST_CTRL), 32'h200, 32'h7701, "MBIST_CTRL partition 1");
-    reg_check(part_reg(2, MBIST_CTRL), (ALL_ADCS << 12) | 32'h602, 32'h7703, "MBIST_CTRL partition 2 with INJECT");
-    reg_check(part_reg(3, MBIST_CTRL), (ALL_ADCS << 12) | 32'h602, 32'h7703, "MBIST_CTRL partition 3 with INJECT");
+      for (int sram = 0; sram < PARTITION_ADCS; sram++)
+        for (int end_word = 0; end_word < 2; end_word++) begin
+          ta_values[p][sram][end_word] = {random32(), random32()};
+          if (ta_values[p][sram][end_word] == 48'h0)
+            ta_values[p][sram][end_word] = 48'h1;
+          ta_write_word(p, sram, end_word * 255, ta_values[p][sram][end_word]);
+        end
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int sram = 0; sram < PARTITION_ADCS; sram++)
+        for (int end_word = 0; end_word < 2; end_word++) begin
+          ta_read_word(p, sram, end_word * 255, word);
+          checks++;
+          if (word != ta_values[p][sram][end_word])
+            fail($sformatf("test access of partition %0d SRAM %0d address %0d reads %h after writing %h", p, sram,
+                           end_word * 255, word, ta_values[p][sram][end_word]));
+        end
+
+    // MBIST in every partition at once, first passing, then with INJECT
+    // When FAIL and the failing SRAMs show during a run with INJECT is not specified.
+    for (int inject = 0; inject < 2; inject++) begin
+      logic [31:0] result;
+      longint finish [PARTITIONS];
+      start = cycle;
+      for (int p = 0; p < PARTITIONS; p++)
+        reg_write(part_reg(p, MBIST_CTRL), inject ? 32'h3 : 32'h1);
+      for (int p = 0; p < PARTITIONS; p++)
+        reg_check(part_reg(p, MBIST_CTRL), inject ? 32'h102 : 32'h100, inject ? 32'h303 : 32'hFFFFFFFF,
+                  $sformatf("MBIST_CTRL of partition %0d while running", p));
+      for (int p = 0; p < PARTITIONS; p++)
+        finish[p] = -1;
+      while (cycle - start < 4000) begin
+        bit all_done;
+        all_done = 1;
+        for (int p = 0; p < PARTITIONS; p++)
+          if (finish[p] < 0) begin
+            reg_read(part_reg(p, MBIST_CTRL), data);
+            if (data[9])
+              finish[p] = cycle - start;
+            else
+              all_done = 0;
+          end
+        if (all_done)
+          break;
+      end
+
+      // About 2600 cycles, taken as more than 2000 and at most 3200
+      result = inject ? ((ALL_ADCS << 12) | 32'h602) : 32'h200;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        checks++;
+        if (finish[p] < 0)
+          fail($sformatf("MBIST of partition %0d not done after 4000 cycles", p));
+        else if (finish[p] <= 2000 || finish[p] > 3200)
+          fail($sformatf("MBIST of partition %0d done after %0d cycles, about 2600 expected", p, finish[p]));
+        reg_check(part_reg(p, MBIST_CTRL), result, 32'hFFFFFFFF,
+                  $sformatf("MBIST_CTRL of partition %0d after MBIST, INJECT %0d", p, inject));
+      end
+      note($sformatf("MBIST with INJECT %0d done in partitions 0 to 3 after %0d, %0d, %0d and %0d cycles", inject,
+                     finish[0], finish[1], finish[2], finish[3]));
+
+      // March C- leaves every word at zero
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int sram = 0; sram < PARTITION_ADCS; sram++)
+          for (int a = 0; a < 3; a++) begin
+            int address;
+            address = (a == 2) ? last_index % 256 : a * 255;
+            ta_read_word(p, sram, address, word);
+            checks++;
+            if (word != 48'h0)
+              fail($sformatf("partition %0d SRAM %0d address %0d reads %h after MBIST, INJECT %0d", p, sram, address,
+                             word, inject));
+          end
+
+      // Words that the run with INJECT must clear
+      if (inject == 0)
+        for (int p = 0; p < PARTITIONS; p++)
+          for (int sram = 0; sram < PARTITION_ADCS; sram++)
+            ta_write_word(p, sram, 255 - 255 * (p % 2), ta_values[p][sram][1]);
+    end
 
     // Capture restarts with RUN and a resync
     resync_capture();
@@ -2020,6 +2154,30 @@ module acq_tb;
         reg_read(part_reg(p, unused[i]), data, SLVERR);
         reg_write(part_reg(p, unused[i]), 32'hFFFFFFFF, SLVERR);
       end
+    check_reset_values();
+
+    // Addresses that are not word aligned, in the top and in every partition
+    for (int offset = 1; offset < 4; offset++) begin
+      misaligned_read(REG_ID + 12'(offset));
+      misaligned_read(REG_MARGIN + 12'(offset));
+      misaligned_read(REG_XBAR_MAP + 12'(offset));
+      reg_write(REG_CTRL + 12'(offset), 32'h0303_0303, SLVERR);
+      reg_write(REG_MARGIN + 12'(offset), 32'h3B3B_3B3B, SLVERR);
+      reg_write(REG_SKEW_WINDOW + 12'(offset), 32'h2929_2929, SLVERR);
+      reg_write(REG_LOST_SETS + 12'(offset), 32'h1717_1717, SLVERR);
+      reg_write(REG_XBAR_MAP + 12'(offset), 32'h2121_2121, SLVERR);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        misaligned_read(part_reg(p, FRAME_PATTERN) + 12'(offset));
+        misaligned_read(part_reg(p, ADC_ENABLE) + 12'(offset));
+        reg_write(part_reg(p, ADC_ENABLE) + 12'(offset), 32'h0, SLVERR);
+        reg_write(part_reg(p, FRAME_PATTERN) + 12'(offset), 32'h0A5A_0A5A, SLVERR);
+        reg_write(part_reg(p, LOCK_COUNT) + 12'(offset), 32'h0909_0909, SLVERR);
+        reg_write(part_reg(p, MBIST_CTRL) + 12'(offset), 32'h0101_0101, SLVERR);
+        reg_write(part_reg(p, TA_CTRL) + 12'(offset), 32'h1111_1111, SLVERR);
+        reg_write(part_reg(p, TA_WDATA_LO) + 12'(offset), 32'h5555_5555, SLVERR);
+      end
+    end
+    wait_cycles(100);
     check_reset_values();
 
     // Write strobes, unused bits, read-only registers
@@ -2223,13 +2381,112 @@ module acq_tb;
     for (int p = 0; p < PARTITIONS; p++)
       reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, $sformatf("ADC_STATUS with ADC %0d ahead", early_adc));
     reg_check(REG_STATUS, 32'h12, 32'h1F, "STATUS with the skew window exceeded");
+    check_index_spread();
     wait_cycles(100);
-    stream_quiet = 0;
+
+    // ADC 1 of partition 0 far ahead, then one ADC ahead and one behind in every partition
+    for (int round = 0; round < 3; round++) begin
+      for (int adc = 0; adc < ADCS; adc++) begin
+        int position;
+        position = (adc / PARTITION_ADCS + PARTITION_ADCS - 1) % PARTITION_ADCS;
+        case (round)
+          0: adc_exit_offset[adc] = (adc == 1) ? 0 : 40;
+          1: adc_exit_offset[adc] = (adc % PARTITION_ADCS == position) ? 0 : 40;
+          default: adc_exit_offset[adc] = (adc % PARTITION_ADCS == position) ? 40 : 0;
+        endcase
+      end
+      note($sformatf("skew round %0d: ADC exit offsets in words%s", round, exit_offsets_text()));
+      reg_write(REG_CTRL, 32'h3);
+      retrain();
+      clean_epoch(next_epoch_base);
+      wait_locked();
+      release_training();
+      wait_cycles(cycles_for_samples(90));
+      for (int p = 0; p < PARTITIONS; p++)
+        reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, $sformatf("ADC_STATUS in skew round %0d", round));
+      reg_check(REG_STATUS, 32'h12, 32'h1F, $sformatf("STATUS in skew round %0d", round));
+      check_index_spread();
+      wait_cycles(100);
+    end
     for (int adc = 0; adc < ADCS; adc++)
       adc_exit_offset[adc] = 0;
+
+    // An overrun before the start loses sample 0: one ADC cannot sync while the others write
+    begin
+      int dead_adc;
+      int dead_lane;
+      int dead_partition;
+      logic [PARTITION_ADCS - 1:0] enable;
+      dead_adc = PARTITION_ADCS + 1;
+      dead_lane = 4 * dead_adc + 2;
+      dead_partition = dead_adc / PARTITION_ADCS;
+      note($sformatf("lane %0d (ADC %0d) never locks while the others write 300 samples", dead_lane, dead_adc));
+      lane_no_lock[dead_lane] = 1;
+      reg_write(REG_CTRL, 32'h3);
+      retrain();
+      clean_epoch(next_epoch_base);
+      wait_locked();
+      release_training();
+      wait_cycles(cycles_for_samples(300));
+      reg_check(REG_STATUS, 32'h2, 32'h1F, $sformatf("STATUS while ADC %0d cannot sync", dead_adc));
+      for (int p = 0; p < PARTITIONS; p++) begin
+        logic [31:0] synced;
+        synced = ALL_ADCS;
+        if (p == dead_partition)
+          synced[dead_adc % PARTITION_ADCS] = 1'b0;
+        reg_check(part_reg(p, ADC_STATUS), synced | (synced << 12), ADC_FLAGS_OVERRUN,
+                  "ADC_STATUS after 300 samples without reads");
+      end
+      enable = '1;
+      enable[dead_adc % PARTITION_ADCS] = 1'b0;
+      set_enable(dead_partition, enable);
+      wait_cycles(100);
+      reg_check(REG_STATUS, 32'h12, 32'h1F, $sformatf("STATUS once ADC %0d is disabled", dead_adc));
+      wait_cycles(cycles_for_samples(400));
+      reg_check(REG_STATUS, 32'h12, 32'h1F, "STATUS 400 samples later");
+      stream_quiet = 0;
+      lane_no_lock[dead_lane] = 0;
+      set_enable(dead_partition, '1);
+    end
+
+    // A resync recovers, from sample 0 of every ADC
     resync_capture();
     wait_sets(80);
     reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS after the restart");
+  endtask
+
+  function automatic string exit_offsets_text();
+    string text;
+    text = "";
+    for (int adc = 0; adc < ADCS; adc++)
+      text = {text, $sformatf(" %0d", adc_exit_offset[adc])};
+    return text;
+  endfunction
+
+  // Each partition's WR_INDEX spans the exit offsets of its ADCs, give or take the ADC delays
+  task automatic check_index_spread();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [31:0] data;
+      int lowest;
+      int highest;
+      int spread;
+      lowest = 1000;
+      highest = -1000;
+      for (int i = 0; i < PARTITION_ADCS; i++) begin
+        int offset;
+        offset = adc_exit_offset[p * PARTITION_ADCS + i];
+        if (offset < lowest)
+          lowest = offset;
+        if (offset > highest)
+          highest = offset;
+      end
+      reg_read(part_reg(p, WR_INDEX), data);
+      spread = (int'(data[24:16]) - int'(data[8:0]) + 512) % 512;
+      checks++;
+      if (data[31:25] != 0 || data[15:9] != 0 || spread < highest - lowest - 3 || spread > highest - lowest + 3)
+        fail($sformatf("WR_INDEX of partition %0d reads %h, a spread of %0d, expected %0d give or take 3", p, data,
+                       spread, highest - lowest));
+    end
   endtask
 
   //--------------------------------------------------------------------------
