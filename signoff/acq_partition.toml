@@ -31,7 +31,6 @@ name = "lane_samples*"
 input_ns = [0.0, 3.96]
 driver = "sg13g2_buf_2"
 load_ff = 20
-modes = ["func"]
 
 [[timing.port]]
 name = "scan_*"
