@@ -336,7 +336,10 @@ Set buffer, crossbar and stream output
 ``set_buffer`` holds three sample sets of 32 words of 12 bits, each with a credit of the
 read engine. A set's credit is returned when its last beat has been taken. Three is the
 least number that keeps up with 40 MSPS at either lane count (see `Set buffer credit
-loop`_).
+loop`_). The set being emitted sits in a register that the crossbar reads directly, and up to
+two more sets wait behind it. The source of that register is chosen by registers only, so no
+wide slot select lies in front of the crossbar. The set data registers have no reset,
+because a set is read only while its valid flag, which is reset, says it holds data.
 
 ``channel_crossbar`` forms each beat. For beat ``b``, slot ``s`` selects one of the 32
 channel words of the set by map entry ``16b+s``, and an entry of 32 or more gives 0. The

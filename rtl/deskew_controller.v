@@ -69,6 +69,14 @@ module deskew_controller (
     end
   end
 
+  // Second copy of the indices for the selected value and the limit, so that index_q drives
+  // only the compares. The copy is used only with its valid_q bit set and needs no reset,
+  // which also keeps synthesis from merging it with index_q.
+  reg [35:0] index_data_q;
+
+  always @(posedge clk)
+    index_data_q <= wr_index;
+
   // Pairwise modular compares
   // behind[i][j] (i < j): index j is strictly behind index i. ahead[i][j]: index_max j is strictly ahead of i.
   reg [3:0] behind [0:3];
@@ -113,19 +121,27 @@ module deskew_controller (
 
   // Margin subtracted from every candidate in parallel with the compares
   wire [8:0] margin_effective = (margin == 6'd0) ? 9'd1 : {3'd0, margin};
-  reg  [8:0] least_next;
-  reg  [8:0] most_next;
-  reg  [8:0] limit_next;
+  reg  [8:0] candidate [0:3];
+  reg  [8:0] least_term [0:3];
+  reg  [8:0] limit_term [0:3];
 
   always @* begin
-    least_next = 9'd0;
-    most_next = 9'd0;
-    limit_next = 9'd0;
     for (i = 0; i < 4; i = i + 1) begin
-      least_next = least_next | (index_q[i] & {9{least_select[i]}});
-      most_next = most_next | (index_max_q[i] & {9{most_select[i]}});
-      limit_next = limit_next | ((index_q[i] - margin_effective) & {9{least_select[i]}});
+      candidate[i] = index_data_q[9*i +: 9] - margin_effective;
+      least_term[i] = index_data_q[9*i +: 9] & {9{least_select[i]}};
+      limit_term[i] = candidate[i] & {9{least_select[i]}};
     end
+  end
+
+  // One-hot selection as a balanced AND-OR
+  wire [8:0] least_next = (least_term[0] | least_term[1]) | (least_term[2] | least_term[3]);
+  wire [8:0] limit_next = (limit_term[0] | limit_term[1]) | (limit_term[2] | limit_term[3]);
+  reg  [8:0] most_next;
+
+  always @* begin
+    most_next = 9'd0;
+    for (i = 0; i < 4; i = i + 1)
+      most_next = most_next | (index_max_q[i] & {9{most_select[i]}});
   end
 
   // Edge 2: read limit and start inputs
@@ -313,8 +329,9 @@ module deskew_controller (
   // Checks in simulation
   // Registers start with any value, so the checks are judged only from the first edge after a
   // reset has acted and ended.
-  reg reset_seen;
-  reg checks_on;
+  reg     reset_seen;
+  reg     checks_on;
+  integer check;
 
   initial begin
     reset_seen = 1'b0;
@@ -336,9 +353,9 @@ module deskew_controller (
   always @(posedge clk) begin
     if (checks_on) begin
       if (reading) begin
-        for (k = 0; k < 4; k = k + 1) begin
-          if (valid_q[k])
-            assert (((index_q[k] - least_next) & 9'h100) == 9'd0);
+        for (check = 0; check < 4; check = check + 1) begin
+          if (valid_q[check])
+            assert (((index_q[check] - least_next) & 9'h100) == 9'd0);
         end
       end
       if (|least_select)

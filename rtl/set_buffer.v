@@ -1,9 +1,10 @@
 `include "acq_config.vh"
 
 // Set buffer of three sample sets between the partitions' read data and the crossbar. A read
-// strobed by the engine returns from every partition exactly five edges later and is written
-// into the next slot. Slots are emitted in order, one beat per cycle, and a slot's credit goes
-// back to the engine in the cycle its last beat is taken.
+// strobed by the engine returns from every partition exactly five edges later. The set being
+// emitted is held in the current register, which the crossbar reads directly, and up to two
+// more sets wait behind it in order. A set leaves one beat per cycle, and its credit goes back
+// to the engine in the cycle its last beat is taken.
 module set_buffer (
   input  wire                             clk,
   input  wire                             rst_n,
@@ -25,14 +26,9 @@ module set_buffer (
   localparam BEATS = `ACQ_LANES / 4;
   localparam [1:0] LAST_BEAT = BEATS[1:0] - 2'd1;
 
-  // Clock gates open in scan shift and during reset. A register behind a gate is otherwise
-  // cleared in simulation only by a falling edge of the reset, and a reset that is low from
-  // power-on has none.
-  wire gate_open = scan_en | ~rst_n;
-
   // Read return timing
   // Strobe at edge 3, partition command register 4, SRAM port register 5, SRAM edge 6,
-  // partition read data register 7, slot write here at 8.
+  // partition read data register 7, set captured here at 8.
   reg [3:0] strobe_delay;
   reg [3:0] first_delay;
 
@@ -48,80 +44,104 @@ module set_buffer (
 
   wire capture = strobe_delay[3];
 
-  // Slot pointers and occupancy
-  reg [2:0] write_slot;
-  reg [2:0] read_slot;
-  reg [2:0] slot_full;
+  // Occupancy
+  // A waiting set always has the current register full ahead of it.
+  reg        current_full;
+  reg        current_first;
+  reg  [1:0] waiting_full;
+  reg  [1:0] waiting_first;
+  reg        waiting_write;
+  reg        waiting_read;
 
-  wire current_full = |(slot_full & read_slot);
-  wire beat_taken = current_full & beat_ready;
-  wire slot_done = beat_taken & (beat == LAST_BEAT);
+  wire       waiting_empty = waiting_full == 2'b00;
+  wire       beat_taken = current_full & beat_ready;
+  wire       set_done = beat_taken & (beat == LAST_BEAT);
+  wire       capture_current = capture & waiting_empty & (~current_full | set_done);
+  wire       capture_waiting = capture & ~capture_current;
+  wire       advance = set_done & ~waiting_empty;
+  wire [1:0] waiting_load = {waiting_write, ~waiting_write} & {2{capture_waiting}};
+  wire [1:0] waiting_free = {waiting_read, ~waiting_read} & {2{advance}};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot <= 3'b001;
-      read_slot <= 3'b001;
-      slot_full <= 3'b000;
+      current_full <= 1'b0;
+      current_first <= 1'b0;
+      waiting_full <= 2'b00;
+      waiting_first <= 2'b00;
+      waiting_write <= 1'b0;
+      waiting_read <= 1'b0;
       beat <= 2'd0;
     end else begin
-      if (capture)
-        write_slot <= {write_slot[1:0], write_slot[2]};
-      if (slot_done)
-        read_slot <= {read_slot[1:0], read_slot[2]};
-      slot_full <= (slot_full & ~(read_slot & {3{slot_done}})) | (write_slot & {3{capture}});
-      if (slot_done)
+      current_full <= capture_current | advance | (current_full & ~set_done);
+      if (capture_current)
+        current_first <= first_delay[3];
+      else if (advance)
+        current_first <= waiting_first[waiting_read];
+      waiting_full <= (waiting_full & ~waiting_free) | waiting_load;
+      if (waiting_load[0])
+        waiting_first[0] <= first_delay[3];
+      if (waiting_load[1])
+        waiting_first[1] <= first_delay[3];
+      if (capture_waiting)
+        waiting_write <= ~waiting_write;
+      if (advance)
+        waiting_read <= ~waiting_read;
+      if (set_done)
         beat <= 2'd0;
       else if (beat_taken)
         beat <= beat + 2'd1;
     end
   end
 
-  // Slot storage
-  wire [3*SET_BITS-1:0] slot_data;
-  wire [2:0]            slot_first;
-  genvar                s;
+  // Waiting sets
+  // Set data is used only while its full flag is set, so the data registers have no reset.
+  wire [2*SET_BITS-1:0] waiting_data;
+  genvar                w;
 
   generate
-    for (s = 0; s < 3; s = s + 1) begin : g_slot
-      wire                slot_clk;
+    for (w = 0; w < 2; w = w + 1) begin : g_waiting
+      wire                waiting_clk;
       reg  [SET_BITS-1:0] data;
-      reg                 first;
 
-      acq_clock_gate u_slot_gate (
+      acq_clock_gate u_waiting_gate (
         .clk         (clk),
-        .enable      (capture & write_slot[s]),
-        .test_enable (gate_open),
-        .gated_clk   (slot_clk)
+        .enable      (waiting_load[w]),
+        .test_enable (scan_en),
+        .gated_clk   (waiting_clk)
       );
 
-      always @(posedge slot_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          data <= {SET_BITS{1'b0}};
-          first <= 1'b0;
-        end else begin
-          data <= rd_data;
-          first <= first_delay[3];
-        end
-      end
+      always @(posedge waiting_clk)
+        data <= rd_data;
 
-      assign slot_data[s*SET_BITS +: SET_BITS] = data;
-      assign slot_first[s] = first;
+      assign waiting_data[w*SET_BITS +: SET_BITS] = data;
     end
   endgenerate
 
-  // Current slot to the crossbar
-  integer n;
+  // Current set to the crossbar
+  // The source is chosen by registers alone. A set is captured into the current register only
+  // while nothing waits, and the current register advances only while something does.
+  wire current_clk;
 
-  always @* begin
-    set_word = {SET_BITS{1'b0}};
-    for (n = 0; n < 3; n = n + 1)
-      set_word = set_word | (slot_data[n*SET_BITS +: SET_BITS] & {SET_BITS{read_slot[n]}});
+  acq_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (capture_current | advance),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always @(posedge current_clk) begin
+    if (waiting_empty)
+      set_word <= rd_data;
+    else if (waiting_read)
+      set_word <= waiting_data[SET_BITS +: SET_BITS];
+    else
+      set_word <= waiting_data[0 +: SET_BITS];
   end
 
   assign beat_valid = current_full;
   assign beat_last = beat == LAST_BEAT;
-  assign beat_user = (beat == 2'd0) & (|(slot_first & read_slot));
-  assign credit_return = slot_done;
+  assign beat_user = (beat == 2'd0) & current_first;
+  assign credit_return = set_done;
 
   // Checks in simulation
   // Registers start with any value, so the checks are judged only from the first edge after a
@@ -147,7 +167,8 @@ module set_buffer (
   always @(posedge clk) begin
     if (checks_on) begin
       assert (rd_valid == {4{capture}});
-      assert (!(capture && (slot_full & write_slot) != 3'd0));
+      assert (!(capture_waiting && (waiting_full & waiting_load) != 2'b00));
+      assert (!(waiting_full != 2'b00 && !current_full));
     end
   end
 

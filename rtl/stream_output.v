@@ -90,14 +90,16 @@ module stream_output (
 
   always @(posedge skid_clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_data <= 192'd0;
       skid_last <= 1'b0;
       skid_user <= 1'b0;
     end else begin
-      skid_data <= in_data;
       skid_last <= in_last;
       skid_user <= in_user;
     end
   end
+
+  // The skid data is used only while skid_valid is set, so it has no reset
+  always @(posedge skid_clk)
+    skid_data <= in_data;
 
 endmodule
