@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 -include flow/flow.mk
 
-.PHONY: help test ci model-check bench signoff-bench signoff-early mutants signoff views
+.PHONY: help test ci model-check signoff-bench signoff-early signoff views
 
 help:
 	@echo "make test      checks run by CI (model, bench, mutants, partition through global placement, early sign-off, floorplan check)"
@@ -27,11 +27,9 @@ model-check:
 
 # Bench on the RTL, both configurations
 signoff-bench:
-	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/acq_partition.toml --only lock,design,bench
 
-mutants:
-	$(SIGNOFF) run signoff/acq_top.toml --only mutants
 
 # Early sign-off: constraints of the partition placed by ci-place, and of the top's netlist
 signoff-early: ci-place top-netlist

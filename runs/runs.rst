@@ -1,0 +1,87 @@
+Runs
+====
+
+One row per level and run. Slack is at the slow corner (1.08 V, 125 C) for setup and at the
+fast corner for hold, with 5% derates and 220/50 ps uncertainty. Placement figures use ideal
+clocks and placement parasitics. Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - lanes
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - r01
+     - d566954
+     - both
+     - 12 and 8
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 105,648 cells at 12 lanes, 72,560 at 8 (4 x partition + top)
+   * - r02
+     - c058e47
+     - ``acq_partition``
+     - 12
+     - placement
+     - +0.17
+     - 0
+     - +0.089
+     - not run
+     - not run
+     - 1200.48 x 1032 um, 50.7%, 23,161 cells
+   * - r02
+     - c058e47
+     - ``acq_top``
+     - 12
+     - placement and repair
+     - -2.15 (-3.34 before repair)
+     - -820 before repair
+     - +0.55
+     - not run
+     - not run
+     - 4971.84 x 1312.32 um, 32,191 cells of its own
+   * - r03
+     - b6e4598
+     - ``acq_partition``
+     - 8
+     - placement
+     - +0.637
+     - 0
+     - +0.112
+     - not run
+     - not run
+     - 1051.20 x 892.08 um, 46.7%, 16,228 instances
+   * - r03
+     - b6e4598
+     - ``acq_top``
+     - 8
+     - placement and repair
+     - -0.017 (-0.738 before repair)
+     - not recorded (19 endpoints before repair)
+     - +0.557
+     - not run
+     - not run
+     - 4374.72 x 1093.68 um, 18,886 instances of its own
+   * - r04
+     - af7cb04
+     - ``acq_partition``
+     - 8
+     - global routing, failed
+     - met after the clock tree
+     - 0
+     - met with 538 hold buffers
+     - 1849
+     - not run
+     - as r03
