@@ -621,8 +621,13 @@ buffers. Channels and margins are whole multiples of the 0.48 um and 0.42 um tra
 so the partitions' pins stay on the top's tracks.
 
 Inside a partition the ``LANES/4`` SRAMs stand in a column at the north centre, ADC 0's
-lowest, in orientation R0 so that their pins face south. Below each SRAM a channel of about
-60 um holds its port registers and its ``DOUT`` registers. The lanes fill the southern part,
+lowest, in orientation R0 so that their pins face south. Below each upper SRAM a channel of
+67.52 um holds its port registers and its ``DOUT`` registers. The macros close a channel to
+Metal2, Metal3 and Metal4, so its nets leave on Metal3 and Metal5 at its two ends, about 188
+tracks at each end. The upper SRAM's own logic has about 125 nets leaving at each end, and a
+soft placement blockage keeps other logic out of the channel except for a strip of nine rows
+under the SRAM, because a channel filled with unrelated cells overflowed global routing in
+run r04. The lanes fill the southern part,
 each under its ``lane_samples`` pins. The bands on either side of the SRAM column carry the
 signals to the north pins. The pulser bus runs west to east through the lane region, so it
 never crosses a macro, with its register stage at the partition's centre line and its pins
@@ -652,8 +657,8 @@ solved together.
      - 1,288,100 um²
      - cells and SRAMs as above
    * - SRAM column
-     - about 358 um high
-     - about 536 um high
+     - about 373 um high
+     - about 551 um high
      - ``LANES/4`` macros of 596.48 x 118.78 um (macro LEF), each with its channel
    * - partition
      - 1051.20 x 892.08 um
@@ -751,7 +756,7 @@ measures the width on the final layout. The top's tree balances ``axi_clk`` agai
 
 The SRAM clock pins join the register tree rather than a tree of their own. The SRAM's input
 hold at the slow corner is about 1.05 ns on ``A_DIN``, ``A_BM`` and ``A_ADDR``, and padding
-some 200 inputs per SRAM with delay cells would crowd the 60 um channels. The clock tree
+some 200 inputs per SRAM with delay cells would crowd the channels. The clock tree
 script therefore places each SRAM's clock pin ahead of its port registers by a designed
 offset, which also gives the ``DOUT`` path more of the cycle. The offset and the number of
 hold cells come from the first clock tree run.
