@@ -85,3 +85,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 1849
      - not run
      - as r03
+   * - r05
+     - 66e1505
+     - ``acq_partition``
+     - 8
+     - global routing
+     - +0.0016
+     - 0
+     - +0.030, 602 hold buffers
+     - 0
+     - not run
+     - as r03, SRAM channel 67.52 um
