@@ -12,7 +12,7 @@ PYTHON ?= python3
 .PHONY: help test ci model-check signoff-bench signoff-early signoff views
 
 help:
-	@echo "make test      checks run by CI (model, bench, mutants, partition through global placement, early sign-off, floorplan check)"
+	@echo "make test      checks run by CI (model, bench, coverage, mutants, partition through global placement, early sign-off, floorplan check)"
 	@echo "make signoff   every level from a clean checkout to GDS, then signoff and the project's own scripts"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 
@@ -27,7 +27,7 @@ model-check:
 
 # Bench on the RTL, both configurations
 signoff-bench:
-	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/acq_partition.toml --only lock,design,bench
 
 

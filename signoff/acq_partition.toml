@@ -1,10 +1,13 @@
 include = "signoff/acq_partition.limits.toml"
 design = "designs/acq_partition.json"
 
+[vars]
+results = "build/acq_partition/orfs/results/ihp-sg13g2/acq_partition/base"
+
 [files]
-synth = "build/acq_partition/orfs/results/ihp-sg13g2/acq_partition/base/1_2_yosys.v"
-odb = "build/acq_partition/orfs/results/ihp-sg13g2/acq_partition/base/6_final.odb"
-gds = "build/acq_partition/orfs/results/ihp-sg13g2/acq_partition/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
