@@ -96,3 +96,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - not run
      - as r03, SRAM channel 67.52 um
+   * - r06
+     - c21814b
+     - ``acq_top``
+     - 8
+     - placement and repair
+     - +0.685 (+0.695 before repair)
+     - 0
+     - +0.626
+     - not run
+     - not run
+     - as r03, 18,985 instances of its own

@@ -19,18 +19,21 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. The RTL, its bench and reference model, the constraints and
-the flow through placement of both levels are in place. The clock tree, routing, GDS and the
-full sign-off run are open. Figures below come from commit af7cb04 and the runs it names
-(runs/runs.rst), unless the row says otherwise.
+the flow through placement of both levels are in place, and the partition has been taken
+through global routing as a trial. The scripted clock tree, routing, GDS and the full
+sign-off run are open. Figures come from the commits and runs that each row names; runs are
+listed in [runs/runs.rst](runs/runs.rst) with a record each.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, partition placed (slow corner, 5% OCV, 220 ps) | 7.27 ns, WNS no worse than -0.36 ns placed | +0.637 ns | r03 |
-| core clock, top placed | 7.27 ns, WNS no worse than -0.36 ns placed | -0.017 ns after the placement repair step (-0.738 ns before) | r03 |
-| hold, fast corner, placed | 0 | +0.112 ns partition, +0.557 ns top | r03 |
-| AXI4-Lite clock | 14.54 ns, synchronous | constrained, not yet timed with a built tree | |
-| scan shift | 40 ns in mode `shift` | constrained, chains stitched after placement, not yet simulated | |
-| sample sets | at most 3.0 cycles a set (locked goal) | 2.65 cycles a set when a backlog drains | bench `+test=workload` under signoff |
+| core clock, partition placed (slow corner, 5% OCV, 220 ps) | 7.27 ns, WNS no worse than -0.36 ns placed | +0.637 ns | r03, b6e4598 |
+| core clock, top placed | 7.27 ns, WNS no worse than -0.36 ns placed | +0.695 ns before the placement repair step | r06, c21814b |
+| hold, fast corner, placed | 0 | +0.112 ns partition, +0.626 ns top | r03, r06 |
+| partition after global routing | 7.27 ns, no overflow | +0.0016 ns setup, +0.030 ns hold, overflow 0 | r05, 66e1505 |
+| AXI4-Lite clock | 14.54 ns, synchronous | +1.73 ns at the top, placed | r06, c21814b |
+| scan shift | 40 ns in mode `shift` | constrained, 8 chains a level stitched after placement, not yet simulated | |
+| sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload`, c21814b |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 99.2% lines and 97.3% branches, 27 of 30 and 16 of 20 | signoff on c21814b |
 | placed cells, 4 x partition + top | about 82,000 | 83,798 at 8 lanes (124,800 at 12) | r01, r03 |
 | partition utilization | 53% of the final layout | 46.7% placed, outline derived for 53% after 20% growth | r03 |
 | die aspect | about 4:1 | 4374.72 x 1093.68 um, 4.0:1 | r03 |
@@ -48,7 +51,7 @@ Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench` at both levels, the partition through global placement with its checks, `signoff run --early` on the placed partition and on the top's netlist, and the floorplan and scan check |
+| `make test` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the partition, the partition through global placement with its checks, `signoff run --early` on the placed partition and on the top's netlist, and the floorplan and scan check |
 | `make place` | both levels through placement, in `build/` |
 | `make images` | pictures of the placed levels |
 | `make signoff`, `make views` | not available yet: the flow ends at placement |
@@ -58,13 +61,24 @@ Python 3 with NumPy.
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off run of both levels. A first trial of the
-  partition's clock tree and global routing (run r04) met setup after the tree but overflowed
-  around the SRAM column.
-- The SRAM clock offset that should meet the SRAMs' input hold is not built; the trial padded
-  those inputs with 538 hold buffers.
-- Coverage is not yet in CI, and the RTL is not frozen.
-- The IR, electromigration, clock-width, utilization, flat-timing, scan-shift and four-state
-  scripts of the project are not written yet.
-- The locked size figure `cells` is 34,000 for the partition and 28,000 for the top, twice the
-  requirements' estimates of 17,000 and 14,000. It is listed in signoff/pending.
+- Clock tree, routing, GDS and the full sign-off run of both levels are not scripted as
+  stages of `make signoff` yet. The partition's trial (runs r04 and r05) met timing after the
+  stock tree step and routed globally without overflow once the SRAM channel was cleared.
+- The SRAM clock offset that should meet the SRAMs' input hold is not built, so the trial
+  padded those inputs with 602 hold buffers.
+- Six mutants survive the bench, each without an outcome at the ports that the bench could
+  check: a test access taking one cycle longer (`mbist_engine.v:131`), the BIST memory enable
+  held one cycle longer (`mbist_engine.v:155`), a bridge request pulse and a partition read
+  strobe without reset (`register_bridge.v:33`, `acq_partition.v:132`), the gearbox's word
+  written during hold (`lane_gearbox.v:59`), and two tracker internals that change only
+  settling (`lane_phase_tracker.v:46` and `:185`).
+- At the default of 8 lanes the array captures 32 channels from 8 ADCs, the value that came
+  nearest the planned 82,000 placed cells. The requirements describe 48 channels from twelve
+  ADCs and accept 8 to 12 lanes a partition, and the 12-lane build remains supported.
+- Within the stated ADC clock range of +-300 ppm the tracker's phase wraps only forward, so
+  no cycle with 5 bits occurs and the backward wrap is not exercised by the bench.
+- The RTL is not frozen, and the outline will be recomputed from the first routed pass.
+- The project's IR, electromigration, clock-width, utilization, flat-timing, scan-shift and
+  four-state scripts are not written yet.
+- The locked planned sizes (`cells`) are 34,000 for the partition and 28,000 for the top,
+  twice the requirements' estimates of 17,000 and 14,000. This stands in signoff/pending.
