@@ -1,6 +1,7 @@
 {
   "top": "acq_partition",
   "files": [
+    "rtl/acq_check_enable.v",
     "rtl/acq_clock_gate.v",
     "rtl/acq_reset_sync.v",
     "rtl/acq_sync.v",

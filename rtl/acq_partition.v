@@ -320,24 +320,13 @@ module acq_partition (
     end
 
     // Checks in simulation
-    // Registers start with any value, so the checks are judged only from the first
-    // edge after a reset has acted and ended.
-    reg reset_seen;
-    reg checks_on;
+    wire checks_on;
 
-    initial begin
-        reset_seen = 1'b0;
-        checks_on = 1'b0;
-    end
-
-    always @(posedge core_clk or negedge partition_rst_n) begin
-        if (!partition_rst_n) begin
-            reset_seen <= 1'b1;
-            checks_on <= 1'b0;
-        end else begin
-            checks_on <= reset_seen;
-        end
-    end
+    acq_check_enable u_check_enable (
+        .clk       (core_clk),
+        .rst_n     (partition_rst_n),
+        .checks_on (checks_on)
+    );
 
     always @(posedge core_clk) begin
         if (checks_on && read_stage1) begin

@@ -107,24 +107,13 @@ module buffer_port (
     end
 
     // Checks in simulation
-    // Registers start with any value, so the checks are judged only from the first
-    // edge after a reset has acted and ended.
-    reg reset_seen;
-    reg checks_on;
+    wire checks_on;
 
-    initial begin
-        reset_seen = 1'b0;
-        checks_on = 1'b0;
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            reset_seen <= 1'b1;
-            checks_on <= 1'b0;
-        end else begin
-            checks_on <= reset_seen;
-        end
-    end
+    acq_check_enable u_check_enable (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .checks_on (checks_on)
+    );
 
     always @(posedge clk) begin
         if (checks_on) begin
