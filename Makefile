@@ -13,8 +13,8 @@ PYTHON ?= python3
 
 help:
 	@echo "make test      checks run by CI (model, bench, coverage, mutants, partition through global placement, early sign-off, floorplan check)"
-	@echo "make signoff   every level from a clean checkout to GDS, then signoff and the project's own scripts"
-	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make place     both levels through placement"
+	@echo "make signoff   not available yet: the flow ends at placement"
 
 test: ci
 
@@ -25,11 +25,10 @@ model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/make_cases.py --check
 
-# Bench on the RTL, both configurations
+# Bench on the RTL, both levels
 signoff-bench:
 	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/acq_partition.toml --only lock,design,bench
-
 
 # Early sign-off: constraints of the partition placed by ci-place, and of the top's netlist
 signoff-early: ci-place top-netlist
