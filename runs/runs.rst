@@ -107,3 +107,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - not run
      - not run
      - as r03, 18,985 instances of its own
+   * - r07
+     - a070cbb
+     - ``acq_partition``
+     - 8
+     - detailed routing of r05 (0 violations), then a repeat on 6 threads that failed global routing
+     - not recorded
+     - not recorded
+     - 506 hold buffers in the repeat
+     - 0 in r05, 105 in the repeat
+     - 0 router violations in r05, no deck run
+     - as r05
