@@ -17,8 +17,8 @@ Antenna repair then found 4 violations, and after the diodes and a second repair
 Neither the router's checker of signoff nor the KLayout deck was run on it, so the DRC
 column of the table stays empty.
 
-Repeat from synthesis on 6 threads
-----------------------------------
+Repeat from synthesis
+---------------------
 
 Before a GDS was written, the flow's ``finish`` step saw RTL files newer than the netlist (the
 simulation checks were moved into ``acq_check_enable`` at commit a070cbb, which synthesis
@@ -33,9 +33,11 @@ failed with 105 overflow::
    Metal5          209365         40690           19.43%             2 /  0 / 18
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The flow is the same as in r05 and the netlist's logic is the same, but the thread count
-differs, and placement is not repeatable across thread counts. r05 already needed 18 of the
-router's 30 extra iterations to clear its last overflow. Taken together, the cleared channel
-routes only with a thin margin. The next change should give the upper SRAM's channel more
-escape capacity than the 67.52 um step allows, or take nets out of it, and be judged on
-more than one placement. Runs should keep one thread count, 4, from here on.
+The same run from synthesis on 4 threads (folder ``route4``) gave exactly the same demand and
+overflow on every layer, so the thread count is not the cause. The flow is the same as in
+r05, and the netlist's logic is the same, but it was synthesized from the RTL of a070cbb
+instead of c21814b, and the changed module structure gave another placement. r05 already
+needed 18 of the router's 30 extra iterations to clear its last overflow. Taken together,
+the cleared channel routes only with a thin margin, and a small change of the netlist is
+enough to tip it. The next change should give the channels' ends more capacity or take nets
+out of them, and be judged on more than one netlist.

@@ -111,7 +111,7 @@ clocks and placement parasitics. Each run has a record beside this table.
      - a070cbb
      - ``acq_partition``
      - 8
-     - detailed routing of r05 (0 violations), then a repeat on 6 threads that failed global routing
+     - detailed routing of r05 (0 violations), then a repeat from synthesis that failed global routing
      - not recorded
      - not recorded
      - 506 hold buffers in the repeat

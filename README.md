@@ -29,7 +29,7 @@ listed in [runs/runs.rst](runs/runs.rst) with a record each.
 | core clock, partition placed (slow corner, 5% OCV, 220 ps) | 7.27 ns, WNS no worse than -0.36 ns placed | +0.637 ns | r03, b6e4598 |
 | core clock, top placed | 7.27 ns, WNS no worse than -0.36 ns placed | +0.695 ns before the placement repair step | r06, c21814b |
 | hold, fast corner, placed | 0 | +0.112 ns partition, +0.626 ns top | r03, r06 |
-| partition after global routing | 7.27 ns, no overflow | +0.0016 ns setup, +0.030 ns hold, overflow 0, then 0 violations after detailed routing. A repeat on 6 threads overflowed by 105 | r05, r07 |
+| partition after global routing | 7.27 ns, no overflow | +0.0016 ns setup, +0.030 ns hold, overflow 0, then 0 violations after detailed routing. A repeat from the RTL of a070cbb overflowed by 105 | r05, r07 |
 | AXI4-Lite clock | 14.54 ns, synchronous | +1.73 ns at the top, placed | r06, c21814b |
 | scan shift | 40 ns in mode `shift` | constrained, 8 chains a level stitched after placement, not yet simulated | |
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload`, c21814b |
@@ -64,7 +64,7 @@ Python 3 with NumPy.
 - Clock tree, routing, GDS and the full sign-off run of both levels are not scripted as
   stages of `make signoff` yet. The partition's trial (runs r04 and r05) met timing after the
   stock tree step and routed without overflow or router violations once the SRAM channel was
-  cleared, but a repeat on another thread count overflowed again (run r07), so the channel's
+  cleared, but a repeat from a later netlist overflowed again (run r07), so the channel's
   margin is thin.
 - The SRAM clock offset that should meet the SRAMs' input hold is not built, so the trial
   padded those inputs with 602 hold buffers.
