@@ -118,3 +118,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0 in r05, 105 in the repeat
      - 0 router violations in r05, no deck run
      - as r05
+   * - r08
+     - a070cbb, flow 6a94830
+     - ``acq_partition``
+     - 8
+     - GDS, signoff in part (17 checks pass, slack, clocks and electrical fail)
+     - -1.585
+     - -11.47 (16 endpoints)
+     - -0.065 (5 endpoints, fast)
+     - 0
+     - 0 (KLayout deck), 0 router violations
+     - 1051.20 x 892.08 um, 51.2%, 17,735 cells

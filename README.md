@@ -19,9 +19,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. The RTL, its bench and reference model, the constraints and
-the flow through placement of both levels are in place, and the partition has been taken
-through global routing as a trial. The scripted clock tree, routing, GDS and the full
-sign-off run are open. Figures come from the commits and runs that each row names; runs are
+the flow through placement of both levels are in place. The partition has been taken by
+hand through the stock clock tree, routing and finishing steps to GDS and signed off in part
+(run r08): DRC, LVS, routing, antenna, grid, IR and power pass, and slack, clock slew and
+electrical limits fail. Scripted stages after placement, the top's routing and the full
+sign-off run of both levels are open. Figures come from the commits and runs that each row names; runs are
 listed in [runs/runs.rst](runs/runs.rst) with a record each.
 
 | target | limit | measured | run, commit |
@@ -30,6 +32,8 @@ listed in [runs/runs.rst](runs/runs.rst) with a record each.
 | core clock, top placed | 7.27 ns, WNS no worse than -0.36 ns placed | +0.695 ns before the placement repair step | r06, c21814b |
 | hold, fast corner, placed | 0 | +0.112 ns partition, +0.626 ns top | r03, r06 |
 | partition after global routing | 7.27 ns, no overflow | +0.0016 ns setup, +0.030 ns hold, overflow 0, then 0 violations after detailed routing. A repeat from the RTL of a070cbb overflowed by 105 | r05, r07 |
+| partition routed, sign-off timing (extracted, slow and fast) | setup and hold slack at least 0 | setup -1.585 ns (16 endpoints), hold -0.065 ns (5 endpoints), not repaired after routing | r08 |
+| partition DRC, LVS, router | no marker | 0 DRC markers (density not checked), LVS pass, 0 router violations | r08 |
 | AXI4-Lite clock | 14.54 ns, synchronous | +1.73 ns at the top, placed | r06, c21814b |
 | scan shift | 40 ns in mode `shift` | constrained, 8 chains a level stitched after placement, not yet simulated | |
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload`, c21814b |
@@ -38,10 +42,10 @@ listed in [runs/runs.rst](runs/runs.rst) with a record each.
 | partition utilization | 53% of the final layout | 46.7% placed, outline derived for 53% after 20% growth | r03 |
 | die aspect | about 4:1 | 4374.72 x 1093.68 um, 4.0:1 | r03 |
 | channels between partitions | at most 30 um | 29.76 um | r03 |
-| static IR drop at 1.25 x peak power | 0.6% partition, 1.0% top (2% total) | not yet run | |
+| static IR drop at 1.25 x peak power | 0.6% partition, 1.0% top (2% total) | not yet run at that power or from the landing points; the partition's workload at 1.0 x, fed at every TopMetal1 pin, drops 0.26% | r08 |
 | electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | not yet run | |
 | clock trunks and partition clock entry | twice minimum width | not yet built | |
-| DRC and LVS | no marker | not yet run | |
+| DRC and LVS of the top | no marker | not yet run | |
 
 ## Running
 
@@ -62,7 +66,9 @@ Python 3 with NumPy.
 ## Open items
 
 - Clock tree, routing, GDS and the full sign-off run of both levels are not scripted as
-  stages of `make signoff` yet. The partition's trial (runs r04 and r05) met timing after the
+  stages of `make signoff` yet. The partition's routed trial (run r08) misses setup by
+  1.585 ns and hold by 0.065 ns, with slew and capacitance over their limits on long nets,
+  because nothing repairs the routed database yet; these stand in signoff/pending. The partition's trial (runs r04 and r05) met timing after the
   stock tree step and routed without overflow or router violations once the SRAM channel was
   cleared, but a repeat from a later netlist overflowed again (run r07), so the channel's
   margin is thin.
