@@ -55,14 +55,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/common/connect_supplies.tcl
 
-# Clock tree
-# The Liberty fanout limit of 8 binds the tree as well
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_FLOW)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+include $(PROJECT_FLOW)/common/clock_tree.mk
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -7,18 +7,7 @@ set die_ux [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set die_uy [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set partition [[ord::get_db] findMaster acq_partition]
 
-# Ports of one name, in bit order
-proc ports_named {names} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach base $names {
-      if {[regexp "^${base}(\\\[\[0-9\]+\\\])?\$" $name]} { lappend found $name }
-    }
-  }
-  if {![llength $found]} { utl::error FLW 940 "No port matches $names." }
-  return [lsort -dictionary $found]
-}
+source $::env(PROJECT_FLOW)/common/ports.tcl
 
 # A partition pin's centre and layer, in the partition's own coordinates
 proc partition_pin {master name} {
