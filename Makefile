@@ -50,7 +50,7 @@ TOP_FINAL := $(TOP_RESULTS)/6_final
 CORNER_SLOW := slow_1p08V_125C
 CORNER_FAST := fast_1p32V_m40C
 
-.PHONY: signoff signoff-levels own-checks partition-sources views
+.PHONY: signoff signoff-levels own-checks partition-sources top-sources views
 signoff:
 	rm -f $(FAILURES)
 	$(MAKE) --no-print-directory signoff-levels
@@ -66,7 +66,13 @@ partition-sources: top-floorplan
 	  $(OPENROAD) scripts/partition_sources.tcl
 	diff -u signoff/acq_partition.sources.toml $(BUILD_DIR)/acq_partition.sources.toml
 
-signoff-levels: partition-abstract partition-sources top-final
+# Supply taps of the top, from its floorplan
+top-sources: top-floorplan
+	ACQ_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb ACQ_SOURCES=$(BUILD_DIR)/acq_top.sources.toml \
+	  $(OPENROAD) scripts/top_sources.tcl
+	diff -u signoff/acq_top.sources.toml $(BUILD_DIR)/acq_top.sources.toml
+
+signoff-levels: partition-abstract partition-sources top-sources top-final
 	@$(STEP); step signoff_acq_partition $(SIGNOFF) run signoff/acq_partition.toml -D results=$(call relative,$(PARTITION_RESULTS)); \
 	step signoff_acq_top $(SIGNOFF) run signoff/acq_top.toml -D results=$(call relative,$(TOP_RESULTS)) \
 	  -D views=$(call relative,$(PARTITION_VIEWS))

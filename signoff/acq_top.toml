@@ -1,4 +1,4 @@
-include = "signoff/acq_top.limits.toml"
+include = ["signoff/acq_top.limits.toml", "signoff/acq_top.sources.toml"]
 design = "designs/acq_top.json"
 patience = 4
 

@@ -73,3 +73,4 @@ include $(PROJECT_FLOW)/common/repair.mk
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/acq_top/global_route.tcl
