@@ -53,6 +53,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/post_global_place.tcl
+export BLOCK_CAPTURE_PINS = A_DOUT*
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/common/connect_supplies.tcl
 
 include $(PROJECT_FLOW)/common/clock_tree.mk

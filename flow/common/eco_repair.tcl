@@ -14,6 +14,15 @@ write_db $::env(ACQ_ODB)
 exec [info nameofexecutable] -no_splash -no_init -threads $::env(NUM_CORES) -exit \
   $::env(PROJECT_FLOW)/common/extract.tcl >& $::env(LOG_DIR)/5_2_eco_extract.log
 read_spef $spef
+
+# Port budgets on the extracted tree
+# The stage's SDC still counts the port budgets from the register that stood at the mean clock
+# arrival when the tree was built, on estimated wires. On the routed tree that register's clock
+# can come well after the mean, which hides input hold misses at the fast corner. The SDC is read
+# again to pick the register afresh, and the SPEF after it, for the loads that the SDC sets.
+set ::clock_tree_built 1
+read_sdc $::env(ACQ_SDC)
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -27,8 +36,12 @@ foreach inst [$block getInsts] {
 # Repair
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+# The routing stage drops the flow's slack margins, so repair.mk passes them under names of its
+# own. Without those names the margins of repair.mk apply.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] ? $::env(ECO_SETUP_SLACK_MARGIN) : 0.1}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_SLACK_MARGIN)] ? $::env(ECO_HOLD_SLACK_MARGIN) : 0.05}]
+repair_timing_helper -setup -setup_margin $setup_margin
+repair_timing_helper -hold -hold_margin $hold_margin
 
 # Legal positions for new and resized cells only
 foreach inst [$block getInsts] {

@@ -130,6 +130,121 @@ puts "Long clock leaf nets split: $split"
 global_connect
 detailed_placement
 
+# Registers behind a macro
+# A buffer that the tree builder or the split above places on a macro is legalized to the macro's
+# nearest side, which may be the far side from its registers. In run r13 one split buffer so placed
+# reached a register around an SRAM over 224 fF of wire, for 202.5 ps of clock slew at the typical
+# corner. Registers that their driver reaches only around a macro get the driver moved to them, or
+# a copy of it fed from its input where it keeps registers on its own side, so that they keep their
+# depth in the tree. Where the driver is no buffer, or its input net would pass the fanout limit of
+# 8, each group of registers on one side gets a buffer of its own instead.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    lappend macros [$inst getBBox]
+  }
+}
+proc blocking_side {macros x0 y0 x1 y1} {
+  set index 0
+  foreach box $macros {
+    set inside_x [expr {$x0 > [$box xMin] && $x0 < [$box xMax] && $x1 > [$box xMin] && $x1 < [$box xMax]}]
+    set inside_y [expr {$y0 > [$box yMin] && $y0 < [$box yMax] && $y1 > [$box yMin] && $y1 < [$box yMax]}]
+    if {$inside_x && $y0 > [$box yMax] && $y1 < [$box yMin]} { return "$index below" }
+    if {$inside_x && $y0 < [$box yMin] && $y1 > [$box yMax]} { return "$index above" }
+    if {$inside_y && $x0 > [$box xMax] && $x1 < [$box xMin]} { return "$index left" }
+    if {$inside_y && $x0 < [$box xMin] && $x1 > [$box xMax]} { return "$index right" }
+    incr index
+  }
+  return ""
+}
+proc registers_behind_macros {macros} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] != "CLOCK" || $driver == "NULL"} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set groups [dict create]
+    set behind 0
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![[$inst getMaster] isSequential] || [$inst isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set side [blocking_side $macros $x0 $y0 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$side ne ""} {
+        incr behind
+      }
+      dict lappend groups $side $pin
+    }
+    if {$behind} {
+      lappend found [list $net $groups]
+    }
+  }
+  return $found
+}
+set nets [registers_behind_macros $macros]
+set buffers 0
+set moved 0
+foreach entry $nets {
+  lassign $entry net groups
+  set driver [[$net getFirstOutput] getInst]
+  set near [dict exists $groups ""]
+  set feed "NULL"
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set feed [[$driver findITerm A] getNet]
+    set loads [expr {[llength [$feed getITerms]] - 1 + [dict size $groups] - $near - !$near}]
+    if {$loads > 8} {
+      set feed "NULL"
+    }
+  }
+  dict for {side pins} $groups {
+    if {$side eq "" && $feed != "NULL"} {
+      continue
+    }
+    set xs [lmap pin $pins { lindex [[$pin getInst] getLocation] 0 }]
+    set ys [lmap pin $pins { lindex [[$pin getInst] getLocation] 1 }]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    if {$feed == "NULL"} {
+      insert_buffer -net [$net getName] -load_pins [lmap pin $pins { $pin getName }] -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_side_buffer -net_name clock_side_net
+      incr buffers
+      continue
+    }
+
+    # A driver with no registers on its own side moves to them
+    if {!$near} {
+      $driver setLocation $x $y
+      set near 1
+      incr moved
+      continue
+    }
+
+    # Otherwise a copy of the driver beside the registers, fed from the driver's own input
+    incr buffers
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_side_buffer_$buffers]
+    set side_net [odb::dbNet_create $block clock_side_net_$buffers]
+    $side_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $side_net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $side_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+puts "Clock nets with registers behind a macro: [llength $nets], $buffers buffers added, $moved moved,\
+  [llength [registers_behind_macros $macros]] nets left"
+
 # Arrival balancing
 # A hardened block's registers must stand where the level's own registers stand, so each block
 # chain is lengthened until its pin arrives the block's own tree (its view's clock tree path)

@@ -7,4 +7,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
+# The routing stage drops the two slack margins, so its repair takes them under names of its own
+export ECO_SETUP_SLACK_MARGIN = $(SETUP_SLACK_MARGIN)
+export ECO_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/common/eco_repair.tcl
