@@ -7,11 +7,11 @@ acq_partition,core_area_um2,897221
 acq_partition,die_area_um2,937754
 acq_partition,excepted_endpoints,4834
 acq_partition,exceptions,6
-acq_partition,hold_slack_ns,0.037648
+acq_partition,hold_slack_ns,0.025642
 acq_partition,max_delays_ns,20
 acq_partition,period_ns,7.27
 acq_partition,power_mw,33.5888
-acq_partition,setup_slack_ns,0.630233
+acq_partition,setup_slack_ns,0.388446
 acq_partition,synth_cells,14844
 acq_partition,timed_endpoints,15815
 acq_partition,wire_length_um,995165
