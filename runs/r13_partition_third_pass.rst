@@ -25,7 +25,8 @@ crossings, power, ir, coverage and mutants. The verdict was::
    OPEN  electrical   capacitance/slow_1p08V_125C: 1 pins over; g_adc[0].u_sram.u_sram/A_DOUT[15]
                       64.41 fF (at most 64)
 
-Both misses now stand in signoff/pending. The clock miss is one register of the MBIST engine
+Both misses now stand in signoff/pending. The causes given in the rest of this paragraph were
+found wrong in run r18. The clock miss is one register of the MBIST engine
 at the end of a leaf net that the split step left whole (its registers lie within 300 um of
 each other). The SRAM output is one of the 48 ``A_DOUT`` nets to the capture registers below the SRAM,
 which the repairs did not buffer. Signoff reads it with the extraction's capacitance raised by

@@ -195,3 +195,36 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 9,187 summed at iteration 20 (4,555 routability-driven)
      - not run
      - 4374.72 x 1254.96 um
+   * - r15
+     - 77cdaf2 without the diodes
+     - ``acq_top``
+     - 8
+     - detailed routing, stopped in iteration 3
+     - +0.108 at global route (0.1 margin)
+     - 0 at global route
+     - met after 362 + 60 hold buffers
+     - 0
+     - 24,084 router violations after iteration 2
+     - 4374.72 x 1254.96 um
+   * - r17
+     - 77cdaf2, strip 403.20 um on the command line
+     - ``acq_top``
+     - 8
+     - detailed routing, trial
+     - met at global route (0.1 margin)
+     - 0 at global route
+     - met after 443 + 34 hold buffers
+     - 0
+     - 10,512 router violations after iteration 2
+     - 4374.72 x 1335.60 um
+   * - r18
+     - 547a8a1
+     - ``acq_partition``
+     - 8
+     - GDS, full signoff, SIGNOFF PASS
+     - +0.388
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1051.20 x 892.08 um, 52.7%, 18,813 cells
