@@ -344,7 +344,11 @@ because a set is read only while its valid flag, which is reset, says it holds d
 ``channel_crossbar`` forms each beat. For beat ``b``, slot ``s`` selects one of the 32
 channel words of the set by map entry ``16b+s``, and an entry of 32 or more gives 0. The
 crossbar works from its own copy of the map, loaded only between two sets, so every beat of
-a set uses the same map.
+a set uses the same map. Each output bit is a select of one bit column (bit ``i`` of every
+channel word) by the slot's entry. The stream pins stand in bit order, the 16 slots' bit 0
+first, so the crossbar is placed one bit column at a time and only the 96 entry bits run its
+full width. In slot order each of the 384 set bits ran to all 16 slots, and the strip's
+centre could not be routed (runs r15 to r17).
 
 ``stream_output`` holds the output register and a skid buffer for ``out_tdata``,
 ``out_tvalid``, ``out_tlast`` and ``out_tuser``. The ready towards the crossbar comes from a

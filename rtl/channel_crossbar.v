@@ -63,8 +63,12 @@ module channel_crossbar (
   end
 
   // Slot selection
+  // Each output bit is a 64-way select of one bit column, indexed by the slot's entry. Entries
+  // beyond the last channel read zeros. Written this way the selects of one bit stay together,
+  // so the placer can lay the crossbar out bit by bit under the stream pins, and only the 96
+  // entry bits run its full width instead of the 384 set bits.
   reg [5:0]  entry;
-  reg [11:0] word;
+  reg [63:0] column;
   integer    s;
   integer    b;
   integer    c;
@@ -77,10 +81,12 @@ module channel_crossbar (
         if (beat == b[1:0])
           entry = active_map[6*(16*b+s) +: 6];
       end
-      word = 12'd0;
-      for (c = 0; c < CHANNELS; c = c + 1)
-        word = word | (set_word[12*c +: 12] & {12{entry == c[5:0]}});
-      beat_data[12*s +: 12] = word;
+      for (b = 0; b < 12; b = b + 1) begin
+        column = 64'd0;
+        for (c = 0; c < CHANNELS; c = c + 1)
+          column[c] = set_word[12*c + b];
+        beat_data[12*s + b] = column[entry];
+      end
     end
   end
 

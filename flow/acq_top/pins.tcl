@@ -68,8 +68,16 @@ foreach port [ports_named pulser_out] {
 # The stream sits at the centre above the crossbar, in two halves on either side of the clocks
 # and resets. The core reset's synchronizer then stands beside the set buffer, the largest load of
 # its tree. The AXI slave lies west of centre, the test ports east of it.
+# The data pins go bit by bit, each bit of the 16 slots together. The crossbar then forms one bit
+# column in one place, and only its entry bits cross the strip. In slot order every one of the
+# 384 set bits ran to all 16 slots, and detailed routing did not converge at the centre (runs r15
+# to r17).
 set centre [expr {$die_ux / 2}]
-set stream [ports_named {out_tdata out_tvalid out_tready out_tlast out_tuser}]
+set stream {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  for {set slot 0} {$slot < 16} {incr slot} { lappend stream "out_tdata\[[expr {12 * $slot + $bit}]\]" }
+}
+lappend stream {*}[ports_named {out_tvalid out_tready out_tlast out_tuser}]
 set half [expr {[llength $stream] / 2}]
 place_north [lrange $stream 0 [expr {$half - 1}]] [expr {$centre - 320.0}] [expr {$centre - 20.0}]
 place_north {rst_axi_n core_clk axi_clk rst_core_n} [expr {$centre - 10.0}] [expr {$centre + 10.0}]
