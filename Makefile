@@ -37,13 +37,15 @@ signoff-early: ci-place top-netlist
 	$(SIGNOFF) run signoff/acq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Full sign-off of both levels
-# Every step runs even when one before it fails, so that one pass shows every miss. A step that
-# fails leaves its name in the failure list, and the target fails at the end.
+# Each step of signoff-levels, own-checks and own-checks-bad runs even when one before it fails,
+# and signoff runs all three targets. A failed step leaves its name in its target's failure list,
+# and the target fails at the end. signoff-levels runs no step when a layout fails to build.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 OWN_DIR := $(BUILD_DIR)/own
-FAILURES := $(OWN_DIR)/failures
-STEP = mkdir -p $(OWN_DIR); step() { name=$$1; shift; echo "== $$name"; "$$@" > $(OWN_DIR)/$$name.log 2>&1; \
-  status=$$?; tail -25 $(OWN_DIR)/$$name.log; [ $$status -eq 0 ] || echo $$name >> $(FAILURES); }
+STEP = mkdir -p $(OWN_DIR); failures=$(OWN_DIR)/$@.failures; rm -f $$failures; \
+  step() { name=$$1; shift; echo "== $$name"; "$$@" > $(OWN_DIR)/$$name.log 2>&1; status=$$?; \
+    tail -25 $(OWN_DIR)/$$name.log; [ $$status -eq 0 ] || { echo $$name >> $$failures; return 1; }; }
+FINISH = if [ -s $$failures ]; then echo "make $@: failed steps:"; cat $$failures; exit 1; fi
 PARTITION_FINAL := $(PARTITION_RESULTS)/6_final
 relative = $(patsubst $(CURDIR)/%,%,$(1))
 TOP_FINAL := $(TOP_RESULTS)/6_final
@@ -52,11 +54,19 @@ CORNER_FAST := fast_1p32V_m40C
 
 .PHONY: signoff signoff-levels own-checks partition-sources top-sources views
 signoff:
-	rm -f $(FAILURES)
-	$(MAKE) --no-print-directory signoff-levels
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory own-checks-bad
-	@if [ -s $(FAILURES) ]; then echo "make signoff: failed steps:"; cat $(FAILURES); exit 1; fi
+	mkdir -p $(OWN_DIR)
+	rm -f $(OWN_DIR)/signoff.failures $(OWN_DIR)/signoff-levels.failures $(OWN_DIR)/own-checks.failures \
+	  $(OWN_DIR)/own-checks-bad.failures
+	$(MAKE) --no-print-directory signoff-levels || echo signoff-levels >> $(OWN_DIR)/signoff.failures
+	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(OWN_DIR)/signoff.failures
+	$(MAKE) --no-print-directory own-checks-bad || echo own-checks-bad >> $(OWN_DIR)/signoff.failures
+	@if [ -s $(OWN_DIR)/signoff.failures ]; then \
+	  echo "make signoff: failed targets and steps:"; \
+	  for target in $$(cat $(OWN_DIR)/signoff.failures); do \
+	    echo "$$target"; [ ! -s $(OWN_DIR)/$$target.failures ] || sed 's/^/  /' $(OWN_DIR)/$$target.failures; \
+	  done; \
+	  exit 1; \
+	fi
 	@echo "make signoff: every step passed"
 
 # Supply landing points of the partition, from the top's floorplan
@@ -72,10 +82,16 @@ top-sources: top-floorplan
 	  $(OPENROAD) scripts/top_sources.tcl
 	diff -u signoff/acq_top.sources.toml $(BUILD_DIR)/acq_top.sources.toml
 
+# A sign-off run can end without error and still not sign its level off, so only a line
+# starting with SIGNOFF PASS counts as a pass.
 signoff-levels: partition-abstract partition-sources top-sources top-final
-	@$(STEP); step signoff_acq_partition $(SIGNOFF) run signoff/acq_partition.toml -D results=$(call relative,$(PARTITION_RESULTS)); \
-	step signoff_acq_top $(SIGNOFF) run signoff/acq_top.toml -D results=$(call relative,$(TOP_RESULTS)) \
-	  -D views=$(call relative,$(PARTITION_VIEWS))
+	@$(STEP); \
+	signed() { step "$$@" || return; grep -q '^SIGNOFF PASS' $(OWN_DIR)/$$1.log && return; \
+	  echo "$$1: no SIGNOFF PASS line"; echo $$1 >> $$failures; }; \
+	signed signoff_acq_partition $(SIGNOFF) run signoff/acq_partition.toml -D results=$(call relative,$(PARTITION_RESULTS)); \
+	signed signoff_acq_top $(SIGNOFF) run signoff/acq_top.toml -D results=$(call relative,$(TOP_RESULTS)) \
+	  -D views=$(call relative,$(PARTITION_VIEWS)); \
+	$(FINISH)
 
 # The project's own checks on both final layouts
 # Flat timing reads sign-off's netlists, which keep the antenna diodes that its SPEF names.
@@ -99,34 +115,48 @@ own-checks:
 	step scan_shift_acq_top scripts/scan_shift.sh $(OWN_DIR)/scan_top $(PARTITION_VIEWS)/acq_partition.v $(TOP_FINAL).v; \
 	step reset_sim_acq_partition scripts/reset_sim.sh $(OWN_DIR)/reset_partition $(PARTITION_VIEWS)/acq_partition.v; \
 	step reset_sim_acq_top scripts/reset_sim.sh $(OWN_DIR)/reset_top $(PARTITION_VIEWS)/acq_partition.v $(TOP_FINAL).v; \
-	step sram_power $(PYTHON) scripts/check_sram_power.py $(SIGNOFF_DIR)/acq_partition --config signoff/acq_partition.toml
+	step sram_power $(PYTHON) scripts/check_sram_power.py $(SIGNOFF_DIR)/acq_partition --config signoff/acq_partition.toml; \
+	$(FINISH)
 
 # Each own check on a bad input, where it must fail
-BAD = mkdir -p $(OWN_DIR)/bad; bad() { name=$$1; shift; echo "== bad input: $$name"; \
-  if "$$@" > $(OWN_DIR)/bad/$$name.log 2>&1; then echo "$$name passed a bad input"; echo bad_$$name >> $(FAILURES); \
-  else tail -3 $(OWN_DIR)/bad/$$name.log; fi; }
+# A rejection counts only when the log holds the check's own message for that input, because a
+# crash or a missing file fails too. A bad input whose generator fails is not checked.
+BAD = mkdir -p $(OWN_DIR)/bad; failures=$(OWN_DIR)/$@.failures; rm -f $$failures; \
+  gen() { name=$$1; shift; "$$@" > $(OWN_DIR)/bad/gen_$$name.log 2>&1 && return; \
+    echo "== bad input: $$name not made, not checked"; tail -5 $(OWN_DIR)/bad/gen_$$name.log; echo gen_$$name >> $$failures; return 1; }; \
+  bad() { name=$$1; pattern=$$2; shift 2; log=$(OWN_DIR)/bad/$$name.log; echo "== bad input: $$name"; \
+    if "$$@" > $$log 2>&1; then echo "$$name passed a bad input"; echo bad_$$name >> $$failures; \
+    elif grep -qE "$$pattern" $$log; then grep -m 3 -E "$$pattern" $$log; \
+    else tail -10 $$log; echo "$$name failed without the expected message"; echo bad_$$name >> $$failures; fi; }
 .PHONY: own-checks-bad
 own-checks-bad:
 	@$(BAD); \
-	bad em_over_limit openroad -python -no_init -no_splash -exit scripts/check_em.py \
+	bad em_over_limit '^FAIL: (VDD|VSS) [A-Za-z0-9]+ at .* of the limit' \
+	  openroad -python -no_init -no_splash -exit scripts/check_em.py \
 	  $(PARTITION_FINAL).odb tests/cases/em_over_limit $(OWN_DIR)/bad/em_over_limit.txt; \
-	tests/cases/em_lef_without_metal1_limit.sh $(OWN_DIR)/bad/no_metal1_limit.lef; \
-	bad em_layer_without_limit openroad -python -no_init -no_splash -exit scripts/check_em.py \
+	gen em_layer_without_limit tests/cases/em_lef_without_metal1_limit.sh $(OWN_DIR)/bad/no_metal1_limit.lef && \
+	bad em_layer_without_limit '^FAIL: Metal1 carries supply current but has no DCCURRENTDENSITY' \
+	  openroad -python -no_init -no_splash -exit scripts/check_em.py \
 	  $(PARTITION_FINAL).odb $(SIGNOFF_DIR)/acq_partition/ir $(OWN_DIR)/bad/em_no_limit.txt --lef $(OWN_DIR)/bad/no_metal1_limit.lef; \
-	bad sram_power_low $(PYTHON) scripts/check_sram_power.py tests/cases/sram_power_low; \
-	bad utilization_limit env ACQ_STAGE=final ACQ_LIMIT_PCT=40 ACQ_ODB=$(PARTITION_FINAL).odb $(OPENROAD) scripts/check_utilization.tcl; \
-	bad flat_timing_without_spef env ACQ_MODE=func ACQ_CORNER=$(CORNER_SLOW) \
+	bad sram_power_low '^FAIL: [0-9]+ of [0-9]+ SRAMs more than [0-9]+% below their counted accesses' \
+	  $(PYTHON) scripts/check_sram_power.py tests/cases/sram_power_low; \
+	bad utilization_limit '^FAIL: utilization [0-9.]+% is over 40\.00%' \
+	  env ACQ_STAGE=final ACQ_LIMIT_PCT=40 ACQ_ODB=$(PARTITION_FINAL).odb $(OPENROAD) scripts/check_utilization.tcl; \
+	bad flat_timing_without_spef '^FAIL: ACQ_TOP_SPEF: no file' env ACQ_MODE=func ACQ_CORNER=$(CORNER_SLOW) \
 	  ACQ_TOP_NETLIST=$(SIGNOFF_DIR)/acq_top/layout/final.v ACQ_PARTITION_NETLIST=$(SIGNOFF_DIR)/acq_partition/layout/final.v \
 	  ACQ_TOP_SPEF=$(OWN_DIR)/bad/missing.spef ACQ_PARTITION_SPEF=$(SIGNOFF_DIR)/acq_partition/parasitics/$(CORNER_SLOW).spef \
 	  sta -no_splash -exit scripts/flat_timing.tcl; \
-	tests/cases/scan_chain_cut.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_cut.v; \
-	bad scan_chain_cut scripts/scan_shift.sh $(OWN_DIR)/bad/scan_cut $(OWN_DIR)/bad/partition_cut.v; \
-	tests/cases/scan_flop_skipped.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_skipped.v; \
-	bad scan_flop_skipped scripts/scan_shift.sh $(OWN_DIR)/bad/scan_skipped $(OWN_DIR)/bad/partition_skipped.v; \
-	bad scan_without_test_mode scripts/scan_shift.sh $(OWN_DIR)/bad/scan_functional $(PARTITION_VIEWS)/acq_partition.v +test_mode=0; \
-	tests/cases/flop_without_reset.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_unreset.v \
-	  'g_adc[0].u_assembler.lock_lost_flag$$_DFF'; \
-	bad flop_without_reset scripts/reset_sim.sh $(OWN_DIR)/bad/reset_unreset $(OWN_DIR)/bad/partition_unreset.v
+	gen scan_chain_cut tests/cases/scan_chain_cut.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_cut.v && \
+	bad scan_chain_cut '^chain 3: .*BROKEN' scripts/scan_shift.sh $(OWN_DIR)/bad/scan_cut $(OWN_DIR)/bad/partition_cut.v; \
+	gen scan_flop_skipped tests/cases/scan_flop_skipped.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_skipped.v && \
+	bad scan_flop_skipped '^not on a chain: ' scripts/scan_shift.sh $(OWN_DIR)/bad/scan_skipped $(OWN_DIR)/bad/partition_skipped.v; \
+	bad scan_without_test_mode '^SCAN FAIL: [0-9]+ chains, [1-9][0-9]* failing' \
+	  scripts/scan_shift.sh $(OWN_DIR)/bad/scan_functional $(PARTITION_VIEWS)/acq_partition.v +test_mode=0; \
+	gen flop_without_reset tests/cases/flop_without_reset.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_unreset.v \
+	  'g_adc[0].u_assembler.lock_lost_flag$$_DFF' && \
+	bad flop_without_reset '^RESET FAIL: [1-9][0-9]* unknown' \
+	  scripts/reset_sim.sh $(OWN_DIR)/bad/reset_unreset $(OWN_DIR)/bad/partition_unreset.v; \
+	$(FINISH)
 
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 views: partition-abstract top-final

@@ -21,8 +21,10 @@ foreach port {core_clk axi_clk} {
   if {[$bterm getNet] eq "NULL"} { fail "port $port has no net"; continue }
   lappend nets [$bterm getNet]
 }
+set partitions 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acq_partition"} { continue }
+  incr partitions
   set net [[$inst findITerm core_clk] getNet]
   while {$net ne "NULL" && $net ni $nets} {
     lappend nets $net
@@ -40,10 +42,12 @@ foreach inst [$block getInsts] {
   }
   if {$net eq "NULL"} { fail "[$inst getName]/core_clk has no path to a clock port" }
 }
+if {[$block getName] eq "acq_top" && $partitions != 4} { fail "$partitions partitions, where 4 are planned" }
 
 # Segment widths
 # A path segment is as wide as its non-default rule gives for the layer, or the layer's default. A
-# path with a rule carries it in a rule entry right after the path's start.
+# path with a rule carries it in a rule entry right after the path's start, for the first layer
+# only, so after a via the rule is looked up again for the new layer.
 set decoder [odb::dbWireDecoder]
 foreach net $nets {
   set wire [$net getWire]
@@ -66,7 +70,7 @@ foreach net $nets {
     }
     if {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
       set layer [$decoder getLayer]
-      set previous ""
+      if {$rule ne "NULL"} { set rule [[$rule getNonDefaultRule] getLayerRule $layer] }
       continue
     }
     if {$opcode == $odb::dbWireDecoder_RULE} {

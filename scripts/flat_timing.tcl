@@ -136,7 +136,7 @@ dict for {key values} $arrivals {
   }
 }
 
-# Partition insertion against its timing view
+# Partition insertion, flat and in its timing view
 # The view's clock tree path runs from the partition's core_clk pin to its registers. Here it is the
 # registers' arrival less the arrival at the first buffers inside the partition.
 if {[info exists ::env(ACQ_PARTITION_VIEW)]} {

@@ -10,4 +10,4 @@ set -euo pipefail
     { print }
     END { if (edits != 1) { print "flop_without_reset: " edits + 0 " edits" > "/dev/stderr"; exit 1 } }
   ' "$1"
-} > "$2"
+} > "$2" || { rm -f "$2"; exit 1; }
