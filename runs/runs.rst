@@ -206,6 +206,17 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 24,084 router violations after iteration 2
      - 4374.72 x 1254.96 um
+   * - r16
+     - 77cdaf2
+     - ``acq_top``
+     - 8
+     - detailed routing, cut off in iteration 5
+     - met at global route (0.1 margin)
+     - 0 at global route
+     - met at global route
+     - 0
+     - 12,776 router violations after iteration 4
+     - 4374.72 x 1254.96 um
    * - r17
      - 77cdaf2, strip 403.20 um on the command line
      - ``acq_top``
@@ -228,3 +239,25 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0
      - 1051.20 x 892.08 um, 52.7%, 18,813 cells
+   * - r19
+     - ac03dc7 (flow 547a8a1)
+     - ``acq_partition``
+     - 8
+     - GDS, full signoff, SIGNOFF PASS, own checks
+     - +0.388
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 1051.20 x 892.08 um, 52.7%, 18,813 cells
+   * - r20
+     - 61c3820, trials
+     - ``acq_top``
+     - 8
+     - detailed routing, trial on views of the partition before routing
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 21 router violations after iteration 7
+     - 4374.72 x 1254.96 um
