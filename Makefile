@@ -94,6 +94,7 @@ signoff-levels: partition-abstract partition-sources top-sources top-final
 	$(FINISH)
 
 # The project's own checks on both final layouts
+# Utilization is a target of the partition only. At the top the partitions count as macros.
 # Flat timing reads sign-off's netlists, which keep the antenna diodes that its SPEF names.
 own-checks:
 	@$(STEP); \
@@ -102,8 +103,8 @@ own-checks:
 	  step em_$$level openroad -python -no_init -no_splash -exit scripts/check_em.py \
 	    $$results/6_final.odb $(SIGNOFF_DIR)/$$level/ir $(OWN_DIR)/em_$$level.txt; \
 	  step clock_width_$$level env ACQ_ODB=$$results/6_final.odb $(OPENROAD) scripts/check_clock_width.tcl; \
-	  step utilization_$$level env ACQ_STAGE=final ACQ_ODB=$$results/6_final.odb $(OPENROAD) scripts/check_utilization.tcl; \
 	done; \
+	step utilization_acq_partition env ACQ_STAGE=final ACQ_ODB=$(PARTITION_FINAL).odb $(OPENROAD) scripts/check_utilization.tcl; \
 	for mode in func shift; do for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
 	  step flat_timing_$${mode}_$$corner env ACQ_MODE=$$mode ACQ_CORNER=$$corner \
 	    ACQ_TOP_NETLIST=$(SIGNOFF_DIR)/acq_top/layout/final.v ACQ_PARTITION_NETLIST=$(SIGNOFF_DIR)/acq_partition/layout/final.v \

@@ -34,6 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the power grid and chained after placement"
 
+# AXI4-Lite responses are OKAY (00) or SLVERR (10) only
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR, so bit 0 of both response fields is always 0"
+
 # Both resets enter through a two-stage synchronizer that also times their assertion.
 [[crossing]]
 scheme = "synchroniser"

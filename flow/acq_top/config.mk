@@ -69,6 +69,10 @@ export CTS_BUF_DISTANCE = 300
 export CLOCK_ENTRY_PORTS = core_clk axi_clk
 export BLOCK_CLOCK_PINS = core_clk
 include $(PROJECT_FLOW)/common/repair.mk
+# Sign-off read the crossbar's select paths 0.32 ns worse than the flow's own extraction after
+# routing (-0.58 against -0.26 ns in run r21). They are long chains of small buffers across the
+# stream pins, so the top repairs setup to a wider margin from the tree on.
+export SETUP_SLACK_MARGIN = 0.4
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

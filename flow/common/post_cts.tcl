@@ -245,6 +245,45 @@ detailed_placement
 puts "Clock nets with registers behind a macro: [llength $nets], $buffers buffers added, $moved moved,\
   [llength [registers_behind_macros $macros]] nets left"
 
+# Clock fanout
+# Above the leaves the tree builder ignores the fanout limit of 8. At the top the gated trees of
+# the stream output and the crossbar map had tree buffers driving 16 and 32 loads (run r21).
+# Such a net's loads are split along its longer side into groups of at most 8, each behind a
+# buffer of its own at the group's centre, so that every load gains the same stage.
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend loads [list $x $y [$pin getName]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set loads [lsort -integer -index $axis $loads]
+  set count [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($count)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {([tcl::mathfunc::min {*}[lmap load $group { lindex $load 0 }]] + [tcl::mathfunc::max {*}[lmap load $group { lindex $load 0 }]]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}[lmap load $group { lindex $load 1 }]] + [tcl::mathfunc::max {*}[lmap load $group { lindex $load 1 }]]) / 2}]
+    insert_buffer -net [$net getName] -load_pins [lmap load $group { lindex $load 2 }] -buffer_cell sg13g2_buf_16 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_fanout_buffer -net_name clock_fanout_net
+  }
+  incr wide
+}
+puts "Clock nets over the fanout limit split: $wide"
+global_connect
+detailed_placement
+
 # Arrival balancing
 # A hardened block's registers must stand where the level's own registers stand, so each block
 # chain is lengthened until its pin arrives the block's own tree (its view's clock tree path)
