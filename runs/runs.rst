@@ -261,3 +261,25 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 21 router violations after iteration 7
      - 4374.72 x 1254.96 um
+   * - r21
+     - 61c3820
+     - ``acq_top``
+     - 8
+     - GDS, full signoff (SIGNOFF FAIL: slack, electrical, structure), own checks
+     - -0.583
+     - -6.408
+     - met
+     - 0
+     - 0 router violations
+     - 4374.72 x 1254.96 um
+   * - r22
+     - 7f5e9a6
+     - ``acq_top``
+     - 8
+     - GDS, signoff without the layout checks (SIGNOFF FAIL: slack open)
+     - -0.541
+     - -3.678
+     - +0.037
+     - 0
+     - 0 router violations
+     - 4374.72 x 1254.96 um

@@ -22,12 +22,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. The partition is built by `make` from synthesis to GDS and
 says SIGNOFF PASS in both modes (runs r18 and r19, flow of commit 547a8a1, equal figures), and
-the project's own checks pass on it. The top is routed to GDS with no router violation (run
-r21, commit 61c3820) and was signed off in full: it misses setup on the crossbar's select paths
-by 0.583 ns and the fanout limit on five clock-tree buffers, and these misses stand in
-signoff/pending. Flat timing across the hierarchy agrees with the top's setup miss. Figures
-come from the runs and commits that each row names; runs are listed in
-[runs/runs.rst](runs/runs.rst) with a record each.
+the project's own checks pass on it. The top is routed to GDS with no router violation. Its
+full sign-off run (run r21, commit 61c3820) missed setup by 0.583 ns on the crossbar's select
+paths and the fanout limit on five clock-tree buffers. The flow of commit 7f5e9a6 (run r22)
+clears the fanout and brings setup to -0.541 ns on 15 endpoints, now mostly the top's register
+read; that run's sign-off left out the layout checks. The setup miss stands in
+signoff/pending. Figures come from the runs and commits that each row names; runs are listed
+in [runs/runs.rst](runs/runs.rst) with a record each.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -44,12 +45,15 @@ come from the runs and commits that each row names; runs are listed in
 | scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip (32 in the partitions, 8 of the top's own), 0 mismatches | r19, r21, `scan_shift.sh` |
 | four-state reset, partition and whole chip | no control output unknown after reset | none unknown | r19, r21, `reset_sim.sh` |
 | SRAM power against counted accesses | within its counted reads and writes | 2.916 mW in the run against 2.908 mW counted, each SRAM | r19, `check_sram_power.py` |
-| top setup, extracted, slow corner, func mode | slack at least 0 | -0.583 ns, 40 of 6,277 endpoints, crossbar select to `out_tdata` | r21, 61c3820, in signoff/pending |
-| top hold, shift mode, DRC, LVS | as for the partition | see run r21's record | r21 |
-| top fanout | at most 8 | five gated-tree buffers with 16 and 32 loads | r21, in signoff/pending |
-| top static IR drop from the twelve TopMetal2 taps | 1.0% | 0.34% (3.68 mV) | r21 |
-| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | 41.0% at worst (Metal1), TopMetal2 14.7%, TopVia2 11.1% | r21, `check_em.py` |
+| top setup, extracted, slow corner, 5% OCV, 220 ps, func mode | slack at least 0 | -0.541 ns, 15 of 6,277 endpoints, partition 3's register read; crossbar -0.087 ns (-0.583 ns, 40 endpoints in r21) | r22, 7f5e9a6, in signoff/pending |
+| top hold, fast / typical / slow corner, both modes | slack at least 0 | +0.037 / +0.114 / +0.195 ns | r22 |
+| top fanout | at most 8 | none over (five clock buffers over in r21) | r22 |
+| top clock slew, skew, latency, port skew | | 75.3 ps, 0.720 ns, 2.120 ns, 0.392 ns | r22 |
+| top static IR drop from the twelve TopMetal2 taps, power | 1.0% | 0.34% (3.67 mV), 20.62 mW | r22 |
+| top routing, antenna, grid, equivalence, gate-level simulation | no marker | pass, 0 router violations | r21 |
+| top DRC and LVS | no marker | see run r21's record | r21 |
 | flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.583 ns (func, slow), hold +0.026 ns (func, fast); shift passes | r21, `flat_timing.tcl` |
+| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | 41.0% at worst (Metal1), TopMetal2 14.7%, TopVia2 11.1% | r21, `check_em.py` |
 | top clock entries and trunks | twice minimum width | 19 of 19 wide nets have 1 to 7 segments at the minimum width, mostly on Metal2 | r21, `check_clock_width.tcl`, open |
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload` |
 | bench, coverage, mutants (top) | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 99.2% lines, 97.7% branches, 27 of 30 and 16 of 20 | signoff, RTL of 61c3820 |
@@ -93,13 +97,13 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
 
 ## Open items
 
-- Top setup: the crossbar's select paths miss by up to 0.583 ns at the slow corner (40
-  endpoints, 6.4 ns in all, run r21). Each runs from the beat register through the slot's
-  entry select, across the 640 um of bit columns under the stream pins on chains of small
-  buffers, to `out_tdata`. The flow's own extraction read them 0.32 ns better than sign-off,
-  so its repair stopped short. Run r22 repairs to a 0.4 ns margin from the tree on.
-- Top fanout: five gated-tree buffers of the stream output and the crossbar map drive 16 and
-  32 loads (run r21). The tree step now splits such nets (commit 7f5e9a6, run r22).
+- Top setup: 15 endpoints miss by up to 0.541 ns at the slow corner (run r22). Eleven are the
+  register read of the top's register file from partition 3's register bus, whose data
+  crosses the die from its east end in one cycle, and four are crossbar select paths to
+  `out_tdata` (-0.087 ns at worst). Sign-off reads the top's long wires about 0.3 ns worse
+  than the flow's own extraction, so the flow's repair stops short.
+- Run r22's sign-off left out the layout checks (DRC, LVS, routing, grid, macros) and the
+  function checks that run r21 ran on the same RTL.
 - Top clock width: every wide clock net of the top (the two clock ports, the core clock
   trunk and the 16 partition clock chains) has 1 to 7 segments at the minimum width, mostly
   on Metal2, by `check_clock_width.tcl` (run r21). The partition's entry passes. Where the
