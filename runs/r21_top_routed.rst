@@ -36,7 +36,8 @@ three checks:
 * structure: bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is constant, since the slave
   answers OKAY or SLVERR only. It is now listed as allowed, with that reason.
 
-Every other check that finished passed, among them hold in both modes at every corner, clock
+DRC and LVS were still running when this record was written, the DRC decks for over 100
+minutes, so the run has no verdict on them. Every other check passed, among them hold in both modes at every corner, clock
 slew, crossings, equivalence, gate-level simulation, grid, static IR drop (0.34%, 3.68 mV
 from the twelve TopMetal2 taps), power and routing.
 

@@ -51,7 +51,7 @@ in [runs/runs.rst](runs/runs.rst) with a record each.
 | top clock slew, skew, latency, port skew | | 75.3 ps, 0.720 ns, 2.120 ns, 0.392 ns | r22 |
 | top static IR drop from the twelve TopMetal2 taps, power | 1.0% | 0.34% (3.67 mV), 20.62 mW | r22 |
 | top routing, antenna, grid, equivalence, gate-level simulation | no marker | pass, 0 router violations | r21 |
-| top DRC and LVS | no marker | see run r21's record | r21 |
+| top DRC and LVS | no marker | not finished: still running when these figures were written | r21 |
 | flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.583 ns (func, slow), hold +0.026 ns (func, fast); shift passes | r21, `flat_timing.tcl` |
 | top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | 41.0% at worst (Metal1), TopMetal2 14.7%, TopVia2 11.1% | r21, `check_em.py` |
 | top clock entries and trunks | twice minimum width | 19 of 19 wide nets have 1 to 7 segments at the minimum width, mostly on Metal2 | r21, `check_clock_width.tcl`, open |
