@@ -76,6 +76,16 @@ foreach target $targets {
   $pin connect $driver_net
   incr index
 }
+# One buffer for a group of a clock net's loads, each given as {x y pin}, at the group's centre
+proc buffer_group {net group cell name} {
+  set xs [lmap load $group { lindex $load 0 }]
+  set ys [lmap load $group { lindex $load 1 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  insert_buffer -net [$net getName] -load_pins [lmap load $group { lindex $load 2 }] -buffer_cell $cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_buffer -net_name ${name}_net
+}
+
 # Long leaf nets
 # Registers behind a clock gate with few loads, such as the configuration registers that every
 # lane reads, lie far apart, and the tree builder drives them from one buffer over a long wire
@@ -118,10 +128,7 @@ foreach net [$block getNets] {
   }
   lappend groups $group
   foreach group $groups {
-    set x [expr {([tcl::mathfunc::min {*}[lmap sink $group { lindex $sink 0 }]] + [tcl::mathfunc::max {*}[lmap sink $group { lindex $sink 0 }]]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}[lmap sink $group { lindex $sink 1 }]] + [tcl::mathfunc::max {*}[lmap sink $group { lindex $sink 1 }]]) / 2}]
-    insert_buffer -net [$net getName] -load_pins [lmap sink $group { lindex $sink 2 }] -buffer_cell sg13g2_buf_8 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_split_buffer -net_name clock_split_net
+    buffer_group $net $group sg13g2_buf_8 clock_split
   }
   incr split
 }
@@ -272,11 +279,7 @@ foreach net [$block getNets] {
   set count [expr {int(ceil([llength $loads] / 8.0))}]
   set size [expr {int(ceil([llength $loads] / double($count)))}]
   for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set x [expr {([tcl::mathfunc::min {*}[lmap load $group { lindex $load 0 }]] + [tcl::mathfunc::max {*}[lmap load $group { lindex $load 0 }]]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}[lmap load $group { lindex $load 1 }]] + [tcl::mathfunc::max {*}[lmap load $group { lindex $load 1 }]]) / 2}]
-    insert_buffer -net [$net getName] -load_pins [lmap load $group { lindex $load 2 }] -buffer_cell sg13g2_buf_16 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_fanout_buffer -net_name clock_fanout_net
+    buffer_group $net [lrange $loads $first [expr {$first + $size - 1}]] sg13g2_buf_16 clock_fanout
   }
   incr wide
 }
