@@ -65,16 +65,18 @@ foreach net $nets {
     if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
       set layer [$decoder getLayer]
       set rule NULL
+      set ndr NULL
       set previous ""
       continue
     }
     if {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
       set layer [$decoder getLayer]
-      if {$rule ne "NULL"} { set rule [[$rule getNonDefaultRule] getLayerRule $layer] }
+      if {$ndr ne "NULL"} { set rule [$ndr getLayerRule $layer] }
       continue
     }
     if {$opcode == $odb::dbWireDecoder_RULE} {
       set rule [$decoder getRule]
+      set ndr [$rule getNonDefaultRule]
       continue
     }
     # The decoder gives no size for a patch from Tcl, so patches are counted, not measured
