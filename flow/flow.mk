@@ -63,8 +63,14 @@ partition-cts: partition-place
 partition-route: partition-cts
 	$(PARTITION_ORFS) route
 
+# The flow's GDS rule hangs on a phony target, so each call of its finish streams the GDS again
+# with a new date in the header. The top trusts the partition's GDS only as the exact file that
+# the partition's own sign-off passed, so a GDS newer than the routed database is kept.
+final_gds_current = [ -s $(1)/6_final.gds ] && [ $(1)/6_final.gds -nt $(1)/5_route.odb ]
+
 partition-final: partition-route
-	$(PARTITION_ORFS) finish
+	if $(call final_gds_current,$(PARTITION_RESULTS)); then echo "acq_partition: GDS is current"; \
+	else $(PARTITION_ORFS) finish; fi
 
 # Views of the routed partition for the top, one corner a session
 partition-abstract: partition-final
@@ -99,7 +105,8 @@ top-route: top-cts
 	$(TOP_ORFS) route
 
 top-final: top-route
-	$(TOP_ORFS) finish
+	if $(call final_gds_current,$(TOP_RESULTS)); then echo "acq_top: GDS is current"; \
+	else $(TOP_ORFS) finish; fi
 
 # Timing repair after placement, and the placed timing of both levels
 .PHONY: place-repair report-timing

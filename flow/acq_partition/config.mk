@@ -12,7 +12,11 @@ export PROJECT_RTL ?= $(PROJECT_DIR)/rtl
 include $(PROJECT_FLOW)/outline.mk
 
 # Synthesis
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_RTL)/*.v))
+# The partition reads its own modules only, so that a change in the top's RTL leaves it built
+PARTITION_MODULES = acq_check_enable acq_clock_gate acq_reset_sync acq_sync sram_256x48 \
+  lane_phase_tracker lane_gearbox lane_frame_aligner adc_word_assembler buffer_port \
+  write_index_min pulser_stage mbist_engine partition_regs acq_partition
+export VERILOG_FILES = $(sort $(foreach module,$(PARTITION_MODULES),$(PROJECT_RTL)/$(module).v))
 export VERILOG_INCLUDE_DIRS = $(PROJECT_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/acq_partition.flow.sdc
 export ACQ_SDC = $(SDC_FILE)
