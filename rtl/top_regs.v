@@ -325,16 +325,22 @@ module top_regs (
       rdata_q <= reg_rdata;
   end
 
+  // An acknowledgement from an end partition crosses the die, so the end of a partition access
+  // is registered before it selects the read data. The partition holds its read data until its
+  // next request, so rdata_q is loaded again with the same word in that cycle.
   wire partition_done = waiting & ack_q[waiting_partition];
+  reg  done_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_req <= 4'd0;
       ack_q <= 4'd0;
       waiting <= 1'b0;
+      done_q <= 1'b0;
     end else begin
       reg_req <= {4{partition_access}} & (4'd1 << partition);
       ack_q <= reg_ack;
+      done_q <= partition_done;
       if (partition_access)
         waiting <= 1'b1;
       else if (partition_done)
@@ -347,7 +353,7 @@ module top_regs (
 
   acq_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (access_strobe | partition_done),
+    .enable      (access_strobe | done_q),
     .test_enable (gate_open),
     .gated_clk   (response_clk)
   );
@@ -356,14 +362,14 @@ module top_regs (
     if (!rst_n)
       access_ack <= 1'b0;
     else
-      access_ack <= top_access | error_access | partition_done;
+      access_ack <= top_access | error_access | done_q;
   end
 
   always @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_error <= 1'b0;
       access_rdata <= 32'd0;
-    end else if (partition_done) begin
+    end else if (done_q) begin
       access_error <= 1'b0;
       access_rdata <= rdata_q[32*waiting_partition +: 32];
     end else begin
@@ -387,6 +393,9 @@ module top_regs (
       assert ((ack_q & ~(4'd1 << waiting_partition)) == 4'd0 || !waiting);
       assert (!(ack_q != 4'd0 && !waiting));
       assert (!(access_strobe && waiting));
+      assert (!(access_strobe && done_q));
+      if (partition_done)
+        assert (reg_rdata[32*waiting_partition +: 32] == rdata_q[32*waiting_partition +: 32]);
     end
   end
 
