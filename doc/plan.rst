@@ -348,7 +348,9 @@ a set uses the same map. Each output bit is a select of one bit column (bit ``i`
 channel word) by the slot's entry. The stream pins stand in bit order, the 16 slots' bit 0
 first, so the crossbar is placed one bit column at a time and only the 96 entry bits run its
 full width. In slot order each of the 384 set bits ran to all 16 slots, and the strip's
-centre could not be routed (runs r15 to r17).
+centre could not be routed (runs r15 to r17). The slots' entries are registered one cycle
+ahead, from the beat counter's next value and the map that will be active then, so the beat
+counter no longer steers the entry bits in the cycle of the selection (run r22).
 
 ``stream_output`` holds the output register and a skid buffer for ``out_tdata``,
 ``out_tvalid``, ``out_tlast`` and ``out_tuser``. The ready towards the crossbar comes from a
@@ -385,7 +387,10 @@ Registers and bridge
 passes the access to the core domain, where the top decodes the address. An access to a top
 register is served by ``top_regs``. An access to a partition's window becomes a one-cycle
 request on that partition's ``reg_*`` bus, and the partition answers a fixed 2 cycles after
-the request reaches its input register. The slave answers SLVERR for
+the request reaches its input register. The top registers the acknowledgement, and registers
+the end of the access once more before it selects the partition's read data, because the
+acknowledgement of an end partition takes most of a cycle to cross the die (run r22). The
+slave answers SLVERR for
 the cases that the interface lists. Every register other than the slave's own is in the core
 domain.
 
