@@ -73,16 +73,28 @@ partition-final: partition-route
 	else $(PARTITION_ORFS) finish; fi
 
 # Views of the routed partition for the top, one corner a session
+# The views are written to a folder of their own, and a view replaces the top's copy only when its
+# content differs, so that a partition ECO that leaves the LEF and Liberty as they were does not
+# rebuild the top.
+PARTITION_VIEWS_NEW := $(PARTITION_WORK)/views_new
+update_view = cmp -s $(1) $(2) || cp $(1) $(2)
+
 partition-abstract: partition-final
-	mkdir -p $(PARTITION_VIEWS)
-	for corner in fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C; do \
-	  if [ $(PARTITION_VIEWS)/acq_partition_$$corner.lib -nt $(PARTITION_RESULTS)/6_final.odb ]; then continue; fi; \
-	  ACQ_ODB=$(PARTITION_RESULTS)/6_final.odb ACQ_SPEF=$(PARTITION_RESULTS)/6_final.spef ACQ_CORNER=$$corner \
-	    ACQ_VIEWS=$(PARTITION_VIEWS) ACQ_SDC=$(CURDIR)/constraints/acq_partition.flow.sdc SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
-	    $(OPENROAD) flow/common/write_views.tcl > $(PARTITION_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	mkdir -p $(PARTITION_VIEWS) $(PARTITION_VIEWS_NEW)
+	if [ ! $(PARTITION_VIEWS_NEW)/views.stamp -nt $(PARTITION_RESULTS)/6_final.odb ]; then \
+	  for corner in fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C; do \
+	    ACQ_ODB=$(PARTITION_RESULTS)/6_final.odb ACQ_SPEF=$(PARTITION_RESULTS)/6_final.spef ACQ_CORNER=$$corner \
+	      ACQ_VIEWS=$(PARTITION_VIEWS_NEW) ACQ_SDC=$(CURDIR)/constraints/acq_partition.flow.sdc SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
+	      $(OPENROAD) flow/common/write_views.tcl > $(PARTITION_VIEWS_NEW)/views_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	  touch $(PARTITION_VIEWS_NEW)/views.stamp; \
+	fi
+	for view in acq_partition.lef acq_partition_fast_1p32V_m40C.lib acq_partition_typ_1p20V_25C.lib \
+	  acq_partition_slow_1p08V_125C.lib; do \
+	  $(call update_view,$(PARTITION_VIEWS_NEW)/$$view,$(PARTITION_VIEWS)/$$view) || exit 1; \
 	done
-	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS)/acq_partition.gds
-	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_VIEWS)/acq_partition.v
+	$(call update_view,$(PARTITION_RESULTS)/6_final.gds,$(PARTITION_VIEWS)/acq_partition.gds)
+	$(call update_view,$(PARTITION_RESULTS)/6_final.v,$(PARTITION_VIEWS)/acq_partition.v)
 
 # Top level
 # The top's netlist needs no partition views. Its database does, for the partition's size and pins.
@@ -105,7 +117,8 @@ top-route: top-cts
 	$(TOP_ORFS) route
 
 top-final: top-route
-	if $(call final_gds_current,$(TOP_RESULTS)); then echo "acq_top: GDS is current"; \
+	if $(call final_gds_current,$(TOP_RESULTS)) && [ $(TOP_RESULTS)/6_final.gds -nt $(PARTITION_VIEWS)/acq_partition.gds ]; then \
+	  echo "acq_top: GDS is current"; \
 	else $(TOP_ORFS) finish; fi
 
 # Timing repair after placement, and the placed timing of both levels

@@ -4,16 +4,82 @@
 # new, resized or moved cells are routed again. This runs in the detailed router's own session:
 # a router started afresh on the routed database broke wires of non-default-rule nets (run r09).
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_2_eco.spef
 set_propagated_clock [all_clocks]
 
+# Procedures of both rounds
+proc extract_routed {name} {
+  set ::env(ACQ_ODB) $::env(RESULTS_DIR)/$name.odb
+  set ::env(ACQ_SPEF) $::env(RESULTS_DIR)/$name.spef
+  write_db $::env(ACQ_ODB)
+  exec [info nameofexecutable] -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    $::env(PROJECT_FLOW)/common/extract.tcl >& $::env(LOG_DIR)/${name}_extract.log
+  read_spef $::env(ACQ_SPEF)
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# New and resized cells are legalized, and the nets of every cell that changed or moved lose
+# their wires. Returns the number of those nets.
+proc legalize_and_unroute {block before} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "LOCKED" && ![$inst isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
+  global_connect
+  global_route -end_incremental
+  return [dict size $changed]
+}
+
+proc route_changed_nets {} {
+  detailed_route {*}$::all_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$::all_args
+  }
+  if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+  }
+}
+
 # Extracted parasitics
-set ::env(ACQ_ODB) $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
-set ::env(ACQ_SPEF) $spef
-write_db $::env(ACQ_ODB)
-exec [info nameofexecutable] -no_splash -no_init -threads $::env(NUM_CORES) -exit \
-  $::env(PROJECT_FLOW)/common/extract.tcl >& $::env(LOG_DIR)/5_2_eco_extract.log
-read_spef $spef
+extract_routed 5_2_route_unrepaired
 
 # Port budgets on the extracted tree
 # The stage's SDC still counts the port budgets from the register that stood at the mean clock
@@ -22,18 +88,13 @@ read_spef $spef
 # again to pick the register afresh, and the SPEF after it, for the loads that the SDC sets.
 set ::clock_tree_built 1
 read_sdc $::env(ACQ_SDC)
-read_spef $spef
+read_spef $::env(ACQ_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Cells before repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Repair
+set before [cell_places $block]
 global_route -start_incremental
 repair_design_helper
 # The routing stage drops the flow's slack margins, so repair.mk passes them under names of its
@@ -42,56 +103,21 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] ? $::env(ECO
 set hold_margin [expr {[info exists ::env(ECO_HOLD_SLACK_MARGIN)] ? $::env(ECO_HOLD_SLACK_MARGIN) : 0.05}]
 repair_timing_helper -setup -setup_margin $setup_margin
 repair_timing_helper -hold -hold_margin $hold_margin
-
-# Legal positions for new and resized cells only
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "LOCKED" && ![$inst isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Nets to route again
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
-global_connect
-global_route -end_incremental
-if {![dict size $changed]} {
+if {![legalize_and_unroute $block $before]} {
   return
 }
+route_changed_nets
 
-# Routing and antennas
-detailed_route {*}$::all_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$::all_args
-}
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
+# Second round of design repair
+# The nets that the repair routed again were sized on estimates. In run r24 one of them, an SRAM
+# address net, came out at 0.71 ns of slew against the SRAM's limit of 0.595 ns. They are
+# extracted once more and repaired for slew, capacitance and fanout only, so that this round
+# leaves setup and hold paths as the first round left them.
+extract_routed 5_2_route_second
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set before [cell_places $block]
+global_route -start_incremental
+repair_design_helper
+if {[legalize_and_unroute $block $before]} {
+  route_changed_nets
 }
