@@ -36,8 +36,21 @@ three checks:
 * structure: bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is constant, since the slave
   answers OKAY or SLVERR only. It is now listed as allowed, with that reason.
 
-DRC and LVS were still running when this record was written, the DRC decks for over 100
-minutes, so the run has no verdict on them. Every other check passed, among them hold in both modes at every corner, clock
+The run ended after this record was first written, with these results for the checks that
+were still running:
+
+* drc: 6,144 markers of rule metal1_pin_Offgrid, all inside the kit's SRAMs (cell
+  ``RM_IHPSG13_1P_BLDRV``, whose Metal1 pin shapes lie 1 nm off the 5 nm grid). The top had
+  checked the partition's GDS flat, because that file was not the one that the partition's own
+  run had passed. The flow had streamed the partition's GDS again at the top's build, since its
+  GDS rule hangs on a phony target, and the new file differed in its header date. Every other
+  rule of the main and extra decks gave 0 markers. Commit 963f6b3 keeps a current GDS.
+* lvs: the top itself compared clean (124,748 instances, 29,919 nets, 1,030 ports, no opens or
+  shorts), and the inside of the partition was not trusted, for the same reason.
+* levels: no run of the partition had judged this GDS, for the same reason.
+* record: runs/signoff.csv had no row for the top.
+
+Every other check passed, among them hold in both modes at every corner, clock
 slew, crossings, equivalence, gate-level simulation, grid, static IR drop (0.34%, 3.68 mV
 from the twelve TopMetal2 taps), power and routing.
 
