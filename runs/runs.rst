@@ -265,12 +265,12 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 61c3820
      - ``acq_top``
      - 8
-     - GDS, full signoff (SIGNOFF FAIL: slack, electrical, structure), own checks
+     - GDS, full signoff (SIGNOFF FAIL: slack, electrical, structure, drc, lvs, levels, record), own checks
      - -0.583
      - -6.408
      - met
      - 0
-     - 0 router violations
+     - 6,144 (off-grid, inside the kit's SRAMs, checked flat), 0 router violations
      - 4374.72 x 1254.96 um
    * - r22
      - 7f5e9a6
@@ -283,3 +283,47 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0 router violations
      - 4374.72 x 1254.96 um
+   * - r23
+     - 3b1b471
+     - ``acq_top``
+     - 8
+     - detailed routing, stopped (trial on run r19's partition)
+     - met at the 0.4 ns margin after global routing (flow's estimate)
+     - 0 (flow's estimate)
+     - met (flow's estimate)
+     - 0
+     - not run
+     - 4374.72 x 1254.96 um
+   * - r24
+     - 3b1b471
+     - ``acq_partition``
+     - 8
+     - GDS, full signoff (SIGNOFF FAIL: electrical, one SRAM address pin's slew)
+     - +0.328
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1051.20 x 892.08 um, 18,857 cells
+   * - r25
+     - 3b1b471, flow a99d7f8
+     - ``acq_top``
+     - 8
+     - detailed routing, stopped at 4 violations after 32 stubborn-tile iterations
+     - -1.583 after global routing (flow's estimate)
+     - -22.5 (flow's estimate)
+     - -4.060 (flow's estimate)
+     - 0
+     - 4 router violations
+     - 4374.72 x 1254.96 um
+   * - r26
+     - a99d7f8
+     - ``acq_partition``
+     - 8
+     - GDS, full signoff, SIGNOFF PASS, own checks
+     - +0.661
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1051.20 x 892.08 um, 52.9%, 18,862 cells

@@ -10,7 +10,7 @@ least-advanced ADC, and a register-steered crossbar sends the time-aligned chann
 8 lanes a partition, the array captures 32 channels from eight quad-channel ADCs and emits a
 sample set in 2 beats.
 
-![Partition routed, run r18](runs/images/acq_partition_routed.png)
+![Partition routed, run r26](runs/images/acq_partition_routed.png)
 
 The routed top (run r21) is in [runs/images/acq_top_routed.png](runs/images/acq_top_routed.png).
 
@@ -21,57 +21,61 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. The partition is built by `make` from synthesis to GDS and
-says SIGNOFF PASS in both modes (runs r18 and r19, flow of commit 547a8a1, equal figures), and
-the project's own checks pass on it. The top is routed to GDS with no router violation. Its
-full sign-off run (run r21, commit 61c3820) missed setup by 0.583 ns on the crossbar's select
-paths and the fanout limit on five clock-tree buffers. The flow of commit 7f5e9a6 (run r22)
-clears the fanout and brings setup to -0.541 ns on 15 endpoints, now mostly the top's register
-read; that run's sign-off left out the layout checks. The setup miss stands in
-signoff/pending. Figures come from the runs and commits that each row names; runs are listed
-in [runs/runs.rst](runs/runs.rst) with a record each.
+says SIGNOFF PASS in both modes (run r26, flow of commit a99d7f8), and the project's own checks
+pass on it. The top was last routed to GDS and signed off at commit 61c3820 (run r21) and with
+the flow of 7f5e9a6 (run r22), where setup missed by 0.541 ns. Commit 3b1b471 changes the top's
+RTL for both groups of those misses. The top has not been routed on that RTL against the final
+partition: run r25 did not converge in detailed routing, and run r27 was taken to global routing
+only. The top's rows below are therefore those of runs r21 and r22. Figures come from the runs
+and commits that each row names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record
+each.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| partition setup, extracted, slow corner, 5% OCV, 220 ps, both modes | slack at least 0 | +0.388 ns | r19, 547a8a1 |
-| partition hold, extracted, fast / typical / slow corner | slack at least 0 | +0.026 / +0.075 / +0.155 ns | r19 |
-| partition DRC, LVS, routing, antenna | no marker | 0 DRC markers, LVS pass, 0 router violations, no antenna violation | r19 |
-| partition clock pin slew, typical corner | at most 150 ps | 57.2 ps (99.0 ps slow) | r19 |
-| partition clock skew, latency, port skew | | 0.364, 1.902, 0.166 ns | r19 |
-| partition static IR drop, from the TopMetal1 landing points | 1.0% | 0.390% (4.21 mV) at peak | r19 |
-| partition electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | 36.3% at worst (Metal1), TopMetal1 5.8%, vias at most 8.4% | r19, `check_em.py` |
-| partition power, peak workload window, slow corner | | 33.67 mW | r19 |
-| partition clock entry | twice minimum width | 0.40 um on Metal3 and Metal4, 2.0 x | r19, `check_clock_width.tcl` |
-| partition utilization | 53% of the final layout | 52.72% | r19, `check_utilization.tcl` |
-| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip (32 in the partitions, 8 of the top's own), 0 mismatches | r19, r21, `scan_shift.sh` |
-| four-state reset, partition and whole chip | no control output unknown after reset | none unknown | r19, r21, `reset_sim.sh` |
-| SRAM power against counted accesses | within its counted reads and writes | 2.916 mW in the run against 2.908 mW counted, each SRAM | r19, `check_sram_power.py` |
-| top setup, extracted, slow corner, 5% OCV, 220 ps, func mode | slack at least 0 | -0.541 ns, 15 of 6,277 endpoints, partition 3's register read; crossbar -0.087 ns (-0.583 ns, 40 endpoints in r21) | r22, 7f5e9a6, in signoff/pending |
+| partition setup, extracted, slow corner, 5% OCV, 220 ps, both modes | slack at least 0 | +0.661 ns | r26, a99d7f8 |
+| partition hold, extracted, fast / typical / slow corner | slack at least 0 | +0.042 / +0.099 / +0.154 ns | r26 |
+| partition DRC, LVS, routing, antenna | no marker | 0 DRC markers, LVS pass, 0 router violations, no antenna violation | r26 |
+| partition slew, capacitance, fanout, slow corner | Liberty's limits | worst slew 0.592 of 0.595 ns (SRAM 0 `A_ADDR[6]`, 0.712 ns in r24) | r26 |
+| partition clock pin slew, typical corner | at most 150 ps | 64.7 ps | r26 |
+| partition clock skew, latency, port skew | | 0.553, 1.914, 0.119 ns | r26 |
+| partition static IR drop, from the TopMetal1 landing points | 1.0% | 0.393% (4.25 mV) at peak | r26 |
+| partition electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | 45.3% at worst (VSS, Metal1), TopMetal1 5.7%, vias at most 8.4% | r26, `check_em.py` |
+| partition power, peak workload window, slow corner | | 33.68 mW | r26 |
+| partition clock entry | twice minimum width | 0.40 um on Metal2 to Metal4, 2.0 x | r26, `check_clock_width.tcl` |
+| partition utilization | 53% of the final layout | 52.89% | r26, `check_utilization.tcl` |
+| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip (32 in the partitions, 8 of the top's own), 0 mismatches | r26, r21, `scan_shift.sh` |
+| four-state reset, partition and whole chip | no control output unknown after reset | none unknown | r26, r21, `reset_sim.sh` |
+| SRAM power against counted accesses | within its counted reads and writes | 2.916 mW in the run against 2.908 mW counted, SRAM 0 | r26, `check_sram_power.py` |
+| top setup, extracted, slow corner, 5% OCV, 220 ps, func mode | slack at least 0 | -0.541 ns, 15 of 6,277 endpoints, partition 3's register read; crossbar -0.087 ns (-0.583 ns, 40 endpoints in r21). RTL of 3b1b471 changes both paths, not yet routed | r22, 7f5e9a6, in signoff/pending |
 | top hold, fast / typical / slow corner, both modes | slack at least 0 | +0.037 / +0.114 / +0.195 ns | r22 |
 | top fanout | at most 8 | none over (five clock buffers over in r21) | r22 |
 | top clock slew, skew, latency, port skew | | 75.3 ps, 0.720 ns, 2.120 ns, 0.392 ns | r22 |
 | top static IR drop from the twelve TopMetal2 taps, power | 1.0% | 0.34% (3.67 mV), 20.62 mW | r22 |
 | top routing, antenna, grid, equivalence, gate-level simulation | no marker | pass, 0 router violations | r21 |
-| top DRC and LVS | no marker | not finished: still running when these figures were written | r21 |
+| top DRC and LVS | no marker | DRC: 6,144 off-grid markers inside the kit's SRAMs, because the partition's GDS was checked flat (it differed from the one its own run passed); LVS of the top clean, the partition's inside not trusted for the same reason | r21 |
 | flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.583 ns (func, slow), hold +0.026 ns (func, fast); shift passes | r21, `flat_timing.tcl` |
 | top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | 41.0% at worst (Metal1), TopMetal2 14.7%, TopVia2 11.1% | r21, `check_em.py` |
-| top clock entries and trunks | twice minimum width | 19 of 19 wide nets have 1 to 7 segments at the minimum width, mostly on Metal2 | r21, `check_clock_width.tcl`, open |
+| top clock entries and trunks | twice minimum width | 19 of 19 wide nets have segments at the minimum width, 0.8 to 2.1 um long at a pin, where the router tapers the rule | r21, r22, `check_clock_width.tcl`, open |
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload` |
-| bench, coverage, mutants (top) | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 99.2% lines, 97.7% branches, 27 of 30 and 16 of 20 | signoff, RTL of 61c3820 |
-| bench, coverage, mutants (partition) | as above | 11 of 11 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 | r19 |
+| bench, coverage, mutants (top) | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 99.2% lines, 97.7% branches, 27 of 30 and 16 of 20 | signoff, RTL of 3b1b471 |
+| bench, coverage, mutants (partition) | as above | 11 of 11 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 | r26 |
 | die aspect | about 4:1 | 4374.72 x 1254.96 um, 3.5:1, with the strip raised for routing | r21 |
 | channels between partitions | at most 30 um | 29.76 um | r21 |
 
 ## RTL freeze
 
-The RTL was frozen at commit a070cbb after the first full pass. One change followed, for a
-reason from the runs: the top's detailed routing did not converge at the crossbar (runs r15 to
+The RTL was frozen at commit a070cbb after the first full pass. Two changes followed, each for a
+reason from the runs. The top's detailed routing did not converge at the crossbar (runs r15 to
 r17), so commit 61c3820 rewrites the crossbar's select by bit column, with the same function,
-and orders the stream pins by bit (run r20). The RTL is frozen again at 61c3820. From here on,
-an RTL change needs a reason from a report, a review or a failing test, named in its commit.
-The outline for 53% utilization of the final layout, computed from the measured growth, is
-given in the specification's section on the floorplan: a partition of 1048.32 x 889.98 um and
+and orders the stream pins by bit (run r20). Sign-off of run r22 missed setup on the read of a
+partition register across the die and on the crossbar's beat counter, so commit 3b1b471
+registers the end of a partition register access (one more `core_clk` cycle for such an
+access) and registers each slot's map entry one cycle ahead. The RTL is frozen at 3b1b471. From
+here on, an RTL change needs a reason from a report, a review or a failing test, named in its
+commit. The outline for 53% utilization of the final layout, computed from the measured growth,
+is given in the specification's section on the floorplan: a partition of 1048.32 x 889.98 um and
 a die of 4363.20 x 1252.86 um (5,466,479 um2). The flow still builds the first pass's outline
-(1051.20 x 892.08 um), which gave 52.72% in run r19.
+(1051.20 x 892.08 um), which gave 52.89% in run r26.
 
 ## Running
 
@@ -97,20 +101,28 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
 
 ## Open items
 
-- Top setup: 15 endpoints miss by up to 0.541 ns at the slow corner (run r22). Eleven are the
-  register read of the top's register file from partition 3's register bus, whose data
-  crosses the die from its east end in one cycle, and four are crossbar select paths to
-  `out_tdata` (-0.087 ns at worst). Sign-off reads the top's long wires about 0.3 ns worse
-  than the flow's own extraction, so the flow's repair stops short.
-- Run r22's sign-off left out the layout checks (DRC, LVS, routing, grid, macros) and the
-  function checks that run r21 ran on the same RTL.
-- Top clock width: every wide clock net of the top (the two clock ports, the core clock
-  trunk and the 16 partition clock chains) has 1 to 7 segments at the minimum width, mostly
-  on Metal2, by `check_clock_width.tcl` (run r21). The partition's entry passes. Where the
-  router narrows these nets has not been traced.
-- The flow's repair after routing sizes new buffers on estimated wires: the partition has 49
-  pins over the flow's own 0.45 ns slew target (sign-off passes Liberty's limits, worst 0.520
-  of 0.595 ns), and ADC 0's read data crosses SRAM 0 (run r18).
+- The top is not routed on the RTL of 3b1b471 against the final partition (run r26). Run r23
+  (against run r19's partition) met the flow's setup and hold margins at global routing and
+  was stopped there. Run r25 (against run r24's partition) grew its wire length by a third in
+  the last iterations of global placement, missed setup by 1.58 ns and hold by 4.06 ns at
+  global routing on the flow's estimate, and stopped at 4 Metal2 violations in detailed
+  routing. The cause of the growth has not been traced. Run r27, against run r26's partition,
+  was taken to global routing only (its record gives what it showed).
+- Top setup on the last routed top: 15 endpoints missed by up to 0.541 ns (run r22), on the two
+  paths that 3b1b471 changes. Sign-off read the top's long wires about 0.3 ns worse than the
+  flow's own extraction.
+- The top's DRC and LVS have not been run on a top whose partition GDS is the one that the
+  partition's own run passed. Run r21's DRC checked the partition flat and found 6,144
+  off-grid markers inside the kit's SRAMs. Commit 963f6b3 keeps the final GDS of both levels
+  current, so the flow no longer streams the partition's GDS again after its sign-off.
+- Top clock width: every wide clock net of the top has segments at the minimum width, 0.8 to
+  2.1 um long, at a buffer's or a partition's clock pin (runs r21, r22). The detailed router
+  tapers a non-default-rule wire to the minimum width near a pin, and the installed OpenROAD
+  has no switch for it. The partition's entry passes.
+- The partition's Liberty views changed by up to 0.52 ns on two `rd_data` arcs between runs
+  r24 and r26, so a top must be built against run r26's views.
+- SRAM 0's `A_ADDR[6]` passes Liberty's slew limit by 4 ps (run r26).
+- ADC 0's read data crosses SRAM 0 in the partition's placement (run r18).
 - The electromigration script reads the LEF's cut limits as mA per cut, because the LEF does
   not state the unit; read as mA per um2 of cut, vias would fail (specification, section
   Electromigration).
@@ -118,10 +130,12 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   SRAM, and `check_sram_power.py` checks the sum on every run.
 - The crossbar in bit order took the top's synthesized cells from 14,466 to 18,679 (run r20).
 - Mutants surviving the bench with no outcome that the specification lets the bench see:
-  in the partition's draw a gearbox slip on a word that the aligner skips
-  (`lane_gearbox.v:36`), a frequency-word bit that the tracker's loop learns around
-  (`lane_phase_tracker.v:115`), the gearbox's word written during hold (`lane_gearbox.v:59`)
-  and a test access start held high (`mbist_engine.v:77`); in the top's draw
+  in the partition's draw (run r26) a gearbox slip on a word that the aligner skips
+  (`lane_gearbox.v:36`), a slip request held low (`lane_gearbox.v:66`), a frequency-word bit
+  that the tracker's loop learns around (`lane_phase_tracker.v:115`), the gearbox's word
+  written during hold (`lane_gearbox.v:59`), a test access start held high
+  (`mbist_engine.v:77`) and the march end's condition inverted (`mbist_engine.v:169`); in the
+  top's draw (RTL of 3b1b471)
   `mbist_engine.v:131` and `:155`, `register_bridge.v:33`, `acq_partition.v:132`,
   `lane_gearbox.v:59` and `lane_phase_tracker.v:46` and `:185`.
 - At the default of 8 lanes the array captures 32 channels from 8 ADCs, the value that came
@@ -132,5 +146,7 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
 - The top's strip was raised to 322.56 um for routing, so the die is 3.5:1 rather than about
   4:1.
 - The flow still builds the first pass's outline; the outline for 53% is stated, not built.
+- A partition register access takes one more `core_clk` cycle at the top since 3b1b471. The
+  interface gives no cycle count for AXI accesses, and the bench passes.
 - The locked planned sizes (`cells`) are 34,000 for the partition and 28,000 for the top,
   twice the requirements' estimates of 17,000 and 14,000. This stands in signoff/pending.
