@@ -111,8 +111,8 @@ route_changed_nets
 # Second round of design repair
 # The nets that the repair routed again were sized on estimates. In run r24 one of them, an SRAM
 # address net, came out at 0.71 ns of slew against the SRAM's limit of 0.595 ns. They are
-# extracted once more and repaired for slew, capacitance and fanout only, so that this round
-# leaves setup and hold paths as the first round left them.
+# extracted once more and repaired for slew, capacitance and fanout only. Timing is not repaired
+# again, so the delays that this round changes are judged by sign-off alone.
 extract_routed 5_2_route_second
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set before [cell_places $block]
