@@ -327,3 +327,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0
      - 1051.20 x 892.08 um, 52.9%, 18,862 cells
+   * - r27
+     - 3b1b471, flow a99d7f8
+     - ``acq_top``
+     - 8
+     - global routing, stopped with overflow (placement diverged and was reverted)
+     - not reached
+     - not reached
+     - not reached
+     - not cleared in 30 extra iterations
+     - not run
+     - 4374.72 x 1254.96 um

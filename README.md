@@ -25,8 +25,8 @@ says SIGNOFF PASS in both modes (run r26, flow of commit a99d7f8), and the proje
 pass on it. The top was last routed to GDS and signed off at commit 61c3820 (run r21) and with
 the flow of 7f5e9a6 (run r22), where setup missed by 0.541 ns. Commit 3b1b471 changes the top's
 RTL for both groups of those misses. The top has not been routed on that RTL against the final
-partition: run r25 did not converge in detailed routing, and run r27 was taken to global routing
-only. The top's rows below are therefore those of runs r21 and r22. Figures come from the runs
+partition: run r25 did not converge in detailed routing, and run r27 stopped in global
+routing, both after a growth of the wire length at the end of global placement. The top's rows below are therefore those of runs r21 and r22. Figures come from the runs
 and commits that each row names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record
 each.
 
@@ -106,8 +106,10 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   was stopped there. Run r25 (against run r24's partition) grew its wire length by a third in
   the last iterations of global placement, missed setup by 1.58 ns and hold by 4.06 ns at
   global routing on the flow's estimate, and stopped at 4 Metal2 violations in detailed
-  routing. The cause of the growth has not been traced. Run r27, against run r26's partition,
-  was taken to global routing only (its record gives what it showed).
+  routing. Run r27, against run r26's partition, diverged at the end of global placement,
+  was reverted to a snapshot with an overflow of 0.230 and could not clear the overflow of
+  global routing at the strip's centre. The timing-driven placer's growth in its last
+  iterations has not been traced, and has to be settled at placement first.
 - Top setup on the last routed top: 15 endpoints missed by up to 0.541 ns (run r22), on the two
   paths that 3b1b471 changes. Sign-off read the top's long wires about 0.3 ns worse than the
   flow's own extraction.
