@@ -52,7 +52,8 @@ The address pin passes with 4 ps to spare. The second round changed the partitio
 views: the clock-to-output arc of ``rd_data[41]`` moved by up to 0.52 ns and that of
 ``rd_data[67]`` by up to 0.21 ns, and no other arc by more than 0.05 ns. The LEF did not change.
 
-Own checks on this run (``build/r24``):
+Own checks on this run (``build/r24``), each run with its command from ``make own-checks``, since
+that target's top half had no routed top to read:
 
 .. list-table::
    :header-rows: 1

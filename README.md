@@ -26,9 +26,9 @@ pass on it. The top was last routed to GDS and signed off at commit 61c3820 (run
 the flow of 7f5e9a6 (run r22), where setup missed by 0.541 ns. Commit 3b1b471 changes the top's
 RTL for both groups of those misses. The top has not been routed on that RTL against the final
 partition: run r25 did not converge in detailed routing, and run r27 stopped in global
-routing, both after a growth of the wire length at the end of global placement. The top's rows below are therefore those of runs r21 and r22. Figures come from the runs
-and commits that each row names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record
-each.
+routing, both after a growth of the wire length at the end of global placement. The top's rows
+below are therefore those of runs r21 and r22. Figures come from the runs and commits that each
+row names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
