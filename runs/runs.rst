@@ -338,3 +338,47 @@ clocks and placement parasitics. Each run has a record beside this table.
      - not cleared in 30 extra iterations
      - not run
      - 4374.72 x 1254.96 um
+   * - r28
+     - 3b1b471, flow a99d7f8 with the placer's repair virtual
+     - ``acq_top``
+     - 8
+     - global routing, stopped with overflow
+     - 0, no endpoint failing after the tree (flow's estimate)
+     - 0 after the tree
+     - +0.05 margin met after the tree
+     - 529 after 5 extra iterations, 615 after 20
+     - not run
+     - 4374.72 x 1254.96 um, 467,594 um2 of cells after the tree
+   * - r29
+     - 3b1b471, flow a99d7f8 without timing-driven placement
+     - ``acq_top``
+     - 8
+     - global routing, stopped with overflow
+     - -0.15 after the tree (flow's estimate)
+     - -0.15 after the tree (flow's estimate)
+     - +0.05 margin met after the tree
+     - 749 after 5 extra iterations, 722 after 20
+     - not run
+     - 4374.72 x 1254.96 um, 467,235 um2 of cells after the tree
+   * - r30
+     - 3b1b471, flow a99d7f8 as r28, density 0.45
+     - ``acq_top``
+     - 8
+     - global routing, stopped after three restarts
+     - 0, no endpoint failing after the tree (flow's estimate)
+     - 0 after the tree
+     - +0.05 margin met after the tree
+     - 428 after 5 extra iterations, 298 after 20
+     - not run
+     - 4374.72 x 1254.96 um, 478,163 um2 of cells after the tree
+   * - r31
+     - 3b1b471, flow a99d7f8 as r28, density 0.40
+     - ``acq_top``
+     - 8
+     - global routing, stopped for setup
+     - -0.69 after the tree (flow's estimate)
+     - -3.11 after the tree (flow's estimate)
+     - +0.05 margin met after the tree
+     - 260 after 5 extra iterations, 114 after 20
+     - not run
+     - 4374.72 x 1254.96 um, 483,888 um2 of cells after the tree

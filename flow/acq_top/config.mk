@@ -55,8 +55,15 @@ export POST_PDN_TCL = $(PROJECT_FLOW)/acq_top/taps.tcl
 # Placement
 # Routability-driven placement inflated the strip's cells by 187% around the crossbar and pushed
 # flops into the side margins, where detailed placement then failed (DPL-0036).
-export PLACE_DENSITY = 0.55
+# The timing-driven placer's own repair added about 20% of buffers in two rounds and raised its
+# target density from 0.55 to 0.60. The second round, at an overflow of 0.19, pulled the last
+# iterations apart: the wire length grew by up to a third, and run r27 diverged (GPL-0323).
+# That repair is kept virtual: nets are still weighted by their slack, and the buffers come from
+# the repair after placement, on the final positions (run r28). That repair then adds about 28%
+# of cell area in place, so the target density is 0.45 rather than 0.55 (run r30).
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/common/connect_supplies.tcl
