@@ -382,3 +382,25 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 260 after 5 extra iterations, 114 after 20
      - not run
      - 4374.72 x 1254.96 um, 483,888 um2 of cells after the tree
+   * - r32
+     - 3b1b471, flow a2abd06
+     - ``acq_top``
+     - 8
+     - detailed routing and the repair after routing, 0 router violations (the repair's second round and GDS were still running at the commit of this row)
+     - +0.314 after the repair after routing (flow's extraction); -0.547 before it
+     - 0 (flow's extraction, 3 endpoints under the 0.4 ns margin)
+     - +0.05 margin met after the repair
+     - cleared in 13 extra iterations
+     - 0 router violations
+     - 4374.72 x 1254.96 um, 505,759 um2 of cells after global routing
+   * - r33
+     - run r32's routing before its repair, flow a2abd06
+     - ``acq_top``
+     - 8
+     - GDS, full sign-off without the kit's extra DRC rules
+     - -0.911 (sign-off, func, slow corner)
+     - -36.02 (sign-off)
+     - met (sign-off's hold items pass)
+     - as r32
+     - see record
+     - 4374.72 x 1254.96 um

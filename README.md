@@ -22,13 +22,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is **not signed off**. The partition is built by `make` from synthesis to GDS and
 says SIGNOFF PASS in both modes (run r26, flow of commit a99d7f8), and the project's own checks
-pass on it. The top was last routed to GDS and signed off at commit 61c3820 (run r21) and with
-the flow of 7f5e9a6 (run r22), where setup missed by 0.541 ns. Commit 3b1b471 changes the top's
-RTL for both groups of those misses. The top has not been routed on that RTL against the final
-partition: run r25 did not converge in detailed routing, and run r27 stopped in global
-routing, both after a growth of the wire length at the end of global placement. The top's rows
-below are therefore those of runs r21 and r22. Figures come from the runs and commits that each
-row names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
+pass on it. The top of the frozen RTL (commit 3b1b471) was routed against run r26's partition
+in run r32 (flow of commit a2abd06), after runs r28 to r31 traced the divergence of the top's
+global placement to the placer's own repair. Run r33 took run r32's routing from before the
+repair after routing to GDS and ran the sign-off on it: setup misses by 0.911 ns on the crossbar's paths
+from a slot's entry register to the stream register, and the clock check fails on one port
+register's skew and one clock pin's slew. Both stand in signoff/pending. Run r32's repair
+after routing brought those paths to +0.314 ns on the flow's own extraction; its sign-off is
+listed below where it has run. Figures come from the runs and commits that each row names;
+runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -46,10 +48,10 @@ row names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
 | scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip (32 in the partitions, 8 of the top's own), 0 mismatches | r26, r21, `scan_shift.sh` |
 | four-state reset, partition and whole chip | no control output unknown after reset | none unknown | r26, r21, `reset_sim.sh` |
 | SRAM power against counted accesses | within its counted reads and writes | 2.916 mW in the run against 2.908 mW counted, SRAM 0 | r26, `check_sram_power.py` |
-| top setup, extracted, slow corner, 5% OCV, 220 ps, func mode | slack at least 0 | -0.541 ns, 15 of 6,277 endpoints, partition 3's register read; crossbar -0.087 ns (-0.583 ns, 40 endpoints in r21). RTL of 3b1b471 changes both paths, not yet routed | r22, 7f5e9a6, in signoff/pending |
-| top hold, fast / typical / slow corner, both modes | slack at least 0 | +0.037 / +0.114 / +0.195 ns | r22 |
-| top fanout | at most 8 | none over (five clock buffers over in r21) | r22 |
-| top clock slew, skew, latency, port skew | | 75.3 ps, 0.720 ns, 2.120 ns, 0.392 ns | r22 |
+| top setup, extracted, slow corner, 5% OCV, 220 ps, func mode | slack at least 0 | -0.911 ns, 124 of 6,472 endpoints, 36.02 ns in all, from a crossbar slot's entry register to the stream register (before the repair after routing) | r33, a2abd06, in signoff/pending |
+| top hold, fast / typical / slow corner, both modes | slack at least 0 | +0.037 / +0.114 / +0.195 ns (r33 passes the slack check's hold items) | r22; r33 |
+| top fanout | at most 8 | none over (five clock buffers over in r21) | r22; r33 passes electrical |
+| top clock slew, skew, latency, port skew | clock pin slew at most 150 ps, port skew at most 0.5 ns | port skew 0.702 ns at one of 208 port registers, clock pin slew 193.7 ps at one of 2,643 pins (typical corner) | r33, in signoff/pending; r22: 75.3 ps, 0.720, 2.120, 0.392 ns |
 | top static IR drop from the twelve TopMetal2 taps, power | 1.0% | 0.34% (3.67 mV), 20.62 mW | r22 |
 | top routing, antenna, grid, equivalence, gate-level simulation | no marker | pass, 0 router violations | r21 |
 | top DRC and LVS | no marker | DRC: 6,144 off-grid markers inside the kit's SRAMs, because the partition's GDS was checked flat (it differed from the one its own run passed); LVS of the top clean, the partition's inside not trusted for the same reason | r21 |
@@ -101,28 +103,29 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
 
 ## Open items
 
-- The top is not routed on the RTL of 3b1b471 against the final partition (run r26). Run r23
-  (against run r19's partition) met the flow's setup and hold margins at global routing and
-  was stopped there. Run r25 (against run r24's partition) grew its wire length by a third in
-  the last iterations of global placement, missed setup by 1.58 ns and hold by 4.06 ns at
-  global routing on the flow's estimate, and stopped at 4 Metal2 violations in detailed
-  routing. Run r27, against run r26's partition, diverged at the end of global placement,
-  was reverted to a snapshot with an overflow of 0.230 and could not clear the overflow of
-  global routing at the strip's centre. The timing-driven placer's growth in its last
-  iterations has not been traced, and has to be settled at placement first.
-- Top setup on the last routed top: 15 endpoints missed by up to 0.541 ns (run r22), on the two
-  paths that 3b1b471 changes. Sign-off read the top's long wires about 0.3 ns worse than the
-  flow's own extraction.
-- The top's DRC and LVS have not been run on a top whose partition GDS is the one that the
-  partition's own run passed. Run r21's DRC checked the partition flat and found 6,144
-  off-grid markers inside the kit's SRAMs. Commit 963f6b3 keeps the final GDS of both levels
-  current, so the flow no longer streams the partition's GDS again after its sign-off.
+- Top setup: on run r32's routing before its repair after routing (run r33), 124 endpoints
+  miss by up to 0.911 ns, all from a crossbar slot's entry register to the stream register.
+  Each slot's entry, registered one cycle ahead since commit 3b1b471, steers that slot's 12
+  bits, which stand in 12 bit columns across the 640 um of stream pins. Run r32's repair
+  after routing upsized 583 cells and read +0.314 ns on the flow's extraction; sign-off has
+  read the top's long wires about 0.3 ns worse than the flow before (runs r21, r33).
+- Top clocks (run r33): one port register's clock arrives 0.702 ns from the mean, against
+  0.5 ns, and one set-buffer register's clock pin has 193.7 ps of slew at the typical corner,
+  against 150 ps.
+- The top's sign-off leaves out the kit's extra DRC rules, as a release of over 10,000 cells
+  does: they took 2 hours 43 minutes on the flat top (run r21). The partition's run checks
+  them on the same GDS.
+- The top's global placement no longer keeps the timing-driven placer's own repair, which made
+  its last iterations diverge (runs r25, r27); runs r28 to r31 show the cause and the choice
+  of a target density of 0.45. With 10% of Metal3 and Metal5 kept back, global routing cleared
+  its overflow in 13 extra iterations, and detailed routing took 66 minutes, and 1 hour 51
+  minutes more for the nets of the repair after routing (run r32).
 - Top clock width: every wide clock net of the top has segments at the minimum width, 0.8 to
   2.1 um long, at a buffer's or a partition's clock pin (runs r21, r22). The detailed router
   tapers a non-default-rule wire to the minimum width near a pin, and the installed OpenROAD
   has no switch for it. The partition's entry passes.
 - The partition's Liberty views changed by up to 0.52 ns on two `rd_data` arcs between runs
-  r24 and r26, so a top must be built against run r26's views.
+  r24 and r26; runs r28 to r33 are built against run r26's views.
 - SRAM 0's `A_ADDR[6]` passes Liberty's slew limit by 4 ps (run r26).
 - ADC 0's read data crosses SRAM 0 in the partition's placement (run r18).
 - The electromigration script reads the LEF's cut limits as mA per cut, because the LEF does
