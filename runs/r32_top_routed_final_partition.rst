@@ -56,3 +56,20 @@ outputs were written again with its own configuration (4 threads) and given back
 dates. Its routed database, GDS and views were not touched: the GDS still has the checksum
 that the partition's sign-off of run r26 passed (9ae2323d...), and the database too
 (b9cce191...).
+
+Result of run r33's sign-off (``build/signoff_r33/acq_top/report.json``)::
+
+   SIGNOFF FAIL acq_top (not signed off): 27 passed; failed: ir, clocks; open: slack
+
+* DRC: 0 markers, with the partitions taken as black boxes, since their own run (r26) passed
+  on the same GDS, and the kit's extra rules left out. LVS passes,
+  and so does levels.
+* ir: 1.96% (21.2 mV) on VDD at ``u_part0`` and 1.89% (20.4 mV) on VSS at ``u_part1``, against
+  1.0%, from the twelve TopMetal2 taps. With the partition's run trusted, the top counts each
+  partition's own power: 161.93 mW in all, of which 134.73 mW are the partitions. Run r22
+  counted only the top's own 20.62 mW and read 0.34%.
+* hold: +0.005 / +0.052 / +0.109 ns at the fast, typical and slow corners.
+* clocks: skew 0.928 ns, latency 2.256 ns; failures as listed above.
+* electrical, grid, bench, equiv, structure, crossings, placement, antenna, corners,
+  parasitics, sdc, constrained, exceptions, power, macros, gatesim, mutants and goals pass.
+* 34,662 placed cells, 505,878 um2 of cells, 3.32 m of wire, 0 router violations.

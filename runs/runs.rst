@@ -400,7 +400,7 @@ clocks and placement parasitics. Each run has a record beside this table.
      - GDS, full sign-off without the kit's extra DRC rules
      - -0.911 (sign-off, func, slow corner)
      - -36.02 (sign-off)
-     - met (sign-off's hold items pass)
+     - +0.005 (sign-off, fast corner)
      - as r32
-     - see record
-     - 4374.72 x 1254.96 um
+     - 0 (partitions as black boxes, the kit's extra rules left out); SIGNOFF FAIL on ir and clocks, slack open
+     - 4374.72 x 1254.96 um, 34,662 cells, 505,878 um2

@@ -12,7 +12,7 @@ sample set in 2 beats.
 
 ![Partition routed, run r26](runs/images/acq_partition_routed.png)
 
-The routed top (run r21) is in [runs/images/acq_top_routed.png](runs/images/acq_top_routed.png).
+![Top routed, run r33](runs/images/acq_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -25,12 +25,15 @@ says SIGNOFF PASS in both modes (run r26, flow of commit a99d7f8), and the proje
 pass on it. The top of the frozen RTL (commit 3b1b471) was routed against run r26's partition
 in run r32 (flow of commit a2abd06), after runs r28 to r31 traced the divergence of the top's
 global placement to the placer's own repair. Run r33 took run r32's routing from before the
-repair after routing to GDS and ran the sign-off on it: setup misses by 0.911 ns on the crossbar's paths
-from a slot's entry register to the stream register, and the clock check fails on one port
-register's skew and one clock pin's slew. Both stand in signoff/pending. Run r32's repair
-after routing brought those paths to +0.314 ns on the flow's own extraction; its sign-off is
-listed below where it has run. Figures come from the runs and commits that each row names;
-runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
+repair after routing to GDS, and its full sign-off run (without the kit's extra DRC rules) says
+SIGNOFF FAIL: DRC, LVS and levels pass with the partition's run trusted, but setup misses by
+0.911 ns on the crossbar's paths from a slot's entry register to the stream register, the
+clock check fails on one port register's skew and one clock pin's slew, and the static IR
+drop is 1.96% now that the top carries the partitions' power. All three now stand in
+signoff/pending (the slack row was there during the run). Run r32's repair after routing
+brought the setup paths to +0.314 ns on the flow's own extraction; its sign-off is listed
+below where it has run. Figures come from the runs and commits that each row names; runs are
+listed in [runs/runs.rst](runs/runs.rst) with a record each.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -49,12 +52,12 @@ runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
 | four-state reset, partition and whole chip | no control output unknown after reset | none unknown | r26, r21, `reset_sim.sh` |
 | SRAM power against counted accesses | within its counted reads and writes | 2.916 mW in the run against 2.908 mW counted, SRAM 0 | r26, `check_sram_power.py` |
 | top setup, extracted, slow corner, 5% OCV, 220 ps, func mode | slack at least 0 | -0.911 ns, 124 of 6,472 endpoints, 36.02 ns in all, from a crossbar slot's entry register to the stream register (before the repair after routing) | r33, a2abd06, in signoff/pending |
-| top hold, fast / typical / slow corner, both modes | slack at least 0 | +0.037 / +0.114 / +0.195 ns (r33 passes the slack check's hold items) | r22; r33 |
-| top fanout | at most 8 | none over (five clock buffers over in r21) | r22; r33 passes electrical |
-| top clock slew, skew, latency, port skew | clock pin slew at most 150 ps, port skew at most 0.5 ns | port skew 0.702 ns at one of 208 port registers, clock pin slew 193.7 ps at one of 2,643 pins (typical corner) | r33, in signoff/pending; r22: 75.3 ps, 0.720, 2.120, 0.392 ns |
-| top static IR drop from the twelve TopMetal2 taps, power | 1.0% | 0.34% (3.67 mV), 20.62 mW | r22 |
-| top routing, antenna, grid, equivalence, gate-level simulation | no marker | pass, 0 router violations | r21 |
-| top DRC and LVS | no marker | DRC: 6,144 off-grid markers inside the kit's SRAMs, because the partition's GDS was checked flat (it differed from the one its own run passed); LVS of the top clean, the partition's inside not trusted for the same reason | r21 |
+| top hold, fast / typical / slow corner, both modes | slack at least 0 | +0.005 / +0.052 / +0.109 ns | r33, a2abd06 |
+| top slew, capacitance, fanout | Liberty's limits, fanout at most 8 | electrical passes, 19 of 19 items | r33 |
+| top clock slew, skew, latency, port skew | clock pin slew at most 150 ps, port skew at most 0.5 ns | 193.7 ps at one of 2,643 pins (typical corner), skew 0.928 ns, latency 2.256 ns, port skew 0.702 ns at one of 208 port registers | r33, slew and port skew in signoff/pending |
+| top static IR drop from the twelve TopMetal2 taps, power | 1.0% | 1.96% (21.2 mV) on VDD at partition 0, 1.89% on VSS at partition 1; 161.93 mW, of which 134.73 mW are the four partitions' own runs | r33, in signoff/pending (r22 read 0.34% with the top's own 20.62 mW) |
+| top routing, antenna, grid, equivalence, gate-level simulation, levels | no marker | pass, 0 router violations; levels pass on the partition's run r26 | r33 |
+| top DRC and LVS | no marker | 0 DRC markers with the partitions taken as black boxes (passed in their own run) and the kit's extra rules left out; LVS pass | r33 |
 | flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.583 ns (func, slow), hold +0.026 ns (func, fast); shift passes | r21, `flat_timing.tcl` |
 | top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | 41.0% at worst (Metal1), TopMetal2 14.7%, TopVia2 11.1% | r21, `check_em.py` |
 | top clock entries and trunks | twice minimum width | 19 of 19 wide nets have segments at the minimum width, 0.8 to 2.1 um long at a pin, where the router tapers the rule | r21, r22, `check_clock_width.tcl`, open |
@@ -109,6 +112,10 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   bits, which stand in 12 bit columns across the 640 um of stream pins. Run r32's repair
   after routing upsized 583 cells and read +0.314 ns on the flow's extraction; sign-off has
   read the top's long wires about 0.3 ns worse than the flow before (runs r21, r33).
+- Top IR drop (run r33): 1.96% on VDD and 1.89% on VSS against 1.0%, from the twelve
+  TopMetal2 taps, with the four partitions' 134.73 mW counted at the top. Run r22 read 0.34%
+  on the top's own 20.62 mW, when the partition's run was not trusted. The top's grid from the
+  taps to the partitions' TopMetal1 landing points has to be widened.
 - Top clocks (run r33): one port register's clock arrives 0.702 ns from the mean, against
   0.5 ns, and one set-buffer register's clock pin has 193.7 ps of slew at the typical corner,
   against 150 ps.
