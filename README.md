@@ -48,8 +48,8 @@ listed in [runs/runs.rst](runs/runs.rst) with a record each.
 | partition power, peak workload window, slow corner | | 33.68 mW | r26 |
 | partition clock entry | twice minimum width | 0.40 um on Metal2 to Metal4, 2.0 x | r26, `check_clock_width.tcl` |
 | partition utilization | 53% of the final layout | 52.89% | r26, `check_utilization.tcl` |
-| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip (32 in the partitions, 8 of the top's own), 0 mismatches | r26, r21, `scan_shift.sh` |
-| four-state reset, partition and whole chip | no control output unknown after reset | none unknown | r26, r21, `reset_sim.sh` |
+| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip (32 in the partitions, 8 of the top's own), 0 mismatches | r26, r33, `scan_shift.sh` |
+| four-state reset, partition and whole chip | no control output unknown after reset | none unknown | r26, r33, `reset_sim.sh` |
 | SRAM power against counted accesses | within its counted reads and writes | 2.916 mW in the run against 2.908 mW counted, SRAM 0 | r26, `check_sram_power.py` |
 | top setup, extracted, slow corner, 5% OCV, 220 ps, func mode | slack at least 0 | -0.911 ns, 124 of 6,472 endpoints, 36.02 ns in all, from a crossbar slot's entry register to the stream register (before the repair after routing) | r33, a2abd06, in signoff/pending |
 | top hold, fast / typical / slow corner, both modes | slack at least 0 | +0.005 / +0.052 / +0.109 ns | r33, a2abd06 |
@@ -58,9 +58,9 @@ listed in [runs/runs.rst](runs/runs.rst) with a record each.
 | top static IR drop from the twelve TopMetal2 taps, power | 1.0% | 1.96% (21.2 mV) on VDD at partition 0, 1.89% on VSS at partition 1; 161.93 mW, of which 134.73 mW are the four partitions' own runs | r33, in signoff/pending (r22 read 0.34% with the top's own 20.62 mW) |
 | top routing, antenna, grid, equivalence, gate-level simulation, levels | no marker | pass, 0 router violations; levels pass on the partition's run r26 | r33 |
 | top DRC and LVS | no marker | 0 DRC markers with the partitions taken as black boxes (passed in their own run) and the kit's extra rules left out; LVS pass | r33 |
-| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.583 ns (func, slow), hold +0.026 ns (func, fast); shift passes | r21, `flat_timing.tcl` |
-| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | 41.0% at worst (Metal1), TopMetal2 14.7%, TopVia2 11.1% | r21, `check_em.py` |
-| top clock entries and trunks | twice minimum width | 19 of 19 wide nets have segments at the minimum width, 0.8 to 2.1 um long at a pin, where the router tapers the rule | r21, r22, `check_clock_width.tcl`, open |
+| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.911 ns (func, slow), 130 endpoints; hold +0.003 ns (fast); shift passes | r33, `flat_timing.tcl` |
+| top electromigration at 1.25 x peak power, the partitions' currents included | under 50% of the LEF's DC limit | fails: Metal1 289.1% (VSS) and 251.7% (VDD) at the south margin, TopMetal1 52.9%, TopMetal2 56.3% (VSS); 3,574 segments at or over 50% | r33, `check_em.py`, open |
+| top clock entries and trunks | twice minimum width | 18 of 19 wide nets have 1 to 8 segments at the minimum width, at a pin, where the router tapers the rule | r33, `check_clock_width.tcl`, open |
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload` |
 | bench, coverage, mutants (top) | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 99.2% lines, 97.7% branches, 27 of 30 and 16 of 20 | signoff, RTL of 3b1b471 |
 | bench, coverage, mutants (partition) | as above | 11 of 11 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 | r26 |
@@ -116,6 +116,11 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   TopMetal2 taps, with the four partitions' 134.73 mW counted at the top. Run r22 read 0.34%
   on the top's own 20.62 mW, when the partition's run was not trusted. The top's grid from the
   taps to the partitions' TopMetal1 landing points has to be widened.
+- Top electromigration (run r33, `check_em.py` on sign-off's currents with the partitions
+  included, times 1.25): Metal1 rails at the south margin carry up to 289% of half the LEF's
+  limit, and TopMetal1 and TopMetal2 reach 52.9% and 56.3%; 3,574 segments are at or over
+  50%. Run r21 read 41.0% without the partitions' currents. Like the IR drop, this calls for
+  a wider top grid from the taps to the partitions.
 - Top clocks (run r33): one port register's clock arrives 0.702 ns from the mean, against
   0.5 ns, and one set-buffer register's clock pin has 193.7 ps of slew at the typical corner,
   against 150 ps.
