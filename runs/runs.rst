@@ -386,7 +386,7 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 3b1b471, flow a2abd06
      - ``acq_top``
      - 8
-     - detailed routing and the repair after routing, 0 router violations (the repair's second round and GDS were still running at the commit of this row)
+     - detailed routing and the repair after routing, 0 router violations; stopped in the routing of the repair's second round (713 violations)
      - +0.314 after the repair after routing (flow's extraction); -0.547 before it
      - 0 (flow's extraction, 3 endpoints under the 0.4 ns margin)
      - +0.05 margin met after the repair

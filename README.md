@@ -27,13 +27,13 @@ in run r32 (flow of commit a2abd06), after runs r28 to r31 traced the divergence
 global placement to the placer's own repair. Run r33 took run r32's routing from before the
 repair after routing to GDS, and its full sign-off run (without the kit's extra DRC rules) says
 SIGNOFF FAIL: DRC, LVS and levels pass with the partition's run trusted, but setup misses by
-0.911 ns on the crossbar's paths from a slot's entry register to the stream register, the
-clock check fails on one port register's skew and one clock pin's slew, and the static IR
-drop is 1.96% now that the top carries the partitions' power. All three now stand in
-signoff/pending (the slack row was there during the run). Run r32's repair after routing
-brought the setup paths to +0.314 ns on the flow's own extraction; its sign-off is listed
-below where it has run. Figures come from the runs and commits that each row names; runs are
-listed in [runs/runs.rst](runs/runs.rst) with a record each.
+0.911 ns on the crossbar's paths from a slot's entry register to the stream register, the clock
+check fails on one port register's skew and one clock pin's slew, and the static IR drop is
+1.96% now that the top carries the partitions' power. All three now stand in signoff/pending
+(the slack row was there during the run). Run r32's repair after routing brought the setup
+paths to +0.314 ns on the flow's own extraction; it was stopped in the routing of the repair's
+second round, with no GDS or sign-off. Figures come from the runs and commits that each row
+names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
