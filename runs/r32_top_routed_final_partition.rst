@@ -19,18 +19,18 @@ at +0.037 ns on the flow's estimate. Detailed routing converged to 0 in 66 minut
 One antenna round inserted 22 diodes, routed to 0 (968, 97, 84, 7, 7, 0).
 
 On the extracted routing, before the repair after routing, the flow read setup at -0.547 ns, on
-the crossbar's paths to the stream register. That routed database was taken to GDS on its own as
-run r33 (below). The repair after routing then resized 211 cells and inserted 76 buffers for
-slew, upsized 583 cells and swapped pins on 85 for setup (+0.314 ns on the flow's extraction,
-3 endpoints short of its 0.4 ns margin), and inserted 17 hold buffers. Its 93 new cells and the
-nets of the 1,934 changed or moved cells were routed again, from 32,221 violations to 0 in
-1 hour 51 minutes (7,907, 7,040, 2,545, 1,269, 607, 278, 183, 102, 99, 67, 64, 64, 5, 4, 4, 0).
-A round of antenna repair then inserted 16 diodes, routed to 0 (568, 101, 63, 2, 2, 0). The
-repair's second round, on the extracted routing, resized 37 cells and inserted 10 buffers for
-95 slew violations against the flow's margined target. Routing its 126 nets again began at
-6,640 violations and was at 713 after four iterations (1,808, 1,554, 869, 713) when the run
-was stopped, since its GDS and sign-off could not end within the session. Run r32 therefore
-has no GDS and no sign-off; run r33 stands for its routing.
+the crossbar's paths to the stream register. That routed database was taken to GDS on its own
+as run r33 (below). The repair after routing then resized 211 cells and inserted 76 buffers for
+slew, upsized 583 cells and swapped pins on 85 for setup (+0.314 ns on the flow's extraction, 3
+endpoints short of its 0.4 ns margin), and inserted 17 hold buffers. Its 93 new cells and the
+nets of the 1,934 changed or moved cells were routed again, from 32,221 violations to 0 in 1
+hour 51 minutes (7,907, 7,040, 2,545, 1,269, 607, 278, 183, 102, 99, 67, 64, 64, 5, 4, 4, 0).
+Two rounds of antenna repair then inserted 16 diodes and 1, each routed to 0 (568, 101, 63, 2,
+2, 0 and 23, 13, 10, 0). The repair's second round, on the extracted routing, resized 37 cells
+and inserted 10 buffers for 95 slew violations against the flow's margined target. Routing its
+126 nets again began at 6,640 violations and was at 713 after four iterations (1,808, 1,554,
+869, 713) when the run was stopped: at that pace, its GDS and sign-off would have needed over
+an hour more. Run r32 therefore has no GDS and no sign-off; run r33 stands for its routing.
 
 Run r33: sign-off of the routing before the repair
 --------------------------------------------------
