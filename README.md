@@ -132,8 +132,9 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   of a target density of 0.45. With 10% of Metal3 and Metal5 kept back, global routing cleared
   its overflow in 13 extra iterations, and detailed routing took 66 minutes, and 1 hour 51
   minutes more for the nets of the repair after routing (run r32).
-- Top clock width: every wide clock net of the top has segments at the minimum width, 0.8 to
-  2.1 um long, at a buffer's or a partition's clock pin (runs r21, r22). The detailed router
+- Top clock width: 18 of the top's 19 wide clock nets have 1 to 8 segments at the minimum
+  width (run r33; all 19 in runs r21 and r22, where they were 0.8 to 2.1 um long, at a
+  buffer's or a partition's clock pin). The detailed router
   tapers a non-default-rule wire to the minimum width near a pin, and the installed OpenROAD
   has no switch for it. The partition's entry passes.
 - The partition's Liberty views changed by up to 0.52 ns on two `rd_data` arcs between runs
