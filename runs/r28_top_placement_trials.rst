@@ -74,13 +74,13 @@ Runs
      - in global routing, after three restarts
      - after the tree's repair, for its setup
 
-Keeping the placer's repair virtual (r28) ended placement cleanly with a third less wire than
-r27, and no endpoint failed after the tree's repair. Turning timing-driven placement off
-(r29) gave the same wire length and missed setup by 0.15 ns after the tree. Without the
-placer's buffers the repair after placement adds about 28% of cell area in place, so the centre
-of the strip ends denser than at the placer's target. A target of 0.45 (r30) halved the
-overflow of global routing with no failing endpoint after the tree; 0.40 (r31) lowered it further but missed setup by
-0.69 ns.
+Keeping the placer's repair virtual (r28) ended placement cleanly with 23% less wire than r27,
+and no endpoint failed after the tree's repair. Turning timing-driven placement off (r29) gave
+the same wire length and missed setup by 0.15 ns after the tree. Without the placer's buffers
+the repair after placement adds about 28% of cell area in place, so the centre of the strip
+ends denser than at the placer's target. A target of 0.45 (r30) halved the overflow of global
+routing with no failing endpoint after the tree; 0.40 (r31) lowered it further but missed setup
+by 0.69 ns.
 
 In every run the overflow is horizontal and lies at the strip's centre, from x = 2,000 to
 2,750 um, over its whole height. The placement density map of r30 shows the strip full from
