@@ -391,7 +391,7 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0 (flow's extraction, 3 endpoints under the 0.4 ns margin)
      - +0.05 margin met after the repair
      - cleared in 13 extra iterations
-     - 0 router violations
+     - 0 router violations after the repair's first round; 713 when stopped in its second round
      - 4374.72 x 1254.96 um, 505,759 um2 of cells after global routing
    * - r33
      - run r32's routing before its repair, flow a2abd06
