@@ -1,0 +1,324 @@
+# Timing ECO on the routed top
+# Reads the routed database before fill (ACQ_ODB_IN) and writes the repaired one (ACQ_ODB_OUT),
+# which the flow then fills and takes to GDS. Timing is judged on the database's own extracted
+# parasitics at the slow corner in functional mode, with the sign-off SDC.
+#
+# - Two clock pins that the sign-off's clock check reports are moved: a port register whose clock
+#   comes too late goes onto a leaf net of the same tree that arrives near the mean, and a clock pin
+#   at the end of a long level-3 wire gets a buffer of its own beside it.
+# - Setup: cells on the failing paths are sized up, one at a time, in the kit's larger drive of the
+#   same cell, and a size is kept only when it lowers the total negative slack without lowering the
+#   worst slack. Paths are judged against a margin (ACQ_ECO_MARGIN) that covers the legalization
+#   of the larger cells and their new wires.
+# - New and resized cells are legalized with every other cell fixed, the nets of every cell that
+#   changed or moved lose their wires and are routed again.
+#
+# The detailed router reads non-default-rule wires that it did not route in this session as
+# spacing violations (372 on the top of run r36, where sign-off's DRC finds none), so the rules
+# are taken off the nets for the routing and put back afterwards. Nets that are routed again
+# here get default-width wires.
+set work $::env(ACQ_ECO_WORK)
+file mkdir $work
+# This extraction read run r36's worst setup path at -0.679 ns where sign-off's read -1.063 ns, so
+# the margin covers that 0.38 ns and some of the legalization.
+set margin [expr {[info exists ::env(ACQ_ECO_MARGIN)] ? $::env(ACQ_ECO_MARGIN) : 0.45}]
+set max_rounds 8
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# Parasitics of the routed database, in a session of their own
+set spef $work/eco_in.spef
+set ::env(ACQ_ODB) $::env(ACQ_ODB_IN)
+set ::env(ACQ_SPEF) $spef
+exec [info nameofexecutable] -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+  $::env(PROJECT_FLOW)/common/extract.tcl >& $work/eco_extract.log
+if {![file exists $spef] || [file size $spef] == 0} { fail "no SPEF from $::env(ACQ_ODB_IN)" }
+
+foreach lib $::env(ACQ_ECO_LIBS) { read_liberty $lib }
+read_db $::env(ACQ_ODB_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(ACQ_SDC)
+set_propagated_clock [all_clocks]
+
+proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
+# Arrivals are in ns
+proc wns {} { sta::worst_slack_cmd max }
+proc tns {} { sta::total_negative_slack_cmd max }
+proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
+proc report_state {label} {
+  puts "$label: setup WNS [ns [wns]] ns, TNS [ns [tns]] ns, hold WNS [ns [sta::worst_slack_cmd min]] ns"
+}
+report_state "before the ECO"
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical_before [sta::redirect_string_end]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set touched_nets [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched_nets [$net getName] $net }
+}
+global_route -start_incremental
+
+# Clock pins
+# A port register whose clock comes late through a long clock wire and the buffers after it is
+# moved up its own tree, onto the first net above it whose driver's output arrives within 0.4 ns
+# of the mean of the core clock's leaf sinks and that has a free fanout place (the kit's limit
+# is 8). The sign-off allows 0.5 ns from the mean of the port registers. Two levels up, on the
+# long wire before the leaf buffer (run r38, within 0.2 ns), the pin's slew came out at 341 ps.
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc sta_name {inst} { string map {\\ {}} [$inst getName] }
+set leaf_arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend leaf_arrivals [arrival "[sta_name [$iterm getInst]]/CLK"]
+      }
+    }
+  }
+}
+if {![llength $leaf_arrivals]} { fail "no leaf sinks of the core clock's register tree" }
+set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+puts "core clock register tree: [llength $leaf_arrivals] leaf sinks, mean arrival [format %.3f $leaf_mean] ns"
+
+proc find_inst {name} {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} { fail "no instance $name" }
+  return [sta::sta_to_db_inst $cell]
+}
+
+proc move_up_tree {name} {
+  set inst [find_inst $name]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set net $old_net
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} { break }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    set up_driver [$upstream getFirstOutput]
+    if {$up_driver eq "NULL"} { break }
+    set at [arrival "[sta_name [$up_driver getInst]]/[[$up_driver getMTerm] getName]"]
+    if {abs($at - $::leaf_mean) <= 0.4 && [llength [$upstream getITerms]] <= 8} {
+      puts "clock ECO: $name/CLK from [$old_net getName] ([format %.3f [arrival $name/CLK]] ns) to\
+        [$upstream getName], driven by [sta_name [$up_driver getInst]] at [format %.3f $at] ns"
+      touch $old_net
+      touch $upstream
+      $clock_pin disconnect
+      $clock_pin connect $upstream
+      return
+    }
+    set net $upstream
+  }
+  fail "no net up the clock tree of $name within 0.4 ns of the mean"
+}
+
+# A clock pin at the end of a long wire gets a buffer of its own beside it
+proc buffer_clock_pin {name} {
+  set inst [find_inst $name]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  lassign [pin_location $clock_pin] x y
+  set buffer_name "eco_clock_buffer_[llength [dict keys $::touched_nets]]"
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+  set new_net [odb::dbNet_create $::block "${buffer_name}_net"]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm X] connect $new_net
+  $clock_pin disconnect
+  $clock_pin connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock ECO: $name/CLK behind new buffer $buffer_name on [$old_net getName]"
+  touch $old_net
+  touch $new_net
+}
+
+# Buffers on a gated clock, right after its gate: every register behind the gate is clocked
+# later by their delay
+proc delay_gated_clock {name stages} {
+  set gate [find_inst $name]
+  lassign [pin_location [$gate findITerm GCLK]] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [[$gate findITerm GCLK] getNet]
+    set buffer_name "eco_stream_clock_buffer_${stage}_[$gate getId]"
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+    set new_net [odb::dbNet_create $::block "${buffer_name}_net"]
+    $new_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    touch $net
+    touch $new_net
+  }
+  if {$stages} { puts "clock ECO: $stages buffers after $name" }
+}
+
+# From the sign-off's clock check of run r36: the port register at 0.699 ns from the mean of the
+# port registers (limit 0.5), and the clock pin at 196.2 ps of slew at the typical corner (limit 150)
+foreach name {{u_deskew_controller.index_max_q[3][5]$_DFF_PN0_}} { move_up_tree $name }
+foreach name {{u_set_buffer.set_word[21]$_DFF_P_}} { buffer_clock_pin $name }
+# The stream's output and skid registers capture the crossbar's slowest paths. Their clocks can
+# come later by ACQ_ECO_STREAM_CLOCK_STAGES buffers; the mean of the port registers, which are
+# mostly these, moves with them, and out_tready's input budget to the gates' enables, 0.37 ns in
+# run r36, bounds the delay.
+set stream_stages [expr {[info exists ::env(ACQ_ECO_STREAM_CLOCK_STAGES)] ? $::env(ACQ_ECO_STREAM_CLOCK_STAGES) : 0}]
+foreach gate {u_stream_output.u_output_gate.u_gate u_stream_output.u_skid_gate.u_gate} {
+  delay_gated_clock $gate $stream_stages
+}
+# The moved pins' nets keep their extracted wires until they are routed again, and the new
+# buffer's short net is timed without a wire
+report_state "after the clock pins"
+
+# Setup
+proc larger {master} {
+  if {![regexp {^(sg13g2_.*)_(\d+)$} $master -> base n]} { return {} }
+  set sizes {}
+  foreach cell [get_lib_cells */${base}_*] {
+    if {[regexp "^${base}_(\\d+)\$" [get_name $cell] -> k] && $k > $n} { lappend sizes [list $k [get_name $cell]] }
+  }
+  return [lmap size [lsort -integer -index 0 -unique $sizes] { lindex $size 1 }]
+}
+set_clock_uncertainty -setup [expr {0.22 + $margin}] [all_clocks]
+report_state "against the margin of $margin ns"
+set resized {}
+for {set round 0} {$round < $max_rounds} {incr round} {
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 3 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [$point pin]
+      if {[sta::is_clock $pin]} { continue }
+      set inst [$pin instance]
+      if {$inst eq "NULL"} { continue }
+      set master [[sta::sta_to_db_inst $inst] getMaster]
+      if {[$master isBlock] || [regexp {_(s?df|dl|s?lgcp)} [$master getName]]} { continue }
+      dict set candidates [get_full_name $inst] 1
+    }
+  }
+  set kept 0
+  foreach name [dict keys $candidates] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set best_tns [tns]
+    set best_wns [wns]
+    set best ""
+    foreach size [larger $master] {
+      replace_cell $cell $size
+      if {[tns] > $best_tns + 1e-12 && [wns] >= $best_wns - 0.5e-12} {
+        set best_tns [tns]
+        set best_wns [wns]
+        set best $size
+      }
+    }
+    replace_cell $cell [expr {$best eq "" ? $master : $best}]
+    if {$best ne ""} {
+      lappend resized [list $name $master $best]
+      incr kept
+    }
+  }
+  report_state "round $round: [dict size $candidates] cells on failing paths, $kept sized up"
+  if {!$kept} { break }
+}
+set_clock_uncertainty -setup 0.22 [all_clocks]
+foreach change $resized { puts "resized: [join $change { }]" }
+report_state "after sizing, [llength $resized] cells"
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical_after [sta::redirect_string_end]
+if {[string trim $electrical_after] ne [string trim $electrical_before]} {
+  puts $electrical_after
+  fail "the ECO changed the slew, capacitance or fanout violators"
+}
+
+# Legalization: only new and resized cells move
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+}
+foreach net [dict values $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: $moved cells new, resized or moved, [dict size $touched_nets] nets routed again"
+global_connect
+global_route -end_incremental
+
+# Detailed routing without the non-default rules
+set rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules [$net getName] [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+# Without the rules, the router read 7 violations on the partitions' clock nets of run r36 (same-net
+# spacing where the wide wire meets the pin), which it did not clear in a second iteration. Its
+# iterations are therefore bounded; each takes the whole die, about 3 minutes on 8 threads.
+set route_args [list -output_drc $work/eco_route_drc.rpt -output_maze $work/eco_maze.log -verbose 1 \
+  -droute_end_iter 8]
+proc route_violations {} {
+  set report $::work/eco_route_drc.rpt
+  if {![file exists $report]} { return 0 }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+detailed_route {*}$route_args
+# The bounded iterations can leave violations; the router then starts again from the routing
+# that it has
+for {set round 0} {$round < 3 && [route_violations]} {incr round} {
+  puts "ECO: [route_violations] routing violations left, routing again"
+  detailed_route {*}$route_args
+}
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+foreach {name entry} $rules {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+if {![design_is_routed]} { fail "the ECO left unrouted nets" }
+if {[route_violations]} { fail "the ECO left [route_violations] routing violations" }
+write_db $::env(ACQ_ODB_OUT)
+puts "wrote $::env(ACQ_ODB_OUT)"

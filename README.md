@@ -126,9 +126,10 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   overflow after 30 extra iterations. The crossbar needs another structure, to be judged at
   placement and global routing first.
 - The top's TopMetal2 straps along the partitions' edges (10 um) and the die's south edge
-  (8 um) stand 2 um from the strap of the other net. The kit's extra rules (TM2.bR) ask 5 um
-  between TopMetal2 lines wider than 5 um that run side by side for more than 50 um. The top's
-  sign-off leaves those rules out, so this is not checked; widening the gap would move the
+  (8 um) stand 2 um from the strap of the other net. TM2.bR of the kit's deck asks 5 um
+  between TopMetal2 lines wider than 5 um that run side by side for more than 50 um. It is one
+  of the deck's recommended rules (it runs only with the deck's switch for them), and the top's
+  sign-off leaves the extra rules out, so this is not checked; widening the gap would move the
   partitions' landing points, and with them the partition's sign-off.
 - Top electromigration (run r36, `check_em.py` on sign-off's currents times 1.25): five VSS
   Metal1 segments in the strip are over the bar, 99.9% at worst at x = 3,303 um, y = 1,205 um,
