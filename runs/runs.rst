@@ -448,3 +448,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - not cleared in 30 extra iterations; non-default rule taken off one clock net
      - not run
      - 4374.72 x 1254.96 um
+   * - r38
+     - c628696 (timing ECO on r36's routing; run with the script's first version, see the record)
+     - ``acq_top``
+     - 8
+     - routed and GDS; LVS fails (5 opens on wide clock nets, 1 short)
+     - +0.027 (sign-off)
+     - 0 (sign-off)
+     - +0.046 (sign-off, fast corner)
+     - not counted (incremental global route)
+     - 0 DRC markers; 23 router violations left
+     - 4374.72 x 1254.96 um, 261 cells sized up, 1 buffer added

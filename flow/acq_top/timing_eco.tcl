@@ -17,6 +17,11 @@
 # spacing violations (372 on the top of run r36, where sign-off's DRC finds none), so the rules
 # are taken off the nets for the routing and put back afterwards. Nets that are routed again
 # here get default-width wires.
+#
+# Known defect (run r38): without the rules the router also took 7 same-net spacing violations
+# of the wide clock nets as its own and left the core clock's trunk and four partition clock
+# entries in two pieces each, which LVS reports as opens, and 23 violations were left. The
+# routing part is therefore not fit for a layout to sign off; the sizing is.
 set work $::env(ACQ_ECO_WORK)
 file mkdir $work
 # This extraction read run r36's worst setup path at -0.679 ns where sign-off's read -1.063 ns, so

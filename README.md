@@ -32,8 +32,11 @@ partition's run trusted. Setup misses by 1.063 ns on the crossbar's paths from a
 register to the stream register, and the clock check fails on one port register's skew and one
 clock pin's slew. Both stand in signoff/pending with their figures. Of the project's own
 checks, the top's electromigration still fails on 5 Metal1 segments (3,574 in run r33), as do
-the top's clock width and, with setup, flat timing. Figures come from the runs and commits
-that each row names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
+the top's clock width and, with setup, flat timing. A timing ECO on run r36's routing (run r38,
+`make top-timing-eco`, commit c628696) sized up 261 cells and met setup at sign-off (+0.027 ns,
+hold +0.046 ns) and the port skew, but its new router session broke five wide clock nets
+(LVS opens) and left 23 router violations, so run r38 is not kept and the table stays at run
+r36. Figures come from the runs and commits that each row names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -102,6 +105,7 @@ Python 3 with NumPy.
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make partition-final`, `make top-final` | one level to GDS, in `build/` |
 | `make top-grid-eco GRID_ECO_IN=...` | brings a top routed with an earlier grid up to the current one (`flow/acq_top/grid_eco.tcl`) and takes it to GDS; run r36 was made this way |
+| `make top-timing-eco TIMING_ECO_IN=...` | sizes up cells on the failing setup paths of a routed top before fill and moves two clock pins (`flow/acq_top/timing_eco.tcl`), routes the changed nets and takes the result to GDS (`make top-eco-finish`); run r38 is the trial, whose routing broke wide clock nets (see Open items) |
 
 The own checks need Icarus Verilog as well. `signoff` is the project's sign-off; only its
 SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its checks.
@@ -123,8 +127,15 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   (x = 1,782 to 2,945 um) and towards the crossbar's active map (x = 952 to 1,688 um), which
   feeds them. Moved to the centre of their loads after global placement (run r37, branch
   `exp-entry-centre`), they gained 0.24 ns after the clock tree, but global routing kept its
-  overflow after 30 extra iterations. The crossbar needs another structure, to be judged at
-  placement and global routing first.
+  overflow after 30 extra iterations. Sizing up the weak buffers and gates of the failing
+  paths closes it: the timing ECO of run r38 (`flow/acq_top/timing_eco.tcl`, 261 cells, a
+  margin of 0.45 ns on the flow's extraction, which read the worst path 0.38 ns better than
+  sign-off) read +0.027 ns at sign-off. Its routing in a new router session, with the
+  non-default rules taken off, broke the core clock's trunk and four partition clock entries
+  in two pieces each and left 23 violations (one a short to VSS), so LVS fails. The sizing
+  needs to route in the detailed router's own session, as the repair after routing of the
+  full flow does (`flow/common/eco_repair.tcl`), or in a router session that keeps those
+  nets as they are.
 - The top's TopMetal2 straps along the partitions' edges (10 um) and the die's south edge
   (8 um) stand 2 um from the strap of the other net. TM2.bR of the kit's deck asks 5 um
   between TopMetal2 lines wider than 5 um that run side by side for more than 50 um. It is one
@@ -141,7 +152,10 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   (`u_deskew_controller.index_max_q[3][5]`, behind eleven delay buffers of the tree builder) is
   clocked 0.699 ns after the port registers' mean, against 0.5 ns, in func mode, where its
   scan output counts as a port. One set-buffer register's clock pin has 196.2 ps of slew at the
-  typical corner, against 150 ps, at the end of a level-3 tree net with 8 loads.
+  typical corner, against 150 ps, at the end of a level-3 tree net with 8 loads. In run r38
+  the set-buffer pin passed behind a buffer of its own, and the port register passed its skew
+  two levels up its tree (2.610 ns against a mean of 2.324 ns), but on the long wire before its
+  leaf buffer its pin read 340.78 ps of slew; it needs a buffer of its own beside it.
 - The top's sign-off leaves out the kit's extra DRC rules, as a release of over 10,000 cells
   does: they took 2 hours 43 minutes on the flat top (run r21). The partition's run checks
   them on the same GDS.
