@@ -88,6 +88,10 @@ into ``build/signoff_r38``, with the partition's run r26 trusted:
        clock entry nets (``block_clock_net_0_1``, ``block_clock_net_2_1``,
        ``block_clock_net_2_2`` and one more), each in 2 pieces; 1 short between VSS and net
        ``_10790_`` (the router's Metal2 short at x = 2,316 um)
+   * - routing
+     - passes
+     - fails: the same 5 of 35,027 signal nets open, 4 Min_Area markers on Metal3 on those
+       nets, the one Metal2 short
 
 The sizing closes setup at sign-off with 27 ps to spare. The routing does not stand:
 
