@@ -36,7 +36,8 @@ the top's clock width and, with setup, flat timing. A timing ECO on run r36's ro
 `make top-timing-eco`, commit c628696) sized up 261 cells and met setup at sign-off (+0.027 ns,
 hold +0.046 ns) and the port skew, but its new router session broke five wide clock nets
 (LVS opens) and left 23 router violations, so run r38 is not kept and the table stays at run
-r36. Figures come from the runs and commits that each row names; runs are listed in [runs/runs.rst](runs/runs.rst) with a record each.
+r36. Figures come from the runs and commits that each row names; runs are listed in
+[runs/runs.rst](runs/runs.rst) with a record each.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
