@@ -4,8 +4,10 @@
 # parasitics at the slow corner in functional mode, with the sign-off SDC.
 #
 # - Two clock pins that the sign-off's clock check reports are moved: a port register whose clock
-#   comes too late goes onto a leaf net of the same tree that arrives near the mean, and a clock pin
-#   at the end of a long level-3 wire gets a buffer of its own beside it.
+#   comes too late is moved up its own tree to a net that arrives nearer the mean, and a clock pin
+#   at the end of a long level-3 wire gets a buffer of its own beside it. The stream registers'
+#   gated clocks can be delayed by buffers (ACQ_ECO_STREAM_CLOCK_STAGES, none by default; not
+#   tried in a run).
 # - Setup: cells on the failing paths are sized up, one at a time, in the kit's larger drive of the
 #   same cell, and a size is kept only when it lowers the total negative slack without lowering the
 #   worst slack. Paths are judged against a margin (ACQ_ECO_MARGIN) that covers the legalization
