@@ -119,3 +119,23 @@ the sizing is the repair that setup needs, and it has to route in the detailed r
 session, where the non-default rules are the router's own (as ``flow/common/eco_repair.tcl``
 does in the full flow), or with a router session that reads those nets as they are. The port
 register needs a buffer of its own beside it, or a leaf net with room, not the long wire.
+
+Run r40: the same ECO with the non-default rules kept on
+--------------------------------------------------------
+
+Run r40 repeated run r38 from run r36's ``5_2_route.odb`` in ``build/r40`` on 10 threads, with
+a copy of the script of commit c628696 (``build/r40/timing_eco_trial.tcl``, not committed) that
+keeps the non-default rules on every net during routing and takes the port register one level
+further only within 0.45 ns of the mean. The clock move and the sizing came out as in run r38
+(the same net for the port register, 261 cells). The router then read:
+
+::
+
+   iteration   0       1      2      3      4     5     6     7    restart, 0
+   run r38  22,616  4,836  4,278  1,517   607   235   102    26
+   run r40  23,756  5,452  4,842  1,940 1,068   499   383   264     529
+
+After 8 iterations 264 violations were left (126 on Metal2, 63 on Metal3, 71 on Metal4; 170
+shorts), 14 of them on the core clock's trunk. The router's restart from that routing read 529.
+The run was stopped there, at 2 hours after its start, and not taken to GDS. Keeping the rules
+on does not make a new router session converge on this top either.

@@ -459,3 +459,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - not counted (incremental global route)
      - 0 DRC markers; 23 router violations left
      - 4374.72 x 1254.96 um, 261 cells sized up, 1 buffer added
+   * - r40
+     - c628696 with the non-default rules kept during the ECO's routing (copy of the script, not committed)
+     - ``acq_top``
+     - 10
+     - ECO routing, stopped with 264 router violations after 8 iterations (529 on the restart)
+     - not timed
+     - not timed
+     - not timed
+     - not counted (incremental global route)
+     - not run
+     - as r38
