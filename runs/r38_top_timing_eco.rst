@@ -137,5 +137,5 @@ further only within 0.45 ns of the mean. The clock move and the sizing came out 
 
 After 8 iterations 264 violations were left (126 on Metal2, 63 on Metal3, 71 on Metal4; 170
 shorts), 14 of them on the core clock's trunk. The router's restart from that routing read 529.
-The run was stopped there, at 2 hours after its start, and not taken to GDS. Keeping the rules
+The run was stopped there, 1 hour 54 minutes after its start, and not taken to GDS. Keeping the rules
 on does not make a new router session converge on this top either.

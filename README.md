@@ -133,7 +133,8 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   margin of 0.45 ns on the flow's extraction, which read the worst path 0.38 ns better than
   sign-off) read +0.027 ns at sign-off. Its routing in a new router session, with the
   non-default rules taken off, broke the core clock's trunk and four partition clock entries
-  in two pieces each and left 23 violations (one a short to VSS), so LVS fails. The sizing
+  in two pieces each and left 23 violations (one a short to VSS), so LVS fails. With the
+  rules kept on (run r40), the router left 264 violations after 8 iterations. The sizing
   needs to route in the detailed router's own session, as the repair after routing of the
   full flow does (`flow/common/eco_repair.tcl`), or in a router session that keeps those
   nets as they are.
