@@ -3,27 +3,24 @@
 # which the flow then fills and takes to GDS. Timing is judged on the database's own extracted
 # parasitics at the slow corner in functional mode, with the sign-off SDC.
 #
-# - Two clock pins that the sign-off's clock check reports are moved: a port register whose clock
-#   comes too late is moved up its own tree to a net that arrives nearer the mean, and a clock pin
-#   at the end of a long level-3 wire gets a buffer of its own beside it. The stream registers'
-#   gated clocks can be delayed by buffers (ACQ_ECO_STREAM_CLOCK_STAGES, none by default; not
-#   tried in a run).
+# - Two clock pins that the sign-off's clock check reports get a clock buffer of their own: a port
+#   register whose clock comes too late is moved up its own tree, behind a buffer beside the
+#   driver of the first net that arrives near the mean, and a clock pin at the end of a long
+#   level-3 wire gets a buffer beside it. The stream registers' gated clocks can be delayed by
+#   buffers (ACQ_ECO_STREAM_CLOCK_STAGES, none by default; not tried in a run).
 # - Setup: cells on the failing paths are sized up, one at a time, in the kit's larger drive of the
 #   same cell, and a size is kept only when it lowers the total negative slack without lowering the
 #   worst slack. Paths are judged against a margin (ACQ_ECO_MARGIN) that covers the legalization
 #   of the larger cells and their new wires.
 # - New and resized cells are legalized with every other cell fixed, the nets of every cell that
-#   changed or moved lose their wires and are routed again.
+#   changed or moved lose their wires and are routed again in a new detailed router session. The
+#   non-default-rule nets that keep their wires are held as special wiring meanwhile (see
+#   "Detailed routing" below).
 #
-# The detailed router reads non-default-rule wires that it did not route in this session as
-# spacing violations (372 on the top of run r36, where sign-off's DRC finds none), so the rules
-# are taken off the nets for the routing and put back afterwards. Nets that are routed again
-# here get default-width wires.
-#
-# Known defect (run r38): without the rules the router also took 7 same-net spacing violations
-# of the wide clock nets as its own and left the core clock's trunk and four partition clock
-# entries in two pieces each, which LVS reports as opens, and 23 violations were left. The
-# routing part is therefore not fit for a layout to sign off; the sizing is.
+# Run r38 routed with the rules taken off every net instead: the router wrote every rule net back
+# at the default width (0 of 1,762 segments wider, against 252 of 1,809 in run r36), left the
+# core clock's trunk and four partition clock entries in two pieces each (LVS opens) and 23
+# violations. With the rules kept on and the nets read back (run r40), it did not converge.
 set work $::env(ACQ_ECO_WORK)
 file mkdir $work
 # This extraction read run r36's worst setup path at -0.679 ns where sign-off's read -1.063 ns, so
@@ -107,6 +104,20 @@ proc find_inst {name} {
   return [sta::sta_to_db_inst $cell]
 }
 
+# A new clock buffer (the kit's size 8) at x, y whose input is on net, and its output net
+proc new_clock_buffer {buffer_name net x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+  set new_net [odb::dbNet_create $::block "${buffer_name}_net"]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  touch $net
+  touch $new_net
+  return $new_net
+}
+
 proc move_up_tree {name} {
   set inst [find_inst $name]
   set clock_pin [$inst findITerm CLK]
@@ -120,12 +131,19 @@ proc move_up_tree {name} {
     if {$up_driver eq "NULL"} { break }
     set at [arrival "[sta_name [$up_driver getInst]]/[[$up_driver getMTerm] getName]"]
     if {abs($at - $::leaf_mean) <= 0.4 && [llength [$upstream getITerms]] <= 8} {
-      puts "clock ECO: $name/CLK from [$old_net getName] ([format %.3f [arrival $name/CLK]] ns) to\
-        [$upstream getName], driven by [sta_name [$up_driver getInst]] at [format %.3f $at] ns"
-      touch $old_net
-      touch $upstream
+      # The pin gets a buffer of its own beside that driver: on the net's own wire, two levels up
+      # in run r38, its slew came out at 341 ps
+      lassign [pin_location $up_driver] x y
+      lassign [pin_location $clock_pin] px py
       $clock_pin disconnect
-      $clock_pin connect $upstream
+      touch $old_net
+      set buffer_name "eco_clock_buffer_[llength [dict keys $::touched_nets]]"
+      set new_net [new_clock_buffer $buffer_name $upstream $x $y]
+      $clock_pin connect $new_net
+      puts "clock ECO: $name/CLK from [$old_net getName] ([format %.3f [arrival $name/CLK]] ns) to\
+        new buffer $buffer_name on [$upstream getName], driven by [sta_name [$up_driver getInst]] at\
+        [format %.3f $at] ns, [format %.1f [expr {(abs($x - $px) + abs($y - $py)) / double($::dbu)}]] um\
+        from the register"
       return
     }
     set net $upstream
@@ -139,19 +157,10 @@ proc buffer_clock_pin {name} {
   set clock_pin [$inst findITerm CLK]
   set old_net [$clock_pin getNet]
   lassign [pin_location $clock_pin] x y
-  set buffer_name "eco_clock_buffer_[llength [dict keys $::touched_nets]]"
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
-  set new_net [odb::dbNet_create $::block "${buffer_name}_net"]
-  $new_net setSigType CLOCK
-  [$buffer findITerm A] connect $old_net
-  [$buffer findITerm X] connect $new_net
   $clock_pin disconnect
-  $clock_pin connect $new_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set buffer_name "eco_clock_buffer_[llength [dict keys $::touched_nets]]"
+  $clock_pin connect [new_clock_buffer $buffer_name $old_net $x $y]
   puts "clock ECO: $name/CLK behind new buffer $buffer_name on [$old_net getName]"
-  touch $old_net
-  touch $new_net
 }
 
 # Buffers on a gated clock, right after its gate: every register behind the gate is clocked
@@ -161,21 +170,12 @@ proc delay_gated_clock {name stages} {
   lassign [pin_location [$gate findITerm GCLK]] x y
   for {set stage 0} {$stage < $stages} {incr stage} {
     set net [[$gate findITerm GCLK] getNet]
-    set buffer_name "eco_stream_clock_buffer_${stage}_[$gate getId]"
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
-    set new_net [odb::dbNet_create $::block "${buffer_name}_net"]
-    $new_net setSigType CLOCK
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { continue }
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    touch $net
-    touch $new_net
+    set sinks [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? "" : $iterm}
+    }] ""]
+    foreach iterm $sinks { $iterm disconnect }
+    set new_net [new_clock_buffer "eco_stream_clock_buffer_${stage}_[$gate getId]" $net $x $y]
+    foreach iterm $sinks { $iterm connect $new_net }
   }
   if {$stages} { puts "clock ECO: $stages buffers after $name" }
 }
@@ -288,18 +288,66 @@ puts "ECO: $moved cells new, resized or moved, [dict size $touched_nets] nets ro
 global_connect
 global_route -end_incremental
 
-# Detailed routing without the non-default rules
-set rules [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    dict set rules [$net getName] [list $net $rule]
-    $net setNonDefaultRule NULL
+# Detailed routing with the non-default-rule wires held as they are
+# The detailed router reads back a non-default-rule wire at the layer's default width, and writes
+# every net that it has read back from what it holds. Run r38 took the rules off for the routing:
+# the router then rerouted wide clock nets and left five of them in two pieces. Here each
+# non-default-rule net that keeps its wires is held as special wiring, shape for shape, which
+# the router neither routes nor writes but keeps its spacing to. Its own wire is detached from the
+# net meanwhile and attached again after routing, unchanged. Such nets that lost their wires
+# above are routed in this session, under their rule.
+set held [dict create]
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $itr begin $wire
+  set boxes 0
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  if {!$boxes} { fail "no shapes in the wire of [$net getName]" }
+  $wire detach
+  $net setSpecial
+  dict set ::held [$net getName] [list $net $wire]
+}
+proc release_nets {} {
+  foreach {name entry} $::held {
+    lassign $entry net wire
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    $wire attach $net
   }
 }
-# Without the rules, the router read 7 violations on the partitions' clock nets of run r36 (same-net
-# spacing where the wide wire meets the pin), which it did not clear in a second iteration. Its
-# iterations are therefore bounded; each takes the whole die, about 3 minutes on 8 threads.
+# Before every router session, so that a rule net routed in an earlier one is held as well
+proc hold_rule_nets {} {
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { hold_net $net }
+  }
+}
+hold_rule_nets
+set rerouted_rule_nets 0
+foreach net [dict values $touched_nets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { incr rerouted_rule_nets }
+}
+puts "ECO: [dict size $held] non-default-rule nets held as they are, $rerouted_rule_nets routed again"
+# Each router iteration takes the whole die, about 3 minutes on 8 threads
 set route_args [list -output_drc $work/eco_route_drc.rpt -output_maze $work/eco_maze.log -verbose 1 \
   -droute_end_iter 8]
 proc route_violations {} {
@@ -315,16 +363,15 @@ detailed_route {*}$route_args
 # that it has
 for {set round 0} {$round < 3 && [route_violations]} {incr round} {
   puts "ECO: [route_violations] routing violations left, routing again"
+  hold_rule_nets
   detailed_route {*}$route_args
 }
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
+  hold_rule_nets
   detailed_route {*}$route_args
 }
-foreach {name entry} $rules {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
+release_nets
 if {![design_is_routed]} { fail "the ECO left unrouted nets" }
 if {[route_violations]} { fail "the ECO left [route_violations] routing violations" }
 write_db $::env(ACQ_ODB_OUT)
