@@ -3,11 +3,11 @@
 # which the flow then fills and takes to GDS. Timing is judged on the database's own extracted
 # parasitics at the slow corner in functional mode, with the sign-off SDC.
 #
-# - Two clock pins that the sign-off's clock check reports get a clock buffer of their own: a port
-#   register whose clock comes too late is moved up its own tree, behind a buffer beside the
-#   driver of the first net that arrives near the mean, and a clock pin at the end of a long
-#   level-3 wire gets a buffer beside it. The stream registers' gated clocks can be delayed by
-#   buffers (ACQ_ECO_STREAM_CLOCK_STAGES, none by default; not tried in a run).
+# - Two clock pins that the sign-off's clock check reports are moved: a port register whose clock
+#   comes too late goes to the nearest net of its own tree that arrives near the mean, and a clock
+#   pin at the end of a long level-3 wire gets a buffer of its own beside it. The stream
+#   registers' gated clocks can be delayed by buffers (ACQ_ECO_STREAM_CLOCK_STAGES, none by
+#   default; not tried in a run).
 # - Setup: cells on the failing paths are sized up, one at a time, in the kit's larger drive of the
 #   same cell, and a size is kept only when it lowers the total negative slack without lowering the
 #   worst slack. Paths are judged against a margin (ACQ_ECO_MARGIN) that covers the legalization
@@ -74,11 +74,6 @@ proc touch {net} {
 global_route -start_incremental
 
 # Clock pins
-# A port register whose clock comes late through a long clock wire and the buffers after it is
-# moved up its own tree, onto the first net above it whose driver's output arrives within 0.4 ns
-# of the mean of the core clock's leaf sinks and that has a free fanout place (the kit's limit
-# is 8). The sign-off allows 0.5 ns from the mean of the port registers. Two levels up, on the
-# long wire before the leaf buffer (run r38, within 0.2 ns), the pin's slew came out at 341 ps.
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -118,37 +113,62 @@ proc new_clock_buffer {buffer_name net x y} {
   return $new_net
 }
 
-proc move_up_tree {name} {
+# The net at the root of a clock tree: up through buffers until a driver that is not one (a port,
+# a clock gate)
+proc tree_root {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  fail "no root above [$net getName]"
+}
+
+# A port register whose clock comes late moves to the nearest net of its own tree whose sinks
+# arrive near the mean of the leaf sinks and that has a free fanout place (the kit's limit is 8).
+# The sign-off allows 0.5 ns from the mean of the port registers. Run r38 moved it up the tree
+# instead, onto a long wire, where its slew came out at 341 ps.
+proc move_to_near_net {name} {
   set inst [find_inst $name]
   set clock_pin [$inst findITerm CLK]
   set old_net [$clock_pin getNet]
-  set net $old_net
-  for {set level 0} {$level < 4} {incr level} {
+  set root [tree_root $old_net]
+  lassign [pin_location $clock_pin] x y
+  set best ""
+  set best_distance 0
+  foreach net [$::block getNets] {
+    if {$net eq $old_net || [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} { continue }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} { break }
-    set upstream [[[$driver getInst] findITerm A] getNet]
-    set up_driver [$upstream getFirstOutput]
-    if {$up_driver eq "NULL"} { break }
-    set at [arrival "[sta_name [$up_driver getInst]]/[[$up_driver getMTerm] getName]"]
-    if {abs($at - $::leaf_mean) <= 0.4 && [llength [$upstream getITerms]] <= 8} {
-      # The pin gets a buffer of its own beside that driver: on the net's own wire, two levels up
-      # in run r38, its slew came out at 341 ps
-      lassign [pin_location $up_driver] x y
-      lassign [pin_location $clock_pin] px py
-      $clock_pin disconnect
-      touch $old_net
-      set buffer_name "eco_clock_buffer_[llength [dict keys $::touched_nets]]"
-      set new_net [new_clock_buffer $buffer_name $upstream $x $y]
-      $clock_pin connect $new_net
-      puts "clock ECO: $name/CLK from [$old_net getName] ([format %.3f [arrival $name/CLK]] ns) to\
-        new buffer $buffer_name on [$upstream getName], driven by [sta_name [$up_driver getInst]] at\
-        [format %.3f $at] ns, [format %.1f [expr {(abs($x - $px) + abs($y - $py)) / double($::dbu)}]] um\
-        from the register"
-      return
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} { continue }
+    set sinks [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? "" : $iterm}
+    }] ""]
+    if {![llength $sinks] || [llength $sinks] >= 8} { continue }
+    set distance ""
+    set latest 0
+    foreach iterm $sinks {
+      lassign [pin_location $iterm] sx sy
+      set d [expr {(abs($sx - $x) + abs($sy - $y)) / double($::dbu)}]
+      if {$distance eq "" || $d < $distance} { set distance $d }
+      set at [arrival "[sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+      if {$at eq ""} { fail "no arrival at a sink of [$net getName]" }
+      set latest [expr {max($latest, $at)}]
     }
-    set net $upstream
+    if {$distance > 50 || abs($latest - $::leaf_mean) > 0.1} { continue }
+    if {[tree_root $net] ne $root} { continue }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_arrival $latest
+    }
   }
-  fail "no net up the clock tree of $name within 0.4 ns of the mean"
+  if {$best eq ""} { fail "no net of the clock tree of $name within 50 um and 0.1 ns of the mean" }
+  puts "clock ECO: $name/CLK from [$old_net getName] ([format %.3f [arrival $name/CLK]] ns) to\
+    [$best getName] (sinks at [format %.3f $best_arrival] ns), [format %.1f $best_distance] um away"
+  touch $old_net
+  touch $best
+  $clock_pin disconnect
+  $clock_pin connect $best
 }
 
 # A clock pin at the end of a long wire gets a buffer of its own beside it
@@ -182,7 +202,7 @@ proc delay_gated_clock {name stages} {
 
 # From the sign-off's clock check of run r36: the port register at 0.699 ns from the mean of the
 # port registers (limit 0.5), and the clock pin at 196.2 ps of slew at the typical corner (limit 150)
-foreach name {{u_deskew_controller.index_max_q[3][5]$_DFF_PN0_}} { move_up_tree $name }
+foreach name {{u_deskew_controller.index_max_q[3][5]$_DFF_PN0_}} { move_to_near_net $name }
 foreach name {{u_set_buffer.set_word[21]$_DFF_P_}} { buffer_clock_pin $name }
 # The stream's output and skid registers capture the crossbar's slowest paths. Their clocks can
 # come later by ACQ_ECO_STREAM_CLOCK_STAGES buffers; the mean of the port registers, which are
