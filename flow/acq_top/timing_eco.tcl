@@ -3,9 +3,10 @@
 # which the flow then fills and takes to GDS. Timing is judged on the database's own extracted
 # parasitics at the slow corner in functional mode, with the sign-off SDC.
 #
-# - Two clock pins that the sign-off's clock check reports are moved: a port register whose clock
-#   comes too late goes to the nearest net of its own tree that arrives near the mean, and a clock
-#   pin at the end of a long level-3 wire gets a buffer of its own beside it. The stream
+# - Two clock pins that the sign-off's clock check reports get a clock buffer of their own: a port
+#   register whose clock comes too late moves up its own tree, behind a buffer beside the first
+#   buffer whose input arrives near the mean, and a clock pin at the end of a long level-3 wire
+#   gets a buffer beside it. The stream
 #   registers' gated clocks can be delayed by buffers (ACQ_ECO_STREAM_CLOCK_STAGES, none by
 #   default; not tried in a run).
 # - Setup: cells on the failing paths are sized up, one at a time, in the kit's larger drive of the
@@ -113,62 +114,40 @@ proc new_clock_buffer {buffer_name net x y} {
   return $new_net
 }
 
-# The net at the root of a clock tree: up through buffers until a driver that is not one (a port,
-# a clock gate)
-proc tree_root {net} {
-  for {set level 0} {$level < 64} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} { return $net }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  fail "no root above [$net getName]"
-}
-
-# A port register whose clock comes late moves to the nearest net of its own tree whose sinks
-# arrive near the mean of the leaf sinks and that has a free fanout place (the kit's limit is 8).
-# The sign-off allows 0.5 ns from the mean of the port registers. Run r38 moved it up the tree
-# instead, onto a long wire, where its slew came out at 341 ps.
-proc move_to_near_net {name} {
+# A port register whose clock comes late is moved up its own tree behind a new buffer of its own.
+# The buffer goes beside the first buffer up the tree whose input arrives within 0.3 ns of the mean
+# of the leaf sinks, and takes its input from that buffer's input net. The sign-off allows 0.5 ns
+# from the mean of the port registers, and the new buffer adds its own delay. Run r38 put the pin
+# on that net itself, a wire of 1.1 mm, where its slew came out at 341 ps. No net of the core
+# clock's register tree with a free fanout place (the kit's limit is 8) arrives near the mean
+# within 400 um of u_deskew_controller.index_max_q[3][5] in run r36.
+proc move_up_tree {name} {
   set inst [find_inst $name]
   set clock_pin [$inst findITerm CLK]
   set old_net [$clock_pin getNet]
-  set root [tree_root $old_net]
-  lassign [pin_location $clock_pin] x y
-  set best ""
-  set best_distance 0
-  foreach net [$::block getNets] {
-    if {$net eq $old_net || [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} { continue }
+  set net $old_net
+  for {set level 0} {$level < 4} {incr level} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} { continue }
-    set sinks [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
-      expr {[$iterm isOutputSignal] ? "" : $iterm}
-    }] ""]
-    if {![llength $sinks] || [llength $sinks] >= 8} { continue }
-    set distance ""
-    set latest 0
-    foreach iterm $sinks {
-      lassign [pin_location $iterm] sx sy
-      set d [expr {(abs($sx - $x) + abs($sy - $y)) / double($::dbu)}]
-      if {$distance eq "" || $d < $distance} { set distance $d }
-      set at [arrival "[sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
-      if {$at eq ""} { fail "no arrival at a sink of [$net getName]" }
-      set latest [expr {max($latest, $at)}]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} { break }
+    set input [[$driver getInst] findITerm A]
+    set at [arrival "[sta_name [$driver getInst]]/A"]
+    if {$at - $::leaf_mean <= 0.3 && [llength [[$input getNet] getITerms]] < 8} {
+      lassign [pin_location $driver] x y
+      lassign [pin_location $clock_pin] px py
+      set was [arrival $name/CLK]
+      $clock_pin disconnect
+      touch $old_net
+      set buffer_name "eco_clock_buffer_[llength [dict keys $::touched_nets]]"
+      $clock_pin connect [new_clock_buffer $buffer_name [$input getNet] $x $y]
+      puts "clock ECO: $name/CLK from [$old_net getName] ([format %.3f $was] ns) to new buffer\
+        $buffer_name on [[$input getNet] getName] beside [sta_name [$driver getInst]] (input at\
+        [format %.3f $at] ns), [format %.1f [expr {(abs($x - $px) + abs($y - $py)) / double($::dbu)}]] um\
+        from the register"
+      return
     }
-    if {$distance > 50 || abs($latest - $::leaf_mean) > 0.1} { continue }
-    if {[tree_root $net] ne $root} { continue }
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-      set best_arrival $latest
-    }
+    set net [$input getNet]
   }
-  if {$best eq ""} { fail "no net of the clock tree of $name within 50 um and 0.1 ns of the mean" }
-  puts "clock ECO: $name/CLK from [$old_net getName] ([format %.3f [arrival $name/CLK]] ns) to\
-    [$best getName] (sinks at [format %.3f $best_arrival] ns), [format %.1f $best_distance] um away"
-  touch $old_net
-  touch $best
-  $clock_pin disconnect
-  $clock_pin connect $best
+  fail "no buffer up the clock tree of $name whose input arrives within 0.3 ns of the mean"
 }
 
 # A clock pin at the end of a long wire gets a buffer of its own beside it
@@ -202,7 +181,7 @@ proc delay_gated_clock {name stages} {
 
 # From the sign-off's clock check of run r36: the port register at 0.699 ns from the mean of the
 # port registers (limit 0.5), and the clock pin at 196.2 ps of slew at the typical corner (limit 150)
-foreach name {{u_deskew_controller.index_max_q[3][5]$_DFF_PN0_}} { move_to_near_net $name }
+foreach name {{u_deskew_controller.index_max_q[3][5]$_DFF_PN0_}} { move_up_tree $name }
 foreach name {{u_set_buffer.set_word[21]$_DFF_P_}} { buffer_clock_pin $name }
 # The stream's output and skid registers capture the crossbar's slowest paths. Their clocks can
 # come later by ACQ_ECO_STREAM_CLOCK_STAGES buffers; the mean of the port registers, which are
