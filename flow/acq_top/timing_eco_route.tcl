@@ -1,0 +1,105 @@
+# Detailed routing of a timing ECO on the routed top
+# Sourced by timing_eco.tcl on its legalized, globally routed database, or run on its own on the
+# database that timing_eco.tcl saved (ACQ_ECO_WORK/eco_legalized.odb):
+#   ACQ_ECO_WORK=... ACQ_ODB_OUT=... openroad -exit timing_eco_route.tcl
+# Writes ACQ_ODB_OUT.
+if {![info exists block]} {
+  set work $::env(ACQ_ECO_WORK)
+  proc fail {message} {
+    puts "ERROR: $message"
+    exit 1
+  }
+  read_db $work/eco_legalized.odb
+  set block [ord::get_db_block]
+}
+
+# Detailed routing with the non-default-rule wires held as they are
+# The detailed router reads back a non-default-rule wire at the layer's default width, and writes
+# every net that it has read back from what it holds. Run r38 took the rules off for the routing:
+# the router then rerouted wide clock nets and left five of them in two pieces. Here each
+# non-default-rule net that keeps its wires is held as special wiring, shape for shape, which
+# the router neither routes nor writes but keeps its spacing to. Its own wire is detached from the
+# net meanwhile and attached again after routing, unchanged. Such nets that lost their wires
+# above are routed in this session, under their rule.
+set held [dict create]
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $itr begin $wire
+  set boxes 0
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  if {!$boxes} { fail "no shapes in the wire of [$net getName]" }
+  $wire detach
+  # The router takes a global route of a special net as one that it cannot connect (DRT-0218)
+  $net clearGuides
+  $net setSpecial
+  dict set ::held [$net getName] [list $net $wire]
+}
+proc release_nets {} {
+  foreach {name entry} $::held {
+    lassign $entry net wire
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+# Before every router session, so that a rule net routed in an earlier one is held as well
+proc hold_rule_nets {} {
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { hold_net $net }
+  }
+}
+hold_rule_nets
+set rerouted_rule_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} { incr rerouted_rule_nets }
+}
+puts "ECO: [dict size $held] non-default-rule nets held as they are, $rerouted_rule_nets routed again"
+# Each router iteration takes the whole die, about 3 minutes on 8 threads
+set route_args [list -output_drc $work/eco_route_drc.rpt -output_maze $work/eco_maze.log -verbose 1 \
+  -droute_end_iter 8]
+proc route_violations {} {
+  set report $::work/eco_route_drc.rpt
+  if {![file exists $report]} { return 0 }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+detailed_route {*}$route_args
+# The bounded iterations can leave violations; the router then starts again from the routing
+# that it has
+for {set round 0} {$round < 3 && [route_violations]} {incr round} {
+  puts "ECO: [route_violations] routing violations left, routing again"
+  hold_rule_nets
+  detailed_route {*}$route_args
+}
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  hold_rule_nets
+  detailed_route {*}$route_args
+}
+release_nets
+if {![design_is_routed]} { fail "the ECO left unrouted nets" }
+if {[route_violations]} { fail "the ECO left [route_violations] routing violations" }
+write_db $::env(ACQ_ODB_OUT)
+puts "wrote $::env(ACQ_ODB_OUT)"
