@@ -50,15 +50,21 @@ proc hold_net {net} {
   $wire detach
   # The router takes a global route of a special net as one that it cannot connect (DRT-0218)
   $net clearGuides
+  # The cell pins come off the net meanwhile: with them on the special net, the router's writer
+  # stopped on a segmentation fault in dbITerm::setAccessPoint after 8 iterations (first run of
+  # this script), and it passes over a pin without a net
+  set pins [$net getITerms]
+  foreach iterm $pins { $iterm disconnect }
   $net setSpecial
-  dict set ::held [$net getName] [list $net $wire]
+  dict set ::held [$net getName] [list $net $wire $pins]
 }
 proc release_nets {} {
   foreach {name entry} $::held {
-    lassign $entry net wire
+    lassign $entry net wire pins
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     $net clearSpecial
+    foreach iterm $pins { $iterm connect $net }
     $wire attach $net
   }
 }
@@ -74,9 +80,10 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} { incr rerouted_rule_nets }
 }
 puts "ECO: [dict size $held] non-default-rule nets held as they are, $rerouted_rule_nets routed again"
-# Each router iteration takes the whole die, about 3 minutes on 8 threads
+# Each router iteration takes the whole die, about 6 minutes on 8 threads (run r41)
+set iterations [expr {[info exists ::env(ACQ_ECO_ROUTE_ITERATIONS)] ? $::env(ACQ_ECO_ROUTE_ITERATIONS) : 16}]
 set route_args [list -output_drc $work/eco_route_drc.rpt -output_maze $work/eco_maze.log -verbose 1 \
-  -droute_end_iter 8]
+  -droute_end_iter $iterations]
 proc route_violations {} {
   set report $::work/eco_route_drc.rpt
   if {![file exists $report]} { return 0 }
@@ -99,6 +106,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 release_nets
+# Kept for a look, or a further router session, also when the checks below fail
+write_db $work/eco_routed.odb
 if {![design_is_routed]} { fail "the ECO left unrouted nets" }
 if {[route_violations]} { fail "the ECO left [route_violations] routing violations" }
 write_db $::env(ACQ_ODB_OUT)
