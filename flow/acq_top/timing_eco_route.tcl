@@ -2,6 +2,8 @@
 # Sourced by timing_eco.tcl on its legalized, globally routed database, or run on its own on the
 # database that timing_eco.tcl saved (ACQ_ECO_WORK/eco_legalized.odb):
 #   ACQ_ECO_WORK=... ACQ_ODB_OUT=... openroad -exit timing_eco_route.tcl
+# ACQ_ECO_ROUTE_ITERATIONS (16) bounds a session's iterations, ACQ_ECO_ROUTE_RETRIES (3) the
+# sessions that follow while violations are left.
 # Writes ACQ_ODB_OUT.
 if {![info exists block]} {
   set work $::env(ACQ_ECO_WORK)
@@ -9,18 +11,20 @@ if {![info exists block]} {
     puts "ERROR: $message"
     exit 1
   }
-  read_db $work/eco_legalized.odb
+  # ACQ_ECO_ROUTE_FROM=eco_routed.odb goes on from the last saved session
+  read_db $work/[expr {[info exists ::env(ACQ_ECO_ROUTE_FROM)] ? $::env(ACQ_ECO_ROUTE_FROM) : "eco_legalized.odb"}]
   set block [ord::get_db_block]
 }
 
 # Detailed routing with the non-default-rule wires held as they are
-# The detailed router reads back a non-default-rule wire at the layer's default width, and writes
-# every net that it has read back from what it holds. Run r38 took the rules off for the routing:
-# the router then rerouted wide clock nets and left five of them in two pieces. Here each
-# non-default-rule net that keeps its wires is held as special wiring, shape for shape, which
-# the router neither routes nor writes but keeps its spacing to. Its own wire is detached from the
-# net meanwhile and attached again after routing, unchanged. Such nets that lost their wires
-# above are routed in this session, under their rule.
+# The detailed router reads back a routed wire at the layer's default width, whatever its rule,
+# and at the end of a session writes every routed net again from what it holds (its source,
+# io::Parser::updateNetRouting and io::Writer::updateDb). Run r38 took the rules off for the
+# routing: the router wrote all rule nets back at the default width and left five wide clock
+# nets in two pieces. Here each rule net that keeps its wires is held as special wiring, box for
+# box, which the router takes as fixed shapes of their true width: it neither routes nor writes
+# them. The net's own wire is detached meanwhile and attached again after routing, unchanged.
+# Rule nets that lost their wires in the ECO are routed in this session, under their rule.
 set held [dict create]
 proc hold_net {net} {
   set wire [$net getWire]
@@ -92,22 +96,46 @@ proc route_violations {} {
   close $stream
   return $count
 }
-detailed_route {*}$route_args
-# The bounded iterations can leave violations; the router then starts again from the routing
-# that it has
-for {set round 0} {$round < 3 && [route_violations]} {incr round} {
-  puts "ECO: [route_violations] routing violations left, routing again"
+# After every router session the held nets are released and the database is saved
+# (eco_routed.odb), for a look or a further session, also when the checks below fail
+proc route_and_save {} {
   hold_rule_nets
-  detailed_route {*}$route_args
+  detailed_route {*}$::route_args
+  release_nets
+  set ::held [dict create]
+  write_db $::work/eco_routed.odb
+}
+route_and_save
+# The bounded iterations can leave violations; the router then starts again from the routing
+# that it has (ACQ_ECO_ROUTE_RETRIES times, 3 by default)
+set retries [expr {[info exists ::env(ACQ_ECO_ROUTE_RETRIES)] ? $::env(ACQ_ECO_ROUTE_RETRIES) : 3}]
+# Before each retry the signal nets named in the violations left lose their wires, so that the
+# router routes them afresh instead of repairing the same shapes: run r41's first retry kept a
+# Metal2 short to a VSS via stack through all its iterations.
+proc unroute_violating_nets {} {
+  set stream [open $::work/eco_route_drc.rpt]
+  set names [regexp -all -inline -line {net:(\S+)} [read $stream]]
+  close $stream
+  set count 0
+  foreach {match name} $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "ECO: $count nets named in the violations routed afresh"
+}
+for {set round 0} {$round < $retries && [route_violations]} {incr round} {
+  puts "ECO: [route_violations] routing violations left, routing again"
+  unroute_violating_nets
+  route_and_save
 }
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  hold_rule_nets
-  detailed_route {*}$route_args
+  route_and_save
 }
-release_nets
-# Kept for a look, or a further router session, also when the checks below fail
-write_db $work/eco_routed.odb
 if {![design_is_routed]} { fail "the ECO left unrouted nets" }
 if {[route_violations]} { fail "the ECO left [route_violations] routing violations" }
 write_db $::env(ACQ_ODB_OUT)
