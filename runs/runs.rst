@@ -470,3 +470,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - not counted (incremental global route)
      - not run
      - as r38
+   * - r41
+     - dc444ae to d0fb1b1 (timing ECO on r36's routing, rule nets held as special wiring; see the record for its tries)
+     - ``acq_top``
+     - 8
+     - ECO routing, not finished: 1 router violation after the first session (try 3)
+     - +0.296 (the ECO's own extraction, before routing)
+     - 0 (the ECO's own extraction, before routing)
+     - not timed
+     - not counted (incremental global route)
+     - not run
+     - as r38, with the port register's buffer beside its leaf buffer

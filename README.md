@@ -36,7 +36,11 @@ the top's clock width and, with setup, flat timing. A timing ECO on run r36's ro
 `make top-timing-eco`, commit c628696) sized up 261 cells and met setup at sign-off (+0.027 ns,
 hold +0.046 ns) and the port skew, but its new router session broke five wide clock nets
 (LVS opens) and left 23 router violations, so run r38 is not kept and the table stays at run
-r36. Figures come from the runs and commits that each row names; runs are listed in
+r36. Run r41 repeats that ECO with the non-default-rule nets held as special wiring while the
+router works (commits dc444ae to d0fb1b1): their own wires are detached and attached again
+afterwards. The router's first session cleared all but one violation, a Metal2 short to a VSS
+via stack at the die's centre strap. Run r41 has not reached GDS, so it is neither timed nor
+signed off. Figures come from the runs and commits that each row names; runs are listed in
 [runs/runs.rst](runs/runs.rst) with a record each.
 
 | target | limit | measured | run, commit |
@@ -106,7 +110,8 @@ Python 3 with NumPy.
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make partition-final`, `make top-final` | one level to GDS, in `build/` |
 | `make top-grid-eco GRID_ECO_IN=...` | brings a top routed with an earlier grid up to the current one (`flow/acq_top/grid_eco.tcl`) and takes it to GDS; run r36 was made this way |
-| `make top-timing-eco TIMING_ECO_IN=...` | sizes up cells on the failing setup paths of a routed top before fill and moves two clock pins (`flow/acq_top/timing_eco.tcl`), routes the changed nets and takes the result to GDS (`make top-eco-finish`); run r38 is the trial, whose routing broke wide clock nets (see Open items) |
+| `make top-timing-eco TIMING_ECO_IN=...` | sizes up cells on the failing setup paths of a routed top before fill and gives two clock pins buffers of their own (`flow/acq_top/timing_eco.tcl`), routes the changed nets with the non-default-rule nets held as they are (`flow/acq_top/timing_eco_route.tcl`) and takes the result to GDS (`make top-eco-finish`); runs r38 and r41 (see Open items) |
+| `make top-timing-eco-route` | the timing ECO's routing again, on the legalized database that the ECO saved, and GDS |
 
 The own checks need Icarus Verilog as well. `signoff` is the project's sign-off; only its
 SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its checks.
@@ -134,10 +139,18 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   sign-off) read +0.027 ns at sign-off. Its routing in a new router session, with the
   non-default rules taken off, broke the core clock's trunk and four partition clock entries
   in two pieces each and left 23 violations (one a short to VSS), so LVS fails. With the
-  rules kept on (run r40), the router left 264 violations after 8 iterations. The sizing
-  needs to route in the detailed router's own session, as the repair after routing of the
-  full flow does (`flow/common/eco_repair.tcl`), or in a router session that keeps those
-  nets as they are.
+  rules kept on (run r40), the router left 264 violations after 8 iterations. The router
+  reads a routed wire back at the layer's default width and writes every routed net again at
+  the end of a session (its source, and 0 of 1,762 rule-net segments wider than the default in
+  run r38). Run r41 (record `runs/r41_top_timing_eco_held.rst`) therefore holds each rule net
+  that keeps its wires as special wiring, box for box, during the session, and attaches its
+  own wire again afterwards. Its first router session (17 iterations, 2 hours) left one
+  violation: a net that the ECO routed again, from a buffer under the centre strap, shorts on
+  Metal2 to the strap's VSS via stack. A new session kept 2 violations for four iterations.
+  Since commit d0fb1b1 the routing saves its database after every session and routes the
+  nets of the violations left afresh before a retry; a run of it (try 4) had not finished when
+  this README was last updated. Once the ECO routes clean, it goes to GDS with `make top-eco-finish` and
+  to a full sign-off run.
 - The top's TopMetal2 straps along the partitions' edges (10 um) and the die's south edge
   (8 um) stand 2 um from the strap of the other net. TM2.bR of the kit's deck asks 5 um
   between TopMetal2 lines wider than 5 um that run side by side for more than 50 um. It is one
@@ -157,7 +170,11 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   typical corner, against 150 ps, at the end of a level-3 tree net with 8 loads. In run r38
   the set-buffer pin passed behind a buffer of its own, and the port register passed its skew
   two levels up its tree (2.610 ns against a mean of 2.324 ns), but on the long wire before its
-  leaf buffer its pin read 340.78 ps of slew; it needs a buffer of its own beside it.
+  leaf buffer its pin read 340.78 ps of slew. No net of its clock tree with a free fanout
+  place arrives near the mean within 400 um of it. Since commit 433004d the ECO gives it a
+  buffer of its own beside its leaf buffer, on the leaf buffer's input (2.615 ns against a leaf
+  mean of 2.362 ns on the ECO's extraction), 187 um from the register; no run has been timed
+  with it yet.
 - The top's sign-off leaves out the kit's extra DRC rules, as a release of over 10,000 cells
   does: they took 2 hours 43 minutes on the flat top (run r21). The partition's run checks
   them on the same GDS.
