@@ -56,7 +56,7 @@ them routed again.
    * - 0
      - dc444ae (buffer beside the driver two levels up)
      - 8
-     - stopped by hand during sizing, when its log showed the buffer 1,141.6 um from the
+     - stopped during sizing, once its log showed the buffer 1,141.6 um from the
        register
    * - 0b
      - 63e0df0 (register moved to the nearest net of its tree near the mean)
@@ -76,7 +76,7 @@ them routed again.
    * - test
      - e9782e1 (cell pins taken off the held nets during the session), 2 iterations
      - 6
-     - the writer passed; stopped by hand after its first session
+     - the writer passed; stopped after its first session
    * - 3
      - e9782e1, 16 iterations in the first session, ``build/r41/timing_eco_route_try3.log``
      - 8
@@ -102,8 +102,8 @@ Router violations after each iteration:
    iteration   10  11  12  13  14  15  16    retry: 0  1  2  3
    try 3       95  36  29  29   2   2   1           2  2  2  2
 
-Try 3b, on 6 threads, read the same counts as try 3 through iteration 6, where it was stopped
-by hand: the router's counts do not depend on the thread count here.
+Try 3b, on 6 threads, read the same counts as try 3 through iteration 6 and was then stopped,
+as it added nothing that try 3 would not give.
 
 Try 3's first session (17 iterations, 2 hours 2 minutes) left one violation, a Metal2 short
 between ``net31896`` and VSS at x = 2,182.5 um, y = 1,122.5 um. That is the VSS via stack of
@@ -113,7 +113,7 @@ the die's centre strap (TopMetal1 at x = 2,179.4 to 2,183.4 um, with a landing o
   ``wire31897``, which the ECO sized up from 8 to 16. So the ECO routed the net again.
 - The script's first retry, a new session from that routing, read 2 violations and kept them
   through four iterations.
-- Try 3 was then stopped by hand. The script of that commit writes its database only at its
+- Try 3 was then stopped. The script of that commit writes its database only at its
   end, so nothing of it was kept.
 
 Commit d0fb1b1 saves the database after every router session (``eco_routed.odb``). Before a
