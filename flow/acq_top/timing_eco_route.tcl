@@ -71,6 +71,7 @@ proc release_nets {} {
     foreach iterm $pins { $iterm connect $net }
     $wire attach $net
   }
+  set ::held [dict create]
 }
 # Before every router session, so that a rule net routed in an earlier one is held as well
 proc hold_rule_nets {} {
@@ -88,22 +89,23 @@ puts "ECO: [dict size $held] non-default-rule nets held as they are, $rerouted_r
 set iterations [expr {[info exists ::env(ACQ_ECO_ROUTE_ITERATIONS)] ? $::env(ACQ_ECO_ROUTE_ITERATIONS) : 16}]
 set route_args [list -output_drc $work/eco_route_drc.rpt -output_maze $work/eco_maze.log -verbose 1 \
   -droute_end_iter $iterations]
-proc route_violations {} {
-  set report $::work/eco_route_drc.rpt
-  if {![file exists $report]} { return 0 }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type:} [read $stream]]
-  close $stream
-  return $count
-}
+# The router's report of the violations left, read once after each session
+set report ""
+proc route_violations {} { regexp -all -line {^violation type:} $::report }
 # After every router session the held nets are released and the database is saved
 # (eco_routed.odb), for a look or a further session, also when the checks below fail
 proc route_and_save {} {
   hold_rule_nets
   detailed_route {*}$::route_args
   release_nets
-  set ::held [dict create]
   write_db $::work/eco_routed.odb
+  set path $::work/eco_route_drc.rpt
+  set ::report ""
+  if {[file exists $path]} {
+    set stream [open $path]
+    set ::report [read $stream]
+    close $stream
+  }
 }
 route_and_save
 # The bounded iterations can leave violations; the router then starts again from the routing
@@ -113,9 +115,7 @@ set retries [expr {[info exists ::env(ACQ_ECO_ROUTE_RETRIES)] ? $::env(ACQ_ECO_R
 # router routes them afresh instead of repairing the same shapes: run r41's first retry kept a
 # Metal2 short to a VSS via stack through all its iterations.
 proc unroute_violating_nets {} {
-  set stream [open $::work/eco_route_drc.rpt]
-  set names [regexp -all -inline -line {net:(\S+)} [read $stream]]
-  close $stream
+  set names [regexp -all -inline -line {net:(\S+)} $::report]
   set count 0
   foreach {match name} $names {
     set net [$::block findNet $name]
