@@ -149,8 +149,8 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
   Metal2 to the strap's VSS via stack. A new session kept 2 violations for four iterations.
   Since commit d0fb1b1 the routing saves its database after every session and routes the
   nets of the violations left afresh before a retry; a run of it (try 4) had not finished when
-  this README was last updated. Once the ECO routes clean, it goes to GDS with `make top-eco-finish` and
-  to a full sign-off run.
+  this README was last updated. Once the ECO routes clean, it goes to GDS with
+  `make top-eco-finish` and to a full sign-off run.
 - The top's TopMetal2 straps along the partitions' edges (10 um) and the die's south edge
   (8 um) stand 2 um from the strap of the other net. TM2.bR of the kit's deck asks 5 um
   between TopMetal2 lines wider than 5 um that run side by side for more than 50 um. It is one
