@@ -24,3 +24,8 @@ top_supply_layer = "TopMetal1"
 
 [power]
 corner = "slow_1p08V_125C"
+
+# Outline at RTL freeze: 53% utilization of the final layout
+[[goal]]
+figure = "die_area_um2"
+max = 940000

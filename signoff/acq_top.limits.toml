@@ -65,3 +65,9 @@ corner = "slow_1p08V_125C"
 [[goal]]
 figure = "bench_set_cycles"
 max = 3.0
+
+# Outline at RTL freeze: four partitions at 53% utilization in a row with the routing strip,
+# inside a rectangle of about 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 5620000
