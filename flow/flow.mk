@@ -14,13 +14,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 # SRAM Liberty for the flow
 # A_DOUT's max_capacitance reads 6.4e-14 in a file whose unit is the pF. Its load tables end at
 # 0.064 pF, which the flow's copy takes as the limit.
+# The inputs' slew limits are cut to 90%, so that repair drives them with margin. Run r26 left
+# A_ADDR[6] at 0.592 ns against the kit's 0.595 ns at sign-off.
 SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
 export SRAM_LIB_DIR := $(BUILD_DIR)/sram_lib
 SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(SRAM_LIB_DIR)/$(SRAM)_$(corner).lib)
 
 $(SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(SRAM_LIB_DIR)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< | \
+	  awk 'match($$0, /max_transition *: *"[0-9.]+"/) { split(substr($$0, RSTART, RLENGTH), field, "\""); \
+	    if (field[2] < 1) { sub(/"[0-9.]+"/, sprintf("\"%.4f\"", 0.9 * field[2])); scaled++ } } { print } \
+	    END { if (!scaled) exit 1 }' > $@
 	grep -q 'max_capacitance  : "0.064"' $@
 
 # Build folders of both levels. A build of another configuration takes a folder of its own
