@@ -28,6 +28,11 @@ $(SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	    END { if (!scaled) exit 1 }' > $@
 	grep -q 'max_capacitance  : "0.064"' $@
 
+# Outline of both levels, which the floorplan check reads too
+export PROJECT_RTL ?= $(CURDIR)/rtl
+PROJECT_FLOW := $(CURDIR)/flow
+include $(PROJECT_FLOW)/outline.mk
+
 # Build folders of both levels. A build of another configuration takes a folder of its own
 # (WORK_ROOT) and names its copy of the RTL (PROJECT_RTL).
 WORK_ROOT ?= $(BUILD_DIR)

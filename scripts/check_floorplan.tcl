@@ -214,6 +214,22 @@ if {$level eq "acq_partition"} {
   if {[llength $failures] == $before} { pass "partition row and taps" }
 }
 
+# Die aspect ratio: a rectangle of about 4:1
+# At the partition level the die is the one that the top builds around four such partitions.
+if {$level eq "acq_partition"} {
+  set die_width [expr {2 * $::env(TOP_MARGIN) + 4 * [um [$die dx]] + 3 * $::env(PARTITION_CHANNEL)}]
+  set die_height [expr {$::env(TOP_MARGIN) + [um [$die dy]] + $::env(TOP_STRIP)}]
+} else {
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+}
+set aspect [expr {$die_width / $die_height}]
+if {$aspect < 3.8 || $aspect > 4.2} {
+  fail [format "die of %.2f x %.2f um is %.2f:1, outside 3.8:1 to 4.2:1" $die_width $die_height $aspect]
+} else {
+  pass [format "die of %.2f x %.2f um, %.2f:1" $die_width $die_height $aspect]
+}
+
 # Keep-outs around macros
 set intruders 0
 set margin [expr {round($keep_out * $dbu) - 1}]
