@@ -102,6 +102,13 @@ within the accepted range of 8 to 12 lanes a partition, and a partition holds 2 
 planned size in these documents is the 8-lane placed count. Logic is neither padded nor cut
 to reach a size.
 
+The planned sizes are estimates: about 17,000 cells for a partition and about 14,000 of the
+top's own, as the requirements give them. The limit on cells in the sign-off configuration is a
+ceiling of twice that (34,000 and 28,000), not a target, because synthesis settings and the
+structure of the logic alone move the count by up to half. The crossbar's bit order, for
+example, took the top's synthesized cells from 14,466 to 18,679 at the same function (run r20).
+The floorplan is sized from cell area, not from the count.
+
 Units
 -----
 

@@ -51,7 +51,7 @@ signed off. Figures come from the runs and commits that each row names; runs are
 | partition slew, capacitance, fanout, slow corner | Liberty's limits | worst slew 0.592 of 0.595 ns (SRAM 0 `A_ADDR[6]`, 0.712 ns in r24) | r26 |
 | partition clock pin slew, typical corner | at most 150 ps | 64.7 ps | r26 |
 | partition clock skew, latency, port skew | | 0.553, 1.914, 0.119 ns | r26 |
-| partition static IR drop, from the TopMetal1 landing points | 1.0% | 0.393% (4.25 mV) at peak | r26 |
+| partition static IR drop, from the TopMetal1 landing points | 0.6% | 0.393% (4.25 mV) at peak | r26 |
 | partition electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | 45.3% at worst (VSS, Metal1), TopMetal1 5.7%, vias at most 8.4% | r26, `check_em.py` |
 | partition power, peak workload window, slow corner | | 33.68 mW | r26 |
 | partition clock entry | twice minimum width | 0.40 um on Metal2 to Metal4, 2.0 x | r26, `check_clock_width.tcl` |
@@ -64,6 +64,7 @@ signed off. Figures come from the runs and commits that each row names; runs are
 | top slew, capacitance, fanout | Liberty's limits, fanout at most 8 | electrical passes, 19 of 19 items | r36 |
 | top clock slew, skew, latency, port skew | clock pin slew at most 150 ps, port skew at most 0.5 ns | 196.2 ps at one of 2,643 pins (typical corner), skew 0.922 ns, latency 2.256 ns, port skew 0.699 ns at one of 208 port registers (the last register of a scan chain) | r36, slew and port skew in signoff/pending |
 | top static IR drop from the twelve TopMetal2 taps, power | 1.0% | 0.552% (5.96 mV) on VDD and 0.453% (4.89 mV) on VSS, both at partition 1; 162.36 mW, of which 134.73 mW are the four partitions' own runs | r36, 85beb5a (r33 read 1.96% before the partition feeds) |
+| static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) | 12.8 mV: (4.25 + 5.96) mV x 1.25, the worst rail of each level | r26, r36 |
 | top routing, antenna, grid, equivalence, gate-level simulation, levels | no marker | pass, 0 router violations; levels pass on the partition's run r26 | r36 |
 | top DRC and LVS | no marker | 0 DRC markers with the partitions taken as black boxes (passed in their own run) and the kit's extra rules left out; LVS pass | r36 |
 | flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -1.063 ns (func, slow), 44 endpoints; hold +0.005 ns (fast); shift passes | r36, `flat_timing.tcl` |
@@ -217,5 +218,5 @@ SIGNOFF PASS signs a level off, and nothing in the project wraps or repeats its 
 - The flow still builds the first pass's outline; the outline for 53% is stated, not built.
 - A partition register access takes one more `core_clk` cycle at the top since 3b1b471. The
   interface gives no cycle count for AXI accesses, and the bench passes.
-- The locked planned sizes (`cells`) are 34,000 for the partition and 28,000 for the top,
-  twice the requirements' estimates of 17,000 and 14,000. This stands in signoff/pending.
+- The limit on cells (34,000 for the partition, 28,000 for the top) is a ceiling of twice the
+  requirements' estimates, not a target (specification, section Lane count).
