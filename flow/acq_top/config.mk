@@ -85,3 +85,5 @@ export SETUP_SLACK_MARGIN = 0.4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/acq_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/common/grt_timing_gate.tcl
+export ECO_SETUP_SIZING_ONLY = 1

@@ -101,7 +101,13 @@ repair_design_helper
 # own. Without those names the margins of repair.mk apply.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] ? $::env(ECO_SETUP_SLACK_MARGIN) : 0.1}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_SLACK_MARGIN)] ? $::env(ECO_HOLD_SLACK_MARGIN) : 0.05}]
-repair_timing_helper -setup -setup_margin $setup_margin
+# Where ECO_SETUP_SIZING_ONLY is set, setup is repaired by sizing and pin swaps only, so that no
+# buffer lands on a net that is routed only afterwards.
+set setup_moves {}
+if {[info exists ::env(ECO_SETUP_SIZING_ONLY)] && $::env(ECO_SETUP_SIZING_ONLY)} {
+  set setup_moves {-skip_buffering -skip_gate_cloning}
+}
+repair_timing_helper -setup -setup_margin $setup_margin {*}$setup_moves
 repair_timing_helper -hold -hold_margin $hold_margin
 if {![legalize_and_unroute $block $before]} {
   return
