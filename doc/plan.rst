@@ -701,9 +701,9 @@ solved together.
 The strip's height in this table is set by its cells. At 161.28 um the top's global routing
 asked for up to twice the horizontal tracks that the strip has, because every partition's read
 data and register bus run along it to the centre on Metal3 and Metal5 (run r12). The flow
-therefore raises the strip to at least 322.56 um, which makes the die 4374.72 x 1254.96 um,
-3.5 to 1. At that height the top still overflowed at the strip's centre (run r14), so the
-strip's height remains open.
+therefore raises the strip to at least 322.56 um, which made the die of the first pass
+4374.72 x 1254.96 um, 3.5 to 1. The outline at RTL freeze below reshapes the partition so
+that the die is 4 to 1 with that strip.
 
 Utilization is counted as standard cells, taps and macros over the core area, by our own
 script, on the placed design in CI and on the final layout.
@@ -711,30 +711,47 @@ script, on the placed design in CI and on the final layout.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline was recomputed at RTL freeze from the growth measured in the first routed pass of
-the partition (run r13). Its standard cells grew from 286,958 um2 placed to 330,141 um2 in the
-final layout, taps, tree, repair and hold cells included, which is 1.191 times the placed area
-that the outline model starts from (277,135 um2 at 8 lanes) against the 1.20 assumed. With the
-two SRAMs (141,700 um2), 53% of the final layout needs a core of 890,269 um2.
+The outline was recomputed at RTL freeze from the final layout of run r26. Its standard cells
+take 332,866 um², taps, tree, repair and hold cells included, which is 1.2011 times the placed
+area that the outline model starts from (277,135 um² at 8 lanes). With the two SRAMs
+(141,700 um²), 53% of the final layout needs a core of 895,409 um².
+
+The strip stays at its routing floor of 322.56 um, twice what the top's cells need. With the
+near-square partition of the first pass that made the die 3.5 to 1. The partition is therefore
+reshaped so that the same strip gives a die of 4 to 1. The die's width is
+``4W + 2 x 40.32 + 3 x 29.76`` and its height ``40.32 + H + 322.56``, so 4 to 1 needs
+``W = H + 320.4 um``. The flow takes the lowest ``H`` on the 0.42 um grid whose core, with
+``W`` rounded up to the 0.48 um grid, holds the 895,409 um² (``flow/outline.awk``).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - first pass (built)
-     - for 53% (stated)
+     - first pass (runs r13 to r41)
+     - at RTL freeze (from run r42)
    * - partition
-     - 1051.20 x 892.08 um, 52.59% in run r13
-     - 1048.32 x 889.98 um (932,984 um2), core 890,269 um2
+     - 1051.20 x 892.08 um, core 897,221 um², 52.89% in run r26
+     - 1141.92 x 821.10 um, core 895,458 um², 53.0% at run r26's cell area
+   * - side bands beside the SRAM column
+     - 217.76 um each
+     - 263.12 um each
    * - strip
-     - 322.56 um
+     - 322.56 um, the routing floor
      - 322.56 um, the routing floor
    * - die
-     - 4374.72 x 1254.96 um
-     - 4363.20 x 1252.86 um (5,466,479 um2), 3.5 to 1
+     - 4374.72 x 1254.96 um, 3.49 to 1
+     - 4737.60 x 1183.98 um (5,609,219 um²), 4.00 to 1
 
-The flow still builds the first pass's outline. The difference is 0.4% in utilization, and
-the next pass takes the new outline together with whatever the top's routing needs.
+The locked goals on die area are 940,000 um² for the partition and 5,620,000 um² for the top.
+The CI floorplan check holds the die between 3.8 and 4.2 to 1.
+
+Two budgets grow with the partition's width. The pulser bus runs 1171.68 um from one
+partition's register stage to the next (1080.96 um before), 571 um of it inside each
+partition between the stage at the centre line and the pin. The partition's pulser budgets
+stay as derived in `Clocks and modes`_, 4.36 ns outside and 2.91 ns inside, because the channel
+between two partitions adds no length. In the deskew loop, the farthest ``wr_index`` pin of an
+end partition stands about 2.31 mm from the die's centre line (2.13 mm before), and its wire
+to the deskew input register and the wire of the read command back each keep a full cycle.
 
 Power grid
 ----------
