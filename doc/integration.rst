@@ -29,38 +29,251 @@ channels) on a 672-bit ``lane_samples`` bus, sends each sample set in three beat
 two, and has a larger outline (Mbarara-ACQ specification, section Floorplan). The hand-off
 views of one build serve only its lane count.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``axi_clk`` is ``core_clk`` divided by 2 outside the block. Both must reach the block's pins
 in phase, with every rising edge of ``axi_clk`` on a rising edge of ``core_clk``, because the
-transfers between them are synchronous and have no synchronizer. In test mode the chip's
-divider must be bypassed, so that both clocks run at the 25 MHz shift rate.
+transfers between them are synchronous and have no synchronizer. The block's constraints
+declare ``axi_clk`` as a clock generated from the ``core_clk`` pin, so the chip's clock tree
+must keep the two edges aligned at the pins. In test mode the chip's divider must be
+bypassed, so that both clocks run at the 25 MHz shift rate (Mbarara-ACQ specification,
+section Clocks and modes).
 
-``rst_core_n`` and ``rst_axi_n`` may be asserted and released asynchronously, separately or
-together. Each must stay low for at least its minimum length, given in the interface,
-section Clocks and resets. ``test_mode`` must be held at 0 in functional operation, because
-it bypasses the reset synchronizers and forces the pulser outputs low.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - at the pins
+   * - ``core_clk``
+     - 7.27 ns (137.5 MHz)
+     - 40 ns (25 MHz)
+     - reference
+   * - ``axi_clk``
+     - 14.54 ns, ``core_clk`` divided by 2
+     - 40 ns, divider bypassed
+     - rising edges on rising edges of ``core_clk``
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are active low and may be asserted and released
+asynchronously, separately or together. Each is synchronized to its own clock inside the
+block, and each must stay low for at least its minimum length (Mbarara-ACQ specification,
+section Resets, and Mbarara-ACQ interface, section Clocks and resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - synchronizer stages
+     - what it clears
+   * - ``rst_core_n``
+     - 4 ``core_clk`` cycles
+     - two in the top, one more in each partition
+     - capture state and configuration of the top and the partitions, and the core half of
+       the register bridge
+   * - ``rst_axi_n``
+     - 4 ``axi_clk`` cycles
+     - two in the top
+     - the AXI slave and the AXI half of the register bridge
+
+A core reset leaves the AXI slave answering, with SLVERR for core registers, and an AXI reset
+leaves capture running. ``test_mode`` must be held at 0 in functional operation, because it
+bypasses the reset synchronizers and forces the pulser outputs low.
+
+Pins
+----
+
+Every signal pin is on the block's edge, on the side that its interface gives in the
+Mbarara-ACQ specification, section Clocks and modes. The budgets are the time outside the
+block within one cycle of the pin's clock, measured against that clock at the block's pins,
+with minimum delays of 0 ns. The layers are those of run r36's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layers
+     - budget in ``func``
+   * - sampler lanes
+     - ``lane_samples``
+     - south, under each partition
+     - Metal2, Metal4
+     - 2.9 ns in, ``core_clk``
+   * - output stream
+     - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser``, ``out_tready``
+     - north, centre
+     - Metal2, Metal4
+     - 3.6 ns out, and in for ``out_tready``, ``core_clk``
+   * - pulser bus
+     - ``pulser_in``, ``pulser_out``
+     - west in, east out
+     - Metal3, Metal5
+     - 3.3 ns in and out, ``core_clk``
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - north, west of centre
+     - Metal2, Metal4
+     - 7.3 ns in and out, ``axi_clk``
+   * - clocks, resets, test
+     - ``core_clk``, ``axi_clk``, ``rst_core_n``, ``rst_axi_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - north
+     - Metal2, Metal4
+     - the project's own, scan ports 20 ns in and out in mode ``shift``
 
 Pulser bus
 ----------
 
-``pulser_out`` is ``pulser_in`` delayed by exactly four ``core_clk`` cycles, one register
-stage in each partition. The bus keeps passing data while ``rst_core_n`` is low, and it has
-no reset of its own, so the pulser drivers must not rely on a defined value in the first
-four cycles after power-up.
+The transmit sequencer's 96-bit pulser-pattern bus crosses the four partitions from west to
+east. Each partition holds exactly one register stage of it (``pulser_stage``), and the top
+adds none, so ``pulser_out`` carries in cycle ``k + 4`` what ``pulser_in`` carried in cycle
+``k`` of ``core_clk``. The top-level testbench compares ``pulser_out`` with ``pulser_in`` of
+four cycles before on every ``core_clk`` edge after its first six. The chip has 3.3 ns of the
+7.27 ns cycle before ``pulser_in`` and 3.3 ns after ``pulser_out``, against ``core_clk`` at the
+block's pins, with minimum delays of 0 ns.
+
+The stages have no functional reset, because the bus's timing belongs to the transmit
+sequencer. The bus keeps passing data while ``rst_core_n`` is low, so the pulser drivers must
+not rely on a defined value in the first four cycles after power-up. While ``test_mode`` is 1
+the outputs are forced to 0, so scan shifting never reaches the pulser drivers (Mbarara-ACQ
+specification, section Pulser stage). The stages' registers are scan flops on the partitions'
+chains.
 
 ``pulser_in`` enters on the west edge and ``pulser_out`` leaves on the east edge. Bit ``i``
-sits at the same y on both edges. The pin order itself is written by the pin placement
-script and handed to the transmit sequencer's owner with the layout.
+sits at the same y on both edges, and the pins alternate between Metal3 (even bits) and
+Metal5 (odd bits). The table is written from the top's LEF by ``scripts/pulser_pins.py``,
+which ``make views`` also runs to write the same pins as a CSV file with the views. It stops
+when a bit of either bus has no pin, or a pin is off its edge.
+
+.. include:: integration_pulser_pins.rst
 
 Supply
 ------
 
 The block has six VDD and six VSS taps on TopMetal2, three of each on the north edge and
-three on the south edge. They are its only supply connections, and the chip's grid must
-reach all twelve. The IR drop and electromigration results assume that each tap is held at
-the supply.
+three on the south edge, at a sixth, a half and five sixths of the die's width. They are its
+only supply connections, and the chip's grid must reach all twelve. The IR drop and
+electromigration results assume that each tap is held at the supply, so whatever the chip's
+grid drops up to a tap adds to the block's own drop. At the peak workload the block takes
+162.36 mW at 1.08 V in run r36, which is 150 mA on each rail, or 25 mA per tap on average.
+
+The taps move when the die is reshaped, so their table is written by
+``scripts/supply_taps.py`` from the top's database. It checks each tap pin against the source
+points of the top's sign-off run and stops when a tap holds no source or a source lies in no
+tap. Each tap pin is 20 um wide and covers its strap's height, except that the pins of the
+north taps are 2.2 um high on straps 12 um wide.
+
+.. include:: integration_taps.rst
+
+The static IR drop limit of 2% per rail at 1.25 times peak power is shared between the
+levels, because their drops add. The top has 1.0% at peak power from the taps to the
+partitions' landing points and its own cells, and the partition 0.6% from its landing points
+to its cells (Mbarara-ACQ specification, section IR drop). The drops, the sum of both levels
+and the electromigration of every supply layer and cut are given in Mbarara-ACQ power
+integrity, section Results.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - supply
+   * - ``acq_top``
+     - Metal2 to Metal5
+     - Metal1 rails, TopMetal1 and TopMetal2 straps
+   * - ``acq_partition``
+     - Metal2 to Metal5
+     - Metal1 rails, Metal5 and TopMetal1 straps, the SRAMs' Metal4 supply pins
+
+The block uses every routing layer from Metal1 to TopMetal2 inside its outline, and its LEF
+obstructs all of them over the whole outline, so the chip places and routes nothing over it.
+Inside, the channels between the partitions are 29.76 um wide (Mbarara-ACQ specification,
+section Floorplan). No top cell stands within 4 um of a partition and no partition cell within
+6 um of an SRAM, which the floorplan check (``scripts/check_floorplan.tcl``) holds.
+
+Scan and test
+-------------
+
+Every register is a scan flop on one of 40 chains, and a chain never mixes clock domains. To
+shift, the chip sets ``test_mode`` and ``scan_en`` to 1 and runs both clocks at 40 ns with the
+divider bypassed. ``scan_en`` is also the test enable of every clock gate. The lengths below
+are those of the scan shift simulation of run r36's top with run r26's partitions
+(``scripts/scan_shift.sh``), which flushed every chain without a mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - registers
+     - clock
+     - length
+   * - 0 to 31
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - partition ``k`` holds chains ``8k`` to ``8k+7``
+     - ``core_clk``
+     - 314 each
+   * - 32
+     - ``scan_in[32]``, ``scan_out[32]``
+     - the top's AXI domain
+     - ``axi_clk``
+     - 96
+   * - 33 to 39
+     - ``scan_in[39:33]``, ``scan_out[39:33]``
+     - the top's core domain
+     - ``core_clk``
+     - 364, chain 39 363
+
+MBIST and the single-word test access are started over AXI4-Lite through the registers of each
+partition's window at 0x400 + 0x100k. Both are allowed only while capture is idle (``CTRL.RUN``
+at 0 and ``STATUS.IDLE`` at 1), and a start at any other time is refused with SLVERR. MBIST
+runs March C- over the partition's SRAMs in about 2600 ``core_clk`` cycles, and a test access
+takes at most 8 cycles. Capture then restarts with ``CTRL.RUN`` and a resync (Mbarara-ACQ
+interface, section Partition registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - fields
+   * - 0x20
+     - ``MBIST_CTRL``
+     - bit 0 ``START``, bit 1 ``INJECT``, bit 8 ``BUSY``, bit 9 ``DONE``, bit 10 ``FAIL``,
+       bits 13:12 failing SRAMs
+   * - 0x30
+     - ``TA_CTRL``
+     - bits 7:0 word address, bits 9:8 SRAM, bit 12 ``WRITE``, bit 16 ``GO``, bit 17 ``BUSY``
+   * - 0x34, 0x38
+     - ``TA_WDATA_LO``, ``TA_WDATA_HI``
+     - write data bits 31:0 and 47:32
+   * - 0x3C, 0x40
+     - ``TA_RDATA_LO``, ``TA_RDATA_HI``
+     - read data bits 31:0 and 47:32 of the last test access read
+
+What integration must not change
+--------------------------------
+
+The sign-off of both levels rests on the following, and the chip must keep them.
+
+* ``axi_clk`` in phase with ``core_clk`` at the pins, divided by 2 in functional operation
+  and bypassed to the shift rate in test mode.
+* ``test_mode`` and ``scan_en`` at 0 in functional operation.
+* Each reset low for at least its minimum length.
+* The port budgets of the table under `Pins`_, including the 3.3 ns of the pulser bus.
+* All twelve supply taps connected to the chip's grid.
+* No cell or wire of the chip inside the block's outline, and no change to the block's GDS,
+  netlist or scan chains. The views of one build serve only its lane count.
 
 Hand-off views
 --------------

@@ -64,7 +64,7 @@ signed off. Figures come from the runs and commits that each row names; runs are
 | top slew, capacitance, fanout | Liberty's limits, fanout at most 8 | electrical passes, 19 of 19 items | r36 |
 | top clock slew, skew, latency, port skew | clock pin slew at most 150 ps, port skew at most 0.5 ns | 196.2 ps at one of 2,643 pins (typical corner), skew 0.922 ns, latency 2.256 ns, port skew 0.699 ns at one of 208 port registers (the last register of a scan chain) | r36, slew and port skew in signoff/pending |
 | top static IR drop from the twelve TopMetal2 taps, power | 1.0% | 0.552% (5.96 mV) on VDD and 0.453% (4.89 mV) on VSS, both at partition 1; 162.36 mW, of which 134.73 mW are the four partitions' own runs | r36, 85beb5a (r33 read 1.96% before the partition feeds) |
-| static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) | 12.8 mV: (4.25 + 5.96) mV x 1.25, the worst rail of each level | r26, r36 |
+| static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 12.59 mV, VSS 11.42 mV (worst points of both levels added; doc/power_integrity.rst) | r26, r36 |
 | top routing, antenna, grid, equivalence, gate-level simulation, levels | no marker | pass, 0 router violations; levels pass on the partition's run r26 | r36 |
 | top DRC and LVS | no marker | 0 DRC markers with the partitions taken as black boxes (passed in their own run) and the kit's extra rules left out; LVS pass | r36 |
 | flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -1.063 ns (func, slow), 44 endpoints; hold +0.005 ns (fast); shift passes | r36, `flat_timing.tcl` |
