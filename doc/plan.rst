@@ -355,9 +355,43 @@ a set uses the same map. Each output bit is a select of one bit column (bit ``i`
 channel word) by the slot's entry. The stream pins stand in bit order, the 16 slots' bit 0
 first, so the crossbar is placed one bit column at a time and only the 96 entry bits run its
 full width. In slot order each of the 384 set bits ran to all 16 slots, and the strip's
-centre could not be routed (runs r15 to r17). The slots' entries are registered one cycle
-ahead, from the beat counter's next value and the map that will be active then, so the beat
-counter no longer steers the entry bits in the cycle of the selection (run r22).
+centre could not be routed (runs r15 to r17).
+
+The entries reach the selects through two registers, so the fanout across the strip has a
+cycle of its own. ``slot_entry[s]`` is registered from the beat counter's next value, the
+set buffer's next valid flag and the map, and holds the entry of the beat after the one
+presented, or of beat 0 while no beat is presented. The copies take it through wire alone
+whenever the presented beat is taken or no beat is presented, and hold while a presented beat
+waits for the stream. ``COPY_GROUPS`` is 4, and group ``g`` serves the adjacent bit columns
+``3g`` to ``3g+2``, whose 48 pins lie together. Output bit ``12s+b`` is selected by
+``entry_copy[16(b/3)+s]``, so each group's copies can be placed at its own columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - holds
+   * - ``slot_entry[s]``, s = 0 to 15
+     - 16 x 6
+     - entry of the beat after the one presented, beat 0 while none is
+   * - ``entry_copy[16g+s]``, g = 0 to 3
+     - 64 x 6
+     - entry of the beat presented, equal in all four groups
+
+This costs 384 flip-flops and one clock gate. At the sign-off of run r36 a single entry per
+slot, registered from the map and the beat counter, fed the selects of its 12 bit columns
+across the 640 um of stream pins in the cycle of the selection, and setup failed by 1.063 ns
+at 42 endpoints (``u_channel_crossbar.slot_entry[15][2]`` to
+``u_stream_output.out_tdata[186]``). A copy per bit column registered from the map's select
+(run r35) only moved that wire to the copies' inputs. The stream's latency does not change.
+A beat that the set buffer presents is in the output register at the next edge, as in `Set
+buffer credit loop`_.
+
+A new map enters the crossbar's map copy only together with the entries of a set's beat 0,
+which happens while no beat is presented or while the last beat of a set is presented or
+next. A map written while beat 0 of a set waits for the stream therefore takes effect from the
+following set.
 
 ``stream_output`` holds the output register and a skid buffer for ``out_tdata``,
 ``out_tvalid``, ``out_tlast`` and ``out_tuser``. The ready towards the crossbar comes from a

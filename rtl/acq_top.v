@@ -381,40 +381,43 @@ module acq_top (
   wire [SET_BITS-1:0] set_word;
   wire [1:0]          beat;
   wire                beat_valid;
+  wire                next_beat_valid;
   wire                beat_last;
   wire                beat_user;
   wire                beat_ready;
   wire [191:0]        beat_data;
 
   set_buffer u_set_buffer (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .read_strobe   (rd_strobe),
-    .read_first    (rd_first),
-    .rd_data       (rd_data),
-    .rd_valid      (rd_valid),
-    .set_word      (set_word),
-    .beat          (beat),
-    .beat_valid    (beat_valid),
-    .beat_last     (beat_last),
-    .beat_user     (beat_user),
-    .beat_ready    (beat_ready),
-    .credit_return (credit_return)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .read_strobe     (rd_strobe),
+    .read_first      (rd_first),
+    .rd_data         (rd_data),
+    .rd_valid        (rd_valid),
+    .set_word        (set_word),
+    .beat            (beat),
+    .beat_valid      (beat_valid),
+    .next_beat_valid (next_beat_valid),
+    .beat_last       (beat_last),
+    .beat_user       (beat_user),
+    .beat_ready      (beat_ready),
+    .credit_return   (credit_return)
   );
 
   channel_crossbar u_channel_crossbar (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .map         (map),
-    .map_written (map_written),
-    .set_word    (set_word),
-    .beat        (beat),
-    .beat_valid  (beat_valid),
-    .beat_last   (beat_last),
-    .beat_ready  (beat_ready),
-    .beat_data   (beat_data)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .map             (map),
+    .map_written     (map_written),
+    .set_word        (set_word),
+    .beat            (beat),
+    .beat_valid      (beat_valid),
+    .next_beat_valid (next_beat_valid),
+    .beat_last       (beat_last),
+    .beat_ready      (beat_ready),
+    .beat_data       (beat_data)
   );
 
   stream_output u_stream_output (

@@ -16,6 +16,7 @@ module set_buffer (
   output reg  [4*48*(`ACQ_LANES/4)-1:0]   set_word,
   output reg  [1:0]                       beat,
   output wire                             beat_valid,
+  output wire                             next_beat_valid,
   output wire                             beat_last,
   output wire                             beat_user,
   input  wire                             beat_ready,
@@ -72,7 +73,7 @@ module set_buffer (
       waiting_read <= 1'b0;
       beat <= 2'd0;
     end else begin
-      current_full <= capture_current | advance | (current_full & ~set_done);
+      current_full <= next_beat_valid;
       if (capture_current)
         current_first <= first_delay[3];
       else if (advance)
@@ -139,6 +140,7 @@ module set_buffer (
   end
 
   assign beat_valid = current_full;
+  assign next_beat_valid = capture_current | advance | (current_full & ~set_done);
   assign beat_last = beat == LAST_BEAT;
   assign beat_user = (beat == 2'd0) & current_first;
   assign credit_return = set_done;
