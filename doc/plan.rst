@@ -809,12 +809,26 @@ between two of a partition's pins, a TopMetal2 finger 12 um wide joins an edge s
 next strap of its net outside the partition: the die-edge straps at the south and the strip's
 first straps at the north. The nets take turns from gap to gap, and a finger to the inner edge
 strap passes through a cut in the outer one. Fingers and cuts keep 2 um from the pins, so the
-landing points are the same as without them. Where a cut would meet a TopVia2 array or a tap,
-the finger moves along its gap by up to 6.8 um, or the gap goes without one (38 of 208 gaps).
+landing points are the same as without them. Where a cut would meet a TopVia2 array of the
+strap that it cuts, or a tap, the finger moves along its gap by up to 6.8 um, or the gap goes
+without one (38 of 208 gaps in run r36, when arrays anywhere along the finger counted).
 Without the fingers the edge straps were fed only in the channels and side margins, one
 channel's TopMetal1 pair carried up to 25 mA, and the top's drop was 1.96% (run r33). The
 strip's TopMetal2 straps carry the current of the north taps to the fingers, so they are 12 um
 wide, with 6.9 um between them.
+
+TopMetal2 lines that run side by side for more than 50 um stand at least 5 um apart wherever
+one of them is wider than 5 um, as the kit's recommended rule TM2.bR asks. The die-edge straps
+are 8 um wide and the partitions' edge straps 10 um, and each pair is 5 um apart. In the
+partition's coordinates, with H its height, the VSS strap covers 1 to 11 um at the south edge
+and H - 26 to H - 16 at the north edge, and the VDD strap 16 to 26 um and H - 11 to H - 1. The
+landing points of VDD at the south and of VSS at the north thus lie 3 um further in than with
+the earlier 2 um spaces. Straps of 5 um on the earlier centre lines would have kept the landing
+points, but raised the top's drop from 0.48% to 0.68% on run r36's layout. The kit's deck
+reports neither the earlier grid nor this one, since it checks the layer against its own wide
+part and that check passes over two wide lines that face each other. Measured by the rule's
+words on the top's floorplan with run r24's partition views, the earlier grid has 129 places
+under 5 um and this one none.
 
 Under the partitions the south margin's TopMetal1 straps are not joined to the die-edge straps
 (``flow/acq_top/margin.tcl``). Where they were, the margin's rails ran beside the die-edge
@@ -875,6 +889,90 @@ mA per um2 of cut, a Via1 would carry 14 uA, a thirtieth of what the narrowest M
 above it may carry, so we take the value as a cut's. This reading is our own, because the LEF
 does not state the unit. Read the other way, the worst Via1 of run r08 stood at 121% of the
 limit.
+
+Rail ties in the strip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The strip's own cells draw 27.2 mW at peak in run r36, over 4,374.72 x 322.56 um, which is
+19.3 mW/mm², or 22.3 mA/mm² at 1.25 times peak. A rail feeds one row height of 3.78 um and so
+collects 0.084 uA per um of its length. With ties at a pitch p, a rail carries at most the half
+span on either side of a tie, 0.042 uA per um of p. The bar of a 0.44 um rail is 0.22 mA, which
+the average load reaches at a pitch of 5.2 mm and the busiest row (0.60 mW against 0.33 mW on
+average) at 2.9 mm. The busiest 67.56 um of a row draws 0.115 mA at 1.25 times peak, 26% of the
+rail's limit even if all of it ran one way. The rail's own drop, j r p²/8 with 0.307 Ohm/um,
+stays under 1 mV up to a pitch of 560 um. By current density alone the rails need few ties.
+
+Sign-off's solver sees the rails otherwise. It joins every pin shape of a cell to one node of
+the cell through 1 mOhm, so where the pins of neighbouring cells overlap along a rail, as decap
+fillers, flops and wide buffers do, the rail has almost no resistance in its model. On run
+r36's VSS rail at y = 1,205.82 um, the stretch from x = 2,939 to 3,299 um ends in a step that
+carries 0.21 mA, and over its last 36 um the rail drops 6 uV, about 0.8 mOhm/um against the
+rail's 307 mOhm/um. Such a stretch lies beside the strip's TopMetal2, is tied to it at each of
+its ties, and takes a share of the current that flows along the strip to the taps. Where the
+stretch ends, the whole current passes a few um of real rail and the 0.26 um finger of a cell's
+pin: 0.26 mA at 1.25 times peak beside a buffer at x = 3,303.2 um, 99.9% of the limit. The real
+rail between the ties at x = 3,262.32 and 3,329.88 um, whose potentials differ by 0.233 mV,
+would carry 11 uA.
+
+We solved run r36's routed database again as sign-off does, with its instance powers and
+sources, after changing the ties, the fillers or the edge straps by script. These solves were
+one-off experiments on that database and are not part of the flow. More ties couple the rails
+more tightly to the TopMetal2 and raise the current of the decap stretches. Fewer or weaker
+ties leave heavy cells, such as two clock buffers that draw 0.12 mA together at x = 1,420 um,
+to reach a far tie through the same gaps. Plain fillers have one pin shape each and end the
+stretches in the empty parts of the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ties
+     - fillers
+     - worst Metal1, VSS, of the limit
+     - worst Metal1, VDD, of the limit
+     - top's drop
+   * - 67.56 um (run r36)
+     - decap
+     - 99.9%
+     - 35.4%
+     - 0.55%
+   * - 270.24 um
+     - decap
+     - 86.6%
+     - 67.2%
+     - 0.74%
+   * - 67.56 um, two cuts a via
+     - decap
+     - 58.6%
+     - 34.7%
+     - 0.55%
+   * - 33.78 um
+     - decap
+     - 132.0%
+     - 36.9%
+     - 0.48%
+   * - 67.56 um
+     - plain
+     - 54.6%
+     - 26.0%
+     - 0.55%
+   * - 33.78 um, with this grid's TopMetal2
+     - plain
+     - 43.7%
+     - 27.0%
+     - 0.48%
+   * - 16.89 um
+     - plain
+     - 38.9%
+     - 31.0%
+     - 0.42%
+
+The grid keeps its ties at every TopMetal1 strap, a sixteenth of the partition pitch (73.23 um
+with the reshaped partition), which is 40 times closer than the current density needs, and the
+top keeps its decap fillers. Taking the decaps out would only serve the solver's model and
+would cost the supply its decoupling, and halving the pitch doubles the strip's stacks, whose
+columns then take 24% of its vertical Metal2 and Metal4 tracks against 12%. The worst Metal1
+figure of the electromigration check therefore rests on the solver's model of cell pins, and
+it stands in the pending list with this cause.
 
 Clock tree
 ----------

@@ -141,7 +141,7 @@ foreach inst [$block getInsts] {
           set clear 1
           foreach via $vias {
             lassign $via via_net via_lx via_ux via_ly via_uy
-            if {[overlaps $cut_lx $cut_ux $via_lx $via_ux] && [overlaps $finger_ly $finger_uy $via_ly $via_uy]} {
+            if {[overlaps $cut_lx $cut_ux $via_lx $via_ux] && [overlaps [$crossed yMin] [$crossed yMax] $via_ly $via_uy]} {
               set clear 0
               break
             }

@@ -23,7 +23,8 @@ define_pdn_grid -name top_grid -voltage_domains CORE
 # Rails and straps over the top's own rows
 # The TopMetal1 pitch divides the pitch of a partition and its channel sixteen times, so a VDD and
 # VSS pair stands in the middle of every channel and margin and carries the supply between the
-# die's edges and the partitions' edges.
+# die's edges and the partitions' edges. Every strap ties the rails under it, far closer than the
+# strip's current density needs (specification, Rail ties in the strip).
 set partition_pitch [expr {$::env(PARTITION_WIDTH) + $::env(PARTITION_CHANNEL)}]
 set strap_pitch [expr {$partition_pitch / 16}]
 set channel_centre [expr {$margin + $::env(PARTITION_WIDTH) + $::env(PARTITION_CHANNEL) / 2}]
@@ -36,11 +37,14 @@ add_pdn_stripe -grid top_grid -layer TopMetal2 -width 12.0 -pitch 37.8 \
   -offset [expr {$row_top + 20.0 - $core_ly}]
 
 # TopMetal2 along the die's south edge and along the partitions' south and north edges
-add_pdn_stripe -grid top_grid -layer TopMetal2 -width 8.0 -spacing 2.0 -pitch 1000.0 -number_of_straps 1 \
+# The kit asks 5 um between TopMetal2 lines that run together for more than 50 um where one is
+# wider than 5 um, so each pair stands 5 um apart. Narrowing the edge straps to 5 um instead would
+# have kept the landing points, but raised the top's drop from 0.48% to 0.68% on run r36's layout.
+add_pdn_stripe -grid top_grid -layer TopMetal2 -width 8.0 -spacing 5.0 -pitch 1000.0 -number_of_straps 1 \
   -offset [expr {14.0 - $core_ly}]
 # Offsets give the straps' centre lines. Both pairs lie wholly over the partitions' edges.
-add_pdn_stripe -grid top_grid -layer TopMetal2 -width 10.0 -spacing 2.0 \
-  -pitch [expr {$::env(PARTITION_HEIGHT) - 24.0}] -number_of_straps 2 -offset [expr {$margin + 6.0 - $core_ly}]
+add_pdn_stripe -grid top_grid -layer TopMetal2 -width 10.0 -spacing 5.0 \
+  -pitch [expr {$::env(PARTITION_HEIGHT) - 27.0}] -number_of_straps 2 -offset [expr {$margin + 6.0 - $core_ly}]
 
 add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}
