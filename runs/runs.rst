@@ -481,3 +481,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - not counted (incremental global route)
      - not run
      - as r38, with the port register's buffer beside its leaf buffer
+   * - r42
+     - 6d03f51 (sign-off at 65997f8)
+     - ``acq_partition``
+     - 8
+     - GDS, full sign-off: every check passes except ``record`` (setup figure against run r26's)
+     - +0.485
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1141.92 x 821.10 um, 52.70%, 18,763 cells
