@@ -9,7 +9,8 @@ PYTHON ?= python3
 
 -include flow/flow.mk
 
-.PHONY: help test ci model-check signoff-bench signoff-early
+.PHONY: help test ci model-check tracker-bench tracker-bench-bad partition-access-bench partition-access-bench-bad \
+  mutant-proofs mutant-proofs-bad signoff-bench signoff-early
 
 help:
 	@echo "make test      checks run by CI (model, bench, coverage, mutants, partition through global placement, early sign-off, floorplan check)"
@@ -19,12 +20,82 @@ help:
 
 test: ci
 
-ci: model-check signoff-bench signoff-early
+ci: model-check signoff-bench signoff-early mutant-proofs partition-access-bench tracker-bench
 
 # Reference model and its committed vectors
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/make_cases.py --check
+
+# Unit bench of the phase tracker, with the ADC clock taken past its stated range both ways
+# The bench counts as run only when its last verdict line says TRACKER PASS, or TRACKER OPEN with
+# the key of every miss standing in signoff/pending.
+UNIT_BENCH_DIR ?= $(BUILD_DIR)/unit_benches
+TRACKER_BENCH = mkdir -p $(UNIT_BENCH_DIR); rm -f $(UNIT_BENCH_DIR)/$$name.vvp $(UNIT_BENCH_DIR)/$$name.log; \
+  iverilog -g2012 -o $(UNIT_BENCH_DIR)/$$name.vvp -s lane_phase_tracker_tb $$tracker tb/tracker/lane_phase_tracker_tb.sv && \
+  vvp -n $(UNIT_BENCH_DIR)/$$name.vvp > $(UNIT_BENCH_DIR)/$$name.log 2>&1; \
+  grep -E '^(\[cycle|segment|FIGURE|SUMMARY)' $(UNIT_BENCH_DIR)/$$name.log | tail -40
+tracker-bench:
+	@name=tracker; tracker=rtl/lane_phase_tracker.v; $(TRACKER_BENCH); \
+	log=$(UNIT_BENCH_DIR)/tracker.log; \
+	if grep -q '^TRACKER PASS' $$log; then exit 0; fi; \
+	grep -q '^TRACKER OPEN' $$log || { echo "tracker-bench: no TRACKER PASS or TRACKER OPEN line"; exit 1; }; \
+	for key in $$(sed -n 's/^\[cycle [0-9]*\] MISS \([a-z0-9-]*\):.*/\1/p' $$log | sort -u); do \
+	  grep -q "^$$key " signoff/pending || { echo "tracker-bench: miss $$key is not in signoff/pending"; exit 1; }; \
+	  echo "tracker-bench: miss $$key stands in signoff/pending"; \
+	done
+
+# The same bench on a tracker whose first pick ignores a backward wrap, where it must report
+# lost bits
+tracker-bench-bad:
+	@mkdir -p $(UNIT_BENCH_DIR); name=tracker_retreat_dropped; tracker=$(UNIT_BENCH_DIR)/$$name.v; \
+	tests/cases/tracker_retreat_dropped.sh rtl/lane_phase_tracker.v $$tracker; $(TRACKER_BENCH); \
+	if grep -q '^TRACKER PASS' $(UNIT_BENCH_DIR)/$$name.log; then echo "tracker-bench-bad: the bench passed a bad tracker"; exit 1; fi; \
+	grep -qE 'ERROR bit [0-9] of the cycle was taken from lane bit [0-9]+ where bit [0-9]+ is due \(bits lost\)' $(UNIT_BENCH_DIR)/$$name.log \
+	  || { echo "tracker-bench-bad: failed without the expected message"; exit 1; }; \
+	echo "tracker-bench-bad: rejected as expected"
+
+# Register and test access timing at the partition's ports, with the kit's SRAM model and our
+# latch model of its clock gate. The bad case starts each test access one cycle late.
+PARTITION_ACCESS_RTL := $(addprefix rtl/,acq_check_enable.v acq_clock_gate.v acq_reset_sync.v acq_sync.v sram_256x48.v \
+  lane_phase_tracker.v lane_gearbox.v lane_frame_aligner.v adc_word_assembler.v buffer_port.v write_index_min.v \
+  pulser_stage.v partition_regs.v acq_partition.v)
+PARTITION_ACCESS_MODELS := tb/models/sg13g2_slgcp_1.v \
+  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+PARTITION_ACCESS_BENCH = mkdir -p $(UNIT_BENCH_DIR); rm -f $(UNIT_BENCH_DIR)/$$name.vvp $(UNIT_BENCH_DIR)/$$name.log; \
+  iverilog -g2012 -DFUNCTIONAL -Irtl -o $(UNIT_BENCH_DIR)/$$name.vvp -s partition_access_tb $(PARTITION_ACCESS_MODELS) \
+  $(PARTITION_ACCESS_RTL) $$engine tb/partition/partition_access_tb.sv && \
+  vvp -n $(UNIT_BENCH_DIR)/$$name.vvp > $(UNIT_BENCH_DIR)/$$name.log 2>&1; grep -E '^(ERROR|SUMMARY)' $(UNIT_BENCH_DIR)/$$name.log | tail -12
+partition-access-bench:
+	@name=partition_access; engine=rtl/mbist_engine.v; $(PARTITION_ACCESS_BENCH); \
+	grep -q '^PARTITION ACCESS PASS' $(UNIT_BENCH_DIR)/$$name.log || { echo "partition-access-bench: no PARTITION ACCESS PASS line"; exit 1; }
+
+partition-access-bench-bad:
+	@mkdir -p $(UNIT_BENCH_DIR); name=partition_access_late; engine=$(UNIT_BENCH_DIR)/mbist_engine_access_late.v; \
+	$(PYTHON) formal/mutants/mutate.py --keep-name mbist_access_late $$engine; $(PARTITION_ACCESS_BENCH); \
+	if grep -q '^PARTITION ACCESS PASS' $(UNIT_BENCH_DIR)/$$name.log; then echo "partition-access-bench-bad: the bench passed"; exit 1; fi; \
+	grep -qE '^ERROR test access (read|write) of SRAM [0-9] address [0-9]+ still busy 8 cycles' $(UNIT_BENCH_DIR)/$$name.log \
+	  || { echo "partition-access-bench-bad: failed without the expected message"; exit 1; }; \
+	echo "partition-access-bench-bad: rejected as expected"
+
+# Proofs that surviving mutants which no port shows leave the outputs that the partition
+# reads unchanged, and the same proofs on visible mutants, where they must fail
+MUTANT_PROOF_DIR ?= $(BUILD_DIR)/mutant_proofs
+MUTANTS_PROVEN := gearbox_slip_select gearbox_slip_pending gearbox_word_enable mbist_access_start mbist_march_end \
+  sram_bist_changed
+MUTANTS_VISIBLE := gearbox_word_early sram_quiet_short mbist_wait_longer
+mutant-proofs:
+	@failed=""; for name in $(MUTANTS_PROVEN); do \
+	  formal/mutants/prove.sh $$name $(MUTANT_PROOF_DIR) || failed="$$failed $$name"; done; \
+	[ -z "$$failed" ] || { echo "mutant-proofs: failed:$$failed"; exit 1; }
+
+mutant-proofs-bad:
+	@failed=""; for name in $(MUTANTS_VISIBLE); do \
+	  if formal/mutants/prove.sh $$name $(MUTANT_PROOF_DIR); then failed="$$failed $$name"; \
+	  elif ! grep -q "Assert failed in" $(MUTANT_PROOF_DIR)/$$name.log; then echo "$$name failed without a failed assertion"; \
+	    failed="$$failed $$name"; fi; done; \
+	[ -z "$$failed" ] || { echo "mutant-proofs-bad: not rejected:$$failed"; exit 1; }; \
+	echo "mutant-proofs-bad: every visible mutant rejected"
 
 # Bench on the RTL, both levels
 signoff-bench:
@@ -102,6 +173,8 @@ own-checks:
 	  results=$(WORK_ROOT)/$$level/orfs/results/ihp-sg13g2/$$level/base; \
 	  step em_$$level openroad -python -no_init -no_splash -exit scripts/check_em.py \
 	    $$results/6_final.odb $(SIGNOFF_DIR)/$$level/ir $(OWN_DIR)/em_$$level.txt; \
+	  step rail_em_$$level openroad -python -no_init -no_splash -exit scripts/check_rail_em.py \
+	    $$results/6_final.odb $(SIGNOFF_DIR)/$$level $(OWN_DIR)/rail_em_$$level.txt; \
 	  step clock_width_$$level env ACQ_ODB=$$results/6_final.odb $(OPENROAD) scripts/check_clock_width.tcl; \
 	done; \
 	step utilization_acq_partition env ACQ_STAGE=final ACQ_ODB=$(PARTITION_FINAL).odb $(OPENROAD) scripts/check_utilization.tcl; \
@@ -139,6 +212,16 @@ own-checks-bad:
 	bad em_layer_without_limit '^FAIL: Metal1 carries supply current but has no DCCURRENTDENSITY' \
 	  openroad -python -no_init -no_splash -exit scripts/check_em.py \
 	  $(PARTITION_FINAL).odb $(SIGNOFF_DIR)/acq_partition/ir $(OWN_DIR)/bad/em_no_limit.txt --lef $(OWN_DIR)/bad/no_metal1_limit.lef; \
+	gen rail_untied openroad -python -no_init -no_splash -exit tests/cases/rail_ties_removed.py \
+	  $(PARTITION_FINAL).odb $(OWN_DIR)/bad/rail_untied.odb untied && \
+	bad rail_untied '^FAIL: VSS Metal1 rail at y = [0-9,.]+ um, x = [0-9,.]+ to [0-9,.]+ um, has no tie' \
+	  openroad -python -no_init -no_splash -exit scripts/check_rail_em.py \
+	  $(OWN_DIR)/bad/rail_untied.odb $(SIGNOFF_DIR)/acq_partition $(OWN_DIR)/bad/rail_untied.txt; \
+	gen rail_left_end openroad -python -no_init -no_splash -exit tests/cases/rail_ties_removed.py \
+	  $(PARTITION_FINAL).odb $(OWN_DIR)/bad/rail_left_end.odb left-end && \
+	bad rail_left_end '^FAIL: (VDD|VSS) Metal1 rail at y = [0-9,.]+ um, x = [0-9,.]+ to [0-9,.]+ um: [0-9.]+ mA over [0-9.]+ um is [0-9.]+% of the limit' \
+	  openroad -python -no_init -no_splash -exit scripts/check_rail_em.py \
+	  $(OWN_DIR)/bad/rail_left_end.odb $(SIGNOFF_DIR)/acq_partition $(OWN_DIR)/bad/rail_left_end.txt; \
 	bad sram_power_low '^FAIL: [0-9]+ of [0-9]+ SRAMs more than [0-9]+% below their counted accesses' \
 	  $(PYTHON) scripts/check_sram_power.py tests/cases/sram_power_low; \
 	bad utilization_limit '^FAIL: utilization [0-9.]+% is over 40\.00%' \
@@ -159,14 +242,126 @@ own-checks-bad:
 	  scripts/reset_sim.sh $(OWN_DIR)/bad/reset_unreset $(OWN_DIR)/bad/partition_unreset.v; \
 	$(FINISH)
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+# Hand-off tables of the power integrity and integration notes, written into doc/ and committed
+# Every table names the runs that it comes from, so the run labels are given on the command line
+# with the runs' folders, for example make power-integrity PARTITION_RUN=r26 TOP_RUN=r36
+# SIGNOFF_PARTITION=... SIGNOFF_TOP=... PARTITION_ODB=... TOP_ODB=...
+PARTITION_ODB ?= $(PARTITION_FINAL).odb
+TOP_ODB ?= $(TOP_FINAL).odb
+TOP_LEF ?= $(VIEWS_DIR)/acq_top.lef
+PULSER_PINS_CSV ?= $(VIEWS_DIR)/acq_top_pulser_pins.csv
+require_runs = $(foreach label,$(1),$(if $($(label)),,$(error $@: give $(label), the run that the tables name)))
+
+.PHONY: power-integrity integration-tables handoff-tables-bad
+power-integrity:
+	$(call require_runs,PARTITION_RUN TOP_RUN)
+	mkdir -p doc/images
+	openroad -python -no_init -no_splash -exit scripts/power_integrity.py doc/power_integrity_tables.rst \
+	  --level acq_partition $(PARTITION_RUN) $(SIGNOFF_PARTITION) $(PARTITION_ODB) \
+	  --level acq_top $(TOP_RUN) $(SIGNOFF_TOP) $(TOP_ODB) --images doc/images
+
+integration-tables:
+	$(call require_runs,TOP_RUN)
+	$(PYTHON) scripts/pulser_pins.py $(TOP_LEF) $(PULSER_PINS_CSV) --rst doc/integration_pulser_pins.rst --run $(TOP_RUN)
+	openroad -python -no_init -no_splash -exit scripts/supply_taps.py $(TOP_ODB) signoff/acq_top.sources.toml \
+	  doc/integration_taps.rst --run $(TOP_RUN)
+
+# Each table's generator on a bad input, where it must stop without writing its table
+handoff-tables-bad:
+	@$(BAD); \
+	bad power_integrity_missing_file '^FAIL: acq_partition: no file .*/report\.json' \
+	  openroad -python -no_init -no_splash -exit scripts/power_integrity.py $(OWN_DIR)/bad/power_integrity.rst \
+	  --level acq_partition bad $(OWN_DIR)/bad/no_signoff $(PARTITION_ODB) --level acq_top bad $(SIGNOFF_TOP) $(TOP_ODB); \
+	gen ir_current_unparsed tests/cases/ir_current_unparsed.sh $(SIGNOFF_PARTITION) $(OWN_DIR)/bad/signoff_unparsed && \
+	bad power_integrity_unparsed_line '^FAIL: .*/VDD\.current\.csv:3: unparsed line' \
+	  openroad -python -no_init -no_splash -exit scripts/power_integrity.py $(OWN_DIR)/bad/power_integrity.rst \
+	  --level acq_partition bad $(OWN_DIR)/bad/signoff_unparsed $(PARTITION_ODB) --level acq_top bad $(SIGNOFF_TOP) $(TOP_ODB); \
+	gen em_layer_without_limit tests/cases/em_lef_without_metal1_limit.sh $(OWN_DIR)/bad/no_metal1_limit.lef && \
+	bad power_integrity_layer_without_limit '^FAIL: acq_partition: Metal1 carries supply current but has no DCCURRENTDENSITY' \
+	  openroad -python -no_init -no_splash -exit scripts/power_integrity.py $(OWN_DIR)/bad/power_integrity.rst \
+	  --level acq_partition bad $(SIGNOFF_PARTITION) $(PARTITION_ODB) --level acq_top bad $(SIGNOFF_TOP) $(TOP_ODB) \
+	  --lef $(OWN_DIR)/bad/no_metal1_limit.lef; \
+	gen lef_without_pulser_pin tests/cases/lef_without_pulser_pin.sh $(TOP_LEF) $(OWN_DIR)/bad/no_pulser_pin.lef && \
+	bad pulser_pins_missing_bit '^pulser_pins: .* 1 bus bits without a pin: pulser_out\[57\]$$' \
+	  $(PYTHON) scripts/pulser_pins.py $(OWN_DIR)/bad/no_pulser_pin.lef $(OWN_DIR)/bad/pulser_pins.csv; \
+	gen sources_tap_moved tests/cases/sources_tap_moved.sh signoff/acq_top.sources.toml $(OWN_DIR)/bad/sources_moved.toml && \
+	bad supply_taps_source_moved '^FAIL: VDD source at \(1\.0, [0-9.]+\) lies in 0 tap pins' \
+	  openroad -python -no_init -no_splash -exit scripts/supply_taps.py $(TOP_ODB) $(OWN_DIR)/bad/sources_moved.toml \
+	  $(OWN_DIR)/bad/supply_taps.rst --run bad; \
+	$(FINISH)
+
+# Hand-off views of both levels
+# views-only writes them from built layouts and their sign-off runs without running the flow, so
+# WORK_ROOT, SIGNOFF_PARTITION, SIGNOFF_TOP and VIEWS_DIR can point it at earlier runs. A layout,
+# or a partition view, is taken only when the level's sign-off report lists its hash among its
+# inputs. The partition's LEF and Liberty are the ones that the top was built and signed off
+# against (partition-abstract, on the flow's extraction). Netlists and SPEF come from the sign-off
+# runs: the netlists keep the antenna diodes that the SPEF names, and the SPEF of the slow and fast
+# corners is one extraction scaled to maximum and minimum RC. The top's Liberty is written one
+# corner a session, on that corner's SPEF.
+# Each mode's SDC is written by write_sdc with the port budgets placed at one register, then read
+# back in a session without the sign-off helper, and both readings must give the same constraints
+# and slack.
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+SIGNOFF_PARTITION ?= $(SIGNOFF_DIR)/acq_partition
+SIGNOFF_TOP ?= $(SIGNOFF_DIR)/acq_top
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PARTITION_VIEW_FILES := acq_partition.gds acq_partition.lef $(foreach corner,$(VIEW_CORNERS),acq_partition_$(corner).lib)
+PARTITION_MACRO_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C,$(corner) $(SRAM_LIB_DIR)/$(SRAM)_$(corner).lib) \
+  fast_1p32V_m40C $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+TOP_MACRO_LIBS := $(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEWS_DIR)/acq_partition_$(corner).lib)
+
+signed_input = [ -s $(1) ] && grep -q "\"$$(sha256sum < $(1) | cut -d' ' -f1)\"" $(2)/report.json || \
+  { echo "$(1) is not an input of the sign-off run in $(2)"; exit 1; }
+
+# Hand-off SDC of one level in both modes, and its reading without the helper
+hand_off_sdc = for mode in func shift; do \
+  sdc=$(VIEWS_DIR)/$(1).$$mode.sdc; log=$(VIEWS_LOGS)/$(1).$$mode; echo "$$sdc: writing, then reading back"; \
+  ACQ_ODB=$(2) ACQ_MACRO_LIBS="$(3)" ACQ_VIEWS=$(VIEWS_DIR) ACQ_SDC=$(CURDIR)/constraints/$(1).$$mode.sdc \
+    ACQ_SDC_OUT=$$sdc ACQ_SLACK=$$log.slack $(OPENROAD) scripts/write_hand_off_sdc.tcl > $$log.log 2>&1 && \
+  ACQ_ODB=$(2) ACQ_MACRO_LIBS="$(3)" ACQ_VIEWS=$(VIEWS_DIR) ACQ_HAND_OFF_SDC=$$sdc \
+    ACQ_SDC_OUT=$$log.read_back.sdc ACQ_SLACK=$$log.read_back.slack $(OPENROAD) scripts/write_hand_off_sdc.tcl \
+    > $$log.read_back.log 2>&1 && \
+  diff <(grep -v '^\#' $$sdc) <(grep -v '^\#' $$log.read_back.sdc) > $$log.diff && \
+  diff $$log.slack $$log.read_back.slack >> $$log.diff || \
+  { echo "$(1), $$mode mode: hand-off SDC not written or read differently, see $$log.*"; exit 1; }; \
+  echo "$$sdc: read back alike"; done
+
+.PHONY: views-only views-levels
 views: partition-abstract top-final
-	mkdir -p $(BUILD_DIR)/views
-	cp $(PARTITION_VIEWS)/acq_partition.gds $(PARTITION_VIEWS)/acq_partition.lef $(PARTITION_VIEWS)/acq_partition.v \
-	  $(PARTITION_VIEWS)/acq_partition_*.lib $(BUILD_DIR)/views/
-	cp $(PARTITION_RESULTS)/6_final.spef $(BUILD_DIR)/views/acq_partition.spef
-	cp $(PARTITION_RESULTS)/6_final.sdc $(BUILD_DIR)/views/acq_partition.sdc
-	cp $(TOP_FINAL).gds $(BUILD_DIR)/views/acq_top.gds
-	cp $(TOP_FINAL).v $(BUILD_DIR)/views/acq_top.v
-	cp $(TOP_FINAL).spef $(BUILD_DIR)/views/acq_top.spef
-	cp $(TOP_FINAL).sdc $(BUILD_DIR)/views/acq_top.sdc
+	$(MAKE) --no-print-directory views-only
+
+views-only: $(SRAM_LIBS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	$(call signed_input,$(PARTITION_RESULTS)/6_final.odb,$(SIGNOFF_PARTITION))
+	$(call signed_input,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_TOP))
+	$(call signed_input,$(TOP_FINAL).gds,$(SIGNOFF_TOP))
+	for view in $(PARTITION_VIEW_FILES); do \
+	  $(call signed_input,$(PARTITION_VIEWS)/$$view,$(SIGNOFF_TOP)); \
+	  cp $(PARTITION_VIEWS)/$$view $(VIEWS_DIR)/$$view; \
+	done
+	$(call signed_input,$(VIEWS_DIR)/acq_partition.gds,$(SIGNOFF_PARTITION))
+	cp $(TOP_FINAL).gds $(VIEWS_DIR)/acq_top.gds
+	cp $(SIGNOFF_PARTITION)/layout/final.v $(VIEWS_DIR)/acq_partition.v
+	cp $(SIGNOFF_TOP)/layout/final.v $(VIEWS_DIR)/acq_top.v
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(SIGNOFF_PARTITION)/parasitics/$$corner.spef $(VIEWS_DIR)/acq_partition_$$corner.spef && \
+	  cp $(SIGNOFF_TOP)/parasitics/$$corner.spef $(VIEWS_DIR)/acq_top_$$corner.spef || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  ACQ_CORNER=$$corner ACQ_VIEWS=$(VIEWS_DIR) ACQ_ODB=$(TOP_RESULTS)/6_final.odb ACQ_SDC=$(CURDIR)/constraints/acq_top.flow.sdc \
+	    $(OPENROAD) scripts/write_top_views.tcl > $(VIEWS_LOGS)/acq_top_$$corner.log 2>&1 || \
+	    { tail -5 $(VIEWS_LOGS)/acq_top_$$corner.log; exit 1; }; \
+	  tail -2 $(VIEWS_LOGS)/acq_top_$$corner.log; \
+	done
+	@$(call hand_off_sdc,acq_partition,$(PARTITION_RESULTS)/6_final.odb,$(PARTITION_MACRO_LIBS))
+	@$(call hand_off_sdc,acq_top,$(TOP_RESULTS)/6_final.odb,$(TOP_MACRO_LIBS))
+	$(PYTHON) scripts/pulser_pins.py $(VIEWS_DIR)/acq_top.lef $(VIEWS_DIR)/acq_top_pulser_pins.csv
+
+# Levels and slack of the top against the hand-off views
+# levels passes when the partition's own sign-off run passed on the GDS that the views hold and on
+# the RTL in the tree. slack times the top by the views' Liberty, as the top's sign-off does.
+views-levels:
+	$(SIGNOFF) run signoff/acq_top.toml --only levels,slack -j $(NUM_CORES) --out $(VIEWS_LOGS)/levels \
+	  -D views=$(call relative,$(VIEWS_DIR)) -D results=$(call relative,$(TOP_RESULTS))

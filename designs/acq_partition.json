@@ -65,7 +65,8 @@
       "+test=ppm",
       "+test=axi_errors",
       "+test=clip",
-      "+test=resync_start"
+      "+test=resync_start",
+      "+test=quiet_lanes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -76,7 +76,8 @@
       "+test=ppm",
       "+test=axi_errors",
       "+test=clip",
-      "+test=resync_start"
+      "+test=resync_start",
+      "+test=quiet_lanes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,6 +37,7 @@ module acq_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_STEP = 3;
 
   // Top registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -200,6 +201,11 @@ module acq_tb;
   real lane_delay [CHANNELS];
   bit lane_no_lock [CHANNELS];
 
+  // All lanes held at 0, and the sample in which a watched bit begins
+  bit lanes_quiet = 0;
+  int watch_bit [CHANNELS];
+  int watch_sample [CHANNELS];
+
   // Training words in runs of train_run patterns, each run followed by one break word
   int train_run = 0;
   logic [11:0] train_break = 12'h5A5;
@@ -320,10 +326,14 @@ module acq_tb;
         if (position != lane_last_bit[lane]) begin
           lane_last_bit[lane] = position;
           lane_value[lane] = lane_bit(lane, position);
+          if (position == watch_bit[lane])
+            watch_sample[lane] = s;
         end
         next[14 * lane + s] = lane_value[lane];
       end
     end
+    if (lanes_quiet)
+      next = '0;
     lane_samples <= next;
   end
 
@@ -365,6 +375,7 @@ module acq_tb;
     case (ready_mode)
       READY_HIGH: out_tready <= 1'b1;
       READY_LOW: out_tready <= 1'b0;
+      READY_STEP: out_tready <= cycle % 3 == 0;
       default: out_tready <= (random32() % 100) < ready_percent;
     endcase
   end
@@ -374,6 +385,15 @@ module acq_tb;
   int map_count = 1;
   int map_current = 0;
   logic [5:0] map_shadow [ENTRIES];
+  longint map_issued [MAX_MAPS] = '{default: -1};
+  longint map_done [MAX_MAPS] = '{default: -1};
+  int map_low = 0;
+  int map_high = 0;
+  int map_expected_set [2] = '{-1, -1};
+  int map_expected_checked = 0;
+  int map_expected_judged = -1;
+  int map_expected_state [2];
+  string map_expected_reason [2];
   int sb_base [ADCS];
   int sb_mode [ADCS];
   int pend_base [ADCS];
@@ -393,7 +413,9 @@ module acq_tb;
   bit core_quiet = 0;
   int core_low_edges = 0;
   longint set_done_cycle [SET_HISTORY];
+  longint set_last_shown [SET_HISTORY];
   logic [191:0] beat_data [BEATS];
+  longint beat_shown [BEATS];
   bit beat_user [BEATS];
   int beat_count = 0;
   bit held_valid = 0;
@@ -423,14 +445,17 @@ module acq_tb;
   endfunction
 
   // A set matches when every slot holds its mapped channel's word; an ADC in transition
-  // to zero may show either all its words or all zeros.
+  // to zero may show either all its words or all zeros. Each group of three bit columns selects
+  // by its own copy of the slot's entry, so a report counts the slots that differ in each group.
   function automatic bit set_matches(int index, int map_index, bit report);
     bit matched;
     bit seen_data [ADCS];
     bit seen_zero [ADCS];
     int shown;
+    int group_misses [4];
     matched = 1;
     shown = 0;
+    group_misses = '{0, 0, 0, 0};
     for (int adc = 0; adc < ADCS; adc++) begin
       seen_data[adc] = 0;
       seen_zero[adc] = 0;
@@ -456,6 +481,9 @@ module acq_tb;
         end
         if (!slot_ok) begin
           matched = 0;
+          for (int g = 0; g < 4; g++)
+            if (got[3 * g +: 3] != want[3 * g +: 3])
+              group_misses[g]++;
           if (report && shown < 6) begin
             fail($sformatf("set %0d beat %0d slot %0d (channel %0d): got %03h, expected %03h",
                            index, b, s, entry, got, want));
@@ -472,17 +500,59 @@ module acq_tb;
       end
       adc_zeroed[adc] = seen_zero[adc];
     end
+    if (report && !matched)
+      fail($sformatf("set %0d under map state %0d: bit groups 0 to 3 (columns 0-2, 3-5, 6-8, 9-11) differ in %0d, %0d, %0d and %0d of %0d slots",
+                     index, map_index, group_misses[0], group_misses[1], group_misses[2], group_misses[3], ENTRIES));
     return matched;
   endfunction
 
+  // Map states that the writes allow for the set just completed
+  // A write answered before the last beat of the set two before showed is in this set's map,
+  // since the crossbar is at most two beats ahead of the stream and loads a map no later than
+  // when the beat before a set's last is taken. A write started after this set's first beat
+  // showed is not in it.
+  function automatic void map_window();
+    longint shown_before;
+    shown_before = (sets_total > 2) ? set_last_shown[(sets_total - 2) % SET_HISTORY] : -1;
+    map_low = map_current;
+    map_high = map_current;
+    for (int m = map_current; m < map_count; m++) begin
+      if (map_done[m] + 2 < shown_before)
+        map_low = m;
+      if (map_issued[m] < beat_shown[0])
+        map_high = m;
+    end
+  endfunction
+
   function automatic int find_map(int index);
-    for (int m = map_current; m < map_count; m++)
+    for (int m = map_low; m <= map_high; m++)
       if (set_matches(index, m, 0))
         return m;
+    for (int m = map_current; m < map_count; m++)
+      if ((m < map_low || m > map_high) && set_matches(index, m, 0)) begin
+        fail($sformatf("set %0d (index %0d) uses map state %0d, the map writes allow states %0d to %0d", sets_total,
+                       index, m, map_low, map_high));
+        return m;
+      end
     return -1;
   endfunction
 
+  // Map state that a directed check gives for this set, judged once a set
+  task automatic check_expected_map(int index, int map_index);
+    for (int i = 0; i < 2; i++)
+      if (sets_total == map_expected_set[i] && sets_total != map_expected_judged) begin
+        map_expected_judged = sets_total;
+        map_expected_checked++;
+        checks++;
+        if (!set_matches(index, map_expected_state[i], 0))
+          fail($sformatf("set %0d (index %0d) uses %s, the specification gives map state %0d since %s", sets_total,
+                         index, (map_index < 0) ? "no map state" : $sformatf("map state %0d", map_index),
+                         map_expected_state[i], map_expected_reason[i]));
+      end
+  endtask
+
   task automatic accept_set(int index, int map_index);
+    check_expected_map(index, map_index);
     void'(set_matches(index, map_index, 0));
     for (int adc = 0; adc < ADCS; adc++)
       if (sb_mode[adc] == MODE_TO_ZERO && adc_zeroed[adc] != 0)
@@ -506,6 +576,8 @@ module acq_tb;
     sets_total++;
     sets_since_reset++;
     set_done_cycle[sets_total % SET_HISTORY] = cycle;
+    set_last_shown[sets_total % SET_HISTORY] = beat_shown[BEATS - 1];
+    map_window();
     if (beat_user[0]) begin
       if (pend_valid) begin
         for (int adc = 0; adc < ADCS; adc++) begin
@@ -555,8 +627,9 @@ module acq_tb;
       accept_set(sb_index, found);
       return;
     end
-    fail($sformatf("set does not match index %0d (map states %0d to %0d)", sb_index, map_current, map_count - 1));
-    void'(set_matches(sb_index, map_count - 1, 1));
+    fail($sformatf("set does not match index %0d (map states %0d to %0d)", sb_index, map_low, map_high));
+    void'(set_matches(sb_index, map_low, 1));
+    check_expected_map(sb_index, -1);
     if (errors > MAX_ERRORS_SHOWN) begin
       sb_index++;
       return;
@@ -592,6 +665,8 @@ module acq_tb;
                         : "out_tvalid high while no set may be emitted");
       quiet_reported = 1;
     end
+    if (out_tvalid && !held_valid && beat_count < BEATS)
+      beat_shown[beat_count] = cycle;
     held_valid = out_tvalid && !out_tready;
     held_data = out_tdata;
     held_last = out_tlast;
@@ -626,6 +701,8 @@ module acq_tb;
         sets_since_reset = 0;
         map_count = 1;
         map_current = 0;
+        map_issued[0] = -1;
+        map_done[0] = -1;
         for (int e = 0; e < ENTRIES; e++) begin
           map_states[0][e] = 6'(e);
           map_shadow[e] = 6'(e);
@@ -637,9 +714,14 @@ module acq_tb;
 
   task automatic push_map_state();
     if (map_count == MAX_MAPS) begin
-      for (int m = map_current; m < map_count; m++)
+      for (int m = map_current; m < map_count; m++) begin
         for (int e = 0; e < ENTRIES; e++)
           map_states[m - map_current][e] = map_states[m][e];
+        map_issued[m - map_current] = map_issued[m];
+        map_done[m - map_current] = map_done[m];
+      end
+      for (int i = 0; i < 2; i++)
+        map_expected_state[i] -= map_current;
       map_count -= map_current;
       map_current = 0;
     end
@@ -997,11 +1079,16 @@ module acq_tb;
 
   // Map writes keep the scoreboard's sequence of map states
   task automatic map_write(int register, logic [31:0] value, logic [3:0] strobe = 4'hF);
+    int state;
     for (int b = 0; b < 4; b++)
       if (strobe[b])
         map_shadow[4 * register + b] = value[8 * b +: 6];
     push_map_state();
+    state = map_count - 1;
+    map_issued[state] = cycle;
+    map_done[state] = 64'h0FFF_FFFF_FFFF_FFFF;
     reg_write(REG_XBAR_MAP + 12'(4 * register), value, OKAY, strobe);
+    map_done[state] = cycle;
   endtask
 
   task automatic map_write_all(logic [5:0] entries [ENTRIES]);
@@ -2150,6 +2237,62 @@ module acq_tb;
     reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
   endtask
 
+  // Map changes at set boundaries
+  // A map written while capture is stopped applies to the first set after the restart. One
+  // written while the crossbar holds beat 0 of a set applies from the following set. The
+  // stream is stepped one beat at a time until the output register holds the beat before a
+  // set's last, so the skid register holds that last beat and the crossbar the next set's beat
+  // 0. Afterwards out_tready is high in one cycle of three, so every beat of both sets waits.
+  task automatic check_map_boundaries();
+    logic [5:0] entries [ENTRIES];
+    logic [31:0] data;
+    int held_set;
+    int checked_before;
+
+    // Written while stopped
+    checked_before = map_expected_checked;
+    ready_mode = READY_HIGH;
+    reg_write(REG_CTRL, 32'h0);
+    poll(REG_STATUS, 32'h1, 32'h1, 2000, "STATUS.IDLE", data);
+    wait_cycles(20);
+    random_permutation(entries);
+    map_write_all(entries);
+    map_expected_set[0] = sets_total + 1;
+    map_expected_state[0] = map_count - 1;
+    map_expected_reason[0] = "the map was written while capture was stopped";
+    ready_mode = READY_RANDOM;
+    resync_capture();
+    wait_sets(40);
+
+    // Written while beat 0 of a set waits
+    ready_mode = READY_LOW;
+    wait_cycles(cycles_for_samples(12));
+    do begin
+      @(negedge core_clk);
+      ready_mode = READY_HIGH;
+      @(negedge core_clk);
+      ready_mode = READY_LOW;
+      wait_cycles(3);
+    end while (beat_count != BEATS - 2);
+    held_set = sets_total + 2;
+    map_expected_set[0] = held_set;
+    map_expected_state[0] = map_count - 1;
+    map_expected_reason[0] = "the map was written while the crossbar held this set's beat 0";
+    random_permutation(entries);
+    map_write_all(entries);
+    map_expected_set[1] = held_set + 1;
+    map_expected_state[1] = map_count - 1;
+    map_expected_reason[1] = "the map was written while the crossbar held beat 0 of the set before";
+    wait_cycles(10);
+    ready_mode = READY_STEP;
+    wait_sets(6);
+    ready_mode = READY_RANDOM;
+    checks++;
+    if (map_expected_checked != checked_before + 3)
+      fail($sformatf("%0d of the 3 sets with a given map state were checked", map_expected_checked - checked_before));
+    wait_sets(40);
+  endtask
+
   // Errors on the register bus and crossbar remapping
   task automatic run_axi_errors();
     logic [31:0] data;
@@ -2296,6 +2439,7 @@ module acq_tb;
       wait_sets(40);
     end
     note($sformatf("%0d map states were seen in the stream", map_current + 1));
+    check_map_boundaries();
 
     // MARGIN 0 acts as 1, then a larger margin
     reg_write(REG_MARGIN, 32'd0);
@@ -2476,6 +2620,110 @@ module acq_tb;
     reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS after the restart");
   endtask
 
+  // Sample of the cycle in which bit B of a lane begins, from the lane's present position
+  // The generator takes each sample after one more step, so bit B begins with sample n of
+  // those to come, n = ceil((B - position) / step), counted from 1.
+  function automatic int sample_of_bit(int lane, int bit_position);
+    longint distance;
+    longint samples;
+    distance = (longint'(bit_position) <<< 32) - lane_position[lane];
+    if (distance <= 0)
+      return -1;
+    samples = (distance + lane_step[lane] - 1) / lane_step[lane];
+    return int'((samples - 1) % 14);
+  endfunction
+
+  // Lanes quiet before training, and channels clipped low then high with one transition
+  // between, which the tracker must count on every residue of its sample count modulo 4
+  task automatic run_quiet_lanes();
+    int first;
+    int lanes [8];
+    int residues [8];
+    int starts [8];
+    int low_words;
+    int high_words;
+    power_on();
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+
+    // No transition on any lane for 1200 cycles after CTRL.RUN, then training
+    // The holdover limit applies to a lane with lock, so every lane must still lock.
+    note("all lanes at 0 for 1200 cycles after CTRL.RUN, then training");
+    lanes_quiet = 1;
+    retrain();
+    clean_epoch(next_epoch_base);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(1200);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, LANE_LOCKED), 32'h0, 32'hFFFFFFFF, "LANE_LOCKED while the lanes are quiet");
+    lanes_quiet = 0;
+    wait_locked();
+    note($sformatf("all lanes locked %0d cycles after the pattern began", lock_cycles));
+    release_training();
+    wait_sets(40);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after a quiet start");
+
+    // Lane 3 of every partition with its step on residue 1, lane 6 on residue p mod 4
+    // Each level lasts 200 words, about 690 cycles, so only a lost step leaves the lane
+    // quiet past the limit.
+    low_words = 200;
+    high_words = 200;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lanes[2 * p] = LANES * p + 3;
+      residues[2 * p] = 1;
+      lanes[2 * p + 1] = LANES * p + 6;
+      residues[2 * p + 1] = p % 4;
+    end
+    first = generator_index() + 10;
+    @(negedge core_clk);
+    for (int k = 0; k < 8; k++) begin
+      int lane;
+      int adc;
+      int step_word;
+      logic [11:0] ahead;
+      logic [11:0] behind;
+      lane = lanes[k];
+      adc = lane / 4;
+      step_word = -1;
+      for (int w = first + low_words; w < first + low_words + 64; w++)
+        if (sample_of_bit(lane, adc_exit[adc] + 12 * w) % 4 == residues[k]) begin
+          step_word = w;
+          break;
+        end
+      if (step_word < 0) begin
+        fail($sformatf("no word of lane %0d begins on residue %0d", lane, residues[k]));
+        continue;
+      end
+      starts[k] = step_word - low_words;
+      for (int i = 0; i < low_words; i++)
+        set_current_word(lane, starts[k] + i, 12'h000);
+      for (int i = 0; i < high_words; i++)
+        set_current_word(lane, step_word + i, 12'hFFF);
+      ahead = expected_word(lane, starts[k] - 1);
+      ahead[0] = 1'b1;
+      set_current_word(lane, starts[k] - 1, ahead);
+      behind = expected_word(lane, step_word + high_words);
+      behind[11] = 1'b0;
+      set_current_word(lane, step_word + high_words, behind);
+      watch_bit[lane] = adc_exit[adc] + 12 * step_word;
+    end
+    note($sformatf("lanes %0d to %0d clipped low then high from word %0d", lanes[0], lanes[7], first));
+    while (sb_index < first + low_words + 64 + high_words + 60 && errors == 0)
+      wait_sets(1);
+    for (int k = 0; k < 8; k++) begin
+      checks++;
+      if (watch_sample[lanes[k]] < 0 || watch_sample[lanes[k]] % 4 != residues[k])
+        fail($sformatf("the step of lane %0d fell on sample %0d of its cycle, residue %0d was planned", lanes[k],
+                       watch_sample[lanes[k]], residues[k]));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after the steps");
+      reg_check(part_reg(p, LANE_LOCKED), ALL_LANES, ALL_LANES, "LANE_LOCKED after the steps");
+    end
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY after the steps");
+  endtask
+
   function automatic string exit_offsets_text();
     string text;
     text = "";
@@ -2598,6 +2846,8 @@ module acq_tb;
         words[channel][i] = state[23:12];
       end
       lane_no_lock[channel] = 0;
+      watch_bit[channel] = -1;
+      watch_sample[channel] = -1;
       lane_noise[channel] = 32'hACE1 + channel;
     end
     for (int adc = 0; adc < ADCS; adc++) begin
@@ -2638,6 +2888,7 @@ module acq_tb;
       "axi_errors": run_axi_errors();
       "clip": run_clip();
       "resync_start": run_resync_start();
+      "quiet_lanes": run_quiet_lanes();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
