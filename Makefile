@@ -122,6 +122,7 @@ relative = $(patsubst $(CURDIR)/%,%,$(1))
 TOP_FINAL := $(TOP_RESULTS)/6_final
 CORNER_SLOW := slow_1p08V_125C
 CORNER_FAST := fast_1p32V_m40C
+CORNER_TYP := typ_1p20V_25C
 
 .PHONY: signoff signoff-levels own-checks partition-sources top-sources views
 signoff:
@@ -178,6 +179,11 @@ own-checks:
 	  step clock_width_$$level env ACQ_ODB=$$results/6_final.odb $(OPENROAD) scripts/check_clock_width.tcl; \
 	done; \
 	step utilization_acq_partition env ACQ_STAGE=final ACQ_ODB=$(PARTITION_FINAL).odb $(OPENROAD) scripts/check_utilization.tcl; \
+	for corner in $(CORNER_SLOW) $(CORNER_TYP) $(CORNER_FAST); do \
+	  step clock_tree_acq_top_$$corner env ACQ_CORNER=$$corner ACQ_ODB=$(TOP_FINAL).odb \
+	    ACQ_SPEF=$(SIGNOFF_DIR)/acq_top/parasitics/$$corner.spef PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    $(OPENROAD) scripts/check_clock_tree.tcl; \
+	done; \
 	for mode in func shift; do for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
 	  step flat_timing_$${mode}_$$corner env ACQ_MODE=$$mode ACQ_CORNER=$$corner \
 	    ACQ_TOP_NETLIST=$(SIGNOFF_DIR)/acq_top/layout/final.v ACQ_PARTITION_NETLIST=$(SIGNOFF_DIR)/acq_partition/layout/final.v \
@@ -224,6 +230,10 @@ own-checks-bad:
 	  $(OWN_DIR)/bad/rail_left_end.odb $(SIGNOFF_DIR)/acq_partition $(OWN_DIR)/bad/rail_left_end.txt; \
 	bad sram_power_low '^FAIL: [0-9]+ of [0-9]+ SRAMs more than [0-9]+% below their counted accesses' \
 	  $(PYTHON) scripts/check_sram_power.py tests/cases/sram_power_low; \
+	bad clock_tree_skew_target '^FAIL: core_clk: .*skew .* over the target of 0\.05 ns' \
+	  env ACQ_SKEW_NS=0.05 ACQ_CORNER=$(CORNER_SLOW) ACQ_ODB=$(TOP_FINAL).odb \
+	  ACQ_SPEF=$(SIGNOFF_DIR)/acq_top/parasitics/$(CORNER_SLOW).spef PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  $(OPENROAD) scripts/check_clock_tree.tcl; \
 	bad utilization_limit '^FAIL: utilization [0-9.]+% is over 40\.00%' \
 	  env ACQ_STAGE=final ACQ_LIMIT_PCT=40 ACQ_ODB=$(PARTITION_FINAL).odb $(OPENROAD) scripts/check_utilization.tcl; \
 	bad flat_timing_without_spef '^FAIL: ACQ_TOP_SPEF: no file' env ACQ_MODE=func ACQ_CORNER=$(CORNER_SLOW) \

@@ -974,19 +974,38 @@ columns then take 24% of its vertical Metal2 and Metal4 tracks against 12%. The 
 figure of the electromigration check therefore rests on the solver's model of cell pins, and
 it stands in the pending list with this cause.
 
+Our own check, ``scripts/check_rail_em.py``, stands in for that figure on the Metal1
+follow-pin rails of both levels. It reads the rails of both nets from the routed database and
+takes as a tie every Via1 on a rail whose stack reaches a strap. Each cell draws its power at
+peak from sign-off's power run, divided by the supply voltage of the IR solve, from the rails
+that its supply pins touch. Between two adjacent ties, and between a rail's end and its last
+tie, the rail carries at most the current of all the cells on that span flowing one way. This
+bound at 1.25 times peak is held against half of the Metal1 limit for the rail's width, and a
+rail without a tie fails. On the top of run r36 no span reaches 40%. The worst is 38.0%,
+0.167 mA on the VSS rail at y = 1,145.34 um between the ties at x = 1,368.65 and 1,440.19 um,
+of which the two clock buffers near x = 1,420 um take 0.153 mA, and VDD reaches 27.9%. The
+span beside the buffer at x = 3,303.2 um, which the solver puts at 99.9%, feeds 12 uA, 2.8% of
+the limit. On the partition of run r26 the worst span is 46.0%, on the VSS rail at
+y = 752.22 um, which runs 6 um below an SRAM and has no tie between x = 175.37 and 853.84 um.
+The bound leaves out the current that a rail carries beside the straps between ties at
+different potentials, 11 uA at the place worked out above. ``make own-checks-bad`` shows the
+check failing on a copy of the database with one rail untied and on one with every rail tied
+at its left end only.
+
 Clock tree
 ----------
 
-The tree is built by the flow's tree builder, with our own steps before and after it. A
-strong buffer is placed at each clock port, so that the entry net from the pin to the first
-buffer is short. After the tree is built, every clock net that drives no register, from the
-entry nets through the trunks down to the leaf buffers, clock gates and macro clock pins,
-gets a non-default rule of twice the minimum width and spacing on every layer. Our own script
-measures the width of the entries and trunks on the final layout.
+In the partition the tree is built by the flow's tree builder, with our own steps before and
+after it. At the top our own script builds the trunks and the tree builder only the trees
+below them (see `Top-level trunks`_). A strong buffer is placed at each clock port, so that
+the entry net from the pin to the first buffer is short. The entry nets, the trunks and the
+chains to the macro clock pins get a non-default rule of twice the minimum width and spacing
+on every layer, and our own script measures their width on the final layout.
 
 Macro clock pins do not join the tree. Before the tree is built they are taken off the clock
-net, and afterwards each one is fed from the trunk, right behind the entry buffer, through a
-chain of its own that ends in a buffer just outside the macro's nearest edge. Where the trunk
+net, and afterwards each one is fed from right behind the entry buffer through a chain of its
+own (at the top, the partitions' trunk below) that ends in a buffer just outside the macro's
+nearest edge. Where the trunk
 runs far, every chain gets the same number of repeaters, evenly spaced at 500 um or less, so
 that the macros stay close in arrival. The macro is then clocked ahead of the register tree
 by about the tree's insertion delay.
@@ -997,13 +1016,85 @@ inputs have a hold time of about 1.08 ns at the slow corner on ``A_DIN``, ``A_BM
 about the same size, so the memory samples its inputs late. With the clock ahead by the
 offset, the port registers' data meet the hold time without delay cells, and the
 ``DOUT`` path gains the offset as well, which it needs because the read takes 5.3 ns at the
-slow corner. At the top the macros are the four partitions, whose clock entries are
-clocked ahead of the top's registers by about the partition's own insertion delay, so that
-the partitions' port registers and the top's registers stand close in arrival.
+slow corner. At the top the macros are the four partitions, whose clock pins are clocked
+ahead of the top's registers by the partition's own insertion delay, so that the partitions'
+port registers and the top's registers stand close in arrival. The offsets measured in the
+first routed pass are given under `Results`_.
 
-The offsets measured in the first routed pass are given under `Results`_. The ``axi_clk``
-tree is built separately by the tree builder and is not balanced against the ``core_clk``
-registers it talks to. Timing repair covers the difference, and flat timing measures it.
+Top-level trunks
+~~~~~~~~~~~~~~~~
+
+The top's registers fill the strip above the partitions, 4.3 mm long, and the partitions'
+clock pins sit at the north centre of each partition, on Metal4. Each clock port's entry
+buffer drives trunks of buffers along the strip, one every 800 um at most, that split in
+halves at the middle of what they serve, so that every end sits behind runs of equal length:
+
+* the partitions' trunk, along the bottom of the strip, ends in a buffer just above each
+  partition's clock pin;
+* each clock's register trunk runs along the middle of the strip to sections of at most
+  600 um, a power of two in number, and in each section one tap buffer serves the registers
+  and another the clock gates;
+* a clock gate whose registers spread over more than one section, such as the set buffer's,
+  is fed over a run of its own from the entry and drives a register trunk of its own through
+  a buffer beside it.
+
+The tree builder builds the trees below the taps and the other gates only. After the tree,
+every tap, clock gate and partition pin is timed at the slow corner with the clock wires
+taken on Metal4 and Metal5, where they are routed. The latest of them sets the target, and
+size-16 buffers are added ahead of the others, a delay shared by many of them placed as high
+in the trunk as it can go. In practice the partitions' pins plus their own tree (1.87 ns in
+the views of run r24) set the target, and every register waits for them. The ``axi_clk``
+trunk is balanced to the same target, since the two clocks are in phase at the pins.
+
+The trunks and every clock net above the registers are routed on Metal4 and Metal5. The
+detailed router draws a rule net at the default width next to any pin, so the net from each
+partition trunk's last buffer to the partition's clock pin is drawn by our own script, just
+before detailed routing, as fixed wiring under the clock rule: a via stack on the buffer's
+output, a Metal3 jog and Metal4 down onto the pin. The router keeps fixed wiring as it is, and
+the extractor and the GDS read it as ordinary wiring. Elsewhere a trunk narrows only in its
+access to a standard cell's pin, whose own shapes are narrower than the rule. The width check
+lists each such segment within 3 um of its pin, with its length, and fails on any other
+narrow segment.
+
+The targets below follow from the budgets. Port budgets count from the mean arrival, so a
+register away from the mean takes its offset from its port's budget, and sign-off allows
+0.5 ns. Each crossing between a partition and the top has 20% of the period (1.45 ns) for
+the top's wire. An offset between the partitions' registers and the top's comes off one
+direction of every crossing, and with 5% OCV the launch and capture clocks of a crossing,
+which part at the entry buffer, differ by about a tenth of the insertion delay. Before
+routing the targets keep a margin for the difference between estimated and extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, measured on the top's own registers
+     - corner
+     - target
+   * - spread of arrival (skew), each clock
+     - slow
+     - 0.30 ns
+   * - mean arrival (insertion delay) of ``core_clk``
+     - slow
+     - 3.0 ns at most, so that OCV takes at most 0.3 ns of a crossing
+   * - partition's pin plus its own tree, against the top's mean
+     - slow
+     - within 0.15 ns
+   * - ``axi_clk`` mean against ``core_clk`` mean
+     - every corner
+     - within 0.15 ns
+   * - port registers against their clock's mean
+     - every corner
+     - within 0.30 ns (sign-off 0.5 ns)
+   * - slew at every pin of the tree
+     - typical
+     - 130 ps (sign-off 150 ps at clock pins)
+
+``scripts/check_clock_tree.tcl`` measures them on a database, one corner a session, with the
+flow's estimates after the tree (``ACQ_PARASITICS=placement``) or after global routing
+(``global_routing``), or with a SPEF, and fails on any target missed. Each target can be
+tightened by a variable (``ACQ_SKEW_NS``, ``ACQ_LATENCY_NS``, ``ACQ_PARTITION_OFFSET_NS``,
+``ACQ_AXI_PHASE_NS``, ``ACQ_PORT_SKEW_NS``, ``ACQ_SLEW_NS``), which is how the check was seen
+to fail on a bad input.
 
 Every clock gate is ``acq_clock_gate``, with its test enable on ``scan_en`` so that every
 chain shifts. At both levels the test enable is also high while the domain's reset is

@@ -44,11 +44,44 @@ foreach inst [$block getInsts] {
 }
 if {[$block getName] eq "acq_top" && $partitions != 4} { fail "$partitions partitions, where 4 are planned" }
 
+# The top's register trunks, every net that a trunk buffer drives down to the taps
+set trunks 0
+foreach inst [$block getInsts] {
+  if {![string match clock_trunk_* [$inst getName]]} { continue }
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && $net ni $nets} {
+    lappend nets $net
+    incr trunks
+  }
+}
+if {[$block getName] eq "acq_top" && !$trunks} { fail "no trunk buffers (clock_trunk_*) at the top" }
+
+# Pin access
+# The detailed router draws a rule net at the layer's default width close to a standard cell's
+# pin, whose own shapes are narrower than the rule. A narrow segment that lies wholly within
+# 3 um of such a pin of its net is listed as that pin's access, with its length, and passes.
+# Every other narrow segment fails, at a partition's pin too.
+set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+proc pin_access {net x0 y0 x1 y1} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE"} { continue }
+    set box [$iterm getBBox]
+    set inside 1
+    foreach {x y} [list $x0 $y0 $x1 $y1] {
+      set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+      if {$distance > $::reach} { set inside 0 }
+    }
+    if {$inside} { return [$iterm getName] }
+  }
+  return ""
+}
+
 # Segment widths
 # A path segment is as wide as its non-default rule gives for the layer, or the layer's default. A
 # path with a rule carries it in a rule entry right after the path's start, for the first layer
 # only, so after a via the rule is looked up again for the new layer.
 set decoder [odb::dbWireDecoder]
+set accesses 0
 foreach net $nets {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -94,16 +127,32 @@ foreach net $nets {
     set name [$layer getName]
     if {$name ni $layers} { lappend layers $name }
     set ratio [expr {double($width) / [$layer getWidth]}]
+    if {$ratio < 2.0} {
+      lassign $last x0 y0
+      lassign $point x1 y1
+      set pin [pin_access $net $x0 $y0 $x1 $y1]
+      if {$pin ne ""} {
+        puts [format "pin access: %s, %.2f um on %s at %s, %.2f um wide" [$net getName] \
+          [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] $name $pin \
+          [expr {$width / double([$block getDbUnitsPerMicron])}]]
+        incr accesses
+        continue
+      }
+      incr narrow
+    }
     if {$thinnest eq "" || $ratio < [lindex $thinnest 0]} { set thinnest [list $ratio $name $width] }
-    if {$ratio < 2.0} { incr narrow }
   }
   if {!$segments} {
     fail "[$net getName] has no wire segments"
     continue
   }
-  lassign $thinnest ratio name width
-  set summary [format "%s: %d segments on %s, narrowest %.2f um on %s (%.2f of its minimum width)" [$net getName] \
-    $segments [join $layers ", "] [expr {$width / double([$block getDbUnitsPerMicron])}] $name $ratio]
+  if {$thinnest eq ""} {
+    set summary "[$net getName]: $segments segments on [join $layers {, }], all narrow ones pin access"
+  } else {
+    lassign $thinnest ratio name width
+    set summary [format "%s: %d segments on %s, narrowest %.2f um on %s (%.2f of its minimum width)" [$net getName] \
+      $segments [join $layers ", "] [expr {$width / double([$block getDbUnitsPerMicron])}] $name $ratio]
+  }
   if {$patches} { append summary ", $patches patches not measured" }
   if {$narrow} { fail "$summary, $narrow segments under twice the minimum" } else { puts "ok: $summary" }
 }
@@ -112,4 +161,4 @@ if {$failures || ![llength $nets]} {
   puts "check_clock_width [$block getName]: $failures failures"
   exit 1
 }
-puts "check_clock_width [$block getName]: [llength $nets] nets at twice the minimum width or more"
+puts "check_clock_width [$block getName]: [llength $nets] nets at twice the minimum width or more, $accesses pin access segments"

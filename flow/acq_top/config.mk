@@ -69,10 +69,14 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/common/connect_supplies.tcl
 
 include $(PROJECT_FLOW)/common/clock_tree.mk
-# The top's registers fill a strip 4.4 mm long. With a buffer every 100 um the tree builder's
-# gated branches were 3 ns deep and it delayed every other branch to match; every 300 um took
-# about 1 ns off (run r10).
-export CTS_BUF_DISTANCE = 300
+# The top's registers fill a strip 4.4 mm long. Its own trunks run along the strip, and the tree
+# builder builds only the trees below their taps. After the tree the trunks are balanced against
+# the partitions' own tree, and the partitions' clock entries are drawn at full width ahead of
+# the detailed router.
+export CLOCK_TRUNK_TCL = $(PROJECT_FLOW)/acq_top/clock_tree.tcl
+export CLOCK_BALANCE_TCL = $(PROJECT_FLOW)/acq_top/clock_balance.tcl
+export CLOCK_ROUTE_TCL = $(PROJECT_FLOW)/acq_top/clock_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/acq_top/clock_entry_route.tcl
 export CLOCK_ENTRY_PORTS = core_clk axi_clk
 export BLOCK_CLOCK_PINS = core_clk
 include $(PROJECT_FLOW)/common/repair.mk

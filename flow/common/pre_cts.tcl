@@ -17,3 +17,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Block clock pins taken off the tree: [llength $::block_clock_pins]"
+
+# Trunks built ahead of the tree
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+  source $::env(CLOCK_TRUNK_TCL)
+}
