@@ -3,7 +3,9 @@ Mbarara-ACQ design review
 
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it and recomputing its budgets. Findings R1 to R16 come from the first review
-and R17 to R20 from a second review of the fixed plan. Every fix below is part of the
+and R17 to R20 from a second review of the fixed plan. R21 to R27 come from a third review, of
+the reshaped outline of RTL freeze and the crossbar's select pipeline, against the
+requirements and the specification at commit e89b1a6. Every fix below is part of the
 Mbarara-ACQ specification. Bench runs are named by their plusargs. Every bench run named
 here passes at commit c21814b under signoff, at 8 lanes, and a build at 12 lanes passed the
 same runs. The synthesis and placement runs of R14 are recorded in runs r01 to r03, and the
@@ -194,3 +196,62 @@ its share of each physical check has not run.
      - New reads stop, every set already read leaves complete, the engine restarts only
        after every credit has returned, and the first new set carries ``out_tuser``.
      - ``+test=resync_start``, with sets in flight at the resync
+   * - R21
+     - major
+     - The strip's ties now stand at 73.23 um, a sixteenth of the new partition pitch, while
+       every solve of the rail-tie table ran at 67.56 um or a multiple of it on the first
+       pass's die, so the pending Metal1 figure (99.9%) is no measurement of this grid. The
+       table's trend puts 73.23 um near the same figure.
+     - The figure is measured again on the rebuilt top, and the pending row carries run
+       r36's figure until then. The cause stays the solver's model of cell pins, and
+       ``check_rail_em.py`` stands in.
+     - ``check_em.py`` and ``check_rail_em.py`` on the top of run r44 or r45, not yet run
+   * - R22
+     - minor
+     - A Metal1 rail feeds the cells of both rows beside it, not one row, so the strip's
+       rails collect twice the current per um that the specification gave, and two busy
+       rows sharing a rail reach about 52% of the bar over the busiest 67.56 um.
+     - The density argument in section Rail ties in the strip is redone with two rows a
+       rail. ``check_rail_em.py`` counts both rows and is the figure of record.
+     - ``check_rail_em.py``: 38.0% at worst on run r36, 41.0% on run r42
+   * - R23
+     - minor
+     - The map-load rule was stated in words only. With the stream idle, a map register
+       changed at edge p-1, where p is the first cycle in which a set's beat 0 is
+       presented, is not in that set, because ``slot_entry`` took beat 0's entries at edge
+       p-1 from the earlier value. A bench written from the words would mispredict it.
+     - The rule is stated in cycles in section Set buffer, crossbar and stream output: a
+       set takes a map whose ``map_written`` pulse comes at least 3 cycles before its beat 0
+       is first presented.
+     - Directed cases for a write at edges p-1 and p-2 are not written yet; the bench's
+       map-timing check accepts either state around a write
+   * - R24
+     - minor
+     - The deskew loop's wire was quoted to the die's centre line, but the deskew
+       controller stands beside the set buffer and crossbar, so the farthest ``wr_index``
+       pin is about 2.9 mm of wire away, about 1.4 ns at the slow corner.
+     - The distance is given to the registers as placed. The path still closes with more
+       than 3 ns of slack on the reviewer's estimate.
+     - Sign-off setup of the rebuilt top, not yet run
+   * - R25
+     - minor
+     - The outline of RTL freeze is computed for 8 lanes. At 12 lanes the same model with
+       the strip at its routing floor gives a die of 5490.24 x 1372.14 um, over both locked
+       area goals.
+     - The specification says that the outline of RTL freeze and the locked goals are for
+       the default of 8 lanes, and that a 12-lane build is a synthesis and placement build
+       only.
+     - CI's floorplan check at the default
+   * - R26
+     - minor
+     - Section Top-level trunks gave the strip as 4.3 mm long. On the new die it is 4.7 mm,
+       and eight register sections of at most 600 um fit with 1.3% to spare.
+     - The length is corrected.
+     - Clock tree figures of the rebuilt top, not yet run
+   * - R27
+     - minor
+     - Arithmetic slips in section Outline at RTL freeze: the side bands were taken from the
+       core's width in one table and the partition's in the other, and the die's area is
+       5,609,224 um².
+     - Corrected.
+     - none needed

@@ -391,6 +391,8 @@ buffer credit loop`_.
 A new map enters the crossbar's map copy only together with the entries of a set's beat 0,
 which happens while no beat is presented or while the last beat of a set is presented or
 next. A map written while beat 0 of a set waits for the stream therefore takes effect from the
+following set. In cycles, a set takes a map whose ``map_written`` pulse comes at least 3 cycles
+before the cycle in which its beat 0 is first presented; a later write applies to the
 following set.
 
 ``stream_output`` holds the output register and a skid buffer for ``out_tdata``,
@@ -767,16 +769,19 @@ reshaped so that the same strip gives a die of 4 to 1. The die's width is
      - 1051.20 x 892.08 um, core 897,221 um², 52.89% in run r26
      - 1141.92 x 821.10 um, core 895,458 um², 53.0% at run r26's cell area
    * - side bands beside the SRAM column
-     - 217.76 um each
-     - 263.12 um each
+     - 227.36 um each
+     - 272.72 um each
    * - strip
      - 322.56 um, the routing floor
      - 322.56 um, the routing floor
    * - die
      - 4374.72 x 1254.96 um, 3.49 to 1
-     - 4737.60 x 1183.98 um (5,609,219 um²), 4.00 to 1
+     - 4737.60 x 1183.98 um (5,609,224 um²), 4.00 to 1
 
 The locked goals on die area are 940,000 um² for the partition and 5,620,000 um² for the top.
+The outline of RTL freeze and these goals hold for the default of 8 lanes. At 12 lanes the
+same model gives a partition of 1330.08 x 1009.68 um and a die of 5490.24 x 1372.56 um, over
+both goals, so a 12-lane build is a synthesis and placement build only.
 The CI floorplan check holds the die between 3.8 and 4.2 to 1.
 
 Two budgets grow with the partition's width. The pulser bus runs 1171.68 um from one
@@ -784,8 +789,10 @@ partition's register stage to the next (1080.96 um before), 571 um of it inside 
 partition between the stage at the centre line and the pin. The partition's pulser budgets
 stay as derived in `Clocks and modes`_, 4.36 ns outside and 2.91 ns inside, because the channel
 between two partitions adds no length. In the deskew loop, the farthest ``wr_index`` pin of an
-end partition stands about 2.31 mm from the die's centre line (2.13 mm before), and its wire
-to the deskew input register and the wire of the read command back each keep a full cycle.
+end partition stands about 2.31 mm from the die's centre line (2.13 mm before). The deskew
+controller stands beside the set buffer and crossbar, so its input register can be 2.9 mm of
+wire from that pin, about 1.4 ns at the slow corner. That wire and the wire of the read
+command back each keep a full cycle.
 
 Power grid
 ----------
@@ -894,13 +901,15 @@ Rail ties in the strip
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The strip's own cells draw 27.2 mW at peak in run r36, over 4,374.72 x 322.56 um, which is
-19.3 mW/mm², or 22.3 mA/mm² at 1.25 times peak. A rail feeds one row height of 3.78 um and so
-collects 0.084 uA per um of its length. With ties at a pitch p, a rail carries at most the half
-span on either side of a tie, 0.042 uA per um of p. The bar of a 0.44 um rail is 0.22 mA, which
-the average load reaches at a pitch of 5.2 mm and the busiest row (0.60 mW against 0.33 mW on
-average) at 2.9 mm. The busiest 67.56 um of a row draws 0.115 mA at 1.25 times peak, 26% of the
-rail's limit even if all of it ran one way. The rail's own drop, j r p²/8 with 0.307 Ohm/um,
-stays under 1 mV up to a pitch of 560 um. By current density alone the rails need few ties.
+19.3 mW/mm², or 22.3 mA/mm² at 1.25 times peak. Rows alternate in orientation, so a rail feeds
+the cells of the rows on both its sides, 2 x 3.78 um, and collects 0.169 uA per um of its
+length. With ties at a pitch p, a rail carries at most the half span on either side of a tie,
+0.084 uA per um of p. The bar of a 0.44 um rail is 0.22 mA, which the average load reaches at a
+pitch of 2.6 mm and the busiest row (0.60 mW against 0.33 mW on average) at 1.4 mm. The
+busiest 67.56 um of a row draws 0.115 mA at 1.25 times peak, so a rail between two such rows
+could carry 0.23 mA, 52% of the limit, if all of it ran one way. The rail's own drop, j r p²/8
+with 0.307 Ohm/um, stays under 1 mV up to a pitch of about 400 um. By current density alone
+the rails need ties every 1.4 mm or closer.
 
 Sign-off's solver sees the rails otherwise. It joins every pin shape of a cell to one node of
 the cell through 1 mOhm, so where the pins of neighbouring cells overlap along a rail, as decap
@@ -967,7 +976,7 @@ stretches in the empty parts of the strip.
      - 0.42%
 
 The grid keeps its ties at every TopMetal1 strap, a sixteenth of the partition pitch (73.23 um
-with the reshaped partition), which is 40 times closer than the current density needs, and the
+with the reshaped partition), about 20 times closer than the current density needs, and the
 top keeps its decap fillers. Taking the decaps out would only serve the solver's model and
 would cost the supply its decoupling, and halving the pitch doubles the strip's stacks, whose
 columns then take 24% of its vertical Metal2 and Metal4 tracks against 12%. The worst Metal1
@@ -1024,7 +1033,7 @@ first routed pass are given under `Results`_.
 Top-level trunks
 ~~~~~~~~~~~~~~~~
 
-The top's registers fill the strip above the partitions, 4.3 mm long, and the partitions'
+The top's registers fill the strip above the partitions, 4.7 mm long, and the partitions'
 clock pins sit at the north centre of each partition, on Metal4. Each clock port's entry
 buffer drives trunks of buffers along the strip, one every 800 um at most, that split in
 halves at the middle of what they serve, so that every end sits behind runs of equal length:
