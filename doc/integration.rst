@@ -278,25 +278,48 @@ The sign-off of both levels rests on the following, and the chip must keep them.
 Hand-off views
 --------------
 
-``make`` builds the views for chip integration from a clean checkout.
+``make views`` builds both levels where needed and writes their views to ``build/views/``. A
+view is taken only from a layout whose sign-off run lists its hash among its inputs, and the
+top's views only with the partition views that the top's sign-off read. ``make views-only``
+writes them from layouts and sign-off runs that are already built.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - routed layout of ``acq_top`` with the four partitions
-   * - LEF
-     - abstract with pins, taps and blockages
-   * - Liberty
-     - timing model at the slow and fast corners
-   * - netlist
-     - final Verilog netlist
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints of modes ``func`` and ``shift``
+     - made from
+   * - ``acq_partition.gds``, ``acq_top.gds``
+     - routed layout
+     - the GDS that each level's sign-off run read
+   * - ``acq_partition.lef``, ``acq_top.lef``
+     - abstract with pins and obstructions
+     - the partition's from ``make partition-abstract``, the top's by ``write_abstract_lef``
+   * - ``LEVEL_CORNER.lib``
+     - timing model at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - one OpenROAD session a corner with that corner alone loaded
+       (``flow/common/write_views.tcl``, ``scripts/write_top_views.tcl``)
+   * - ``acq_partition.v``, ``acq_top.v``
+     - gate-level netlist with the antenna diodes, without fill and tap cells
+     - each level's sign-off run
+   * - ``LEVEL_CORNER.spef``
+     - parasitics, maximum RC at the slow corner and minimum RC at the fast one
+     - each level's sign-off run
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, standing alone
+     - ``scripts/write_hand_off_sdc.tcl`` from ``constraints/``
+   * - ``acq_top_pulser_pins.csv``
+     - pulser pin table
+     - ``scripts/pulser_pins.py`` on ``acq_top.lef``
+
+Each mode's SDC is written by ``write_sdc`` after the committed constraints have placed the
+port budgets at the registers' mean clock arrival, and it is read back in a session without
+any helper; both readings must give the same constraints, endpoints and slack. The reasons for
+the exceptions stay in the committed constraints. ``make views-levels`` runs sign-off's levels
+and slack checks of the top against the written views, which shows that the top times against
+the partition's views as in its own sign-off. On runs r26 and r36 (with the RTL of run r36)
+the levels check passed and the top's slack against the views equalled its sign-off's
+(setup -1.063 ns, hold +0.033 ns).
 
 Until the block is signed off, the views come from the best routed database, and the README
-says that the block is not signed off. No view has been built yet.
+says that the block is not signed off.
