@@ -24,8 +24,10 @@ runs/signoff.csv::
    fail setup_slack_ns: 0.48462, recorded as 0.6609 (within 0.145)
    SIGNOFF FAIL acq_partition (not signed off): 29 passed; failed: record
 
-The new outline is the intended change, so the record is to be written again by the next
-sign-off run with ``--record``.
+The new outline is the intended change, so the record was written again. The sign-off run of
+commit e89b1a6 with ``--record`` (the bench of that commit, 12 runs) passed::
+
+   SIGNOFF PASS acq_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -482,10 +482,10 @@ clocks and placement parasitics. Each run has a record beside this table.
      - not run
      - as r38, with the port register's buffer beside its leaf buffer
    * - r42
-     - 6d03f51 (sign-off at 65997f8)
+     - 6d03f51 (sign-off at e89b1a6)
      - ``acq_partition``
      - 8
-     - GDS, full sign-off: every check passes except ``record`` (setup figure against run r26's)
+     - GDS, full sign-off, SIGNOFF PASS (``--record``), own checks
      - +0.485
      - 0
      - +0.042

@@ -24,8 +24,8 @@ The design is **not signed off**.
 
 The partition has the reshaped outline of RTL freeze, 1141.92 x 821.10 um, which makes the
 die 4737.60 x 1183.98 um, 4.00 to 1 (run r42, flow of commit 6d03f51). Its full sign-off run
-(commit 65997f8) passed every check but `record`, which held the new setup figure against the
-one recorded for the earlier outline. The project's own checks pass on it.
+of commit e89b1a6, which records its figures anew, says SIGNOFF PASS in both modes. The
+project's own checks pass on it.
 
 The top that reached GDS and a full sign-off run is still the first pass's (run r36: RTL of
 3b1b471, die 4374.72 x 1254.96 um, partition run r26). Against it stand the misses that
@@ -41,7 +41,7 @@ new one. Their figures below are from the stages that they had reached.
 
 ## Targets and results
 
-Partition figures are from run r42 and its sign-off run of commit 65997f8. Top figures marked
+Partition figures are from run r42 and its sign-off run of commit e89b1a6 (SIGNOFF PASS). Top figures marked
 r36 are from the first pass's top (RTL of 3b1b471, die 4374.72 x 1254.96 um).
 
 | target | limit | measured | run, commit |
@@ -62,7 +62,7 @@ r36 are from the first pass's top (RTL of 3b1b471, die 4374.72 x 1254.96 um).
 | channels between partitions | at most 30 um | 29.76 um | r42 outline |
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload`, e89b1a6 |
 | bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.25% lines, 97.76% branches, 27 of 30 and 17 of 20 mutants | RTL of e2dff88 with the bench of 92c9408 |
-| bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 | r42 sign-off |
+| bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 mutants | r42 sign-off, e89b1a6 |
 | static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 12.59 mV, VSS 11.42 mV (worst points of both levels added) | r26 and r36, `make power-integrity` |
 | top setup, extracted, slow corner, func mode | slack at least 0 | r36: -1.063 ns, 42 endpoints, crossbar slot entry to stream register. r44: +0.076 ns after global routing on the flow's estimate, crossbar copies to stream register +1.75 ns after the tree | r36 (pending), r44 |
 | top hold, fast / typical / slow corner | slack at least 0 | r36: +0.033 / +0.126 / +0.216 ns. r44: +0.046 ns after global routing | r36, r44 |
@@ -80,8 +80,8 @@ r36 are from the first pass's top (RTL of 3b1b471, die 4374.72 x 1254.96 um).
 
 Closed in this revision, each in the run or check named:
 
-- The partition is reshaped for a die of 4 to 1 and routed clean (run r42). Its sign-off run
-  passes every check but `record`, which compares with the figures of the earlier outline.
+- The partition is reshaped for a die of 4 to 1, routed clean and signed off (run r42,
+  SIGNOFF PASS at commit e89b1a6, its figures recorded in runs/signoff.csv).
 - The crossbar's selects have a cycle of their own: 64 copies of the slots' entries, fed by
   wire alone, in 4 groups of bit columns. After the top's clock tree in run r44 the copies
   reach the stream register with +1.75 ns on the flow's estimate, where run r36 missed by
@@ -119,8 +119,6 @@ Open:
   detailed routing and run r45 (own clock tree) in placement when this README was written.
   Its sign-off, own checks, flat timing and the top's rows of the table above wait for them.
   Until then the pending list holds run r36's misses.
-- The partition's sign-off record (runs/signoff.csv) still holds the first outline's
-  figures; a run with `--record` at commit e89b1a6 was under way.
 - The phase tracker never passes 5 bits in a cycle (pending `tracker-five-bit-cycles`).
 - Four surviving mutants are neither killed nor proven (see Known weaknesses).
 - A directed bench case for a map write 2 and 3 cycles before a set's beat 0
