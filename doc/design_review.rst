@@ -223,8 +223,12 @@ its share of each physical check has not run.
      - The rule is stated in cycles in section Set buffer, crossbar and stream output: a
        set takes a map whose ``map_written`` pulse comes at least 3 cycles before its beat 0
        is first presented.
-     - Directed cases for a write at edges p-1 and p-2 are not written yet; the bench's
-       map-timing check accepts either state around a write
+     - ``+test=axi_errors``: a sweep of 48 map writes with ``out_tready`` high judges every
+       set against a bracket, since the ports time beat 0 to the cycle but the
+       specification gives the bridge's latency to no cycle. A set must take every write
+       answered 3 cycles or more before its beat 0 is presented, and no write handshaken 4
+       cycles or fewer before it. A map load 3 cycles late fails the bench, one 1 cycle late
+       passes it (listed miss)
    * - R24
      - minor
      - The deskew loop's wire was quoted to the die's centre line, but the deskew

@@ -387,6 +387,14 @@ module acq_tb;
   logic [5:0] map_shadow [ENTRIES];
   longint map_issued [MAX_MAPS] = '{default: -1};
   longint map_done [MAX_MAPS] = '{default: -1};
+  longint map_taken [MAX_MAPS] = '{default: -1};
+  longint map_answered [MAX_MAPS] = '{default: -1};
+  int map_flight = -1;
+  bit map_timing_on = 0;
+  int map_timing_sets = 0;
+  int map_timing_bounds [2] = '{0, 0};
+  longint map_timing_applied = 64'h0FFF_FFFF_FFFF_FFFF;
+  longint map_timing_refused = -1;
   int map_low = 0;
   int map_high = 0;
   int map_expected_set [2] = '{-1, -1};
@@ -419,6 +427,8 @@ module acq_tb;
   bit beat_user [BEATS];
   int beat_count = 0;
   bit held_valid = 0;
+  bit valid_before = 0;
+  bit shown_after_idle = 0;
   logic [191:0] held_data;
   bit held_last;
   bit held_user;
@@ -551,8 +561,57 @@ module acq_tb;
       end
   endtask
 
+  // Map states that the write cycles at the ports give for this set
+  // The specification fixes no count of core cycles from a write's handshake to its
+  // map_written pulse, so we bracket the pulse. It comes after the edge that ends the cycle of
+  // the write's last handshake, seen in cycle map_taken, and no later than the edge that raises
+  // s_axi_bvalid, one cycle before the response is seen in cycle map_answered. With out_tready
+  // high, a beat 0 that shows in cycle q was first presented in cycle q - 1, so the set takes a
+  // write answered by cycle q - 3 and none taken in cycle q - 4 or later.
+  task automatic check_map_timing(int index, int map_index);
+    longint shown;
+    int low;
+    int high;
+    bit matched;
+    shown = beat_shown[0];
+    low = map_current;
+    high = map_count - 1;
+    for (int m = map_current + 1; m < map_count; m++)
+      if (map_answered[m] <= shown - 3)
+        low = m;
+    for (int m = map_count - 1; m > map_current; m--)
+      if (map_taken[m] >= shown - 4)
+        high = m - 1;
+    matched = 0;
+    for (int m = low; m <= high; m++)
+      if (set_matches(index, m, 0))
+        matched = 1;
+    map_timing_sets++;
+    checks++;
+    if (!matched)
+      fail($sformatf("set %0d (index %0d, beat 0 shown in cycle %0d) uses map state %0d, the map writes' handshakes and responses give states %0d to %0d",
+                     sets_total, index, shown, map_index, low, high));
+
+    // Sets at either bound after an idle cycle
+    if (shown_after_idle && low > map_current && map_answered[low] == shown - 3)
+      map_timing_bounds[0]++;
+    if (shown_after_idle && high + 1 < map_count && map_taken[high + 1] == shown - 4)
+      map_timing_bounds[1]++;
+
+    // Handshake to beat 0 in the writes that applied and in those that did not
+    for (int m = map_current + 1; m < map_count; m++)
+      if (map_taken[m] < shown) begin
+        if (m <= map_index && shown - map_taken[m] < map_timing_applied)
+          map_timing_applied = shown - map_taken[m];
+        if (m > map_index && shown - map_taken[m] > map_timing_refused)
+          map_timing_refused = shown - map_taken[m];
+      end
+  endtask
+
   task automatic accept_set(int index, int map_index);
     check_expected_map(index, map_index);
+    if (map_timing_on)
+      check_map_timing(index, map_index);
     void'(set_matches(index, map_index, 0));
     for (int adc = 0; adc < ADCS; adc++)
       if (sb_mode[adc] == MODE_TO_ZERO && adc_zeroed[adc] != 0)
@@ -667,10 +726,13 @@ module acq_tb;
     end
     if (out_tvalid && !held_valid && beat_count < BEATS)
       beat_shown[beat_count] = cycle;
+    if (out_tvalid && !held_valid && beat_count == 0)
+      shown_after_idle = !valid_before;
     held_valid = out_tvalid && !out_tready;
     held_data = out_tdata;
     held_last = out_tlast;
     held_user = out_tuser;
+    valid_before = out_tvalid;
     if (core_reset_seen && out_tvalid && out_tready && !core_quiet) begin
       if (out_tuser && beat_count != 0)
         fail($sformatf("out_tuser on beat %0d of a set", beat_count));
@@ -719,6 +781,8 @@ module acq_tb;
           map_states[m - map_current][e] = map_states[m][e];
         map_issued[m - map_current] = map_issued[m];
         map_done[m - map_current] = map_done[m];
+        map_taken[m - map_current] = map_taken[m];
+        map_answered[m - map_current] = map_answered[m];
       end
       for (int i = 0; i < 2; i++)
         map_expected_state[i] -= map_current;
@@ -802,6 +866,12 @@ module acq_tb;
         writes_open--;
       if (s_axi_rvalid && s_axi_rready)
         reads_open--;
+
+      // Handshake and response cycles of a map write
+      if (map_flight >= 0 && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)))
+        map_taken[map_flight] = cycle;
+      if (map_flight >= 0 && s_axi_bvalid && s_axi_bready)
+        map_answered[map_flight] = cycle;
     end
   end
 
@@ -1087,7 +1157,11 @@ module acq_tb;
     state = map_count - 1;
     map_issued[state] = cycle;
     map_done[state] = 64'h0FFF_FFFF_FFFF_FFFF;
+    map_taken[state] = 64'h0FFF_FFFF_FFFF_FFFF;
+    map_answered[state] = 64'h0FFF_FFFF_FFFF_FFFF;
+    map_flight = state;
     reg_write(REG_XBAR_MAP + 12'(4 * register), value, OKAY, strobe);
+    map_flight = -1;
     map_done[state] = cycle;
   endtask
 
@@ -2243,6 +2317,8 @@ module acq_tb;
   // stream is stepped one beat at a time until the output register holds the beat before a
   // set's last, so the skid register holds that last beat and the crossbar the next set's beat
   // 0. Afterwards out_tready is high in one cycle of three, so every beat of both sets waits.
+  // Last, single map registers are written a few cycles before sets' beat 0 with the stream
+  // idle between sets, and each set is judged by the write cycles seen at the AXI ports.
   task automatic check_map_boundaries();
     logic [5:0] entries [ENTRIES];
     logic [31:0] data;
@@ -2290,6 +2366,34 @@ module acq_tb;
     checks++;
     if (map_expected_checked != checked_before + 3)
       fail($sformatf("%0d of the 3 sets with a given map state were checked", map_expected_checked - checked_before));
+
+    // Written a few cycles before beat 0 shows
+    // One map register at a time is written at every phase against the stream, with out_tready
+    // high, and every set is judged against the writes around it. The sweep has to reach sets
+    // whose beat 0 follows an idle cycle at both bounds, a write answered exactly 3 cycles
+    // before beat 0 shows and one taken exactly 4 cycles before.
+    ready_mode = READY_HIGH;
+    wait_sets(4);
+    map_timing_on = 1;
+    for (int n = 0; n < 6 * MAP_REGISTERS; n++) begin
+      int register;
+      logic [31:0] value;
+      register = n % MAP_REGISTERS;
+      value = 32'h0;
+      for (int b = 0; b < 4; b++)
+        value[8 * b +: 6] = 6'((int'(map_shadow[4 * register + b]) + random_range(1, CHANNELS - 1)) % CHANNELS);
+      wait_cycles(n % 5);
+      map_write(register, value);
+    end
+    wait_sets(4);
+    map_timing_on = 0;
+    checks++;
+    if (map_timing_bounds[0] < 2 || map_timing_bounds[1] < 2)
+      fail($sformatf("the map timing sweep reached %0d sets at the answered bound and %0d at the taken bound, 2 of each are needed",
+                     map_timing_bounds[0], map_timing_bounds[1]));
+    note($sformatf("map timing: %0d sets judged, %0d and %0d at the bounds, writes taken %0d or more cycles before beat 0 showed applied, %0d or fewer did not",
+                   map_timing_sets, map_timing_bounds[0], map_timing_bounds[1], map_timing_applied, map_timing_refused));
+    ready_mode = READY_RANDOM;
     wait_sets(40);
   endtask
 
