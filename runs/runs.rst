@@ -492,3 +492,36 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0
      - 1141.92 x 821.10 um, 52.70%, 18,763 cells
+   * - r43
+     - e2dff88
+     - ``acq_top``
+     - 8
+     - placement, stopped when the grid changed (commit 18fb91c)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 4737.60 x 1183.98 um
+   * - r44
+     - 65997f8 (stock clock tree, partition r42)
+     - ``acq_top``
+     - 8
+     - detailed routing clean; repair after routing and its routing running when recorded
+     - +0.076 after global routing (flow's estimate); -0.077 after the repair after routing (flow's extraction)
+     - not recorded
+     - +0.046 after global routing
+     - 0 (passed the timing gate)
+     - 0 router violations before the repair after routing
+     - 4737.60 x 1183.98 um
+   * - r45
+     - e89b1a6, global routing again at 96a8301 (own clock tree, partition r42)
+     - ``acq_top``
+     - 6
+     - detailed routing running when recorded (first try stopped at the timing gate, -0.007 ns)
+     - +0.032 after global routing (flow's estimate)
+     - not recorded
+     - +0.052 after global routing
+     - 0 (passed the timing gate)
+     - 7,671 router violations after the second iteration
+     - 4737.60 x 1183.98 um

@@ -1,0 +1,100 @@
+Runs r44 and r45: the top on the reshaped partition
+===================================================
+
+Both runs build the top from synthesis on the views of run r42's partition, with the crossbar
+of commit e2dff88, the TopMetal2 spacing of 18fb91c and the timing gate after global routing of
+42b6b1e. Run r44 (commit 65997f8, 8 threads, ``build/r44``) keeps the stock clock tree. Run r45
+(commit e89b1a6, 6 threads, ``build/r45``) has the top's own clock tree. A third start, run
+r43, was stopped in placement when the grid changed.
+
+Crossbar
+--------
+
+After the tree of run r44 the crossbar's copies reach the stream register with +1.75 ns on the
+flow's placement estimate (worst ``entry_copy`` to ``out_tdata[15]``), and the slot entries
+reach the copies with +4.16 ns. Run r36 missed on these paths by 1.063 ns at sign-off. The
+fanout of a slot's entry across the stream pins no longer sets the top's worst path.
+
+Clock tree of run r45
+---------------------
+
+``scripts/check_clock_tree.tcl`` on run r45's tree database, placement parasitics::
+
+   core_clk: 2931 registers, mean arrival 2.510 ns, skew 0.201 ns
+   u_part0: core_clk pin at 0.783 ns, its registers at 2.504 ns, -0.005 ns from the top's mean
+   core_clk: 207 port registers, worst +0.068 ns from the mean at u_top_regs.ack_q[3]$_DFF_PN0_/CLK
+   clock network: 5880 pins, worst slew 149.2 ps at clkbuf_0_u_top_regs.g_map\[26\].entry_clk/A
+   check_clock_tree acq_top slow_1p08V_125C: every target met
+
+At the typical corner the worst clock pin slew is 100.7 ps and the partitions' registers
+arrive 0.08 ns after the top's. Run r36, with the stock tree, had a skew of 0.922 ns and a port
+register 0.699 ns late at sign-off.
+
+Timing gate after global routing
+--------------------------------
+
+Run r44 passed the gate at its first try::
+
+   Global route timing: setup 0.076 ns (floor 0.000), hold 0.046 ns (floor 0.000)
+
+Run r45 stopped at it. The stage's repair left +0.039 ns, and the antenna repair that follows
+it (22 diodes, 27 jumpers) took ``u_channel_crossbar.map_pending`` to -0.007 ns::
+
+   Global route timing: setup -0.007 ns (floor 0.000), hold 0.052 ns (floor 0.000)
+   [ERROR FLW-0930] Timing is not met after global routing; the database is 5_1_grt-timing.odb.
+
+Commit 96a8301 gives the gate one round of sizing on the failing paths after the antenna
+repair, which adds no net. Global routing of run r45 was run again from its tree database::
+
+   Global route timing: setup -0.007 ns before the sizing round
+   Global route timing: setup 0.032 ns (floor 0.000), hold 0.052 ns (floor 0.000)
+
+Set buffer paths
+----------------
+
+The worst paths of both runs, from placement on, end in the set buffer's current set
+register (``u_set_buffer.set_word``). The select ``waiting_read`` leaves its register at
+x = 1,638 um, runs west to an inverter at x = 620 um, then east across the strip to the
+selects beside partition 3 at x = 4,228 um, whose outputs run back to ``set_word[350]`` at
+x = 2,578 um: about 6.3 mm of wire in one cycle, most of it in size-1 repeaters. The selects
+stand beside the partitions' ``rd_data`` pins, which they also read, so the select crosses the
+die and the selected word crosses it back. On run r44's database after global routing this
+path reads -0.26 ns with placement parasitics and passes with the global routes' (+0.076 ns
+is the worst of the design there).
+
+Detailed routing of run r44 reached 0 violations in 14 iterations. The flow's extraction then
+read -0.25 ns setup and -0.07 ns hold; the repair after routing sized 436 cells for setup
+(no buffers, as commit 42b6b1e asks) and left -0.077 ns at ``set_word[350]``, added 18 hold
+buffers and 48 slew buffers, and routed 1,502 nets again. That routing was still running when
+this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r36 (first pass)
+     - r44
+     - r45
+   * - die
+     - 4374.72 x 1254.96 um
+     - 4737.60 x 1183.98 um
+     - 4737.60 x 1183.98 um
+   * - setup after global routing, flow's estimate
+     - +0.037 ns (run r32)
+     - +0.076 ns
+     - +0.032 ns (after the gate's sizing round)
+   * - hold after global routing
+     - not recorded
+     - +0.046 ns
+     - +0.052 ns
+   * - setup after routing, flow's extraction, before repair
+     - -0.911 ns at sign-off (run r33)
+     - -0.25 ns
+     - not reached
+   * - clock skew and worst port register, slow corner
+     - 0.922 and 0.699 ns (sign-off)
+     - not measured
+     - 0.201 and 0.068 ns (after the tree, placement parasitics)
+
+What was not run: neither top has reached GDS, so no sign-off run, electromigration, clock
+width, flat timing, scan shift or reset simulation exists for the reshaped top.
