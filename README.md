@@ -64,9 +64,9 @@ r36 are from the first pass's top (RTL of 3b1b471, die 4374.72 x 1254.96 um).
 | bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.25% lines, 97.76% branches, 27 of 30 and 17 of 20 mutants | RTL of e2dff88 with the bench of 92c9408 |
 | bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 mutants | r42 sign-off, e89b1a6 |
 | static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 12.59 mV, VSS 11.42 mV (worst points of both levels added) | r26 and r36, `make power-integrity` |
-| top setup, extracted, slow corner, func mode | slack at least 0 | r36: -1.063 ns, 42 endpoints, crossbar slot entry to stream register. r44: +0.076 ns after global routing on the flow's estimate, crossbar copies to stream register +1.75 ns after the tree | r36 (pending), r44 |
+| top setup, extracted, slow corner, func mode | slack at least 0 | r36: -1.063 ns, 42 endpoints, crossbar slot entry to stream register. r44: crossbar copies to stream register +1.75 ns after the tree; +0.076 ns after global routing; -0.077 ns after the repair after routing on the flow's extraction, at the set buffer's current set register | r36 (pending), r44 |
 | top hold, fast / typical / slow corner | slack at least 0 | r36: +0.033 / +0.126 / +0.216 ns. r44: +0.046 ns after global routing | r36, r44 |
-| top clock slew, skew, latency, port skew | pin slew at most 150 ps, port skew at most 0.5 ns | r36: 196.2 ps at one pin, skew 0.922 ns, latency 2.256 ns, port skew 0.699 ns (pending) | r36 |
+| top clock slew, skew, latency, port skew | pin slew at most 150 ps, port skew at most 0.5 ns | r36: 196.2 ps at one pin, skew 0.922 ns, latency 2.256 ns, port skew 0.699 ns (pending). r45 after the tree, placement parasitics: 100.7 ps (typical), skew 0.201 ns, latency 2.510 ns, worst port register +0.068 ns | r36, r45 `check_clock_tree.tcl` |
 | top static IR drop from the twelve TopMetal2 taps | 1.0% | r36: VDD 0.552% (5.96 mV), VSS 0.453% (4.89 mV) | r36 |
 | top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | r36: 5 VSS Metal1 segments over, 99.9% at worst, on the solver's model of cell pins (pending); the rail spans' bound is 38.0% at worst | r36, `check_em.py`, `check_rail_em.py` |
 | top clock entries and trunks | twice minimum width | r36: 18 of 19 wide nets narrow at pins (pending) | r36, `check_clock_width.tcl` |
@@ -116,9 +116,16 @@ Closed in this revision, each in the run or check named:
 Open:
 
 - The top has not been rebuilt to GDS with this revision. Run r44 (stock clock tree) was in
-  detailed routing and run r45 (own clock tree) in placement when this README was written.
-  Its sign-off, own checks, flat timing and the top's rows of the table above wait for them.
-  Until then the pending list holds run r36's misses.
+  the routing of its repair after routing, and run r45 (own clock tree) in detailed routing,
+  when this README was written (record runs/r44_r45_top_reshaped.rst). Its sign-off, own
+  checks, flat timing and the top's rows of the table above wait for them. Until then the
+  pending list holds run r36's misses.
+- Setup on the wider die: the set buffer's select `waiting_read` runs from its register near
+  the strip's centre to the selects beside each partition's `rd_data` pins, and the selected
+  word runs back to the current set register at the centre, about 6.3 mm of wire in one
+  cycle to partition 3. Run r44 read -0.077 ns there after its repair after routing, on the
+  flow's extraction. Copies of the select beside each partition, or the selects kept at the
+  centre, would take one crossing out of the cycle.
 - The phase tracker never passes 5 bits in a cycle (pending `tracker-five-bit-cycles`).
 - Four surviving mutants are neither killed nor proven (see Known weaknesses).
 - A directed bench case for a map write 2 and 3 cycles before a set's beat 0
