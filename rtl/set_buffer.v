@@ -62,6 +62,8 @@ module set_buffer (
   wire       advance = set_done & ~waiting_empty;
   wire [1:0] waiting_load = {waiting_write, ~waiting_write} & {2{capture_waiting}};
   wire [1:0] waiting_free = {waiting_read, ~waiting_read} & {2{advance}};
+  wire [1:0] waiting_full_next = (waiting_full & ~waiting_free) | waiting_load;
+  wire       waiting_read_next = waiting_read ^ advance;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,15 +80,14 @@ module set_buffer (
         current_first <= first_delay[3];
       else if (advance)
         current_first <= waiting_first[waiting_read];
-      waiting_full <= (waiting_full & ~waiting_free) | waiting_load;
+      waiting_full <= waiting_full_next;
       if (waiting_load[0])
         waiting_first[0] <= first_delay[3];
       if (waiting_load[1])
         waiting_first[1] <= first_delay[3];
       if (capture_waiting)
         waiting_write <= ~waiting_write;
-      if (advance)
-        waiting_read <= ~waiting_read;
+      waiting_read <= waiting_read_next;
       if (set_done)
         beat <= 2'd0;
       else if (beat_taken)
@@ -118,6 +119,28 @@ module set_buffer (
     end
   endgenerate
 
+  // Source of the current set, a copy for each partition's share
+  // The selects of a share stand beside that partition's read data pins, which they read, while
+  // the current register stands at the crossbar. With one select register for all shares the
+  // select ran to the far partition and the word ran back in the same cycle, 6.3 mm of wire
+  // (run r44). A copy beside each share leaves only the word's crossing in that cycle. The
+  // copies load the next value of waiting_read and of the empty flag, so they equal them.
+  localparam SHARES = 4;
+  localparam SHARE_BITS = SET_BITS / SHARES;
+
+  (* keep *) reg [SHARES-1:0] share_empty;
+  (* keep *) reg [SHARES-1:0] share_read;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      share_empty <= {SHARES{1'b1}};
+      share_read <= {SHARES{1'b0}};
+    end else begin
+      share_empty <= {SHARES{waiting_full_next == 2'b00}};
+      share_read <= {SHARES{waiting_read_next}};
+    end
+  end
+
   // Current set to the crossbar
   // The source is chosen by registers alone. A set is captured into the current register only
   // while nothing waits, and the current register advances only while something does.
@@ -130,13 +153,17 @@ module set_buffer (
     .gated_clk   (current_clk)
   );
 
+  integer share;
+
   always @(posedge current_clk) begin
-    if (waiting_empty)
-      set_word <= rd_data;
-    else if (waiting_read)
-      set_word <= waiting_data[SET_BITS +: SET_BITS];
-    else
-      set_word <= waiting_data[0 +: SET_BITS];
+    for (share = 0; share < SHARES; share = share + 1) begin
+      if (share_empty[share])
+        set_word[share*SHARE_BITS +: SHARE_BITS] <= rd_data[share*SHARE_BITS +: SHARE_BITS];
+      else if (share_read[share])
+        set_word[share*SHARE_BITS +: SHARE_BITS] <= waiting_data[SET_BITS + share*SHARE_BITS +: SHARE_BITS];
+      else
+        set_word[share*SHARE_BITS +: SHARE_BITS] <= waiting_data[share*SHARE_BITS +: SHARE_BITS];
+    end
   end
 
   assign beat_valid = current_full;
@@ -160,6 +187,8 @@ module set_buffer (
       assert (rd_valid == {4{capture}});
       assert (!(capture_waiting && (waiting_full & waiting_load) != 2'b00));
       assert (!(waiting_full != 2'b00 && !current_full));
+      assert (share_empty == {SHARES{waiting_empty}});
+      assert (share_read == {SHARES{waiting_read}});
     end
   end
 
