@@ -345,7 +345,11 @@ read engine. A set's credit is returned when its last beat has been taken. Three
 least number that keeps up with 40 MSPS at either lane count (see `Set buffer credit
 loop`_). The set being emitted sits in a register that the crossbar reads directly, and up to
 two more sets wait behind it. The source of that register is chosen by registers only, so no
-wide slot select lies in front of the crossbar. The set data registers have no reset,
+wide slot select lies in front of the crossbar. Those source registers (the empty flag and
+the waiting set to read) have a copy for each partition's share of the set, loaded from their
+next values, because the selects of a share stand beside that partition's ``rd_data`` pins.
+With one copy the select ran to the far partition and the selected word ran back to the
+crossbar in the same cycle, 6.3 mm of wire on the reshaped die (run r44). The set data registers have no reset,
 because a set is read only while its valid flag, which is reset, says it holds data.
 
 ``channel_crossbar`` forms each beat. For beat ``b``, slot ``s`` selects one of the 32

@@ -124,8 +124,9 @@ Open:
   the strip's centre to the selects beside each partition's `rd_data` pins, and the selected
   word runs back to the current set register at the centre, about 6.3 mm of wire in one
   cycle to partition 3. Run r44 read -0.077 ns there after its repair after routing, on the
-  flow's extraction. Copies of the select beside each partition, or the selects kept at the
-  centre, would take one crossing out of the cycle.
+  flow's extraction. Commit 7c57c3e gives the select registers a copy beside each
+  partition's share, which takes one crossing out of the cycle; run r46 builds the top with
+  it and had not reached global routing when this README was written.
 - The phase tracker never passes 5 bits in a cycle (pending `tracker-five-bit-cycles`).
 - Four surviving mutants are neither killed nor proven (see Known weaknesses).
 - A directed bench case for a map write 2 and 3 cycles before a set's beat 0
@@ -195,7 +196,9 @@ setup miss, and commit 3f54bc8 reverted it after run r35 showed the long wire mo
 copies' inputs (the flow read -1.52 ns after the clock tree, where run r32 met its margin). The
 RTL of 3f54bc8 is that of 3b1b471.
 Commit e2dff88 changes the crossbar's select pipeline for the setup miss of run r36
-(sign-off report of run r36), with the same function, latency and set rate.
+(sign-off report of run r36), with the same function, latency and set rate. Commit 7c57c3e
+gives the set buffer's source registers a copy for each partition's share, for the set buffer
+paths of run r44 (its flow report after routing), with the same function.
 
 ## Known weaknesses
 
