@@ -61,7 +61,7 @@ r36 are from the first pass's top (RTL of 3b1b471, die 4374.72 x 1254.96 um).
 | die outline | partition at most 940,000 um2, top at most 5,620,000 um2, about 4:1 | 937,630 um2; die 4737.60 x 1183.98 um, 5,609,219 um2, 4.00:1 | r42, sign-off goal and `check_floorplan.tcl` |
 | channels between partitions | at most 30 um | 29.76 um | r42 outline |
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload`, e89b1a6 |
-| bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.25% lines, 97.76% branches, 27 of 30 and 17 of 20 mutants | RTL of e2dff88 with the bench of 92c9408 |
+| bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.25% lines, 97.76% branches, 28 of 30 and 17 of 20 mutants | CI dry run of 0888531 (RTL of 7c57c3e) |
 | bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 mutants | r42 sign-off, e89b1a6 |
 | static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 12.59 mV, VSS 11.42 mV (worst points of both levels added) | r26 and r36, `make power-integrity` |
 | top setup, extracted, slow corner, func mode | slack at least 0 | r36: -1.063 ns, 42 endpoints, crossbar slot entry to stream register. r44: crossbar copies to stream register +1.75 ns after the tree; +0.076 ns after global routing; -0.077 ns after the repair after routing on the flow's extraction, at the set buffer's current set register | r36 (pending), r44 |
