@@ -1,5 +1,5 @@
-Runs r44 and r45: the top on the reshaped partition
-===================================================
+Runs r44 to r46: the top on the reshaped partition
+==================================================
 
 Both runs build the top from synthesis on the views of run r42's partition, with the crossbar
 of commit e2dff88, the TopMetal2 spacing of 18fb91c and the timing gate after global routing of
@@ -98,3 +98,19 @@ this record was written.
 
 What was not run: neither top has reached GDS, so no sign-off run, electromigration, clock
 width, flat timing, scan shift or reset simulation exists for the reshaped top.
+
+Run r46: the set buffer's source copied per share
+-------------------------------------------------
+
+Commit 7c57c3e gives the set buffer's source registers (the empty flag and the waiting set to
+read) a copy beside each partition's share of the set, loaded from their next values. Run r46
+(that commit, 4 threads, ``build/r46``, own clock tree) was taken to global routing only. It
+passed the timing gate without the sizing round, with the worst paths still at the current set
+register but 0.19 to 0.23 ns better than runs r44 and r45::
+
+   Global route timing: setup 0.262 ns (floor 0.000), hold 0.056 ns (floor 0.000)
+   u_set_buffer.set_word[15]$_DFF_P_/D (sg13g2_sdfrbpq_2)    9.06    8.80    0.26 (MET)
+
+Run r46 was not routed in detail. Its RTL changes the partition's sign-off inputs, so the
+partition's sign-off must run again at its commit before a top of it can pass the levels
+check.

@@ -525,3 +525,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0 (passed the timing gate)
      - 7,671 router violations after the second iteration
      - 4737.60 x 1183.98 um
+   * - r46
+     - 7c57c3e (set buffer's source per share, own clock tree, partition r42)
+     - ``acq_top``
+     - 4
+     - global routing (timing gate passed without the sizing round)
+     - +0.262 after global routing (flow's estimate)
+     - not recorded
+     - +0.056 after global routing
+     - 0
+     - not run
+     - 4737.60 x 1183.98 um

@@ -125,8 +125,9 @@ Open:
   word runs back to the current set register at the centre, about 6.3 mm of wire in one
   cycle to partition 3. Run r44 read -0.077 ns there after its repair after routing, on the
   flow's extraction. Commit 7c57c3e gives the select registers a copy beside each
-  partition's share, which takes one crossing out of the cycle; run r46 builds the top with
-  it and had not reached global routing when this README was written.
+  partition's share, which takes one crossing out of the cycle. Run r46 built the top with
+  it to global routing: setup +0.262 ns there, against +0.076 ns in run r44 and +0.032 ns in
+  run r45, with hold +0.056 ns.
 - The phase tracker never passes 5 bits in a cycle (pending `tracker-five-bit-cycles`).
 - Four surviving mutants are neither killed nor proven (see Known weaknesses).
 - A directed bench case for a map write 2 and 3 cycles before a set's beat 0
