@@ -111,6 +111,11 @@ register but 0.19 to 0.23 ns better than runs r44 and r45::
    Global route timing: setup 0.262 ns (floor 0.000), hold 0.056 ns (floor 0.000)
    u_set_buffer.set_word[15]$_DFF_P_/D (sg13g2_sdfrbpq_2)    9.06    8.80    0.26 (MET)
 
-Run r46 was not routed in detail. Its RTL changes the partition's sign-off inputs, so the
+Detailed routing of run r45 went 28,582, 7,671, 6,168, 679, 162, 78, 61, 57 and 57
+violations in its first 9 iterations, most of them Metal2 shorts and spacing in the first three
+(run r44: 27,564, 10,994, 801). It was stopped there, with the rule nets and the partitions'
+clock entries drawn, so that run r46 could take its threads; it has no routed database.
+
+Run r46 was then taken on to detailed routing on 8 threads. Its RTL changes the partition's sign-off inputs, so the
 partition's sign-off must run again at its commit before a top of it can pass the levels
 check.

@@ -518,12 +518,12 @@ clocks and placement parasitics. Each run has a record beside this table.
      - e89b1a6, global routing again at 96a8301 (own clock tree, partition r42)
      - ``acq_top``
      - 6
-     - detailed routing running when recorded (first try stopped at the timing gate, -0.007 ns)
+     - detailed routing, stopped at 57 violations after 9 iterations for run r46's threads (first try stopped at the timing gate, -0.007 ns)
      - +0.032 after global routing (flow's estimate)
      - not recorded
      - +0.052 after global routing
      - 0 (passed the timing gate)
-     - 7,671 router violations after the second iteration
+     - 57 router violations when stopped
      - 4737.60 x 1183.98 um
    * - r46
      - 7c57c3e (set buffer's source per share, own clock tree, partition r42)
