@@ -36,8 +36,9 @@ selects get a cycle of their own (commit e2dff88), the top has a clock tree of i
 (e89b1a6), the TopMetal2 pairs stand 5 um apart (18fb91c), detailed routing starts only with
 timing met after global routing (42b6b1e), and the strip's Metal1 figure was traced to the IR
 solver's model of cell pins (specification, section Rail ties in the strip). The top is being
-built again on run r42's partition: run r44 with the stock clock tree and run r45 with the
-new one. Their figures below are from the stages that they had reached.
+built again on run r42's partition: run r44 with the stock clock tree, runs r45 and r46 with
+the new one, r46 also with the set buffer's copies (commit 7c57c3e). Their figures below are
+from the stages that they had reached.
 
 ## Targets and results
 
@@ -115,9 +116,10 @@ Closed in this revision, each in the run or check named:
 
 Open:
 
-- The top has not been rebuilt to GDS with this revision. Run r44 (stock clock tree) was in
-  the routing of its repair after routing, and run r45 (own clock tree) in detailed routing,
-  when this README was written (record runs/r44_r45_top_reshaped.rst). Its sign-off, own
+- The top has not been rebuilt to GDS with this revision. When this README was written, run
+  r44 (stock clock tree) was in the routing of its repair after routing, run r45 (own clock
+  tree) had been stopped in detailed routing at 57 violations, and run r46 (own clock tree and
+  the set buffer's copies) was in detailed routing (record runs/r44_r45_top_reshaped.rst). Its sign-off, own
   checks, flat timing and the top's rows of the table above wait for them. Until then the
   pending list holds run r36's misses.
 - Setup on the wider die: the set buffer's select `waiting_read` runs from its register near
