@@ -96,8 +96,36 @@ this record was written.
      - not measured
      - 0.201 and 0.068 ns (after the tree, placement parasitics)
 
-What was not run: neither top has reached GDS, so no sign-off run, electromigration, clock
-width, flat timing, scan shift or reset simulation exists for the reshaped top.
+What was not run: runs r45 and r46 did not reach GDS, so they have no sign-off run and no own
+checks.
+
+Run r44 to GDS and sign-off
+---------------------------
+
+The repair after routing, its second round and their routing ended with 0 router violations,
+and the flow's final report read -0.11 ns setup at ``set_word[350]``. The sign-off run of
+commit 38a8937 (``build/r42/signoff_44``, with the partition's run of the same commit) read::
+
+   OPEN  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.23728 ns (at least 0), u_set_buffer.waiting_read$_DFFE_PN0P_/Q
+         to u_set_buffer.set_word[350]$_DFF_P_/D; 9 of 7242 endpoints miss, by 1.333 ns in all
+   OPEN  clocks       14 of 16 items passed
+         fail port_skew/func/slow_1p08V_125C/core_clk: 0.74557 ns (at most 0.5),
+         u_deskew_controller.all_synced_q[2]$_DFF_PN0_/CLK at 3, mean 2.255; 3 of 207 port registers over
+
+Electrical, IR (VDD 0.21%, VSS 0.16% of the 1.0% share), routing, equivalence, gate-level
+simulation, mutants and the bench passed. The crossbar no longer appears among the failing
+paths; all 9 are the set buffer's select paths that run r46 addresses. The port skew is the
+stock tree's, which runs r45 and r46 replace.
+
+Own checks on run r44: ``check_em.py`` passes (VSS Metal1 39.4%, VDD Metal1 34.8%, TopMetal1
+3.4%, TopMetal2 3.5%); flat timing misses setup by 0.237 ns at 11 endpoints in func mode at
+the slow corner and passes hold (+0.039 ns fast) and shift mode; the scan shift of all 40
+chains and the four-state reset simulation pass; ``check_clock_width.tcl`` fails on the four
+partition entries (0.20 um Metal4 at the pin, the stock tree's wires) and finds no trunk
+buffers of the top's own tree, as expected for this run.
+
+.. image:: images/acq_top_routed_r44.png
 
 Run r46: the set buffer's source copied per share
 -------------------------------------------------

@@ -507,12 +507,12 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 65997f8 (stock clock tree, partition r42)
      - ``acq_top``
      - 8
-     - detailed routing clean; repair after routing and its routing running when recorded
-     - +0.076 after global routing (flow's estimate); -0.077 after the repair after routing (flow's extraction)
-     - not recorded
+     - GDS, full sign-off at 38a8937 (SIGNOFF OPEN on slack and clocks), own checks
+     - -0.237 (sign-off, 9 endpoints); +0.076 after global routing (flow's estimate)
+     - -1.333 (sign-off)
      - +0.046 after global routing
      - 0 (passed the timing gate)
-     - 0 router violations before the repair after routing
+     - 0 router violations
      - 4737.60 x 1183.98 um
    * - r45
      - e89b1a6, global routing again at 96a8301 (own clock tree, partition r42)

@@ -27,23 +27,22 @@ die 4737.60 x 1183.98 um, 4.00 to 1 (run r42, flow of commit 6d03f51). Its full 
 of commit e89b1a6, which records its figures anew, says SIGNOFF PASS in both modes. The
 project's own checks pass on it.
 
-The top that reached GDS and a full sign-off run is still the first pass's (run r36: RTL of
-3b1b471, die 4374.72 x 1254.96 um, partition run r26). Against it stand the misses that
-signoff/pending lists: setup -1.063 ns on the crossbar's select paths, one port register's
-clock skew and one clock pin's slew, the top's electromigration on five Metal1 segments, the
-clock width at pins, and flat timing. This revision changes each at its cause: the crossbar's
-selects get a cycle of their own (commit e2dff88), the top has a clock tree of its own
-(e89b1a6), the TopMetal2 pairs stand 5 um apart (18fb91c), detailed routing starts only with
-timing met after global routing (42b6b1e), and the strip's Metal1 figure was traced to the IR
-solver's model of cell pins (specification, section Rail ties in the strip). The top is being
-built again on run r42's partition: run r44 with the stock clock tree, runs r45 and r46 with
-the new one, r46 also with the set buffer's copies (commit 7c57c3e). Their figures below are
-from the stages that they had reached.
+The top was built again on run r42's partition. Run r44 (flow of commit 65997f8: the new
+crossbar, the TopMetal2 spacing and the timing gate, with the stock clock tree) reached GDS,
+and its sign-off run of commit 38a8937 says SIGNOFF OPEN. Setup misses by 0.237 ns at 9
+endpoints, all on the set buffer's select across the wider die, where the first pass's top
+(run r36) missed by 1.063 ns at 42 endpoints on the crossbar. The stock tree's port skew
+(0.746 ns) also stays open. The top's electromigration now passes (39.4% at worst). Two
+further fixes are in the flow and RTL but have not reached GDS: the top's own clock tree
+(commit e89b1a6; run r45 met its clock targets after the tree and was stopped in detailed
+routing) and a copy of the set buffer's select per partition (commit 7c57c3e; run r46 passed
+global routing at +0.262 ns and was in detailed routing when this README was written).
 
 ## Targets and results
 
-Partition figures are from run r42 and its sign-off run of commit e89b1a6 (SIGNOFF PASS). Top figures marked
-r36 are from the first pass's top (RTL of 3b1b471, die 4374.72 x 1254.96 um).
+Partition figures are from run r42 and its sign-off run of commit e89b1a6 (SIGNOFF PASS). Top
+figures are from run r44 (flow of 65997f8, stock clock tree) and its sign-off run of commit
+38a8937, unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -65,17 +64,18 @@ r36 are from the first pass's top (RTL of 3b1b471, die 4374.72 x 1254.96 um).
 | bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.25% lines, 97.76% branches, 28 of 30 and 17 of 20 mutants | CI dry run of 0888531 (RTL of 7c57c3e) |
 | bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 mutants | r42 sign-off, e89b1a6 |
 | static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 12.59 mV, VSS 11.42 mV (worst points of both levels added) | r26 and r36, `make power-integrity` |
-| top setup, extracted, slow corner, func mode | slack at least 0 | r36: -1.063 ns, 42 endpoints, crossbar slot entry to stream register. r44: crossbar copies to stream register +1.75 ns after the tree; +0.076 ns after global routing; -0.077 ns after the repair after routing on the flow's extraction, at the set buffer's current set register | r36 (pending), r44 |
-| top hold, fast / typical / slow corner | slack at least 0 | r36: +0.033 / +0.126 / +0.216 ns. r44: +0.046 ns after global routing | r36, r44 |
-| top clock slew, skew, latency, port skew | pin slew at most 150 ps, port skew at most 0.5 ns | r36: 196.2 ps at one pin, skew 0.922 ns, latency 2.256 ns, port skew 0.699 ns (pending). r45 after the tree, placement parasitics: 100.7 ps (typical), skew 0.201 ns, latency 2.510 ns, worst port register +0.068 ns | r36, r45 `check_clock_tree.tcl` |
-| top static IR drop from the twelve TopMetal2 taps | 1.0% | r36: VDD 0.552% (5.96 mV), VSS 0.453% (4.89 mV) | r36 |
-| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | r36: 5 VSS Metal1 segments over, 99.9% at worst, on the solver's model of cell pins (pending); the rail spans' bound is 38.0% at worst | r36, `check_em.py`, `check_rail_em.py` |
-| top clock entries and trunks | twice minimum width | r36: 18 of 19 wide nets narrow at pins (pending) | r36, `check_clock_width.tcl` |
-| top DRC, LVS, routing, antenna, grid, equivalence, levels | no marker | r36: pass, with the kit's extra DRC rules left out | r36 |
-| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | r36: setup -1.063 ns (func, slow), 44 endpoints (pending); hold +0.005 ns | r36, `flat_timing.tcl` |
-| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r26, r36, `scan_shift.sh` |
-| four-state reset | no control output unknown after reset | none unknown | r26, r36, `reset_sim.sh` |
-| SRAM power against counted accesses | within its counted reads and writes | 2.916 mW in the run against 2.908 mW counted, SRAM 0 | r26, `check_sram_power.py` |
+| top setup, extracted, slow corner, func mode | slack at least 0 | r44: -0.237 ns, 9 of 7,242 endpoints, 1.333 ns in all, all from the set buffer's select to its current set register (pending; run r36: -1.063 ns at 42 endpoints on the crossbar). Run r46 with the set buffer's copies: +0.262 ns after global routing | r44 sign-off at 38a8937, r46 |
+| top hold, both modes | slack at least 0 | r44: passes (flat timing +0.039 ns at the fast corner) | r44 |
+| top slew, capacitance, fanout | Liberty's limits | r44: electrical passes, 19 of 19 items | r44 |
+| top clock slew, skew, latency, port skew | pin slew at most 150 ps, port skew at most 0.5 ns | r44 (stock tree): port skew 0.746 ns at 3 of 207 port registers (pending). r45 (own tree) after the tree, placement parasitics: 100.7 ps (typical), skew 0.201 ns, latency 2.510 ns, worst port register +0.068 ns | r44, r45 `check_clock_tree.tcl` |
+| top static IR drop from the twelve TopMetal2 taps | 1.0% | r44: VDD 0.21% (2.25 mV), VSS 0.16% (1.76 mV) | r44 |
+| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | r44: passes, VSS Metal1 39.4%, VDD Metal1 34.8%, TopMetal1 3.4%, TopMetal2 3.5% | r44, `check_em.py` |
+| top clock entries and trunks | twice minimum width | r44 (stock tree): the four partition entries narrow to 0.20 um at the pin (pending); the own tree draws them at full width, not yet routed | r44, `check_clock_width.tcl` |
+| top routing, equivalence, gate-level simulation, bench, mutants, IR, grid | no marker | r44: pass | r44 |
+| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | r44: setup -0.237 ns (func, slow), 11 endpoints (pending); hold +0.039 ns (fast); shift passes | r44, `flat_timing.tcl` |
+| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r42, r44, `scan_shift.sh` |
+| four-state reset | no control output unknown after reset | none unknown | r42, r44, `reset_sim.sh` |
+| SRAM power against counted accesses | within its counted reads and writes | 2.918 mW in the run against 2.908 mW counted, SRAM 0 | r42, `check_sram_power.py` |
 
 ## Closed and open
 
@@ -94,8 +94,9 @@ Closed in this revision, each in the run or check named:
 - TopMetal2 lines stand at least 5 um apart where the kit's TM2.bR asks it (none under 5 um
   on the top's floorplan, measured by the rule's words; the kit's deck does not see this
   case).
-- The top's Metal1 electromigration figure was traced to the IR solver's model of cell pins;
-  `check_rail_em.py` stands in for it (38.0% on run r36, 41.0% on run r42).
+- The top's Metal1 electromigration figure of run r36 was traced to the IR solver's model of
+  cell pins, and `check_rail_em.py` bounds the rails' real current (38.0% on run r36, 41.0%
+  on run r42). On the top of run r44 `check_em.py` passes (39.4% at worst).
 - A clock tree of our own at the top, and the partitions' clock entries drawn at full width
   before detailed routing. On run r24's partition it met its targets at global routing
   (skew 0.242 ns, port skew 0.114 ns, pin slew 107 ps typical). `check_clock_tree.tcl`
@@ -110,30 +111,23 @@ Closed in this revision, each in the run or check named:
 - Peak-power IR and electromigration tables of both levels (doc/power_integrity.rst, runs r26
   and r36), the pulser pin table, the integration notes and `make views`.
 - MBIST and the register-driven test access pass on the final netlists: the bench's runs
-  `mbist` and `reset_bridge` in sign-off's gate-level simulation of the top of run r36 (its
-  final netlist with the partitions as RTL) and of the partition of run r42 (its final
-  netlist in all four places, the top as RTL).
+  `mbist` and `reset_bridge` in sign-off's gate-level simulation of the top of run r44 (its
+  final netlist with the partitions as RTL, 24 of 24 items) and of the partition of run r42
+  (its final netlist in all four places, the top as RTL).
 
 Open:
 
-- The top has not been rebuilt to GDS with this revision. When this README was written, run
-  r44 (stock clock tree) was in the routing of its repair after routing, run r45 (own clock
-  tree) had been stopped in detailed routing at 57 violations, and run r46 (own clock tree and
-  the set buffer's copies) was in detailed routing (record runs/r44_r45_top_reshaped.rst). Its sign-off, own
-  checks, flat timing and the top's rows of the table above wait for them. Until then the
-  pending list holds run r36's misses.
-- Setup on the wider die: the set buffer's select `waiting_read` runs from its register near
-  the strip's centre to the selects beside each partition's `rd_data` pins, and the selected
-  word runs back to the current set register at the centre, about 6.3 mm of wire in one
-  cycle to partition 3. Run r44 read -0.077 ns there after its repair after routing, on the
-  flow's extraction. Commit 7c57c3e gives the select registers a copy beside each
-  partition's share, which takes one crossing out of the cycle. Run r46 built the top with
-  it to global routing: setup +0.262 ns there, against +0.076 ns in run r44 and +0.032 ns in
-  run r45, with hold +0.056 ns.
+- The top's sign-off: run r44 is SIGNOFF OPEN on setup (-0.237 ns, set buffer) and port
+  skew (0.746 ns, stock tree), and its clock width fails at the four partition entries. Run
+  r46 carries the fixes of both (own clock tree, set buffer copies); it needs detailed
+  routing, the partition's sign-off again at its commit (rtl/ changed), and the top's
+  sign-off and own checks. Record runs/r44_r45_top_reshaped.rst.
+- The top's sign-off with the kit's extra DRC rules (TM2.bR) has not been run.
 - The phase tracker never passes 5 bits in a cycle (pending `tracker-five-bit-cycles`).
 - Four surviving mutants are neither killed nor proven (see Known weaknesses).
-- A directed bench case for a map write 2 and 3 cycles before a set's beat 0
-  (design review R23) is not written.
+- The bench judges map writes against a bracket between their handshake and their response,
+  because the specification gives the bridge's latency to no cycle, so a map load 1 cycle
+  late still passes (design review R23).
 - SRAM 0's `A_BIST_DIN[24]` reaches 91% of its slew limit in run r42, above the 90% that
   the flow aims for.
 - Release 1.0 (`make signoff` from a clean checkout, then `signoff run --release`) has not
