@@ -205,8 +205,8 @@ its share of each physical check has not run.
      - The figure is measured again on the rebuilt top, and the pending row carries run
        r36's figure until then. The cause stays the solver's model of cell pins, and
        ``check_rail_em.py`` stands in.
-     - ``check_em.py`` on the top of run r44 (73.23 um ties, decap fillers): passes, 39.4% at
-       worst on VSS Metal1
+     - ``check_em.py`` on the rebuilt top; run r44's sign-off left the partitions' current out,
+       so it is not yet run on a valid set of currents
    * - R22
      - minor
      - A Metal1 rail feeds the cells of both rows beside it, not one row, so the strip's

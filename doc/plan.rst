@@ -984,9 +984,8 @@ with the reshaped partition), about 20 times closer than the current density nee
 top keeps its decap fillers. Taking the decaps out would only serve the solver's model and
 would cost the supply its decoupling, and halving the pitch doubles the strip's stacks, whose
 columns then take 24% of its vertical Metal2 and Metal4 tracks against 12%. The worst Metal1
-figure of the electromigration check therefore rests on the solver's model of cell pins. On
-the top of run r44, with this grid on the reshaped die, ``check_em.py`` passes with the worst
-Metal1 segment at 39.4%.
+figure of the electromigration check therefore rests on the solver's model of cell pins, and
+it stands in the pending list with this cause.
 
 Our own check, ``scripts/check_rail_em.py``, stands in for that figure on the Metal1
 follow-pin rails of both levels. It reads the rails of both nets from the routed database and

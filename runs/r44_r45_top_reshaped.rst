@@ -104,7 +104,25 @@ Run r44 to GDS and sign-off
 
 The repair after routing, its second round and their routing ended with 0 router violations,
 and the flow's final report read -0.11 ns setup at ``set_word[350]``. The sign-off run of
-commit 38a8937 (``build/r42/signoff_44``, with the partition's run of the same commit) read::
+commit 38a8937 (``build/r42/signoff_44``, beside the partition's run of the same commit) said::
+
+   SIGNOFF FAIL acq_top (not signed off): 25 passed; failed: drc, lvs, levels, record; open: slack, clocks
+   fail acq_partition: no run of its own has judged this GDS; see 'signoff help levels'
+   error inside/acq_partition: nothing shows that this macro is clean
+   fail rule/metal1_pin_Offgrid: 6144 of '3.1 metal1_pin_Offgrid ...' at (4400.97, 763.24) in acq_top
+
+The partition's sign-off runs of this stop were given the partition's results by an absolute
+path outside the project's root, so their reports list no GDS among their inputs, and the
+top's levels check found no run that judged the partition's GDS (the view is byte for byte the
+GDS that the partition's run read). Without that run the partitions are no black boxes: DRC
+read the SRAMs' pin shapes inside them, LVS could not trust them, and the partitions' power
+(134.73 mW of the top's 162.36 mW in run r36) was not counted. The top's IR drop (VDD 0.21%,
+VSS 0.16%), its power (29.64 mW) and the currents that ``check_em.py`` read therefore leave
+the partitions' current out and are not results. The fix is a partition run with its results
+given inside the project (``build/acq_partition/...`` through the build link), then the top's
+run again.
+
+The timing checks do not depend on it::
 
    OPEN  slack        38 of 39 items passed
          fail setup/func/slow_1p08V_125C: -0.23728 ns (at least 0), u_set_buffer.waiting_read$_DFFE_PN0P_/Q
@@ -113,17 +131,17 @@ commit 38a8937 (``build/r42/signoff_44``, with the partition's run of the same c
          fail port_skew/func/slow_1p08V_125C/core_clk: 0.74557 ns (at most 0.5),
          u_deskew_controller.all_synced_q[2]$_DFF_PN0_/CLK at 3, mean 2.255; 3 of 207 port registers over
 
-Electrical, IR (VDD 0.21%, VSS 0.16% of the 1.0% share), routing, equivalence, gate-level
-simulation, mutants and the bench passed. The crossbar no longer appears among the failing
-paths; all 9 are the set buffer's select paths that run r46 addresses. The port skew is the
-stock tree's, which runs r45 and r46 replace.
+Electrical, routing, equivalence, gate-level simulation and the bench passed, hold at
++0.039 ns. The crossbar no longer appears among the failing paths; all 9 are the set buffer's
+select paths that run r46 addresses. The port skew is the stock tree's, which runs r45 and r46
+replace.
 
-Own checks on run r44: ``check_em.py`` passes (VSS Metal1 39.4%, VDD Metal1 34.8%, TopMetal1
-3.4%, TopMetal2 3.5%); flat timing misses setup by 0.237 ns at 11 endpoints in func mode at
+Own checks on run r44: flat timing misses setup by 0.237 ns at 11 endpoints in func mode at
 the slow corner and passes hold (+0.039 ns fast) and shift mode; the scan shift of all 40
 chains and the four-state reset simulation pass; ``check_clock_width.tcl`` fails on the four
 partition entries (0.20 um Metal4 at the pin, the stock tree's wires) and finds no trunk
-buffers of the top's own tree, as expected for this run.
+buffers of the top's own tree, as expected for this run. ``check_em.py`` passed on currents
+without the partitions' share, which is no result.
 
 .. image:: images/acq_top_routed_r44.png
 

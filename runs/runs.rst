@@ -507,7 +507,7 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 65997f8 (stock clock tree, partition r42)
      - ``acq_top``
      - 8
-     - GDS, full sign-off at 38a8937 (SIGNOFF OPEN on slack and clocks), own checks
+     - GDS, full sign-off at 38a8937: SIGNOFF FAIL (levels, DRC, LVS: the partition's run lists no GDS; slack and clocks open), own checks
      - -0.237 (sign-off, 9 endpoints); +0.076 after global routing (flow's estimate)
      - -1.333 (sign-off)
      - +0.046 after global routing

@@ -28,15 +28,17 @@ of commit e89b1a6, which records its figures anew, says SIGNOFF PASS in both mod
 project's own checks pass on it.
 
 The top was built again on run r42's partition. Run r44 (flow of commit 65997f8: the new
-crossbar, the TopMetal2 spacing and the timing gate, with the stock clock tree) reached GDS,
-and its sign-off run of commit 38a8937 says SIGNOFF OPEN. Setup misses by 0.237 ns at 9
-endpoints, all on the set buffer's select across the wider die, where the first pass's top
-(run r36) missed by 1.063 ns at 42 endpoints on the crossbar. The stock tree's port skew
-(0.746 ns) also stays open. The top's electromigration now passes (39.4% at worst). Two
-further fixes are in the flow and RTL but have not reached GDS: the top's own clock tree
-(commit e89b1a6; run r45 met its clock targets after the tree and was stopped in detailed
-routing) and a copy of the set buffer's select per partition (commit 7c57c3e; run r46 passed
-global routing at +0.262 ns and was in detailed routing when this README was written).
+crossbar, the TopMetal2 spacing and the timing gate, with the stock clock tree) reached GDS.
+Its sign-off run of commit 38a8937 says SIGNOFF FAIL: the partition's run was given its
+results outside the project's root, so its report names no GDS, and the top's levels check,
+and with it DRC, LVS and the partitions' share of power, IR and electromigration, could not
+use it. Its timing is valid: setup misses by 0.237 ns at 9 endpoints, all on the set buffer's
+select across the wider die, where the first pass's top (run r36) missed by 1.063 ns at 42
+endpoints on the crossbar, and the stock tree's port skew (0.746 ns) stays open. Two further
+fixes are in the flow and RTL but have not reached GDS: the top's own clock tree (commit
+e89b1a6; run r45 met its clock targets after the tree and was stopped in detailed routing)
+and a copy of the set buffer's select per partition (commit 7c57c3e; run r46 passed global
+routing at +0.262 ns and was in detailed routing when this README was written).
 
 ## Targets and results
 
@@ -68,10 +70,11 @@ figures are from run r44 (flow of 65997f8, stock clock tree) and its sign-off ru
 | top hold, both modes | slack at least 0 | r44: passes (flat timing +0.039 ns at the fast corner) | r44 |
 | top slew, capacitance, fanout | Liberty's limits | r44: electrical passes, 19 of 19 items | r44 |
 | top clock slew, skew, latency, port skew | pin slew at most 150 ps, port skew at most 0.5 ns | r44 (stock tree): port skew 0.746 ns at 3 of 207 port registers (pending). r45 (own tree) after the tree, placement parasitics: 100.7 ps (typical), skew 0.201 ns, latency 2.510 ns, worst port register +0.068 ns | r44, r45 `check_clock_tree.tcl` |
-| top static IR drop from the twelve TopMetal2 taps | 1.0% | r44: VDD 0.21% (2.25 mV), VSS 0.16% (1.76 mV) | r44 |
-| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | r44: passes, VSS Metal1 39.4%, VDD Metal1 34.8%, TopMetal1 3.4%, TopMetal2 3.5% | r44, `check_em.py` |
+| top static IR drop from the twelve TopMetal2 taps | 1.0% | r36: VDD 0.552% (5.96 mV), VSS 0.453% (4.89 mV). r44's run left the partitions' power out (levels failed), so its 0.21% is no result | r36 |
+| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | r36: 5 VSS Metal1 segments over, 99.9% at worst, on the solver's model of cell pins (pending); the rail spans' bound is 38.0% at worst. r44's currents leave the partitions' share out | r36, `check_em.py`, `check_rail_em.py` |
 | top clock entries and trunks | twice minimum width | r44 (stock tree): the four partition entries narrow to 0.20 um at the pin (pending); the own tree draws them at full width, not yet routed | r44, `check_clock_width.tcl` |
-| top routing, equivalence, gate-level simulation, bench, mutants, IR, grid | no marker | r44: pass | r44 |
+| top routing, equivalence, gate-level simulation, bench, mutants, grid | no marker | r44: pass | r44 |
+| top DRC, LVS, levels | no marker | r44: fail, because the partition's run names no GDS (record of runs r44 to r46); r36: pass with the partitions as black boxes | r44, r36 |
 | flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | r44: setup -0.237 ns (func, slow), 11 endpoints (pending); hold +0.039 ns (fast); shift passes | r44, `flat_timing.tcl` |
 | scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r42, r44, `scan_shift.sh` |
 | four-state reset | no control output unknown after reset | none unknown | r42, r44, `reset_sim.sh` |
@@ -96,7 +99,7 @@ Closed in this revision, each in the run or check named:
   case).
 - The top's Metal1 electromigration figure of run r36 was traced to the IR solver's model of
   cell pins, and `check_rail_em.py` bounds the rails' real current (38.0% on run r36, 41.0%
-  on run r42). On the top of run r44 `check_em.py` passes (39.4% at worst).
+  on run r42).
 - A clock tree of our own at the top, and the partitions' clock entries drawn at full width
   before detailed routing. On run r24's partition it met its targets at global routing
   (skew 0.242 ns, port skew 0.114 ns, pin slew 107 ps typical). `check_clock_tree.tcl`
@@ -117,8 +120,10 @@ Closed in this revision, each in the run or check named:
 
 Open:
 
-- The top's sign-off: run r44 is SIGNOFF OPEN on setup (-0.237 ns, set buffer) and port
-  skew (0.746 ns, stock tree), and its clock width fails at the four partition entries. Run
+- The top's sign-off: run r44 is SIGNOFF FAIL on levels, DRC and LVS, because the
+  partition's run was given its results outside the project's root, and open on setup
+  (-0.237 ns, set buffer) and port skew (0.746 ns, stock tree); its clock width fails at the
+  four partition entries. Run
   r46 carries the fixes of both (own clock tree, set buffer copies); it needs detailed
   routing, the partition's sign-off again at its commit (rtl/ changed), and the top's
   sign-off and own checks. Record runs/r44_r45_top_reshaped.rst.
