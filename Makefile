@@ -56,27 +56,45 @@ tracker-bench-bad:
 	echo "tracker-bench-bad: rejected as expected"
 
 # Register and test access timing at the partition's ports, with the kit's SRAM model and our
-# latch model of its clock gate. The bad case starts each test access one cycle late.
+# latch model of its clock gate. The bad cases are mutants of the engine and of the partition.
 PARTITION_ACCESS_RTL := $(addprefix rtl/,acq_check_enable.v acq_clock_gate.v acq_reset_sync.v acq_sync.v sram_256x48.v \
   lane_phase_tracker.v lane_gearbox.v lane_frame_aligner.v adc_word_assembler.v buffer_port.v write_index_min.v \
-  pulser_stage.v partition_regs.v acq_partition.v)
+  pulser_stage.v partition_regs.v)
 PARTITION_ACCESS_MODELS := tb/models/sg13g2_slgcp_1.v \
   $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 PARTITION_ACCESS_BENCH = mkdir -p $(UNIT_BENCH_DIR); rm -f $(UNIT_BENCH_DIR)/$$name.vvp $(UNIT_BENCH_DIR)/$$name.log; \
   iverilog -g2012 -DFUNCTIONAL -Irtl -o $(UNIT_BENCH_DIR)/$$name.vvp -s partition_access_tb $(PARTITION_ACCESS_MODELS) \
-  $(PARTITION_ACCESS_RTL) $$engine tb/partition/partition_access_tb.sv && \
+  $(PARTITION_ACCESS_RTL) $$partition $$engine tb/partition/partition_access_tb.sv && \
   vvp -n $(UNIT_BENCH_DIR)/$$name.vvp > $(UNIT_BENCH_DIR)/$$name.log 2>&1; grep -E '^(ERROR|SUMMARY)' $(UNIT_BENCH_DIR)/$$name.log | tail -12
 partition-access-bench:
-	@name=partition_access; engine=rtl/mbist_engine.v; $(PARTITION_ACCESS_BENCH); \
+	@name=partition_access; partition=rtl/acq_partition.v; engine=rtl/mbist_engine.v; $(PARTITION_ACCESS_BENCH); \
 	grep -q '^PARTITION ACCESS PASS' $(UNIT_BENCH_DIR)/$$name.log || { echo "partition-access-bench: no PARTITION ACCESS PASS line"; exit 1; }
 
+# Each mutant must fail with its own message: a test access started one cycle late, the BIST
+# memory enables raised again for one cycle after each run, and the read command register
+# left out of the reset
 partition-access-bench-bad:
-	@mkdir -p $(UNIT_BENCH_DIR); name=partition_access_late; engine=$(UNIT_BENCH_DIR)/mbist_engine_access_late.v; \
-	$(PYTHON) formal/mutants/mutate.py --keep-name mbist_access_late $$engine; $(PARTITION_ACCESS_BENCH); \
-	if grep -q '^PARTITION ACCESS PASS' $(UNIT_BENCH_DIR)/$$name.log; then echo "partition-access-bench-bad: the bench passed"; exit 1; fi; \
-	grep -qE '^ERROR test access (read|write) of SRAM [0-9] address [0-9]+ still busy 8 cycles' $(UNIT_BENCH_DIR)/$$name.log \
-	  || { echo "partition-access-bench-bad: failed without the expected message"; exit 1; }; \
-	echo "partition-access-bench-bad: rejected as expected"
+	@mkdir -p $(UNIT_BENCH_DIR); failed=""; \
+	for mutant in mbist_access_late mbist_release_enable partition_read_strobe_unreset; do \
+	  name=partition_access_$$mutant; partition=rtl/acq_partition.v; engine=rtl/mbist_engine.v; \
+	  case $$mutant in \
+	    mbist_access_late) engine=$(UNIT_BENCH_DIR)/$$mutant.v; \
+	      expected='^ERROR test access (read|write) of SRAM [0-9] address [0-9]+ still busy 8 cycles' ;; \
+	    mbist_release_enable) engine=$(UNIT_BENCH_DIR)/$$mutant.v; \
+	      expected='^ERROR MBIST_CTRL [0-9a-f]+ after a run without INJECT that started as a run with INJECT ended' ;; \
+	    partition_read_strobe_unreset) partition=$(UNIT_BENCH_DIR)/$$mutant.v; \
+	      expected='^ERROR [0-9]+ read results from a command in the last cycle of a reset, none expected' ;; \
+	  esac; \
+	  $(PYTHON) formal/mutants/mutate.py --keep-name $$mutant $(UNIT_BENCH_DIR)/$$mutant.v || { failed="$$failed $$mutant"; continue; }; \
+	  $(PARTITION_ACCESS_BENCH); \
+	  if grep -q '^PARTITION ACCESS PASS' $(UNIT_BENCH_DIR)/$$name.log; then \
+	    echo "partition-access-bench-bad: $$mutant passed"; failed="$$failed $$mutant"; \
+	  elif ! grep -qE "$$expected" $(UNIT_BENCH_DIR)/$$name.log; then \
+	    echo "partition-access-bench-bad: $$mutant failed without the expected message"; failed="$$failed $$mutant"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "partition-access-bench-bad: not rejected as expected:$$failed"; exit 1; }; \
+	echo "partition-access-bench-bad: every mutant rejected as expected"
 
 # Proofs that surviving mutants which no port shows leave the outputs that the partition
 # reads unchanged, and the same proofs on visible mutants, where they must fail

@@ -308,7 +308,8 @@ port straight through.
 
 Every reset's effect in the top starts at most 2 edges of its clock after the pin falls, and
 ends 2 edges after the pin rises. In the partitions the core reset starts and ends one
-``core_clk`` edge later, after their reset stage. The first access after a reset ends is served normally: an
+``core_clk`` edge later, after their reset stage, so a partition ignores a read command on ``rd_strobe`` up to
+and including the edge on which its reset ends. The first access after a reset ends is served normally: an
 AXI transaction whose address arrives in the first ``axi_clk`` cycle after
 ``rst_axi_n`` rises is accepted once the ready signals rise, which is at most 3 ``axi_clk``
 edges after the rise.
@@ -530,7 +531,8 @@ The top decodes them and answers SLVERR without a partition access.
      - 0
      - bit 0 ``START`` (write 1, reads 0), bit 1 ``INJECT`` (the engine inverts its
        expected data, to prove the fail path), bit 8 ``BUSY``, bit 9 ``DONE``, bit 10
-       ``FAIL``, bits 13:12 failing SRAMs
+       ``FAIL``, bits 13:12 failing SRAMs. A start clears ``DONE``, ``FAIL`` and the
+       failing SRAMs, which then hold the new run's result
    * - 0x30
      - ``TA_CTRL``
      - RW

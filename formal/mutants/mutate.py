@@ -91,6 +91,74 @@ MUTANTS = {
         "                    end\n"
         "                    if (!begin_march && begin_access) begin\n",
     ),
+    # lane_phase_tracker.v:115, frequency[2] inverted in the phase accumulator's sum
+    "tracker_frequency_bit": (
+        "rtl/lane_phase_tracker.v",
+        "wire [17:0] phase_next = phase + {{4{frequency[13]}}, frequency} +",
+        "wire [17:0] phase_next = phase + {{4{frequency[13]}}, frequency ^ 14'd4} +",
+    ),
+    # mbist_engine.v:155, state[2] stuck at 0 in the match of STATE_MARCH for bist_mem_enable,
+    # which also matches STATE_RELEASE, the only reachable state with state[1:0] == 2
+    "mbist_release_enable": (
+        "rtl/mbist_engine.v",
+        "                STATE_RELEASE: begin\n"
+        "                    state       <= STATE_IDLE;\n",
+        "                STATE_RELEASE: begin\n"
+        "                    bist_mem_enable <= {ADCS{1'b1}};\n"
+        "                    state       <= STATE_IDLE;\n",
+    ),
+    # register_bridge.v:33, request_pulse never reset
+    "bridge_request_unreset": (
+        "rtl/register_bridge.v",
+        "  always @(posedge axi_clk or negedge axi_rst_n) begin\n"
+        "    if (!axi_rst_n) begin\n"
+        "      axi_toggle <= 1'b0;\n"
+        "      pending <= 1'b0;\n"
+        "      request_pulse <= 1'b0;\n"
+        "    end else begin\n"
+        "      axi_toggle <= ~axi_toggle;\n"
+        "      request_pulse <= issue;\n",
+        "  always @(posedge axi_clk) begin\n"
+        "    request_pulse <= issue;\n"
+        "  end\n"
+        "\n"
+        "  always @(posedge axi_clk or negedge axi_rst_n) begin\n"
+        "    if (!axi_rst_n) begin\n"
+        "      axi_toggle <= 1'b0;\n"
+        "      pending <= 1'b0;\n"
+        "    end else begin\n"
+        "      axi_toggle <= ~axi_toggle;\n",
+    ),
+    # acq_partition.v:132, read_strobe never reset
+    "partition_read_strobe_unreset": (
+        "rtl/acq_partition.v",
+        "    always @(posedge core_clk or negedge partition_rst_n) begin\n"
+        "        if (!partition_rst_n) begin\n"
+        "            samples        <= {14*LANES{1'b0}};\n"
+        "            run            <= 1'b0;\n"
+        "            resync_request <= 1'b0;\n"
+        "            read_strobe    <= 1'b0;\n"
+        "            read_index     <= 9'd0;\n"
+        "        end else begin\n"
+        "            samples        <= lane_samples;\n"
+        "            run            <= cap_run;\n"
+        "            resync_request <= cap_resync;\n"
+        "            read_strobe    <= rd_strobe;\n",
+        "    always @(posedge core_clk) begin\n"
+        "        read_strobe <= rd_strobe;\n"
+        "    end\n"
+        "\n"
+        "    always @(posedge core_clk or negedge partition_rst_n) begin\n"
+        "        if (!partition_rst_n) begin\n"
+        "            samples        <= {14*LANES{1'b0}};\n"
+        "            run            <= 1'b0;\n"
+        "            resync_request <= 1'b0;\n"
+        "            read_index     <= 9'd0;\n"
+        "        end else begin\n"
+        "            samples        <= lane_samples;\n"
+        "            run            <= cap_run;\n"
+        "            resync_request <= cap_resync;\n",
+    ),
     # Visible at the module's ports, where each miter must fail: a word completed one bit
     # early, memory enables held low for one cycle instead of two around a change of the
     # BIST enable, and a march whose wait for its last word lasts one cycle longer

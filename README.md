@@ -129,7 +129,8 @@ Open:
   sign-off and own checks. Record runs/r44_r45_top_reshaped.rst.
 - The top's sign-off with the kit's extra DRC rules (TM2.bR) has not been run.
 - The phase tracker never passes 5 bits in a cycle (pending `tracker-five-bit-cycles`).
-- Four surviving mutants are neither killed nor proven (see Known weaknesses).
+- Two surviving mutants are neither killed nor proven, and the phase tracker's quiet-lane
+  drift bound is not shown on every seed of its bench's lane model (see Known weaknesses).
 - The bench judges map writes against a bracket between their handshake and their response,
   because the specification gives the bridge's latency to no cycle, so a map load 1 cycle
   late still passes (design review R23).
@@ -163,8 +164,8 @@ Python 3 with NumPy.
 | `make own-checks-bad` | each of the project's own checks on a bad input from tests/cases, where it must fail |
 | `make tracker-bench` | the phase tracker's unit bench (`tb/tracker`) against a behavioural lane whose ADC clock sweeps from -2,500 to +6,000 ppm, with quiet stretches, single steps and a hold. It fails on a bit lost or repeated and on a missing phase wrap in either direction; the absence of a cycle with 5 bits is a miss that passes only while its key stands in signoff/pending |
 | `make tracker-bench-bad` | the same bench on a tracker whose first pick ignores a backward wrap, where it must report lost bits |
-| `make partition-access-bench` | register response timing, test access time and test access data at the partition's ports (`tb/partition`) |
-| `make partition-access-bench-bad` | the same bench with every test access started one cycle late, where it must fail |
+| `make partition-access-bench` | register response timing, test access time and data, an MBIST run started as the last one ends, and read commands around a core reset, at the partition's ports (`tb/partition`) |
+| `make partition-access-bench-bad` | the same bench on three mutants (a test access started one cycle late, the BIST enables raised again after each run, the read command register out of the reset), where each must fail with its own message |
 | `make mutant-proofs` | SymbiYosys proofs that six surviving mutants which no port shows leave the changed module's outputs as in the original in every cycle in which the partition reads them (`formal/mutants`) |
 | `make mutant-proofs-bad` | the same proofs on three mutants that the ports show, where they must fail |
 | `make views` | hand-off views of both levels in `build/views/` (see Hand-off views); `make views-only` writes them from built layouts and sign-off runs, and `make views-levels` runs the top's levels and slack checks against them |
@@ -227,25 +228,46 @@ paths of run r44 (its flow report after routing), with the same function.
 - Mutants that survive the bench, in `signoff run --only lock,design,bench,coverage,mutants`
   of both levels on the RTL of 3b1b471 with the bench's run `quiet_lanes`. The top's draw
   has 27 of 30 and 17 of 20 caught and the partition's 26 of 30 and 18 of 20. The run
-  `quiet_lanes` kills `lane_phase_tracker.v:46` and `:185` of the top's draw, and
-  `make partition-access-bench` kills `mbist_engine.v:131` (a test access one cycle
-  longer), which the top's bench can't time to a cycle through AXI. `make mutant-proofs`
-  proves that six others leave the changed module's outputs as in the original in every
-  cycle in which the partition reads them, with `scan_en` at 0 as sign-off holds it.
-  `lane_gearbox.v:66`, `mbist_engine.v:169` and
-  `sram_256x48.v:30` change no output at all (the last needs the SRAM's enables low during
-  reset, as their registers are), `lane_gearbox.v:36` changes the word only while the
-  lane is unlocked, `lane_gearbox.v:59` only while `word_valid` is low, and
-  `mbist_engine.v:77` the BIST write data only in cycles without a BIST write. That the
-  partition reads no word in those cycles and the SRAM no write data is read from the
-  assembler, the aligner and the kit's SRAM model, not proven. Four are neither killed nor
-  proven. `lane_phase_tracker.v:115` flips a frequency-word bit that the loop learns around.
-  `mbist_engine.v:155` raises the BIST memory enables for one cycle after each test access
-  or MBIST, which changes only the partition's `rd_data` in a cycle without `rd_valid`.
-  `register_bridge.v:33` lets a write whose request was issued in the AXI cycle of an AXI
-  reset take effect, which the 2 edges that the interface allows a reset to act cover.
-  `acq_partition.v:132` shows at the partition's ports only when `rd_strobe` is high during
-  reset, which the top never drives.
+  `quiet_lanes` kills `lane_phase_tracker.v:46` and `:185` of the top's draw.
+  `make partition-access-bench` kills three that the top's bench can't time to a cycle
+  through AXI, and `make partition-access-bench-bad` runs it on all three:
+  - `mbist_engine.v:131` makes a test access one cycle longer.
+  - `mbist_engine.v:155` raises the BIST memory enables for one cycle after each test access
+    or MBIST, so the engine checks the last word once more. A run started in the first two
+    cycles after a run with `INJECT` then reports `FAIL` on good SRAMs; the bench starts
+    such a run and expects it to pass.
+  - `acq_partition.v:132` leaves the read command register out of the reset, so a read
+    command taken on the edge on which the partition's reset ends gives a result; the bench
+    expects none.
+
+  The sign-off command does not count these kills, since the unit bench is not part of its
+  bench. Both rules that the last two kills rest on are stated in the interface (MBIST_CTRL,
+  and the resets' timing).
+
+  `make mutant-proofs` proves that six others leave the changed module's outputs as in the
+  original in every cycle in which the partition reads them, with `scan_en` at 0 as sign-off
+  holds it. `lane_gearbox.v:66`, `mbist_engine.v:169` and `sram_256x48.v:30` change no output
+  at all (the last needs the SRAM's enables low during reset, as their registers are),
+  `lane_gearbox.v:36` changes the word only while the lane is unlocked, `lane_gearbox.v:59`
+  only while `word_valid` is low, and `mbist_engine.v:77` the BIST write data only in cycles
+  without a BIST write. That the partition reads no word in those cycles and the SRAM no
+  write data is read from the assembler, the aligner and the kit's SRAM model, not proven.
+
+  Two are neither killed nor proven; `formal/mutants/mutate.py` writes both for a rerun.
+  `lane_phase_tracker.v:115` flips bit 2 of the frequency word in the phase sum, which the
+  loop learns around. `make tracker-bench` on a copy with it passes with all 105,105 bits in
+  order, and its worst pick in the quiet stretches at +300 ppm is 0.752 samples from the bit
+  centre, against 0.660 on the RTL. The specification states the loop only by its results,
+  so no rule fixes the cycle of each whole-sample step that the mutant moves.
+  `register_bridge.v:33` lets a write whose request was issued in the AXI cycle in which an
+  AXI reset arrives take effect in every second such cycle, by the phase of the bridge's
+  toggle. The interface says that a write already strobed into the core domain takes
+  effect, but not when a write is strobed, so both outcomes meet it.
+- With four other seeds of the tracker bench's lane model (a copy outside the repository,
+  not in CI), the RTL's worst pick in the quiet stretches at +300 ppm was 0.84 to 0.93
+  samples from the bit centre. A pick is a whole sample, so the specification's quarter
+  sample of drift for 1024 quiet cycles allows at most 0.75. No bit was lost or repeated,
+  but the stated bound is not shown on those seeds.
 - At the default of 8 lanes the array captures 32 channels from 8 ADCs, the value that came
   nearest the planned 82,000 placed cells. The requirements describe 48 channels from twelve
   ADCs and accept 8 to 12 lanes a partition, and the 12-lane build remains supported.
