@@ -183,6 +183,17 @@ signoff-levels: partition-abstract partition-sources top-sources top-final
 	  -D views=$(call relative,$(PARTITION_VIEWS)); \
 	$(FINISH)
 
+# The top's DRC with the kit's extra rules, on the final layout after both levels' sign-off
+# The sign-off run leaves them out at the top, so this run is made once for the layout that is
+# handed off (TopMetal2 spacing, TM2.bR). It reads the partition's run under build/signoff.
+.PHONY: signoff-extra-rules
+signoff-extra-rules:
+	mkdir -p $(OWN_DIR)
+	$(SIGNOFF) run signoff/acq_top.extra_rules.toml --only drc -j $(NUM_CORES) --out $(OWN_DIR)/extra_rules/acq_top \
+	  -D results=$(call relative,$(TOP_RESULTS)) -D views=$(call relative,$(PARTITION_VIEWS)) \
+	  | tee $(OWN_DIR)/extra_rules.log
+	grep -q '^SIGNOFF PARTIAL acq_top (not signed off): 1 passed;' $(OWN_DIR)/extra_rules.log
+
 # The project's own checks on both final layouts
 # Utilization is a target of the partition only. At the top the partitions count as macros.
 # Flat timing reads sign-off's netlists, which keep the antenna diodes that its SPEF names.
