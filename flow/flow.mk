@@ -166,6 +166,18 @@ top-timing-eco-route:
 	  flow/acq_top/timing_eco_route.tcl
 	$(MAKE) --no-print-directory top-eco-finish
 
+# Partition clock entries drawn again on a routed top
+# Redraws the four entries of a routed database before fill, ENTRY_ECO_IN, with the current
+# flow/acq_top/clock_entry_route.tcl, and takes the result to GDS. The stage routes nothing, so
+# it stops when another net's wire stands within the spacing rule of the new shapes. Run r48 is
+# run r47's routing with the entries of this script.
+.PHONY: top-entry-eco
+top-entry-eco:
+	test -s "$(ENTRY_ECO_IN)"
+	ACQ_ODB_IN=$(ENTRY_ECO_IN) ACQ_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb PROJECT_FLOW=$(CURDIR)/flow BLOCK_CLOCK_PINS=core_clk \
+	  $(OPENROAD) flow/acq_top/entry_eco.tcl
+	$(MAKE) --no-print-directory top-eco-finish
+
 # Timing repair after placement, and the placed timing of both levels
 .PHONY: place-repair report-timing
 place-repair: place

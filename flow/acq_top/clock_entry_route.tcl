@@ -83,7 +83,46 @@ foreach inst [$block getInsts] {
     }
     lassign $best via_x via_y
 
+    # Metal4 beside the supply's via stacks
+    # A partition's clock pin can stand next to a TopMetal1 strap of the top, whose via stacks
+    # put Metal4 pads on each rail. Where one of them comes closer than the spacing rule to the
+    # Metal4 run, the run is moved away from it and jogs back onto the pin below it (runs r46
+    # and r47 read 0.05 um at all four partitions).
+    set half [expr {[[$rule getLayerRule $metal4] getWidth] / 2}]
+    set spacing [$metal4 getSpacing]
+    set run_x $pin_x
+    set jog_y ""
+    foreach supply [$block getNets] {
+      if {![$supply isSpecial]} { continue }
+      foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || $metal4 ni [list [$via getTopLayer] [$via getBottomLayer]]} { continue }
+          } elseif {[$box getTechLayer] ne $metal4} {
+            continue
+          }
+          if {[$box yMax] + $spacing + $half <= $pin_y || [$box yMin] - $spacing - $half >= $via_y} { continue }
+          set gap_right [expr {[$box xMin] - ($pin_x + $half)}]
+          set gap_left [expr {($pin_x - $half) - [$box xMax]}]
+          if {$gap_right >= 0 && $gap_right < $spacing} {
+            set run_x [expr {$pin_x - ($spacing - $gap_right + 5) / 10 * 10 - 10}]
+          } elseif {$gap_left >= 0 && $gap_left < $spacing} {
+            set run_x [expr {$pin_x + ($spacing - $gap_left + 5) / 10 * 10 + 10}]
+          } else {
+            continue
+          }
+          set below [expr {([$box yMin] - $spacing - 2 * $half) / 10 * 10}]
+          if {$jog_y eq "" || $below < $jog_y} { set jog_y $below }
+        }
+      }
+    }
+    if {$jog_y ne "" && $jog_y <= $pin_y} {
+      utl::error FLW 945 "No room for the Metal4 run to [$inst getName]/$name between the supply's via stacks and the pin."
+    }
+
     # Fixed wire under the clock rule
+    # The via stack's Metal2 pad alone is under the layer's minimum area, so it gets a patch.
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
@@ -91,13 +130,18 @@ foreach inst [$block getInsts] {
     $encoder addPoint $via_x $via_y
     $encoder addITerm $driver
     $encoder addTechVia [$tech findVia Via1_YY]
+    $encoder addRect -105 -350 105 350
     $encoder addTechVia [$tech findVia Via2_YY]
     $encoder newPath $metal3 FIXED [$rule getLayerRule $metal3]
     $encoder addPoint $via_x $via_y
-    $encoder addPoint $pin_x $via_y
+    $encoder addPoint $run_x $via_y
     $encoder addTechVia [$tech findVia Via3_YY]
     $encoder newPath $metal4 FIXED [$rule getLayerRule $metal4]
-    $encoder addPoint $pin_x $via_y
+    $encoder addPoint $run_x $via_y
+    if {$jog_y ne ""} {
+      $encoder addPoint $run_x $jog_y
+      $encoder addPoint $pin_x $jog_y
+    }
     $encoder addPoint $pin_x $pin_y
     $encoder addITerm $pin
     $encoder end
@@ -108,16 +152,19 @@ foreach inst [$block getInsts] {
     set reach 500
     set metal2 [$tech findLayer Metal2]
     foreach {layer next x0 y0 x1 y1} [list $metal1 $metal2 $via_x $via_y $via_x $via_y \
-      $metal2 $metal3 $via_x $via_y $via_x $via_y $metal3 $metal4 $via_x $via_y $pin_x $via_y \
-      $metal4 $metal4 $pin_x $via_y $pin_x $pin_y] {
+      $metal2 $metal3 $via_x $via_y $via_x $via_y $metal3 $metal4 $via_x $via_y $run_x $via_y \
+      $metal4 $metal4 $run_x $via_y $pin_x $pin_y] {
       set box [odb::new_Rect [expr {min($x0, $x1) - $reach}] [expr {min($y0, $y1) - $reach}] \
         [expr {max($x0, $x1) + $reach}] [expr {max($y0, $y1) + $reach}]]
       odb::dbGuide_create $net $layer $next $box 0
     }
     incr routed
-    puts [format "Clock entry %s: %s to %s, %.2f um on Metal3 and %.2f um on Metal4, %.2f um wide" [$net getName] \
-      [$buffer getName] "[$inst getName]/$name" [ord::dbu_to_microns [expr {abs($pin_x - $via_x)}]] \
-      [ord::dbu_to_microns [expr {abs($via_y - $pin_y)}]] [ord::dbu_to_microns [[$rule getLayerRule $metal4] getWidth]]]
+    puts [format "Clock entry %s: %s to %s, %.2f um on Metal3 and %.2f um on Metal4, %.2f um wide, %s" [$net getName] \
+      [$buffer getName] "[$inst getName]/$name" [ord::dbu_to_microns [expr {abs($run_x - $via_x)}]] \
+      [ord::dbu_to_microns [expr {abs($via_y - $pin_y) + abs($run_x - $pin_x)}]] \
+      [ord::dbu_to_microns [[$rule getLayerRule $metal4] getWidth]] \
+      [expr {$jog_y eq "" ? "straight" : [format "moved %.2f um off the pin's line down to %.2f um" \
+        [ord::dbu_to_microns [expr {$run_x - $pin_x}]] [ord::dbu_to_microns $jog_y]]}]]
   }
 }
 puts "Partition clock entries drawn ahead of the router: $routed"

@@ -161,6 +161,7 @@ Python 3 with NumPy.
 | `make place` | both levels through placement, in `build/` |
 | `make images` | pictures of the placed levels |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` of both levels in full, and the project's own checks (electromigration, rail spans, clock width, clock tree, utilization, flat timing, scan shift, four-state reset, SRAM power), each to the end; fails with the list of the steps that failed. Takes hours |
+| `make signoff-extra-rules` | the top's DRC with the kit's extra rules (`signoff/acq_top.extra_rules.toml`, `--only drc`), after both levels' sign-off; the sign-off run leaves them out at the top |
 | `make own-checks-bad` | each of the project's own checks on a bad input from tests/cases, where it must fail |
 | `make tracker-bench` | the phase tracker's unit bench (`tb/tracker`) against a behavioural lane whose ADC clock sweeps from -2,500 to +6,000 ppm, with quiet stretches, single steps and a hold. It fails on a bit lost or repeated and on a missing phase wrap in either direction; the absence of a cycle with 5 bits is a miss that passes only while its key stands in signoff/pending |
 | `make tracker-bench-bad` | the same bench on a tracker whose first pick ignores a backward wrap, where it must report lost bits |
