@@ -138,3 +138,74 @@ Own checks on run r47: scan shift of 40 chains (0 mismatches) and the reset simu
 0.40 um, lists 141 pin-access segments, and fails on three trunk delay nets, each with one 0.20 um
 Metal2 segment (1.44 to 2.10 um long) whose far end is 3.08 or 3.09 um from the pin of the
 size-16 buffer that it serves, where the specification lists pin access within 3 um.
+
+Run r48: the entries drawn again
+--------------------------------
+
+Run r48 (``build/r48``) is run r47's routed database with the four entries drawn again by
+``make top-entry-eco`` (commit 8cae52f), then fill, the final report and the GDS on 8 threads.
+Each entry now reads ``moved -0.17 um off the pin's line down to 868.64 um``, and the stage
+found no other shape within the spacing rule. Sign-off of commit c5a3dc8
+(``build/s47/signoff_r48``, 10 threads, ``--record``)::
+
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.099696 ns (at least 0), u_set_buffer.share_read[0]$_DFF_PN0_/Q
+         to u_set_buffer.set_word[68]$_DFF_P_/D; 6 of 7243 endpoints miss, by 0.1693 ns in all
+   SIGNOFF OPEN acq_top (not signed off): 29 passed; open: slack
+
+The worst path leaves the select copy for partition 0's share at 3.21 ns and reaches the share's
+selects through 12 buffers and an inverter at 5.01 ns. The copy is placed beside its share, but
+its fanout to the share's selects still costs 1.8 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r44 (stock tree, one select)
+     - r48
+   * - setup, sign-off
+     - -0.237 ns at 9 endpoints
+     - -0.100 ns at 6 endpoints
+   * - hold, sign-off
+     - +0.039 ns
+     - +0.049 ns
+   * - port skew, slow corner
+     - 0.746 ns (fail)
+     - passes
+   * - IR drop VDD, VSS (partitions counted)
+     - 0.448%, 0.450%
+     - 0.446%, 0.455%
+   * - power, peak workload
+     - 163.73 mW
+     - 166.17 mW
+   * - ``check_em.py``, worst (VSS Metal1, solver's model)
+     - 89.2%
+     - 70.8%
+   * - ``check_rail_em.py``, worst
+     - 38.2%
+     - 37.1%
+
+Own checks on run r48, on sign-off's netlists and parasitics:
+
+- flat timing: setup -0.122 ns at 10 endpoints (func, slow), the same paths; hold +0.049 ns
+  (fast); shift mode passes;
+- ``check_clock_tree.tcl``: skew 0.376 ns at the slow corner against the 0.30 ns target
+  (``u_top_regs.rdata_q[32]`` at 2.702 ns, ``u_top_regs.lost_sets[25]`` at 3.078 ns), mean
+  insertion 2.859 ns, worst port register +0.139 ns, partitions' registers 0.036 to 0.062 ns
+  ahead of the top's mean, one clock pin at 130.7 ps against the 130 ps target at the typical
+  corner; every target met at the fast corner. After the tree of run r45 the skew was 0.201 ns
+  on placement parasitics;
+- ``check_clock_width.tcl``: as on run r47, the entries pass at 0.40 um and three trunk delay
+  nets fail 3.08 to 3.09 um from their buffer's pin;
+- scan shift of 40 chains and the reset simulation pass; ``check_rail_em.py`` passes
+  (37.1%); ``check_em.py`` fails on 8 VSS Metal1 segments (``top-em``).
+
+What was not run: the flow's second round of repair after routing is not in run r48, and
+``make views`` and ``make views-levels`` were not run on runs r42 and r48; sign-off's own levels
+check on run r48 passed against the partition views that the views copy.
+
+.. image:: images/acq_top_routed_r48.png

@@ -528,11 +528,33 @@ clocks and placement parasitics. Each run has a record beside this table.
    * - r46
      - 7c57c3e (set buffer's source per share, own clock tree, partition r42)
      - ``acq_top``
-     - 4
-     - global routing (timing gate passed without the sizing round)
-     - +0.262 after global routing (flow's estimate)
+     - 4 to global routing, 8 after
+     - detailed routing clean after the first round of repair; the second round's routing stopped at 342 violations
+     - +0.262 after global routing (flow's estimate); -0.337 after routing before repair
      - not recorded
      - +0.056 after global routing
      - 0
-     - not run
+     - 0 router violations after the first round
+     - 4737.60 x 1183.98 um
+   * - r47
+     - 7c57c3e (r46's routing after the first round of repair, to GDS)
+     - ``acq_top``
+     - 3
+     - GDS, sign-off at 4f677de
+     - -0.100 (sign-off)
+     - -0.169 (sign-off)
+     - passes
+     - 0
+     - 4 M4.b markers and 4 Metal2 minimum-area misses, all in the partition clock entries
+     - 4737.60 x 1183.98 um
+   * - r48
+     - 8cae52f (r47 with the clock entries drawn again, ``make top-entry-eco``)
+     - ``acq_top``
+     - 8
+     - GDS, sign-off at c5a3dc8
+     - -0.100 (sign-off)
+     - -0.169 (sign-off)
+     - +0.049 (sign-off)
+     - 0
+     - 0 DRC markers, 0 router violations
      - 4737.60 x 1183.98 um

@@ -10,6 +10,8 @@ least-advanced ADC, and a register-steered crossbar sends the time-aligned chann
 8 lanes a partition, the array captures 32 channels from eight quad-channel ADCs and emits a
 sample set in 2 beats.
 
+![Top routed, run r48: the strip along the north edge above the four partitions](runs/images/acq_top_routed_r48.png)
+
 ![Partition routed, run r42](runs/images/acq_partition_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
@@ -23,28 +25,27 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The design is **not signed off**.
 
 The partition has the reshaped outline of RTL freeze, 1141.92 x 821.10 um, which makes the
-die 4737.60 x 1183.98 um, 4.00 to 1 (run r42, flow of commit 6d03f51). Its full sign-off run
-of commit e89b1a6, which records its figures anew, says SIGNOFF PASS in both modes. The
-project's own checks pass on it.
+die 4737.60 x 1183.98 um, 4.00 to 1 (run r42, flow of commit 6d03f51). Its sign-off run of
+commit 157a82a, with its results given inside the project, says SIGNOFF PASS in both modes,
+and the project's own checks pass on it.
 
-The top was built again on run r42's partition. Run r44 (flow of commit 65997f8: the new
-crossbar, the TopMetal2 spacing and the timing gate, with the stock clock tree) reached GDS.
-Its sign-off run of commit 38a8937 says SIGNOFF FAIL: the partition's run was given its
-results outside the project's root, so its report names no GDS, and the top's levels check,
-and with it DRC, LVS and the partitions' share of power, IR and electromigration, could not
-use it. Its timing is valid: setup misses by 0.237 ns at 9 endpoints, all on the set buffer's
-select across the wider die, where the first pass's top (run r36) missed by 1.063 ns at 42
-endpoints on the crossbar, and the stock tree's port skew (0.746 ns) stays open. Two further
-fixes are in the flow and RTL but have not reached GDS: the top's own clock tree (commit
-e89b1a6; run r45 met its clock targets after the tree and was stopped in detailed routing)
-and a copy of the set buffer's select per partition (commit 7c57c3e; run r46 passed global
-routing at +0.262 ns and was in detailed routing when this README was written).
+The top's best layout is run r48: run r46's build (own clock tree, crossbar copies, a copy of
+the set buffer's select per partition share) routed clean after the first round of repair,
+with the partition clock entries drawn again by `make top-entry-eco`. Its sign-off run of
+commit c5a3dc8 says SIGNOFF OPEN (29 checks passed, open: slack). Setup misses by 0.100 ns at 6 endpoints on the set buffer's
+share select (run r44: 0.237 ns at 9), which stands in signoff/pending. Clocks, DRC, LVS,
+levels and electrical pass; the stock tree's port skew of run r44 (0.746 ns) is gone. The
+project's own checks still fail on flat timing (the same paths), on the top's clock skew
+against its own 0.30 ns target (0.376 ns), on three trunk segments 3.08 um from a buffer's
+pin, and on the solver's Metal1 current model (`top-em`, a `tool:` row). Release 1.0 has not
+been run. The figures below come from runs r42 and r48 unless another run is named, with the
+sign-off runs of commits 157a82a (partition) and c5a3dc8 (top).
 
 ## Targets and results
 
-Partition figures are from run r42 and its sign-off run of commit e89b1a6 (SIGNOFF PASS). Top
-figures are from run r44 (flow of 65997f8, stock clock tree) and its sign-off run of commit
-38a8937, unless another run is named.
+Partition figures are from run r42 and its sign-off runs of commits e89b1a6 and 157a82a
+(SIGNOFF PASS, equal figures). Top figures are from run r48 (run r46's flow of 7c57c3e, the
+entry ECO of 8cae52f) and its sign-off run of commit c5a3dc8, unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -65,69 +66,64 @@ figures are from run r44 (flow of 65997f8, stock clock tree) and its sign-off ru
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload`, e89b1a6 |
 | bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.25% lines, 97.76% branches, 28 of 30 and 17 of 20 mutants | CI dry run of 0888531 (RTL of 7c57c3e) |
 | bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 mutants | r42 sign-off, e89b1a6 |
-| static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 12.59 mV, VSS 11.42 mV (worst points of both levels added) | r26 and r36, `make power-integrity` |
-| top setup, extracted, slow corner, func mode | slack at least 0 | r44: -0.237 ns, 9 of 7,242 endpoints, 1.333 ns in all, all from the set buffer's select to its current set register (pending; run r36: -1.063 ns at 42 endpoints on the crossbar). Run r46 with the set buffer's copies: +0.262 ns after global routing | r44 sign-off at 38a8937, r46 |
-| top hold, both modes | slack at least 0 | r44: passes (flat timing +0.039 ns at the fast corner) | r44 |
-| top slew, capacitance, fanout | Liberty's limits | r44: electrical passes, 19 of 19 items | r44 |
-| top clock slew, skew, latency, port skew | pin slew at most 150 ps, port skew at most 0.5 ns | r44 (stock tree): port skew 0.746 ns at 3 of 207 port registers (pending). r45 (own tree) after the tree, placement parasitics: 100.7 ps (typical), skew 0.201 ns, latency 2.510 ns, worst port register +0.068 ns | r44, r45 `check_clock_tree.tcl` |
-| top static IR drop from the twelve TopMetal2 taps | 1.0% | r36: VDD 0.552% (5.96 mV), VSS 0.453% (4.89 mV). r44's run left the partitions' power out (levels failed), so its 0.21% is no result | r36 |
-| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | r36: 5 VSS Metal1 segments over, 99.9% at worst, on the solver's model of cell pins (pending); the rail spans' bound is 38.0% at worst. r44's currents leave the partitions' share out | r36, `check_em.py`, `check_rail_em.py` |
-| top clock entries and trunks | twice minimum width | r44 (stock tree): the four partition entries narrow to 0.20 um at the pin (pending); the own tree draws them at full width, not yet routed | r44, `check_clock_width.tcl` |
-| top routing, equivalence, gate-level simulation, bench, mutants, grid | no marker | r44: pass | r44 |
-| top DRC, LVS, levels | no marker | r44: fail, because the partition's run names no GDS (record of runs r44 to r46); r36: pass with the partitions as black boxes | r44, r36 |
-| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | r44: setup -0.237 ns (func, slow), 11 endpoints (pending); hold +0.039 ns (fast); shift passes | r44, `flat_timing.tcl` |
-| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r42, r44, `scan_shift.sh` |
-| four-state reset | no control output unknown after reset | none unknown | r42, r44, `reset_sim.sh` |
+| static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 10.63 mV, VSS 10.33 mV (worst points of both levels added) | r42 and r48, `make power-integrity` |
+| top setup, extracted, slow corner, func mode | slack at least 0 | -0.100 ns, 6 of 7,243 endpoints, 0.169 ns in all, from the set buffer's select copy for partition 0's share to its current set register (pending). Run r44: -0.237 ns at 9 endpoints; run r36: -1.063 ns at 42 on the crossbar | r48 sign-off at c5a3dc8 |
+| top hold, both modes | slack at least 0 | passes; flat timing +0.049 ns at the fast corner | r48 |
+| top slew, capacitance, fanout | Liberty's limits | electrical passes, 19 of 19 items | r48 |
+| top clock slew, skew, latency, port skew (sign-off) | pin slew at most 150 ps, port skew at most 0.5 ns | clocks passes, 16 of 16 items (run r44's stock tree: port skew 0.746 ns) | r48 |
+| top clock tree against its own targets | skew 0.30 ns, port registers within 0.30 ns, partitions within 0.15 ns, pin slew 130 ps typical | skew 0.376 ns at the slow corner (pending), worst port register +0.139 ns, partitions -0.062 to -0.036 ns, pin slew 130.7 ps typical at one pin (pending), insertion 2.859 ns | r48, `check_clock_tree.tcl` |
+| top static IR drop from the twelve TopMetal2 taps | 1.0% | VDD 0.446% (4.81 mV), VSS 0.455% (4.91 mV) at peak, with each partition's 33.52 mW counted (166.17 mW in all) | r48 |
+| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | VSS Metal1: 8 segments over 50%, 70.8% at worst, on the solver's model of cell pins (pending `top-em`); rail spans 37.1% (VDD) and 33.7% (VSS) at worst; VDD Metal1 29.2%, every other layer under 20% | r48, `check_em.py`, `check_rail_em.py` |
+| top clock entries and trunks | twice minimum width | the four partition entries at 0.40 um and 215 other trunk nets pass, 141 pin-access segments listed; three trunk delay nets fail, each with a 0.20 um Metal2 segment ending 3.08 or 3.09 um from its buffer's pin, where 3 um is allowed (pending) | r48, `check_clock_width.tcl` |
+| top routing, equivalence, gate-level simulation, bench, mutants, grid | no marker | 0 router violations, 0 opens and shorts; equivalence, gate-level simulation (24 of 24, MBIST and test access on the final netlist), bench (16 of 16), coverage (99.25% lines, 97.76% branches), mutants (28 of 30 and 17 of 20) and grid pass | r48 |
+| top DRC, LVS, levels | no marker | DRC 0 markers, LVS passes, levels pass (the partition's run of 157a82a); with the kit's extra rules R48_EXTRA | r48, `make signoff-extra-rules` |
+| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.122 ns at 10 endpoints (func, slow; pending), hold +0.049 ns (fast), shift passes | r48, `flat_timing.tcl` |
+| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r42, r48, `scan_shift.sh` |
+| four-state reset | no control output unknown after reset | none unknown | r42, r48, `reset_sim.sh` |
 | SRAM power against counted accesses | within its counted reads and writes | 2.918 mW in the run against 2.908 mW counted, SRAM 0 | r42, `check_sram_power.py` |
 
 ## Closed and open
 
 Closed in this revision, each in the run or check named:
 
-- The partition is reshaped for a die of 4 to 1, routed clean and signed off (run r42,
-  SIGNOFF PASS at commit e89b1a6, its figures recorded in runs/signoff.csv).
-- The crossbar's selects have a cycle of their own: 64 copies of the slots' entries, fed by
-  wire alone, in 4 groups of bit columns. After the top's clock tree in run r44 the copies
-  reach the stream register with +1.75 ns on the flow's estimate, where run r36 missed by
-  1.063 ns at sign-off. Latency and set rate are unchanged.
-- The bench checks the crossbar's copies and map timing at the pins, and a map applied one
-  set late now fails it (five faulty copies of the RTL tried). The sign-off command counts a
-  reference inside the design as a fault of the bench, so the copies' equality is asserted
-  in the RTL itself, which runs in every RTL bench run.
-- TopMetal2 lines stand at least 5 um apart where the kit's TM2.bR asks it (none under 5 um
-  on the top's floorplan, measured by the rule's words; the kit's deck does not see this
-  case).
-- The top's Metal1 electromigration figure of run r36 was traced to the IR solver's model of
-  cell pins, and `check_rail_em.py` bounds the rails' real current (38.0% on run r36, 41.0%
-  on run r42).
-- A clock tree of our own at the top, and the partitions' clock entries drawn at full width
-  before detailed routing. On run r24's partition it met its targets at global routing
-  (skew 0.242 ns, port skew 0.114 ns, pin slew 107 ps typical). `check_clock_tree.tcl`
-  measures it; it has not yet been run on a routed top.
-- Detailed routing starts only with timing met after global routing
-  (`flow/common/grt_timing_gate.tcl`; run r44 passed it at +0.076 ns setup, +0.046 ns hold),
-  and the repair after routing sizes cells for setup without adding buffers.
-- The phase tracker's unit bench runs in CI and drives the ADC clock to -2,500 and
-  +6,000 ppm, through both wraps.
-- Nine of the thirteen surviving mutants are killed by a test or proven equivalent where the
-  design reads them (`make mutant-proofs`).
-- Peak-power IR and electromigration tables of both levels (doc/power_integrity.rst, runs r26
-  and r36), the pulser pin table, the integration notes and `make views`.
-- MBIST and the register-driven test access pass on the final netlists: the bench's runs
-  `mbist` and `reset_bridge` in sign-off's gate-level simulation of the top of run r44 (its
-  final netlist with the partitions as RTL, 24 of 24 items) and of the partition of run r42
-  (its final netlist in all four places, the top as RTL).
+- The partition's sign-off names its GDS among its inputs (run of commit 157a82a, results
+  given inside the project), so the top's levels check, DRC and LVS read the partitions as
+  signed-off black boxes and its power, IR and electromigration count their current.
+- The top's own clock tree passes sign-off's clocks check in full (run r48); the stock tree's
+  port skew of run r44 (0.746 ns at 3 port registers) is gone, and `acq_top:clocks` left the
+  pending list.
+- The partitions' clock entries are drawn at 0.40 um before detailed routing. The router kept
+  them on the full top (runs r46 to r48). Their first drawing broke M4.b beside the VDD
+  strap's via stacks and the Metal2 minimum area (run r47); commit 8cae52f moves the Metal4
+  run past the stacks and patches the pad, and `make top-entry-eco` redrew them on run r47's
+  routing (run r48: DRC 0 markers).
+- The set buffer's select copies take the top's worst setup from -0.237 ns at 9 endpoints
+  (run r44) to -0.100 ns at 6 (run r48).
+- The kit's extra DRC rules pass on the top's grid (run r44's GDS, `make signoff-extra-rules`,
+  3 of 3 items), so TM2.bR is met; on run r48's GDS see the table.
+- The partition access bench kills `mbist_engine.v:155` and `acq_partition.v:132`, and the
+  interface states the two rules that it checks (MBIST_CTRL, and the resets' timing).
+- Earlier in this issue's work: the 4:1 outline (run r42), the crossbar's select copies, the
+  TopMetal2 spacing, the rail-span bound `check_rail_em.py`, the timing gate after global
+  routing, the tracker's unit bench in CI, mutant proofs, the power-integrity tables, the
+  pulser pin table, the integration notes and `make views` (records of runs r42 and r44 to
+  r46).
 
 Open:
 
-- The top's sign-off: run r44 is SIGNOFF FAIL on levels, DRC and LVS, because the
-  partition's run was given its results outside the project's root, and open on setup
-  (-0.237 ns, set buffer) and port skew (0.746 ns, stock tree); its clock width fails at the
-  four partition entries. Run
-  r46 carries the fixes of both (own clock tree, set buffer copies); it needs detailed
-  routing, the partition's sign-off again at its commit (rtl/ changed), and the top's
-  sign-off and own checks. Record runs/r44_r45_top_reshaped.rst.
-- The top's sign-off with the kit's extra DRC rules (TM2.bR) has not been run.
+- Top setup: -0.100 ns at 6 endpoints, and flat timing -0.122 ns at 10, on the path from the
+  set buffer's select copy for partition 0's share to its current set register. The copy sits
+  beside its share but drives the share's selects through 12 buffers and an inverter (1.8 ns
+  of the path). The flow's second round of repair after routing, which might have sized them,
+  did not route clean in the time left (run r46: 342 violations after 10 iterations).
+- The top's clock skew against its own target: 0.376 ns at the slow corner against 0.30 ns,
+  and one clock pin at 130.7 ps against the 130 ps target at the typical corner (sign-off's
+  150 ps passes).
+- Three trunk delay nets each have a 0.20 um Metal2 segment that ends 3.08 or 3.09 um from the
+  pin of its size-16 buffer, where the width check allows 3 um (`top-clock-width`).
+- `top-em`: sign-off's IR solver models a cell's pin shapes as one node, so rows of cells
+  carry lateral current along Metal1 that the real rail does not (run r48: 8 VSS Metal1 segments over 50%, 70.8% at worst; the rail spans' bound is 37.1% at worst). Sign-off's
+  version is unchanged (1.6d). `check_rail_em.py` stands in.
 - The phase tracker never passes 5 bits in a cycle (pending `tracker-five-bit-cycles`).
 - Two surviving mutants are neither killed nor proven, and the phase tracker's quiet-lane
   drift bound is not shown on every seed of its bench's lane model (see Known weaknesses).
@@ -136,8 +132,17 @@ Open:
   late still passes (design review R23).
 - SRAM 0's `A_BIST_DIN[24]` reaches 91% of its slew limit in run r42, above the 90% that
   the flow aims for.
-- Release 1.0 (`make signoff` from a clean checkout, then `signoff run --release`) has not
-  been run.
+- The partition was built by the flow of 6d03f51. The top-only clock-tree code in
+  `flow/common` changed after it, so `make` from a clean checkout builds the partition with
+  files that no run has used for it.
+
+### Release 1.0
+
+Release 1.0 (`make signoff` from a clean checkout, then `signoff run --release` for both levels)
+has not been run. A clean build takes the partition about 75 minutes and the top about four
+hours on 8 threads, most of it in the top's detailed routing (run r46: 1 h 50 min for its
+first session and 1 h 10 min for the repair's routing), and the design is not signed off.
+The best routed databases are run r42's partition and run r48's top.
 
 ## Hand-off views
 
@@ -215,8 +220,13 @@ paths of run r44 (its flow report after routing), with the same function.
   has not been rebuilt with those files since.
 - The kit's DRC deck does not report two wide TopMetal2 lines that face each other closer
   than TM2.bR allows; the spacing was measured by the rule's words on the floorplan only.
-- The partitions' clock entries are drawn as fixed wiring before detailed routing. In a small
-  trial the router kept the wire and OpenRCX extracted it; on the full top it is untried.
+- The partitions' clock entries are drawn as fixed wiring before detailed routing. The router
+  kept them on the full top (runs r46 to r48). Run r48's entries were drawn again by an ECO on
+  a routed database; the entry script's new geometry has not yet run ahead of the router in a
+  full build.
+- Run r48 leaves out the flow's second round of repair after routing (7 buffers and 17 sizes
+  on 67 nets over the flow's slew margin), whose routing did not settle in run r46. Sign-off's
+  electrical check passes without it.
 - The partition's Liberty views changed by up to 0.52 ns on two `rd_data` arcs between runs
   r24 and r26; runs r28 to r33 are built against run r26's views.
 - ADC 0's read data crosses SRAM 0 in the partition's placement (run r18).
