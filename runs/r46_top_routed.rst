@@ -204,8 +204,14 @@ Own checks on run r48, on sign-off's netlists and parasitics:
 - scan shift of 40 chains and the reset simulation pass; ``check_rail_em.py`` passes
   (37.1%); ``check_em.py`` fails on 8 VSS Metal1 segments (``top-em``).
 
-What was not run: the flow's second round of repair after routing is not in run r48, and
-``make views`` and ``make views-levels`` were not run on runs r42 and r48; sign-off's own levels
-check on run r48 passed against the partition views that the views copy.
+The kit's extra DRC rules on run r48's GDS (``build/s47/extra_r48``, 4 threads)::
+
+   PASS  drc          3 of 3 items passed, 4252 s
+
+``make views-only`` and ``make views-levels`` on runs r42 and r48 (commit 60e48c0): all four
+SDCs read back alike, the pulser pin table has 192 pins, and the levels check passed against
+the written views with setup -0.099696 ns and hold +0.048772 ns, as in the top's sign-off.
+
+What was not run: the flow's second round of repair after routing is not in run r48.
 
 .. image:: images/acq_top_routed_r48.png

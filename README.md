@@ -76,7 +76,7 @@ entry ECO of 8cae52f) and its sign-off run of commit c5a3dc8, unless another run
 | top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | VSS Metal1: 8 segments over 50%, 70.8% at worst, on the solver's model of cell pins (pending `top-em`); rail spans 37.1% (VDD) and 33.7% (VSS) at worst; VDD Metal1 29.2%, every other layer under 20% | r48, `check_em.py`, `check_rail_em.py` |
 | top clock entries and trunks | twice minimum width | the four partition entries at 0.40 um and 215 other trunk nets pass, 141 pin-access segments listed; three trunk delay nets fail, each with a 0.20 um Metal2 segment ending 3.08 or 3.09 um from its buffer's pin, where 3 um is allowed (pending) | r48, `check_clock_width.tcl` |
 | top routing, equivalence, gate-level simulation, bench, mutants, grid | no marker | 0 router violations, 0 opens and shorts; equivalence, gate-level simulation (24 of 24, MBIST and test access on the final netlist), bench (16 of 16), coverage (99.25% lines, 97.76% branches), mutants (28 of 30 and 17 of 20) and grid pass | r48 |
-| top DRC, LVS, levels | no marker | DRC 0 markers, LVS passes, levels pass (the partition's run of 157a82a); with the kit's extra rules R48_EXTRA | r48, `make signoff-extra-rules` |
+| top DRC, LVS, levels | no marker | DRC 0 markers, LVS passes, levels pass (the partition's run of 157a82a); with the kit's extra rules 3 of 3 items pass (TM2.bR included) | r48, `make signoff-extra-rules` |
 | flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.122 ns at 10 endpoints (func, slow; pending), hold +0.049 ns (fast), shift passes | r48, `flat_timing.tcl` |
 | scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r42, r48, `scan_shift.sh` |
 | four-state reset | no control output unknown after reset | none unknown | r42, r48, `reset_sim.sh` |
@@ -99,8 +99,11 @@ Closed in this revision, each in the run or check named:
   routing (run r48: DRC 0 markers).
 - The set buffer's select copies take the top's worst setup from -0.237 ns at 9 endpoints
   (run r44) to -0.100 ns at 6 (run r48).
-- The kit's extra DRC rules pass on the top's grid (run r44's GDS, `make signoff-extra-rules`,
-  3 of 3 items), so TM2.bR is met; on run r48's GDS see the table.
+- The kit's extra DRC rules pass on the top (`make signoff-extra-rules`, 3 of 3 items on run
+  r48's GDS and on run r44's), so TopMetal2's TM2.bR is met.
+- `make views` on runs r42 and r48: every SDC reads back alike, the pulser pin CSV has all
+  192 pins, and `make views-levels` passes levels with the slack of the top's sign-off
+  (-0.100 ns setup, +0.049 ns hold) against the written views.
 - The partition access bench kills `mbist_engine.v:155` and `acq_partition.v:132`, and the
   interface states the two rules that it checks (MBIST_CTRL, and the resets' timing).
 - Earlier in this issue's work: the 4:1 outline (run r42), the crossbar's select copies, the
@@ -151,8 +154,9 @@ are built, not committed. It takes a layout or a partition view only when its le
 run lists its hash among its inputs. `make views-only` writes the views without running the
 flow (WORK_ROOT, SIGNOFF_PARTITION, SIGNOFF_TOP and VIEWS_DIR point it at other runs), and
 `make views-levels` runs the top's levels and slack checks against them. The files are listed
-in the integration notes, section Hand-off views. Written from runs r26 and r36, all four SDCs
-read back alike and the top's slack against the views equalled its sign-off's.
+in the integration notes, section Hand-off views. Written from runs r42 and r48 (commit
+60e48c0), all four SDCs read back alike and the top's slack against the views equalled its
+sign-off's (-0.100 ns setup, +0.049 ns hold).
 
 ## Running
 
