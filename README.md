@@ -30,16 +30,16 @@ commit 157a82a, with its results given inside the project, says SIGNOFF PASS in 
 and the project's own checks pass on it.
 
 The top's best layout is run r48: run r46's build (own clock tree, crossbar copies, a copy of
-the set buffer's select per partition share) routed clean after the first round of repair,
-with the partition clock entries drawn again by `make top-entry-eco`. Its sign-off run of
-commit c5a3dc8 says SIGNOFF OPEN (29 checks passed, open: slack). Setup misses by 0.100 ns at 6 endpoints on the set buffer's
-share select (run r44: 0.237 ns at 9), which stands in signoff/pending. Clocks, DRC, LVS,
-levels and electrical pass; the stock tree's port skew of run r44 (0.746 ns) is gone. The
-project's own checks still fail on flat timing (the same paths), on the top's clock skew
-against its own 0.30 ns target (0.376 ns), on three trunk segments 3.08 um from a buffer's
-pin, and on the solver's Metal1 current model (`top-em`, a `tool:` row). Release 1.0 has not
-been run. The figures below come from runs r42 and r48 unless another run is named, with the
-sign-off runs of commits 157a82a (partition) and c5a3dc8 (top).
+the set buffer's select per partition share) routed clean after the first round of repair, with
+the partition clock entries drawn again by `make top-entry-eco`. Its sign-off run of commit
+c5a3dc8 says SIGNOFF OPEN (29 checks passed, open: slack). Setup misses by 0.100 ns at 6
+endpoints on the set buffer's share select (run r44: 0.237 ns at 9), which stands in
+signoff/pending. Clocks, DRC, LVS, levels and electrical pass; the stock tree's port skew of
+run r44 (0.746 ns) is gone. The project's own checks still fail on flat timing (the same
+paths), on the top's clock skew against its own 0.30 ns target (0.376 ns), on three trunk
+segments 3.08 um from a buffer's pin, and on the solver's Metal1 current model (`top-em`, a
+`tool:` row). Release 1.0 has not been run. The figures below come from runs r42 and r48 unless
+another run is named, with the sign-off runs of commits 157a82a (partition) and c5a3dc8 (top).
 
 ## Targets and results
 
