@@ -52,6 +52,27 @@ proc pin_boxes {iterm} {
   return $boxes
 }
 
+# Supply shapes, a via stack's pad taken as the via's whole outline on both of its layers
+# entry_eco.tcl, which sources this script, checks the redrawn entries against the same list.
+set supply_shapes {}
+foreach supply [$block getNets] {
+  if {![$supply isSpecial]} { continue }
+  foreach swire [$supply getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { continue }
+        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        lappend supply_shapes [list [$supply getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
 set routed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
@@ -92,30 +113,21 @@ foreach inst [$block getInsts] {
     set spacing [$metal4 getSpacing]
     set run_x $pin_x
     set jog_y ""
-    foreach supply [$block getNets] {
-      if {![$supply isSpecial]} { continue }
-      foreach swire [$supply getSWires] {
-        foreach box [$swire getWires] {
-          if {[$box isVia]} {
-            set via [$box getBlockVia]
-            if {$via eq "NULL" || $metal4 ni [list [$via getTopLayer] [$via getBottomLayer]]} { continue }
-          } elseif {[$box getTechLayer] ne $metal4} {
-            continue
-          }
-          if {[$box yMax] + $spacing + $half <= $pin_y || [$box yMin] - $spacing - $half >= $via_y} { continue }
-          set gap_right [expr {[$box xMin] - ($pin_x + $half)}]
-          set gap_left [expr {($pin_x - $half) - [$box xMax]}]
-          if {$gap_right >= 0 && $gap_right < $spacing} {
-            set run_x [expr {$pin_x - ($spacing - $gap_right + 5) / 10 * 10 - 10}]
-          } elseif {$gap_left >= 0 && $gap_left < $spacing} {
-            set run_x [expr {$pin_x + ($spacing - $gap_left + 5) / 10 * 10 + 10}]
-          } else {
-            continue
-          }
-          set below [expr {([$box yMin] - $spacing - 2 * $half) / 10 * 10}]
-          if {$jog_y eq "" || $below < $jog_y} { set jog_y $below }
-        }
+    foreach supply $supply_shapes {
+      lassign $supply supply_net layer x0 y0 x1 y1
+      if {$layer ne "Metal4"} { continue }
+      if {$y1 + $spacing + $half <= $pin_y || $y0 - $spacing - $half >= $via_y} { continue }
+      set gap_right [expr {$x0 - ($pin_x + $half)}]
+      set gap_left [expr {($pin_x - $half) - $x1}]
+      if {$gap_right >= 0 && $gap_right < $spacing} {
+        set run_x [expr {$pin_x - ($spacing - $gap_right + 5) / 10 * 10 - 10}]
+      } elseif {$gap_left >= 0 && $gap_left < $spacing} {
+        set run_x [expr {$pin_x + ($spacing - $gap_left + 5) / 10 * 10 + 10}]
+      } else {
+        continue
       }
+      set below [expr {($y0 - $spacing - 2 * $half) / 10 * 10}]
+      if {$jog_y eq "" || $below < $jog_y} { set jog_y $below }
     }
     if {$jog_y ne "" && $jog_y <= $pin_y} {
       utl::error FLW 945 "No room for the Metal4 run to [$inst getName]/$name between the supply's via stacks and the pin."

@@ -47,26 +47,6 @@ proc wire_shapes {net} {
   return $shapes
 }
 
-# Supply shapes, a via stack's pad taken as the via's whole outline on both of its layers
-set supply_shapes {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { continue }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} { continue }
-        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
-      } else {
-        set layers [list [[$box getTechLayer] getName]]
-      }
-      foreach layer $layers {
-        lappend supply_shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-
 # Other nets near the new shapes
 set close 0
 set entry_shapes [dict create]
@@ -89,6 +69,7 @@ set windows {}
 foreach entry $entries {
   set shapes [wire_shapes $entry]
   dict set entry_shapes $entry $shapes
+  # supply_shapes comes from clock_entry_route.tcl
   foreach supply $supply_shapes {
     check_close $entry [lindex $supply 0] [lrange $supply 1 end] $shapes
   }
