@@ -147,14 +147,19 @@ top-eco-finish:
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Timing ECO on a routed top
-# Sizes up cells on the failing setup paths and gives two clock pins buffers of their own
-# (flow/acq_top/timing_eco.tcl) on a routed database before fill, TIMING_ECO_IN, routes the changed
-# nets (flow/acq_top/timing_eco_route.tcl) and takes the result to GDS. top-timing-eco-route runs
-# the routing again on the legalized database that the ECO saved.
+# Sizes up cells on the failing setup paths (flow/acq_top/timing_eco.tcl) on a routed database
+# before fill, TIMING_ECO_IN, routes the changed nets (flow/acq_top/timing_eco_route.tcl) and takes
+# the result to GDS. TIMING_ECO_SPEF names the slow corner's parasitics of a sign-off run of the
+# same layout, TIMING_ECO_MARGIN the setup margin; without a SPEF the ECO extracts the database
+# itself and keeps its wider default margin. top-timing-eco-route runs the routing again on the
+# legalized database that the ECO saved.
+TIMING_ECO_SPEF ?=
+TIMING_ECO_MARGIN ?=
 .PHONY: top-timing-eco top-timing-eco-route
 top-timing-eco:
 	test -s "$(TIMING_ECO_IN)"
 	ACQ_ODB_IN=$(TIMING_ECO_IN) ACQ_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb ACQ_ECO_WORK=$(TOP_WORK)/timing_eco \
+	  ACQ_ECO_SPEF=$(TIMING_ECO_SPEF) ACQ_ECO_MARGIN=$(TIMING_ECO_MARGIN) \
 	  ACQ_ECO_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/acq_partition_slow_1p08V_125C.lib" \
 	  ACQ_SDC=$(CURDIR)/constraints/acq_top.func.sdc PROJECT_FLOW=$(CURDIR)/flow NUM_CORES=$(NUM_CORES) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(OPENROAD) flow/acq_top/timing_eco.tcl

@@ -1,18 +1,21 @@
 # Timing ECO on the routed top
 # Reads the routed database before fill (ACQ_ODB_IN) and writes the repaired one (ACQ_ODB_OUT),
-# which the flow then fills and takes to GDS. Timing is judged on the database's own extracted
-# parasitics at the slow corner in functional mode, with the sign-off SDC.
+# which the flow then fills and takes to GDS. Timing is judged at the slow corner in functional
+# mode, with the sign-off SDC, on the database's own extracted parasitics, or on the parasitics
+# that a sign-off run extracted from this same layout (ACQ_ECO_SPEF).
 #
-# - Two clock pins that the sign-off's clock check reports get a clock buffer of their own: a port
-#   register whose clock comes too late moves up its own tree, behind a buffer beside the first
-#   buffer whose input arrives near the mean, and a clock pin at the end of a long level-3 wire
-#   gets a buffer beside it. The stream
-#   registers' gated clocks can be delayed by buffers (ACQ_ECO_STREAM_CLOCK_STAGES, none by
-#   default; not tried in a run).
+# - Clock pins named in ACQ_ECO_MOVE_UP_TREE and ACQ_ECO_BUFFER_CLOCK_PINS (none by default) get a
+#   clock buffer of their own: a port register whose clock comes too late moves up its own tree,
+#   behind a buffer beside the first buffer whose input arrives near the mean, and a clock pin at
+#   the end of a long level-3 wire gets a buffer beside it. Runs r38 to r41 moved
+#   u_deskew_controller.index_max_q[3][5] up the tree and buffered u_set_buffer.set_word[21]
+#   (sign-off clock check of run r36). The stream registers' gated clocks can be delayed by
+#   buffers (ACQ_ECO_STREAM_CLOCK_STAGES, none by default; not tried in a run).
 # - Setup: cells on the failing paths are sized up, one at a time, in the kit's larger drive of the
 #   same cell, and a size is kept only when it lowers the total negative slack without lowering the
 #   worst slack. Paths are judged against a margin (ACQ_ECO_MARGIN) that covers the legalization
-#   of the larger cells and their new wires.
+#   of the larger cells and their new wires, and on the flow's own extraction also the gap between
+#   that extraction and sign-off's.
 # - New and resized cells are legalized with every other cell fixed, the nets of every cell that
 #   changed or moved lose their wires and are routed again in a new detailed router session. The
 #   non-default-rule nets that keep their wires are held as special wiring meanwhile (see
@@ -24,9 +27,13 @@
 # violations. With the rules kept on and the nets read back (run r40), it did not converge.
 set work $::env(ACQ_ECO_WORK)
 file mkdir $work
-# This extraction read run r36's worst setup path at -0.679 ns where sign-off's read -1.063 ns, so
-# the margin covers that 0.38 ns and some of the legalization.
-set margin [expr {[info exists ::env(ACQ_ECO_MARGIN)] ? $::env(ACQ_ECO_MARGIN) : 0.45}]
+# The flow's extraction read run r36's worst setup path at -0.679 ns where sign-off's read
+# -1.063 ns, so on that extraction the margin covers that 0.38 ns and some of the legalization.
+# On sign-off's parasitics of the same layout it covers the legalization and the new wires only.
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set margin [setting ACQ_ECO_MARGIN 0.45]
 set max_rounds 8
 
 proc fail {message} {
@@ -34,13 +41,21 @@ proc fail {message} {
   exit 1
 }
 
-# Parasitics of the routed database, in a session of their own
-set spef $work/eco_in.spef
-set ::env(ACQ_ODB) $::env(ACQ_ODB_IN)
-set ::env(ACQ_SPEF) $spef
-exec [info nameofexecutable] -no_splash -no_init -threads $::env(NUM_CORES) -exit \
-  $::env(PROJECT_FLOW)/common/extract.tcl >& $work/eco_extract.log
-if {![file exists $spef] || [file size $spef] == 0} { fail "no SPEF from $::env(ACQ_ODB_IN)" }
+# Parasitics: a sign-off run's extraction of this layout, or the routed database's own, extracted
+# in a session of its own
+set spef [setting ACQ_ECO_SPEF ""]
+if {$spef ne ""} {
+  if {![file readable $spef] || [file size $spef] == 0} { fail "ACQ_ECO_SPEF: no file '$spef'" }
+  puts "parasitics: $spef"
+} else {
+  set spef $work/eco_in.spef
+  set ::env(ACQ_ODB) $::env(ACQ_ODB_IN)
+  set ::env(ACQ_SPEF) $spef
+  exec [info nameofexecutable] -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    $::env(PROJECT_FLOW)/common/extract.tcl >& $work/eco_extract.log
+  if {![file exists $spef] || [file size $spef] == 0} { fail "no SPEF from $::env(ACQ_ODB_IN)" }
+  puts "parasitics: the flow's extraction, $spef"
+}
 
 foreach lib $::env(ACQ_ECO_LIBS) { read_liberty $lib }
 read_db $::env(ACQ_ODB_IN)
@@ -80,19 +95,24 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc sta_name {inst} { string map {\\ {}} [$inst getName] }
-set leaf_arrivals {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend leaf_arrivals [arrival "[sta_name [$iterm getInst]]/CLK"]
+set move_up_tree [setting ACQ_ECO_MOVE_UP_TREE ""]
+set buffer_clock_pins [setting ACQ_ECO_BUFFER_CLOCK_PINS ""]
+# The mean arrival of the stock tree's leaf sinks, which moving a register up the tree needs
+if {[llength $move_up_tree]} {
+  set leaf_arrivals {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend leaf_arrivals [arrival "[sta_name [$iterm getInst]]/CLK"]
+        }
       }
     }
   }
+  if {![llength $leaf_arrivals]} { fail "no leaf sinks of the core clock's register tree" }
+  set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+  puts "core clock register tree: [llength $leaf_arrivals] leaf sinks, mean arrival [format %.3f $leaf_mean] ns"
 }
-if {![llength $leaf_arrivals]} { fail "no leaf sinks of the core clock's register tree" }
-set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
-puts "core clock register tree: [llength $leaf_arrivals] leaf sinks, mean arrival [format %.3f $leaf_mean] ns"
 
 proc find_inst {name} {
   set cell [get_cells -quiet $name]
@@ -179,15 +199,17 @@ proc delay_gated_clock {name stages} {
   if {$stages} { puts "clock ECO: $stages buffers after $name" }
 }
 
-# From the sign-off's clock check of run r36: the port register at 0.699 ns from the mean of the
-# port registers (limit 0.5), and the clock pin at 196.2 ps of slew at the typical corner (limit 150)
-foreach name {{u_deskew_controller.index_max_q[3][5]$_DFF_PN0_}} { move_up_tree $name }
-foreach name {{u_set_buffer.set_word[21]$_DFF_P_}} { buffer_clock_pin $name }
+# Runs r38 to r41, from the sign-off's clock check of run r36: the port register at 0.699 ns from
+# the mean of the port registers (limit 0.5), u_deskew_controller.index_max_q[3][5]$_DFF_PN0_,
+# moved up the tree, and the clock pin at 196.2 ps of slew at the typical corner (limit 150),
+# u_set_buffer.set_word[21]$_DFF_P_, behind a buffer of its own
+foreach name $move_up_tree { move_up_tree $name }
+foreach name $buffer_clock_pins { buffer_clock_pin $name }
 # The stream's output and skid registers capture the crossbar's slowest paths. Their clocks can
 # come later by ACQ_ECO_STREAM_CLOCK_STAGES buffers; the mean of the port registers, which are
 # mostly these, moves with them, and out_tready's input budget to the gates' enables, 0.37 ns in
 # run r36, bounds the delay.
-set stream_stages [expr {[info exists ::env(ACQ_ECO_STREAM_CLOCK_STAGES)] ? $::env(ACQ_ECO_STREAM_CLOCK_STAGES) : 0}]
+set stream_stages [setting ACQ_ECO_STREAM_CLOCK_STAGES 0]
 foreach gate {u_stream_output.u_output_gate.u_gate u_stream_output.u_skid_gate.u_gate} {
   delay_gated_clock $gate $stream_stages
 }
