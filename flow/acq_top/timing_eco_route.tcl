@@ -57,19 +57,33 @@ proc hold_net {net} {
   # The cell pins come off the net meanwhile: with them on the special net, the router's writer
   # stopped on a segmentation fault in dbITerm::setAccessPoint after 8 iterations (first run of
   # this script), and it passes over a pin without a net
+  # The top's own clock tree marks its buffers and nets dont_touch, which forbids the disconnection:
+  # the mark comes off meanwhile and goes back on with the release
   set pins [$net getITerms]
+  set marked {}
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend marked $inst
+    }
+  }
+  set net_marked [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm $pins { $iterm disconnect }
   $net setSpecial
-  dict set ::held [$net getName] [list $net $wire $pins]
+  dict set ::held [$net getName] [list $net $wire $pins $marked $net_marked]
 }
 proc release_nets {} {
   foreach {name entry} $::held {
-    lassign $entry net wire pins
+    lassign $entry net wire pins marked net_marked
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     $net clearSpecial
     foreach iterm $pins { $iterm connect $net }
     $wire attach $net
+    foreach inst $marked { $inst setDoNotTouch 1 }
+    $net setDoNotTouch $net_marked
   }
   set ::held [dict create]
 }
