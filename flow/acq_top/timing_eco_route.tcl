@@ -74,6 +74,8 @@ proc hold_net {net} {
   $net setSpecial
   dict set ::held [$net getName] [list $net $wire $pins $marked $net_marked]
 }
+# The dont_touch marks go back on once every held net is connected again, since a buffer between
+# two held nets belongs to both (the first release of run r49 stopped on clock_trunk_3, ODB-0369)
 proc release_nets {} {
   foreach {name entry} $::held {
     lassign $entry net wire pins marked net_marked
@@ -82,6 +84,9 @@ proc release_nets {} {
     $net clearSpecial
     foreach iterm $pins { $iterm connect $net }
     $wire attach $net
+  }
+  foreach {name entry} $::held {
+    lassign $entry net wire pins marked net_marked
     foreach inst $marked { $inst setDoNotTouch 1 }
     $net setDoNotTouch $net_marked
   }
