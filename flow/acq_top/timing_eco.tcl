@@ -237,7 +237,10 @@ for {set round 0} {$round < $max_rounds} {incr round} {
       if {[sta::is_clock $pin]} { continue }
       set inst [$pin instance]
       if {$inst eq "NULL"} { continue }
-      set master [[sta::sta_to_db_inst $inst] getMaster]
+      # A port's pin belongs to the top instance, which has no database instance
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL"} { continue }
+      set master [$db_inst getMaster]
       if {[$master isBlock] || [regexp {_(s?df|dl|s?lgcp)} [$master getName]]} { continue }
       dict set candidates [get_full_name $inst] 1
     }
