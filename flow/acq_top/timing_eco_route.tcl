@@ -26,6 +26,56 @@ if {![info exists block]} {
 # them. The net's own wire is detached meanwhile and attached again after routing, unchanged.
 # Rule nets that lost their wires in the ECO are routed in this session, under their rule.
 set held [dict create]
+# The router's patches (RECT in the wire: minimum-area and notch fills beside vias) are not shapes
+# of the wire's paths, so the path iterator passes over them. Each patch is stored as a RECT
+# opcode with four offsets from the path's last point; the decoder gives that point and the
+# layer, the opcode stream the offsets. The first routing of run r49 held 434 rule nets without
+# their 1,792 patches, and two rerouted nets came 0.17 um from a patch (sign-off DRC: M2.b and
+# M4.b, one marker each).
+proc wire_patches {wire} {
+  set offsets {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    # dbWireOpcode.h: WOP_RECT is 14, under the mask 0x1F
+    if {([$wire getOpcode $i] & 0x1F) == 14} {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+        [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set places {}
+  set layer NULL
+  set point {0 0}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      lappend places [list $layer $point]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  if {[llength $places] != [llength $offsets]} {
+    fail "[[$wire getNet] getName]: [llength $offsets] patches in the wire's opcodes, [llength $places] decoded"
+  }
+  set patches {}
+  foreach place $places offset $offsets {
+    lassign $place layer point
+    lassign $point x y
+    lassign $offset x1 y1 x2 y2
+    if {$layer eq "NULL"} { fail "[[$wire getNet] getName]: a patch without a layer" }
+    lappend patches [list $layer [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
+      [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+  }
+  return $patches
+}
 proc hold_net {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -51,6 +101,11 @@ proc hold_net {net} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $path_shape
   if {!$boxes} { fail "no shapes in the wire of [$net getName]" }
+  foreach patch [wire_patches $wire] {
+    lassign $patch layer x1 y1 x2 y2
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+    incr ::held_patches
+  }
   $wire detach
   # The router takes a global route of a special net as one that it cannot connect (DRT-0218)
   $net clearGuides
@@ -98,12 +153,13 @@ proc hold_rule_nets {} {
     if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { hold_net $net }
   }
 }
+set held_patches 0
 hold_rule_nets
 set rerouted_rule_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} { incr rerouted_rule_nets }
 }
-puts "ECO: [dict size $held] non-default-rule nets held as they are, $rerouted_rule_nets routed again"
+puts "ECO: [dict size $held] non-default-rule nets held as they are with $held_patches patches, $rerouted_rule_nets routed again"
 # Each router iteration takes the whole die, about 6 minutes on 8 threads (run r41)
 set iterations [expr {[info exists ::env(ACQ_ECO_ROUTE_ITERATIONS)] ? $::env(ACQ_ECO_ROUTE_ITERATIONS) : 16}]
 set route_args [list -output_drc $work/eco_route_drc.rpt -output_maze $work/eco_maze.log -verbose 1 \
