@@ -558,3 +558,25 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0 DRC markers, 0 router violations
      - 4737.60 x 1183.98 um
+   * - r49
+     - 2db7cea (r48 with ``make top-timing-eco`` on r48's sign-off parasitics, margin 0.1 ns)
+     - ``acq_top``
+     - 8
+     - GDS, sign-off at c06e449
+     - +0.018 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 2 spacing markers (M2.b, M4.b) beside clock net patches that the ECO's router did not see
+     - 4737.60 x 1183.98 um
+   * - r50
+     - 7815384 (r49 with ``make top-timing-eco`` on r49's sign-off parasitics, margin 0.15 ns)
+     - ``acq_top``
+     - 8
+     - GDS, SIGNOFF PASS at 7815384
+     - +0.001 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0 DRC markers, 0 router violations
+     - 4737.60 x 1183.98 um

@@ -10,7 +10,7 @@ least-advanced ADC, and a register-steered crossbar sends the time-aligned chann
 8 lanes a partition, the array captures 32 channels from eight quad-channel ADCs and emits a
 sample set in 2 beats.
 
-![Top routed, run r48: the strip along the north edge above the four partitions](runs/images/acq_top_routed_r48.png)
+![Top routed, run r50: the strip along the north edge above the four partitions](runs/images/acq_top_routed_r50.png)
 
 ![Partition routed, run r42](runs/images/acq_partition_routed.png)
 
@@ -22,30 +22,35 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**.
+Both levels say SIGNOFF PASS: the partition in its run of commit 157a82a on run r42, the top
+in its run of commit 7815384 on run r50. The project's own checks still fail on flat timing,
+on the top's clock tree against its own skew target, on three clock trunk segments and on the
+solver's Metal1 current model (pending rows below), and Release 1.0 has not been made from a
+clean checkout, so the design is **not released**.
 
 The partition has the reshaped outline of RTL freeze, 1141.92 x 821.10 um, which makes the
 die 4737.60 x 1183.98 um, 4.00 to 1 (run r42, flow of commit 6d03f51). Its sign-off run of
 commit 157a82a, with its results given inside the project, says SIGNOFF PASS in both modes,
 and the project's own checks pass on it.
 
-The top's best layout is run r48: run r46's build (own clock tree, crossbar copies, a copy of
-the set buffer's select per partition share) routed clean after the first round of repair, with
-the partition clock entries drawn again by `make top-entry-eco`. Its sign-off run of commit
-c5a3dc8 says SIGNOFF OPEN (29 checks passed, open: slack). Setup misses by 0.100 ns at 6
-endpoints on the set buffer's share select (run r44: 0.237 ns at 9), which stands in
-signoff/pending. Clocks, DRC, LVS, levels and electrical pass; the stock tree's port skew of
-run r44 (0.746 ns) is gone. The project's own checks still fail on flat timing (the same
-paths), on the top's clock skew against its own 0.30 ns target (0.376 ns), on three trunk
-segments 3.08 um from a buffer's pin, and on the solver's Metal1 current model (`top-em`, a
-`tool:` row). Release 1.0 has not been run. The figures below come from runs r42 and r48 unless
-another run is named, with the sign-off runs of commits 157a82a (partition) and c5a3dc8 (top).
+The top's layout is run r50: run r46's build (own clock tree, crossbar copies, a copy of the
+set buffer's select per partition share) routed clean after the first round of repair, the
+partition clock entries drawn again by `make top-entry-eco` (run r48), and two rounds of
+`make top-timing-eco` on sign-off's parasitics (runs r49 and r50), which sized 46 and 63
+cells, mostly repeaters on the words' crossing from the partition shares to the set buffer.
+Its sign-off run of commit 7815384 says SIGNOFF PASS (30 checks): setup +0.001 ns, hold
++0.050 ns, DRC 0 markers, 0 router violations, LVS, levels, clocks and electrical pass. The
+setup margin is thin, and flat timing, which times the partitions' netlists instead of their
+views, reads -0.016 ns at 2 paths out of partition 0. The figures below come from runs r42 and
+r50 unless another run is named, with the sign-off runs of commits 157a82a (partition) and
+7815384 (top).
 
 ## Targets and results
 
 Partition figures are from run r42 and its sign-off runs of commits e89b1a6 and 157a82a
-(SIGNOFF PASS, equal figures). Top figures are from run r48 (run r46's flow of 7c57c3e, the
-entry ECO of 8cae52f) and its sign-off run of commit c5a3dc8, unless another run is named.
+(SIGNOFF PASS, equal figures). Top figures are from run r50 (run r46's flow of 7c57c3e, the
+entry ECO of 8cae52f, the timing ECOs of 2db7cea and 7815384) and its sign-off run of commit
+7815384 (SIGNOFF PASS), unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -66,67 +71,79 @@ entry ECO of 8cae52f) and its sign-off run of commit c5a3dc8, unless another run
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload`, e89b1a6 |
 | bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.25% lines, 97.76% branches, 28 of 30 and 17 of 20 mutants | CI dry run of 0888531 (RTL of 7c57c3e) |
 | bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 mutants | r42 sign-off, e89b1a6 |
-| static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 10.63 mV, VSS 10.33 mV (worst points of both levels added) | r42 and r48, `make power-integrity` |
-| top setup, extracted, slow corner, func mode | slack at least 0 | -0.100 ns, 6 of 7,243 endpoints, 0.169 ns in all, from the set buffer's select copy for partition 0's share to its current set register (pending). Run r44: -0.237 ns at 9 endpoints; run r36: -1.063 ns at 42 on the crossbar | r48 sign-off at c5a3dc8 |
-| top hold, both modes | slack at least 0 | passes; flat timing +0.049 ns at the fast corner | r48 |
-| top slew, capacitance, fanout | Liberty's limits | electrical passes, 19 of 19 items | r48 |
-| top clock slew, skew, latency, port skew (sign-off) | pin slew at most 150 ps, port skew at most 0.5 ns | clocks passes, 16 of 16 items (run r44's stock tree: port skew 0.746 ns) | r48 |
-| top clock tree against its own targets | skew 0.30 ns, port registers within 0.30 ns, partitions within 0.15 ns, pin slew 130 ps typical | skew 0.376 ns at the slow corner (pending), worst port register +0.139 ns, partitions -0.062 to -0.036 ns, pin slew 130.7 ps typical at one pin (pending), insertion 2.859 ns | r48, `check_clock_tree.tcl` |
-| top static IR drop from the twelve TopMetal2 taps | 1.0% | VDD 0.446% (4.81 mV), VSS 0.455% (4.91 mV) at peak, with each partition's 33.52 mW counted (166.17 mW in all) | r48 |
-| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | VSS Metal1: 8 segments over 50%, 70.8% at worst, on the solver's model of cell pins (pending `top-em`); rail spans 37.1% (VDD) and 33.7% (VSS) at worst; VDD Metal1 29.2%, every other layer under 20% | r48, `check_em.py`, `check_rail_em.py` |
-| top clock entries and trunks | twice minimum width | the four partition entries at 0.40 um and 215 other trunk nets pass, 141 pin-access segments listed; three trunk delay nets fail, each with a 0.20 um Metal2 segment ending 3.08 or 3.09 um from its buffer's pin, where 3 um is allowed (pending) | r48, `check_clock_width.tcl` |
-| top routing, equivalence, gate-level simulation, bench, mutants, grid | no marker | 0 router violations, 0 opens and shorts; equivalence, gate-level simulation (24 of 24, MBIST and test access on the final netlist), bench (16 of 16), coverage (99.25% lines, 97.76% branches), mutants (28 of 30 and 17 of 20) and grid pass | r48 |
-| top DRC, LVS, levels | no marker | DRC 0 markers, LVS passes, levels pass (the partition's run of 157a82a); with the kit's extra rules 3 of 3 items pass (TM2.bR included) | r48, `make signoff-extra-rules` |
-| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.122 ns at 10 endpoints (func, slow; pending), hold +0.049 ns (fast), shift passes | r48, `flat_timing.tcl` |
-| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r42, r48, `scan_shift.sh` |
-| four-state reset | no control output unknown after reset | none unknown | r42, r48, `reset_sim.sh` |
+| static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 10.63 mV, VSS 10.33 mV (worst points of both levels added) | r42 and r50, `make power-integrity` |
+| top setup, extracted, slow corner, func mode | slack at least 0 | +0.001 ns (u_set_buffer.share_read[0] to set_word[59]); run r48 before the timing ECOs: -0.100 ns at 6 of 7,243 endpoints; run r44: -0.237 ns at 9; run r36: -1.063 ns at 42 on the crossbar | r50 sign-off at 7815384 |
+| top hold, both modes | slack at least 0 | +0.050 ns at the fast corner; flat timing passes hold | r50 |
+| top slew, capacitance, fanout | Liberty's limits | electrical passes, 19 of 19 items | r50 |
+| top clock slew, skew, latency, port skew (sign-off) | pin slew at most 150 ps, port skew at most 0.5 ns | clocks passes, 16 of 16 items; port skew 0.133 ns (run r44's stock tree: 0.746 ns) | r50 |
+| top clock tree against its own targets | skew 0.30 ns, port registers within 0.30 ns, partitions within 0.15 ns, pin slew 130 ps typical | skew 0.374 ns at the slow corner (pending), worst port register +0.139 ns, partitions -0.062 to -0.036 ns, pin slew 130.7 ps typical at one pin (pending), insertion 2.859 ns | r50, `check_clock_tree.tcl` |
+| top static IR drop from the twelve TopMetal2 taps | 1.0% | VDD 0.445% (4.81 mV), VSS 0.455% (4.91 mV) at peak, with each partition's 33.52 mW counted (166.19 mW in all) | r50 |
+| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | VSS Metal1: 8 segments over 50%, 70.8% at worst, on the solver's model of cell pins (pending `top-em`); rail spans 37.1% (VDD) and 33.8% (VSS) at worst; VDD Metal1 29.2%, every other layer under 20% | r50, `check_em.py`, `check_rail_em.py` |
+| top clock entries and trunks | twice minimum width | the four partition entries at 0.40 um and 215 other trunk nets pass, 141 pin-access segments listed; three trunk delay nets fail, each with a 0.20 um Metal2 segment ending 3.08 or 3.09 um from its buffer's pin, where 3 um is allowed (pending) | r50, `check_clock_width.tcl` |
+| top routing, equivalence, gate-level simulation, bench, mutants, grid | no marker | 0 router violations, 0 opens and shorts; equivalence, gate-level simulation (24 of 24, MBIST and test access on the final netlist), bench (16 of 16), coverage (99.25% lines, 97.76% branches), mutants (28 of 30 and 17 of 20) and grid pass | r50 |
+| top DRC, LVS, levels | no marker | DRC 0 markers, LVS passes, levels pass (the partition's run of 157a82a); with the kit's extra rules 3 of 3 items pass (TM2.bR included) | r50, `make signoff-extra-rules` |
+| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.016 ns at 2 endpoints (func, slow; pending), from partition 0's read data registers to the set buffer; hold passes (fast); shift passes | r50, `flat_timing.tcl` |
+| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r42, r50, `scan_shift.sh` |
+| four-state reset | no control output unknown after reset | none unknown | r42, r50, `reset_sim.sh` |
 | SRAM power against counted accesses | within its counted reads and writes | 2.918 mW in the run against 2.908 mW counted, SRAM 0 | r42, `check_sram_power.py` |
 
 ## Closed and open
 
 Closed in this revision, each in the run or check named:
 
+- The top signs off: SIGNOFF PASS, 30 checks, on run r50 (commit 7815384), and
+  `acq_top:slack` left the pending list. Run r48's miss of -0.100 ns came mostly from the
+  words' crossing from partition 0's share to the set buffer (18 repeaters of sizes 1 and 2,
+  4.1 ns over 1.5 mm), not only from the select's fanout. `make top-timing-eco` now judges on a
+  sign-off run's parasitics of the same layout (`TIMING_ECO_SPEF`, `TIMING_ECO_MARGIN`): run
+  r49 sized 46 cells and read +0.018 ns, run r50 sized 63 more and reads +0.001 ns (record of
+  runs r49 and r50).
+- The ECO's routing holds the wide clock nets as special wiring with their patches and their
+  `dont_touch` marks handled (commits 0845eae, 2db7cea, 7815384). Run r49's routing, without
+  the patches, left two spacing markers that sign-off found and the router did not; run r50's
+  routing is clean.
 - The partition's sign-off names its GDS among its inputs (run of commit 157a82a, results
   given inside the project), so the top's levels check, DRC and LVS read the partitions as
   signed-off black boxes and its power, IR and electromigration count their current.
-- The top's own clock tree passes sign-off's clocks check in full (run r48); the stock tree's
-  port skew of run r44 (0.746 ns at 3 port registers) is gone, and `acq_top:clocks` left the
-  pending list.
+- The top's own clock tree passes sign-off's clocks check in full (runs r48 to r50); the stock
+  tree's port skew of run r44 (0.746 ns at 3 port registers) is gone, and `acq_top:clocks`
+  left the pending list.
 - The partitions' clock entries are drawn at 0.40 um before detailed routing. The router kept
   them on the full top (runs r46 to r48). Their first drawing broke M4.b beside the VDD
   strap's via stacks and the Metal2 minimum area (run r47); commit 8cae52f moves the Metal4
   run past the stacks and patches the pad, and `make top-entry-eco` redrew them on run r47's
   routing (run r48: DRC 0 markers).
-- The set buffer's select copies take the top's worst setup from -0.237 ns at 9 endpoints
-  (run r44) to -0.100 ns at 6 (run r48).
 - The kit's extra DRC rules pass on the top (`make signoff-extra-rules`, 3 of 3 items on run
-  r48's GDS and on run r44's), so TopMetal2's TM2.bR is met.
-- `make views` on runs r42 and r48: every SDC reads back alike, the pulser pin CSV has all
-  192 pins, and `make views-levels` passes levels with the slack of the top's sign-off
-  (-0.100 ns setup, +0.049 ns hold) against the written views.
+  r50's GDS, as on runs r48 and r44), so TopMetal2's TM2.bR is met.
+- `make views` on runs r42 and r50: every SDC reads back alike, the pulser pin CSV has all
+  192 pins at the places of run r48, and `make views-levels` passes levels with the slack of
+  the top's sign-off (+0.001 ns setup, +0.050 ns hold) against the written views.
 - The partition access bench kills `mbist_engine.v:155` and `acq_partition.v:132`, and the
   interface states the two rules that it checks (MBIST_CTRL, and the resets' timing).
-- Earlier in this issue's work: the 4:1 outline (run r42), the crossbar's select copies, the
-  TopMetal2 spacing, the rail-span bound `check_rail_em.py`, the timing gate after global
-  routing, the tracker's unit bench in CI, mutant proofs, the power-integrity tables, the
-  pulser pin table, the integration notes and `make views` (records of runs r42 and r44 to
-  r46).
+- Earlier, in the revisions since run r36: the 4:1 outline (run r42), the crossbar's select
+  copies, the TopMetal2 spacing, the rail-span bound `check_rail_em.py`, the timing gate after
+  global routing, the tracker's unit bench in CI, mutant proofs, the power-integrity tables,
+  the pulser pin table, the integration notes and `make views` (records of runs r42 and r44
+  to r46).
 
 Open:
 
-- Top setup: -0.100 ns at 6 endpoints, and flat timing -0.122 ns at 10, on the path from the
-  set buffer's select copy for partition 0's share to its current set register. The copy sits
-  beside its share but drives the share's selects through 12 buffers and an inverter (1.8 ns
-  of the path). The flow's second round of repair after routing, which might have sized them,
-  did not route clean in the time left (run r46: 342 violations after 10 iterations).
-- The top's clock skew against its own target: 0.376 ns at the slow corner against 0.30 ns,
+- Flat timing: -0.016 ns at 2 endpoints (`top-flat-timing`), from partition 0's read data
+  registers (`u_part0/g_adc[0].u_buffer_port.read_data[17]` and `[41]`) to the set buffer.
+  Flat timing reaches the partition's output registers' clocks up to 0.16 ns later than the
+  partition's view does (1.878 against 1.721 ns at the slow corner), so these paths read
+  worse flat than at sign-off, which times the partitions by their views. The top's sign-off
+  margin on them is thin as well (+0.001 ns at its worst path).
+- The top's clock skew against its own target: 0.374 ns at the slow corner against 0.30 ns,
   and one clock pin at 130.7 ps against the 130 ps target at the typical corner (sign-off's
   150 ps passes).
 - Three trunk delay nets each have a 0.20 um Metal2 segment that ends 3.08 or 3.09 um from the
   pin of its size-16 buffer, where the width check allows 3 um (`top-clock-width`).
 - `top-em`: sign-off's IR solver models a cell's pin shapes as one node, so rows of cells
-  carry lateral current along Metal1 that the real rail does not (run r48: 8 VSS Metal1 segments over 50%, 70.8% at worst; the rail spans' bound is 37.1% at worst). Sign-off's
-  version is unchanged (1.6d). `check_rail_em.py` stands in.
+  carry lateral current along Metal1 that the real rail does not (run r50: 8 VSS Metal1
+  segments over 50%, 70.8% at worst; the rail spans' bound is 37.1% at worst). Sign-off's
+  version is unchanged (1.6d), so the row was tried again with the same result.
+  `check_rail_em.py` stands in.
 - The phase tracker never passes 5 bits in a cycle (pending `tracker-five-bit-cycles`).
 - Two surviving mutants are neither killed nor proven, and the phase tracker's quiet-lane
   drift bound is not shown on every seed of its bench's lane model (see Known weaknesses).
@@ -142,10 +159,13 @@ Open:
 ### Release 1.0
 
 Release 1.0 (`make signoff` from a clean checkout, then `signoff run --release` for both levels)
-has not been run. A clean build takes the partition about 75 minutes and the top about four
+has not been made. A clean build takes the partition about 75 minutes and the top about four
 hours on 8 threads, most of it in the top's detailed routing (run r46: 1 h 50 min for its
-first session and 1 h 10 min for the repair's routing), and the design is not signed off.
-The best routed databases are run r42's partition and run r48's top.
+first session and 1 h 10 min for the repair's routing). `make` would also not rebuild run r50:
+the flow's second round of repair after routing did not route clean in run r46, and run r50
+comes from the first round's routing through three ECO stages that are run by hand
+(`make top-entry-eco`, then `make top-timing-eco` twice, each on the sign-off parasitics of
+the run before).
 
 ## Hand-off views
 
@@ -154,9 +174,9 @@ are built, not committed. It takes a layout or a partition view only when its le
 run lists its hash among its inputs. `make views-only` writes the views without running the
 flow (WORK_ROOT, SIGNOFF_PARTITION, SIGNOFF_TOP and VIEWS_DIR point it at other runs), and
 `make views-levels` runs the top's levels and slack checks against them. The files are listed
-in the integration notes, section Hand-off views. Written from runs r42 and r48 (commit
-60e48c0), all four SDCs read back alike and the top's slack against the views equalled its
-sign-off's (-0.100 ns setup, +0.049 ns hold).
+in the integration notes, section Hand-off views. Written from runs r42 and r50 (commit
+7815384), all four SDCs read back alike and the top's slack against the views equalled its
+sign-off's (+0.001441 ns setup, +0.049877 ns hold).
 
 ## Running
 
@@ -184,7 +204,7 @@ Python 3 with NumPy.
 | `make handoff-tables-bad` | the table generators on bad inputs, where they must stop |
 | `make partition-final`, `make top-final` | one level to GDS, in `build/` |
 | `make top-grid-eco GRID_ECO_IN=...` | brings a top routed with an earlier grid up to the current one (`flow/acq_top/grid_eco.tcl`) and takes it to GDS; run r36 was made this way |
-| `make top-timing-eco TIMING_ECO_IN=...` | sizes up cells on the failing setup paths of a routed top before fill and gives two clock pins buffers of their own (`flow/acq_top/timing_eco.tcl`), routes the changed nets with the non-default-rule nets held as they are (`flow/acq_top/timing_eco_route.tcl`) and takes the result to GDS (`make top-eco-finish`); runs r38 and r41, on the first pass's top |
+| `make top-timing-eco TIMING_ECO_IN=... TIMING_ECO_SPEF=... TIMING_ECO_MARGIN=...` | sizes up cells on the failing setup paths of a routed top before fill (`flow/acq_top/timing_eco.tcl`), judged on the slow-corner parasitics that a sign-off run extracted from the same layout (without `TIMING_ECO_SPEF`, on its own extraction with a 0.45 ns margin), routes the changed nets with the non-default-rule nets held as they are (`flow/acq_top/timing_eco_route.tcl`) and takes the result to GDS (`make top-eco-finish`); runs r49 and r50 (margins 0.1 and 0.15 ns), and on the first pass's top runs r38 and r41 with two clock-pin moves that `ACQ_ECO_MOVE_UP_TREE` and `ACQ_ECO_BUFFER_CLOCK_PINS` now name |
 | `make top-timing-eco-route` | the timing ECO's routing again, on the legalized database that the ECO saved, and GDS |
 
 The own checks and the unit benches need Icarus Verilog as well, and the mutant proofs
@@ -215,10 +235,20 @@ paths of run r44 (its flow report after routing), with the same function.
 
 ## Known weaknesses
 
+- The top's setup closes by two rounds of sizing on the routed database (runs r49 and r50),
+  not in the flow: the words' crossing from the partition shares to the set buffer is 1.5 mm
+  of repeaters, which the flow's repair left at sizes 1 and 2. Legalizing the larger cells
+  with every other cell fixed moved them by up to 85 um in run r50, and the second round
+  reads +0.001 ns at sign-off against +0.145 ns estimated on the unchanged wires. Its worst
+  path now starts its crossing at a size-1 `a22oi` that drives the first, larger repeater
+  at 0.52 ns of slew.
+- The ECO's router sees the held clock nets as special wiring. Run r49 showed that it reports
+  nothing it cannot see (two markers beside patches that were not held); the patches are
+  held since 7815384, but sign-off's routing and DRC checks remain the only test of the
+  held geometry.
 - The timing ECO on the first pass's routed top (runs r38 and r41) met setup at sign-off in
   run r38, but its routing broke wide clock nets, and run r41, which holds them as special
-  wiring, did not reach GDS (records of runs r38 and r41). The crossbar change of this
-  revision removes the structural miss that it sized around.
+  wiring, did not reach GDS (records of runs r38 and r41).
 - The top-only clock-tree code sits behind variables in `flow/common/pre_cts.tcl` and
   `post_cts.tcl`, with the partition's path unchanged apart from indentation. The partition
   has not been rebuilt with those files since.
@@ -228,7 +258,7 @@ paths of run r44 (its flow report after routing), with the same function.
   kept them on the full top (runs r46 to r48). Run r48's entries were drawn again by an ECO on
   a routed database; the entry script's new geometry has not yet run ahead of the router in a
   full build.
-- Run r48 leaves out the flow's second round of repair after routing (7 buffers and 17 sizes
+- Runs r48 to r50 leave out the flow's second round of repair after routing (7 buffers and 17 sizes
   on 67 nets over the flow's slew margin), whose routing did not settle in run r46. Sign-off's
   electrical check passes without it.
 - The partition's Liberty views changed by up to 0.52 ns on two `rd_data` arcs between runs
