@@ -4,7 +4,8 @@ Runs r49 and r50: the timing ECO on the routed top
 Runs r49 and r50 take run r48's routed top through ``make top-timing-eco`` twice, each time on
 the slow-corner parasitics that a sign-off run extracted from the layout that it starts from.
 Both started in ``build/r49`` and ``build/r50`` as copies of the run before, with the partition
-views of run r42. The sizing ran on one thread, the routing on 8.
+views of run r42. Every routing session ran on 8 threads; the sizing sessions were started
+with 8 (r49) and 5 (r50) threads.
 
 The cause of run r48's miss
 ---------------------------
@@ -32,9 +33,10 @@ of the cells on the worst path, ``u_set_buffer.share_read[0]`` to ``u_set_buffer
 The larger part is the crossing of the selected word from partition 0's share to the current
 set register beside the crossbar, 1.5 mm on repeaters that the flow's repair left at sizes 1
 and 2 (about 0.2 ns each). The record of run r48 named only the select's fanout. The other
-endpoints under 0 were of the same kind (``set_word`` 5, 66, 116, 277 from partition 0's
-share, 20 repeaters on ``set_word[5]``) and one register path of 15 repeaters
-(``u_top_regs.run`` to ``reg_req[3]``, -0.007 ns).
+endpoints under 0 were of the same kind: ``set_word`` 66, 116 and 277 from the same select,
+``set_word[5]`` from partition 0's ``rd_data[5]`` through a hold buffer and 20 repeaters
+(-0.031 ns), and one register path of 15 repeaters (``u_top_regs.run`` to ``reg_req[3]``,
+-0.007 ns).
 
 Changes to the ECO stage
 ------------------------
@@ -86,8 +88,8 @@ taken off the pending list after a ``--only slack`` run had read +0.018 ns::
          fail rules/Metal_Spacing/Metal4: clknet_0_clock_tap_gate4_6_register_net and net41396
    SIGNOFF FAIL acq_top (not signed off): 28 passed; failed: routing, drc
 
-Setup +0.018 ns and hold +0.050 ns; LVS, levels, gate-level simulation (24 of 24), IR (VDD
-0.455%) and the rest passed. Each of the two markers stands between a rerouted net and a
+Setup +0.018 ns and hold +0.050 ns; LVS, levels, gate-level simulation (24 of 24), IR (4.81 mV
+on VDD, 4.91 mV on VSS) and the rest passed. Each of the two markers stands between a rerouted net and a
 0.20 x 0.57 um patch that the router had put beside a via of a clock net in run r46
 (``RECT ( -100 -570 100 0 )`` in the DEF). While the rule nets were held as special wiring,
 their patches were missing: the wire path iterator passes over RECT opcodes, and 374 rule nets
@@ -104,8 +106,8 @@ Run r50: the second ECO
 
 ``make top-timing-eco`` on run r49's ``5_2_route.odb`` with the parasitics of run r49's
 ``--only slack`` run and a margin of 0.15 ns, so that the paths out of the partitions keep
-their margin flat as well. A trial at 0.2 ns sized 109 cells and still ended at +0.157 ns on
-the old wires, so 0.15 ns was taken::
+their margin flat as well. A trial session of the same sizing at 0.2 ns sized 109 cells and
+still ended at +0.157 ns on the old wires, so 0.15 ns was taken::
 
    before the ECO: setup WNS 0.018 ns, TNS 0.000 ns, hold WNS 0.226 ns
    round 0: 728 cells on failing paths, 59 sized up: setup WNS -0.005 ns, TNS -0.015 ns
@@ -199,6 +201,16 @@ threads, run beside the sign-off)::
 ``build/s47/views50``): all four SDCs read back alike, the pulser pin table has 192 pins at the
 places of run r48, and levels passed against the written views with setup +0.001441 ns and hold
 +0.049877 ns, as in the top's sign-off.
+
+``signoff run --release`` of both levels at commit 8c9e8ab (``build/s47/release_r42``,
+3 threads, and ``build/s47/release_r50``, 6 threads), on the routed databases of runs r42 and
+r50 and the partition's sign-off run of 157a82a, not on a clean build::
+
+   SIGNOFF PASS acq_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both record checks pass against ``runs/signoff.csv`` (18 of 18 items each). The top's release
+run leaves the kit's extra rules out, as its note says for a design of over 10,000 cells.
 
 What was not run: the flow's second round of repair after routing is not in runs r49 and r50,
 and ``make`` from a clean checkout does not reach run r50 (the ECO stages are run by hand).

@@ -25,8 +25,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Both levels say SIGNOFF PASS: the partition in its run of commit 157a82a on run r42, the top
 in its run of commit 7815384 on run r50. The project's own checks still fail on flat timing,
 on the top's clock tree against its own skew target, on three clock trunk segments and on the
-solver's Metal1 current model (pending rows below), and Release 1.0 has not been made from a
-clean checkout, so the design is **not released**.
+solver's Metal1 current model (pending rows below). `signoff run --release` passes on both
+levels' routed databases (runs r42 and r50, commit 8c9e8ab), but those databases were not
+rebuilt from a clean checkout, and `make` does not yet reach run r50, so Release 1.0 is **not
+complete** (section Release 1.0).
 
 The partition has the reshaped outline of RTL freeze, 1141.92 x 821.10 um, which makes the
 die 4737.60 x 1183.98 um, 4.00 to 1 (run r42, flow of commit 6d03f51). Its sign-off run of
@@ -158,14 +160,33 @@ Open:
 
 ### Release 1.0
 
-Release 1.0 (`make signoff` from a clean checkout, then `signoff run --release` for both levels)
-has not been made. A clean build takes the partition about 75 minutes and the top about four
-hours on 8 threads, most of it in the top's detailed routing (run r46: 1 h 50 min for its
-first session and 1 h 10 min for the repair's routing). `make` would also not rebuild run r50:
+`signoff run --release` was run for both levels at commit 8c9e8ab, in a checkout whose
+`build/` holds the routed databases of runs r42 (partition) and r50 (top) and the partition's
+sign-off run of commit 157a82a, 3 and 6 threads:
+
+    SIGNOFF PASS acq_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+| figure | `acq_partition`, run r42 | `acq_top`, run r50 |
+|---|---|---|
+| setup, hold | +0.485 ns, +0.042 ns | +0.001 ns, +0.050 ns |
+| power, peak workload | 33.52 mW | 166.19 mW |
+| die | 937,631 um2 | 5,609,224 um2 |
+| cell area | 330,226 um2 | 567,053 um2 |
+| wire length | 1,020,235 um | 3,298,472 um |
+| record against runs/signoff.csv | passes, 18 of 18 | passes, 18 of 18 |
+
+The release runs leave the kit's extra DRC rules out at the top (over 10,000 cells); they pass
+on run r50's GDS in their own run (`make signoff-extra-rules`). The step before them,
+`make signoff` from a clean checkout, was not run. A clean build takes the partition about
+75 minutes and the top about four hours on 8 threads, most of it in the top's detailed
+routing (run r46: 1 h 50 min for its first session and 1 h 10 min for the repair's routing).
+`make` would also not rebuild run r50:
 the flow's second round of repair after routing did not route clean in run r46, and run r50
 comes from the first round's routing through three ECO stages that are run by hand
 (`make top-entry-eco`, then `make top-timing-eco` twice, each on the sign-off parasitics of
-the run before).
+the run before). Release 1.0 is complete when a clean checkout rebuilds these layouts, or
+layouts that pass as they do, through `make` alone.
 
 ## Hand-off views
 
