@@ -16,8 +16,9 @@
 #   worst slack. Paths are judged against a margin (ACQ_ECO_MARGIN) that covers the legalization
 #   of the larger cells and their new wires, and on the flow's own extraction also the gap between
 #   that extraction and sign-off's.
-# - New and resized cells are legalized with every other cell fixed, the nets of every cell that
-#   changed or moved lose their wires and are routed again in a new detailed router session. The
+# - New and resized cells are legalized, with their small neighbours free within a window
+#   (ACQ_ECO_NEIGHBOUR_WINDOW) and every other cell fixed; the nets of every cell that changed or
+#   moved lose their wires and are routed again in a new detailed router session. The
 #   non-default-rule nets that keep their wires are held as special wiring meanwhile (see
 #   "Detailed routing" below).
 #
@@ -65,6 +66,22 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(ACQ_SDC)
 set_propagated_clock [all_clocks]
+
+# The partitions' late arcs (ACQ_ECO_PARTITION_DERATE, none by default)
+# Sign-off times the partitions by their views, and flat timing, which reads their netlists and
+# parasitics, reaches their registers' clocks later than the views do: on run r50 at up to
+# 1.878 ns where the view gives 1.721 ns, so the paths out of partition 0 read -0.016 ns flat and
+# +0.128 ns on the views. A late cell derate on the partition instances, in place of the SDC's
+# 1.05, stands for that gap while the ECO sizes: at 1.10 the views read -0.015 ns on run r50's
+# worst flat path (u_part0 rd_data[41] to u_set_buffer.set_word[41]). Paths into the partitions
+# and hold are not changed by it.
+set partition_derate [setting ACQ_ECO_PARTITION_DERATE ""]
+if {$partition_derate ne ""} {
+  set partitions [get_cells -quiet -filter "ref_name == acq_partition" *]
+  if {[llength $partitions] != 4} { fail "[llength $partitions] partition instances, where the top has 4" }
+  set_timing_derate -late -cell_delay $partition_derate $partitions
+  puts "partition instances: late cell derate $partition_derate"
+}
 
 proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
 # Arrivals are in ns
@@ -280,11 +297,64 @@ if {[string trim $electrical_after] ne [string trim $electrical_before]} {
   fail "the ECO changed the slew, capacitance or fanout violators"
 }
 
-# Legalization: only new and resized cells move
+# Legalization: new and resized cells move, and so may their small neighbours
+# With every other cell fixed, the placer moved resized cells up to 85.1 um to a gap wide enough
+# for them (run r50, mostly size-2 repeaters sized to 16), and the ECO's estimate of +0.145 ns came
+# out at +0.001 ns at sign-off. Within ACQ_ECO_NEIGHBOUR_WINDOW um across and two rows up and down
+# of a resized cell (0, none, by default), plain logic cells are left free as well: the placer
+# places the largest cells first, so a resized cell keeps its place and its neighbours move
+# aside. Registers, clock gates, latches and cells on clock or non-default-rule nets stay fixed,
+# so that no clock wire and no held wire changes.
+set window [setting ACQ_ECO_NEIGHBOUR_WINDOW 0]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc neighbour_may_move {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {_(s?df|dl|s?lgcp)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} { return 0 }
+  }
+  return 1
+}
+set free_neighbours {}
+if {$window > 0} {
+  set reach_x [expr {round($window * $dbu)}]
+  set site [[lindex [$block getRows] 0] getSite]
+  set reach_y [expr {2 * [$site getHeight]}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+    foreach changed $changed_boxes {
+      lassign $changed cx1 cy1 cx2 cy2
+      if {$x2 > $cx1 - $reach_x && $x1 < $cx2 + $reach_x && $y2 > $cy1 - $reach_y && $y1 < $cy2 + $reach_y} {
+        if {[neighbour_may_move $inst]} { lappend free_neighbours $name }
+        break
+      }
+    }
+  }
+}
+set free [dict create]
+foreach name $free_neighbours { dict set free $name 1 }
+puts "legalization: [llength $changed_boxes] new or resized cells, [dict size $free] neighbours free within $window um"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $name]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -296,6 +366,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 set moved 0
+set farthest {0 "" 0 ""}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -303,7 +374,17 @@ foreach inst [$block getInsts] {
   }
   incr moved
   foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  # The farthest move of a resized cell and of a neighbour
+  if {[dict exists $before $name]} {
+    lassign [lindex [dict get $before $name] 1] x0 y0
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    set kind [expr {[dict exists $free $name] ? 2 : 0}]
+    if {$distance > [lindex $farthest $kind]} { lset farthest $kind $distance; lset farthest [expr {$kind + 1}] $name }
+  }
 }
+puts [format "legalization: farthest move of a resized cell %.1f um (%s), of a neighbour %.1f um (%s)" \
+  [lindex $farthest 0] [lindex $farthest 1] [lindex $farthest 2] [lindex $farthest 3]]
 foreach net [dict values $touched_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
