@@ -174,7 +174,7 @@ top-sources: top-floorplan
 
 # A sign-off run can end without error and still not sign its level off, so only a line
 # starting with SIGNOFF PASS counts as a pass.
-signoff-levels: partition-abstract partition-sources top-sources top-final
+signoff-levels: partition-abstract partition-sources top-sources top-closure
 	@$(STEP); \
 	signed() { step "$$@" || return; grep -q '^SIGNOFF PASS' $(OWN_DIR)/$$1.log && return; \
 	  echo "$$1: no SIGNOFF PASS line"; echo $$1 >> $$failures; }; \
@@ -368,7 +368,7 @@ hand_off_sdc = for mode in func shift; do \
   echo "$$sdc: read back alike"; done
 
 .PHONY: views-only views-levels
-views: partition-abstract top-final
+views: partition-abstract top-closure
 	$(MAKE) --no-print-directory views-only
 
 views-only: $(SRAM_LIBS)

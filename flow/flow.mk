@@ -177,6 +177,47 @@ top-timing-eco-route:
 	  flow/acq_top/timing_eco_route.tcl
 	$(MAKE) --no-print-directory top-eco-finish
 
+# Closure of the routed top
+# The flow's routing of the top ends after one round of repair (ECO_REPAIR_ROUNDS in its
+# configuration). Each round of the closure then runs sign-off's slack check alone on the top's
+# GDS; when it fails, the timing ECO sizes the failing paths on the slow-corner parasitics that
+# the check extracted from that layout, and takes the result to GDS again. Run r50 was made this
+# way by hand, from run r48, in two rounds at margins of 0.1 and 0.15 ns. The partitions' derate
+# of 1.10 stands for the gap between flat timing and the partitions' views that run r50 showed
+# (flow/acq_top/timing_eco.tcl), and resized cells' neighbours within 15 um may move aside.
+# The closure stops with an error when slack still fails after TOP_CLOSURE_ROUNDS rounds, and
+# when the slack check gives no verdict.
+TOP_CLOSURE_ROUNDS ?= 3
+TOP_CLOSURE_MARGIN ?= 0.15
+TOP_CLOSURE_DERATE ?= 1.10
+TOP_CLOSURE_WINDOW ?= 15
+TOP_CLOSURE_DIR = $(TOP_WORK)/closure
+.PHONY: top-closure
+top-closure: top-final
+	mkdir -p $(TOP_CLOSURE_DIR)
+	@for round in $$(seq 0 $(TOP_CLOSURE_ROUNDS)); do \
+	  out=$(TOP_CLOSURE_DIR)/slack_$$round; \
+	  echo "acq_top closure, round $$round: sign-off's slack check in $$out"; \
+	  $(SIGNOFF) run signoff/acq_top.toml --only slack -j $(NUM_CORES) --out $$out \
+	    -D results=$(call relative,$(TOP_RESULTS)) -D views=$(call relative,$(PARTITION_VIEWS)) > $$out.log 2>&1; \
+	  grep -E '^(PASS|FAIL) +slack|^figures:' $$out.log; \
+	  if grep -q '^SIGNOFF PARTIAL acq_top (not signed off): 1 passed;' $$out.log && \
+	    grep -qE '^PASS +slack' $$out.log; then \
+	    echo "acq_top closure: slack passes after $$round timing ECO rounds"; exit 0; \
+	  fi; \
+	  grep -qE '^FAIL +slack' $$out.log && [ -s $$out/parasitics/$(CORNER_SLOW).spef ] || \
+	    { echo "acq_top closure: the slack check gave no verdict or no parasitics, see $$out.log"; exit 1; }; \
+	  [ $$round -lt $(TOP_CLOSURE_ROUNDS) ] || break; \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_CLOSURE_DIR)/5_2_route_$$round.odb && \
+	  $(MAKE) --no-print-directory top-timing-eco TIMING_ECO_IN=$(TOP_CLOSURE_DIR)/5_2_route_$$round.odb \
+	    TIMING_ECO_SPEF=$$out/parasitics/$(CORNER_SLOW).spef TIMING_ECO_MARGIN=$(TOP_CLOSURE_MARGIN) \
+	    TIMING_ECO_PARTITION_DERATE=$(TOP_CLOSURE_DERATE) TIMING_ECO_NEIGHBOUR_WINDOW=$(TOP_CLOSURE_WINDOW) \
+	    > $(TOP_CLOSURE_DIR)/timing_eco_$$round.log 2>&1 || \
+	    { tail -20 $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; echo "acq_top closure: timing ECO of round $$round failed"; exit 1; }; \
+	  grep -E '^(against|round|after sizing|legalization|ECO:)' $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; \
+	done; \
+	echo "acq_top closure: slack still fails after $(TOP_CLOSURE_ROUNDS) timing ECO rounds"; exit 1
+
 # Partition clock entries drawn again on a routed top
 # Redraws the four entries of a routed database before fill, ENTRY_ECO_IN, with the current
 # flow/acq_top/clock_entry_route.tcl, and takes the result to GDS. The stage routes nothing, so

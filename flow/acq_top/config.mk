@@ -84,6 +84,9 @@ include $(PROJECT_FLOW)/common/repair.mk
 # routing (-0.58 against -0.26 ns in run r21). They are long chains of small buffers across the
 # stream pins, so the top repairs setup to a wider margin from the tree on.
 export SETUP_SLACK_MARGIN = 0.4
+# One round of repair after routing; make top-closure takes the routed top on from there with
+# timing ECOs (flow/flow.mk)
+export ECO_REPAIR_ROUNDS = 1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -115,6 +115,13 @@ if {![legalize_and_unroute $block $before]} {
 route_changed_nets
 
 # Second round of design repair
+# ECO_REPAIR_ROUNDS = 1 ends the stage after the first round. On the top, the second round's
+# routing did not converge (run r46: 342 violations when stopped, where the first round's routing
+# had none), and the routed top's last repairs are timing ECOs on sign-off's parasitics instead.
+if {[info exists ::env(ECO_REPAIR_ROUNDS)] && $::env(ECO_REPAIR_ROUNDS) < 2} {
+  puts "ECO: second round left out (ECO_REPAIR_ROUNDS = $::env(ECO_REPAIR_ROUNDS))"
+  return
+}
 # The nets that the repair routed again were sized on estimates. In run r24 one of them, an SRAM
 # address net, came out at 0.71 ns of slew against the SRAM's limit of 0.595 ns. They are
 # extracted once more and repaired for slew, capacitance and fanout only. Timing is not repaired
