@@ -225,7 +225,8 @@ Python 3 with NumPy.
 | `make handoff-tables-bad` | the table generators on bad inputs, where they must stop |
 | `make partition-final`, `make top-final` | one level to GDS, in `build/` |
 | `make top-grid-eco GRID_ECO_IN=...` | brings a top routed with an earlier grid up to the current one (`flow/acq_top/grid_eco.tcl`) and takes it to GDS; run r36 was made this way |
-| `make top-timing-eco TIMING_ECO_IN=... TIMING_ECO_SPEF=... TIMING_ECO_MARGIN=...` | sizes up cells on the failing setup paths of a routed top before fill (`flow/acq_top/timing_eco.tcl`), judged on the slow-corner parasitics that a sign-off run extracted from the same layout (without `TIMING_ECO_SPEF`, on its own extraction with a 0.45 ns margin), routes the changed nets with the non-default-rule nets held as they are (`flow/acq_top/timing_eco_route.tcl`) and takes the result to GDS (`make top-eco-finish`); runs r49 and r50 (margins 0.1 and 0.15 ns), and on the first pass's top runs r38 and r41 with two clock-pin moves that `ACQ_ECO_MOVE_UP_TREE` and `ACQ_ECO_BUFFER_CLOCK_PINS` now name |
+| `make top-timing-eco TIMING_ECO_IN=... TIMING_ECO_SPEF=... TIMING_ECO_MARGIN=...` | sizes up cells on the failing setup paths of a routed top before fill (`flow/acq_top/timing_eco.tcl`), judged on the slow-corner parasitics that a sign-off run extracted from the same layout (without `TIMING_ECO_SPEF`, on its own extraction with a 0.45 ns margin), routes the changed nets with the non-default-rule nets held as they are (`flow/acq_top/timing_eco_route.tcl`) and takes the result to GDS (`make top-eco-finish`); `TIMING_ECO_PARTITION_DERATE` times the partitions' arcs late by that factor, for the gap between flat timing and their views, and `TIMING_ECO_NEIGHBOUR_WINDOW` lets small logic cells within that many um of a resized cell move aside; runs r49 and r50 (margins 0.1 and 0.15 ns, neither setting), and on the first pass's top runs r38 and r41 with two clock-pin moves that `ACQ_ECO_MOVE_UP_TREE` and `ACQ_ECO_BUFFER_CLOCK_PINS` now name |
+| `make top-closure` | the top from the flow's routing (one round of repair after routing, `ECO_REPAIR_ROUNDS = 1`) to a layout whose setup passes sign-off: rounds of `signoff run --only slack` on the top's GDS and, while it fails, `make top-timing-eco` on the parasitics that the check extracted, with the partitions' late derate of 1.10 and a neighbour window of 15 um; at most three ECO rounds (`TOP_CLOSURE_ROUNDS`), and it fails when slack still fails or the check gives no verdict. `make signoff` and `make views` build the top through it |
 | `make top-timing-eco-route` | the timing ECO's routing again, on the legalized database that the ECO saved, and GDS |
 
 The own checks and the unit benches need Icarus Verilog as well, and the mutant proofs
