@@ -91,7 +91,7 @@ Pins
 Every signal pin is on the block's edge, on the side that its interface gives in the
 Mbarara-ACQ specification, section Clocks and modes. The budgets are the time outside the
 block within one cycle of the pin's clock, measured against that clock at the block's pins,
-with minimum delays of 0 ns. The layers are those of run r50's LEF.
+with minimum delays of 0 ns. The layers are those of run r51's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ three on the south edge, at a sixth, a half and five sixths of the die's width. 
 only supply connections, and the chip's grid must reach all twelve. The IR drop and
 electromigration results assume that each tap is held at the supply, so whatever the chip's
 grid drops up to a tap adds to the block's own drop. At the peak workload the block takes
-166.19 mW at 1.08 V in run r50, which is 154 mA on each rail, or 26 mA per tap on average.
+166.21 mW at 1.08 V in run r51, which is 154 mA on each rail, or 26 mA per tap on average.
 
 The taps move when the die is reshaped, so their table is written by
 ``scripts/supply_taps.py`` from the top's database. It checks each tap pin against the source
@@ -207,7 +207,7 @@ Scan and test
 Every register is a scan flop on one of 40 chains, and a chain never mixes clock domains. To
 shift, the chip sets ``test_mode`` and ``scan_en`` to 1 and runs both clocks at 40 ns with the
 divider bypassed. ``scan_en`` is also the test enable of every clock gate. The lengths below
-are those of the scan shift simulation of run r50's top with run r42's partitions
+are those of the scan shift simulation of run r51's top with run r42's partitions
 (``scripts/scan_shift.sh``), which flushed every chain without a mismatch.
 
 .. list-table::
@@ -317,10 +317,10 @@ port budgets at the registers' mean clock arrival, and it is read back in a sess
 any helper; both readings must give the same constraints, endpoints and slack. The reasons for
 the exceptions stay in the committed constraints. ``make views-levels`` runs sign-off's levels
 and slack checks of the top against the written views, which shows that the top times against
-the partition's views as in its own sign-off. On runs r42 and r50 (commit 7815384) the levels
-check passed and the top's slack against the views equalled its sign-off's (setup +0.001 ns,
-hold +0.050 ns), as it did on runs r26, r36 and r48.
+the partition's views as in its own sign-off. On runs r42 and r51 (commit 19d71c4) the levels
+check passed and the top's slack against the views equalled its sign-off's (setup +0.090 ns,
+hold +0.050 ns), as it did on runs r26, r36, r48 and r50.
 
-Both levels' sign-off runs say SIGNOFF PASS (runs r42 and r50). The project's own checks
+Both levels' sign-off runs say SIGNOFF PASS (runs r42 and r51). The project's own checks
 still list misses (README, section Closed and open), and Release 1.0 has not been made from a
 clean checkout.
