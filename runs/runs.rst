@@ -580,3 +580,36 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0 DRC markers, 0 router violations
      - 4737.60 x 1183.98 um
+   * - r51
+     - 45c0a92 (r50 with ``make top-timing-eco`` on r50's sign-off parasitics, margin 0.15 ns, partition derate 1.10, neighbour window 15 um)
+     - ``acq_top``
+     - 8
+     - GDS, SIGNOFF PASS at 10c19dd; flat timing passes (+0.023)
+     - +0.090 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0 DRC markers, 0 router violations
+     - 4737.60 x 1183.98 um
+   * - r52
+     - 10c19dd (``make signoff`` from a clean checkout, 4 threads)
+     - ``acq_partition``
+     - 8
+     - GDS, SIGNOFF PASS at 10c19dd; database, netlist and views equal to run r42's
+     - +0.485 (sign-off)
+     - 0 (sign-off)
+     - +0.042 (sign-off)
+     - 0
+     - 0 DRC markers, 0 router violations
+     - 1141.92 x 821.10 um
+   * - r52
+     - 10c19dd (``make signoff`` from a clean checkout, 8 threads to global routing, 12 after)
+     - ``acq_top``
+     - 8
+     - detailed routing clean (0 violations, 0 antenna violations); stopped in the first round of repair after routing
+     - not reached
+     - not recorded
+     - not reached
+     - 0
+     - 0 router violations before the repair
+     - 4737.60 x 1183.98 um

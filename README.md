@@ -10,7 +10,7 @@ least-advanced ADC, and a register-steered crossbar sends the time-aligned chann
 8 lanes a partition, the array captures 32 channels from eight quad-channel ADCs and emits a
 sample set in 2 beats.
 
-![Top routed, run r50: the strip along the north edge above the four partitions](runs/images/acq_top_routed_r50.png)
+![Top routed, run r51: the strip along the north edge above the four partitions](runs/images/acq_top_routed_r51.png)
 
 ![Partition routed, run r42](runs/images/acq_partition_routed.png)
 
@@ -23,36 +23,39 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 Both levels say SIGNOFF PASS: the partition in its run of commit 157a82a on run r42, the top
-in its run of commit 7815384 on run r50. The project's own checks still fail on flat timing,
-on the top's clock tree against its own skew target, on three clock trunk segments and on the
-solver's Metal1 current model (pending rows below). `signoff run --release` passes on both
-levels' routed databases (runs r42 and r50, commit 8c9e8ab), but those databases were not
-rebuilt from a clean checkout, and `make` does not yet reach run r50, so Release 1.0 is **not
-complete** (section Release 1.0).
+in its run of commit 10c19dd on run r51. The project's own checks still fail on the top's
+clock tree against its own skew target, on three clock trunk segments and on the solver's
+Metal1 current model (pending rows below); flat timing now passes. `signoff run --release`
+passes on both levels' routed databases (runs r42 and r51) and on the partition's rebuild
+from a clean checkout, but the top was not rebuilt from a clean checkout to sign-off, so
+Release 1.0 is **not complete** (section Release 1.0).
 
 The partition has the reshaped outline of RTL freeze, 1141.92 x 821.10 um, which makes the
 die 4737.60 x 1183.98 um, 4.00 to 1 (run r42, flow of commit 6d03f51). Its sign-off run of
 commit 157a82a, with its results given inside the project, says SIGNOFF PASS in both modes,
-and the project's own checks pass on it.
+and the project's own checks pass on it. A build of the partition from a clean checkout
+(commit 10c19dd, 4 threads, 93 minutes) gave the same database, netlist, views and GDS as run
+r42, the GDS equal but for its dates (record of run r51).
 
-The top's layout is run r50: run r46's build (own clock tree, crossbar copies, a copy of the
+The top's layout is run r51: run r46's build (own clock tree, crossbar copies, a copy of the
 set buffer's select per partition share) routed clean after the first round of repair, the
-partition clock entries drawn again by `make top-entry-eco` (run r48), and two rounds of
-`make top-timing-eco` on sign-off's parasitics (runs r49 and r50), which sized 46 and 63
+partition clock entries drawn again by `make top-entry-eco` (run r48), and three rounds of
+`make top-timing-eco` on sign-off's parasitics (runs r49 to r51), which sized 46, 63 and 44
 cells, mostly repeaters on the words' crossing from the partition shares to the set buffer.
-Its sign-off run of commit 7815384 says SIGNOFF PASS (30 checks): setup +0.001 ns, hold
-+0.050 ns, DRC 0 markers, 0 router violations, LVS, levels, clocks and electrical pass. The
-setup margin is thin, and flat timing, which times the partitions' netlists instead of their
-views, reads -0.016 ns at 2 paths out of partition 0. The figures below come from runs r42 and
-r50 unless another run is named, with the sign-off runs of commits 157a82a (partition) and
-7815384 (top).
+The third round times the partitions' arcs late by the gap that flat timing shows and lets
+the resized cells' small neighbours move aside. Its sign-off run of commit 10c19dd says
+SIGNOFF PASS (30 checks): setup +0.090 ns, hold +0.050 ns, DRC 0 markers, 0 router
+violations, LVS, levels, clocks and electrical pass; flat timing, which times the
+partitions' netlists instead of their views, reads +0.023 ns. The figures below come from
+runs r42 and r51 unless another run is named, with the sign-off runs of commits 157a82a
+(partition) and 10c19dd (top).
 
 ## Targets and results
 
 Partition figures are from run r42 and its sign-off runs of commits e89b1a6 and 157a82a
-(SIGNOFF PASS, equal figures). Top figures are from run r50 (run r46's flow of 7c57c3e, the
-entry ECO of 8cae52f, the timing ECOs of 2db7cea and 7815384) and its sign-off run of commit
-7815384 (SIGNOFF PASS), unless another run is named.
+(SIGNOFF PASS, equal figures). Top figures are from run r51 (run r46's flow of 7c57c3e, the
+entry ECO of 8cae52f, the timing ECOs of 2db7cea, 7815384 and 45c0a92) and its sign-off run of
+commit 10c19dd (SIGNOFF PASS), unless another run is named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -73,76 +76,65 @@ entry ECO of 8cae52f, the timing ECOs of 2db7cea and 7815384) and its sign-off r
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload`, e89b1a6 |
 | bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.25% lines, 97.76% branches, 28 of 30 and 17 of 20 mutants | CI dry run of 0888531 (RTL of 7c57c3e) |
 | bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 mutants | r42 sign-off, e89b1a6 |
-| static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 10.63 mV, VSS 10.33 mV (worst points of both levels added) | r42 and r50, `make power-integrity` |
-| top setup, extracted, slow corner, func mode | slack at least 0 | +0.001 ns (u_set_buffer.share_read[0] to set_word[59]); run r48 before the timing ECOs: -0.100 ns at 6 of 7,243 endpoints; run r44: -0.237 ns at 9; run r36: -1.063 ns at 42 on the crossbar | r50 sign-off at 7815384 |
-| top hold, both modes | slack at least 0 | +0.050 ns at the fast corner; flat timing passes hold | r50 |
-| top slew, capacitance, fanout | Liberty's limits | electrical passes, 19 of 19 items | r50 |
-| top clock slew, skew, latency, port skew (sign-off) | pin slew at most 150 ps, port skew at most 0.5 ns | clocks passes, 16 of 16 items; port skew 0.133 ns (run r44's stock tree: 0.746 ns) | r50 |
-| top clock tree against its own targets | skew 0.30 ns, port registers within 0.30 ns, partitions within 0.15 ns, pin slew 130 ps typical | skew 0.374 ns at the slow corner (pending), worst port register +0.139 ns, partitions -0.062 to -0.036 ns, pin slew 130.7 ps typical at one pin (pending), insertion 2.859 ns | r50, `check_clock_tree.tcl` |
-| top static IR drop from the twelve TopMetal2 taps | 1.0% | VDD 0.445% (4.81 mV), VSS 0.455% (4.91 mV) at peak, with each partition's 33.52 mW counted (166.19 mW in all) | r50 |
-| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | VSS Metal1: 8 segments over 50%, 70.8% at worst, on the solver's model of cell pins (pending `top-em`); rail spans 37.1% (VDD) and 33.8% (VSS) at worst; VDD Metal1 29.2%, every other layer under 20% | r50, `check_em.py`, `check_rail_em.py` |
-| top clock entries and trunks | twice minimum width | the four partition entries at 0.40 um and 215 other trunk nets pass, 141 pin-access segments listed; three trunk delay nets fail, each with a 0.20 um Metal2 segment ending 3.08 or 3.09 um from its buffer's pin, where 3 um is allowed (pending) | r50, `check_clock_width.tcl` |
-| top routing, equivalence, gate-level simulation, bench, mutants, grid | no marker | 0 router violations, 0 opens and shorts; equivalence, gate-level simulation (24 of 24, MBIST and test access on the final netlist), bench (16 of 16), coverage (99.25% lines, 97.76% branches), mutants (28 of 30 and 17 of 20) and grid pass | r50 |
-| top DRC, LVS, levels | no marker | DRC 0 markers, LVS passes, levels pass (the partition's run of 157a82a); with the kit's extra rules 3 of 3 items pass (TM2.bR included) | r50, `make signoff-extra-rules` |
-| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup -0.016 ns at 2 endpoints (func, slow; pending), from partition 0's read data registers to the set buffer; hold passes (fast); shift passes | r50, `flat_timing.tcl` |
-| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r42, r50, `scan_shift.sh` |
-| four-state reset | no control output unknown after reset | none unknown | r42, r50, `reset_sim.sh` |
+| static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 10.63 mV, VSS 10.33 mV (worst points of both levels added) | r42 and r51, `make power-integrity` |
+| top setup, extracted, slow corner, func mode | slack at least 0 | +0.090 ns (port `scan_in[5]` to partition 0), +0.094 ns on the set buffer's paths (u_set_buffer.share_read[0] to set_word[119]); run r50: +0.001 ns; run r48 before the timing ECOs: -0.100 ns at 6 of 7,243 endpoints; run r44: -0.237 ns at 9; run r36: -1.063 ns at 42 on the crossbar | r51 sign-off at 10c19dd |
+| top hold, both modes | slack at least 0 | +0.050 ns at the fast corner; flat timing passes hold | r51 |
+| top slew, capacitance, fanout | Liberty's limits | electrical passes, 19 of 19 items | r51 |
+| top clock slew, skew, latency, port skew (sign-off) | pin slew at most 150 ps, port skew at most 0.5 ns | clocks passes, 16 of 16 items; port skew 0.133 ns (run r44's stock tree: 0.746 ns) | r51 |
+| top clock tree against its own targets | skew 0.30 ns, port registers within 0.30 ns, partitions within 0.15 ns, pin slew 130 ps typical | skew 0.378 ns at the slow corner (pending; run r50: 0.374 ns), worst port register +0.139 ns, partitions -0.062 to -0.036 ns, pin slew 130.7 ps typical at one pin (pending), insertion 2.859 ns | r51, `check_clock_tree.tcl` |
+| top static IR drop from the twelve TopMetal2 taps | 1.0% | VDD 0.445% (4.81 mV), VSS 0.455% (4.91 mV) at peak, with each partition's 33.52 mW counted (166.21 mW in all) | r51 |
+| top electromigration at 1.25 x peak power | under 50% of the LEF's DC limit | VSS Metal1: 8 segments over 50%, 70.8% at worst, on the solver's model of cell pins (pending `top-em`); rail spans 37.1% (VDD) and 33.8% (VSS) at worst; VDD Metal1 29.2%, every other layer under 20% | r51, `check_em.py`, `check_rail_em.py` |
+| top clock entries and trunks | twice minimum width | the four partition entries at 0.40 um and 215 other trunk nets pass, 141 pin-access segments listed; three trunk delay nets fail, each with a 0.20 um Metal2 segment ending 3.08 or 3.09 um from its buffer's pin, where 3 um is allowed (pending) | r51, `check_clock_width.tcl` |
+| top routing, equivalence, gate-level simulation, bench, mutants, grid | no marker | 0 router violations, 0 opens and shorts; equivalence, gate-level simulation (24 of 24, MBIST and test access on the final netlist), bench (16 of 16), coverage (99.25% lines, 97.76% branches), mutants (28 of 30 and 17 of 20) and grid pass | r51 |
+| top DRC, LVS, levels | no marker | DRC 0 markers, LVS passes, levels pass (the partition's run of 157a82a); with the kit's extra rules 3 of 3 items pass (862 rules, TM2.bR included) | r51, `make signoff-extra-rules` |
+| flat timing, both netlists and SPEF, func and shift, slow and fast | slack at least 0 | setup +0.023 ns (func, slow), hold +0.050 ns (fast) and +0.176 ns (slow); shift passes (setup +14.715 ns, hold +0.050 ns); run r50 read -0.016 ns at 2 endpoints | r51, `flat_timing.tcl` |
+| scan shift, partition and whole chip | every chain flushes | 8 chains in the partition; 40 in the whole chip, 0 mismatches | r42, r51, `scan_shift.sh` |
+| four-state reset | no control output unknown after reset | none unknown | r42, r51, `reset_sim.sh` |
 | SRAM power against counted accesses | within its counted reads and writes | 2.918 mW in the run against 2.908 mW counted, SRAM 0 | r42, `check_sram_power.py` |
 
 ## Closed and open
 
 Closed in this revision, each in the run or check named:
 
-- The top signs off: SIGNOFF PASS, 30 checks, on run r50 (commit 7815384), and
-  `acq_top:slack` left the pending list. Run r48's miss of -0.100 ns came mostly from the
-  words' crossing from partition 0's share to the set buffer (18 repeaters of sizes 1 and 2,
-  4.1 ns over 1.5 mm), not only from the select's fanout. `make top-timing-eco` now judges on a
-  sign-off run's parasitics of the same layout (`TIMING_ECO_SPEF`, `TIMING_ECO_MARGIN`): run
-  r49 sized 46 cells and read +0.018 ns, run r50 sized 63 more and reads +0.001 ns (record of
-  runs r49 and r50).
-- The ECO's routing holds the wide clock nets as special wiring with their patches and their
-  `dont_touch` marks handled (commits 0845eae, 2db7cea, 7815384). Run r49's routing, without
-  the patches, left two spacing markers that sign-off found and the router did not; run r50's
-  routing is clean.
-- The partition's sign-off names its GDS among its inputs (run of commit 157a82a, results
-  given inside the project), so the top's levels check, DRC and LVS read the partitions as
-  signed-off black boxes and its power, IR and electromigration count their current.
-- The top's own clock tree passes sign-off's clocks check in full (runs r48 to r50); the stock
-  tree's port skew of run r44 (0.746 ns at 3 port registers) is gone, and `acq_top:clocks`
-  left the pending list.
-- The partitions' clock entries are drawn at 0.40 um before detailed routing. The router kept
-  them on the full top (runs r46 to r48). Their first drawing broke M4.b beside the VDD
-  strap's via stacks and the Metal2 minimum area (run r47); commit 8cae52f moves the Metal4
-  run past the stacks and patches the pad, and `make top-entry-eco` redrew them on run r47's
-  routing (run r48: DRC 0 markers).
-- The kit's extra DRC rules pass on the top (`make signoff-extra-rules`, 3 of 3 items on run
-  r50's GDS, as on runs r48 and r44), so TopMetal2's TM2.bR is met.
-- `make views` on runs r42 and r50: every SDC reads back alike, the pulser pin CSV has all
-  192 pins at the places of run r48, and `make views-levels` passes levels with the slack of
-  the top's sign-off (+0.001 ns setup, +0.050 ns hold) against the written views.
-- The partition access bench kills `mbist_engine.v:155` and `acq_partition.v:132`, and the
-  interface states the two rules that it checks (MBIST_CTRL, and the resets' timing).
-- Earlier, in the revisions since run r36: the 4:1 outline (run r42), the crossbar's select
-  copies, the TopMetal2 spacing, the rail-span bound `check_rail_em.py`, the timing gate after
-  global routing, the tracker's unit bench in CI, mutant proofs, the power-integrity tables,
-  the pulser pin table, the integration notes and `make views` (records of runs r42 and r44
-  to r46).
+- Flat timing passes: +0.023 ns setup at the slow corner in func mode on run r51, where run
+  r50 read -0.016 ns at 2 endpoints out of partition 0, and `top-flat-timing` left the
+  pending list. Flat timing reaches the partitions' registers' clocks up to 0.16 ns later than
+  their views do, so `make top-timing-eco` now times the partitions' arcs late by 1.10 in
+  place of 1.05 while it sizes (`TIMING_ECO_PARTITION_DERATE`; 1.10 read -0.015 ns on run
+  r50's worst flat path, against flat timing's -0.016 ns), and lets plain logic cells within
+  15 um of a resized cell move aside (`TIMING_ECO_NEIGHBOUR_WINDOW`), which cut the largest
+  move of a resized cell from 85.1 um (run r50) to 10.0 um (commit 45c0a92, record of run
+  r51).
+- The top's setup margin: +0.090 ns at sign-off on run r51 (commit 10c19dd, SIGNOFF PASS,
+  30 checks), against +0.001 ns on run r50.
+- `make top-closure` (commit 10c19dd): the top's flow ends its repair after routing after
+  the first round (`ECO_REPAIR_ROUNDS = 1`), and rounds of `signoff run --only slack` and
+  `make top-timing-eco` on the parasitics that the check extracted follow, as runs r49 to r51
+  were made by hand. `make signoff` and `make views` build the top through it.
+- The partition from a clean checkout: a build of commit 10c19dd gave run r42's database,
+  netlist and views byte for byte, and its GDS but for the dates, and its sign-off run (3
+  threads) says SIGNOFF PASS, 30 checks, with run r42's figures (setup +0.484621 ns, hold
+  +0.042463 ns, 33.5223 mW). The top's clean build equalled run r46's through the clock tree
+  (`4_cts.odb` byte for byte) and its metrics after global routing (record of run r51).
+- Earlier, in the revisions since run r36: both levels to SIGNOFF PASS (runs r42 and r50), the
+  timing ECO on sign-off's parasitics with the held clock nets and their patches (runs r49
+  and r50), the partitions' clock entries at full width (run r48), the top's own clock tree
+  through sign-off's clocks check, the 4:1 outline (run r42), the crossbar's select copies,
+  the TopMetal2 spacing, the rail-span bound `check_rail_em.py`, the timing gate after global
+  routing, the tracker's unit bench in CI, mutant proofs, the partition access bench, the
+  power-integrity tables, the pulser pin table, the integration notes and `make views`
+  (records of runs r42, r44 to r46, r46 to r48 and r49 to r50).
 
 Open:
 
-- Flat timing: -0.016 ns at 2 endpoints (`top-flat-timing`), from partition 0's read data
-  registers (`u_part0/g_adc[0].u_buffer_port.read_data[17]` and `[41]`) to the set buffer.
-  Flat timing reaches the partition's output registers' clocks up to 0.16 ns later than the
-  partition's view does (1.878 against 1.721 ns at the slow corner), so these paths read
-  worse flat than at sign-off, which times the partitions by their views. The top's sign-off
-  margin on them is thin as well (+0.001 ns at its worst path).
-- The top's clock skew against its own target: 0.374 ns at the slow corner against 0.30 ns,
-  and one clock pin at 130.7 ps against the 130 ps target at the typical corner (sign-off's
-  150 ps passes).
+- The top's clock skew against its own target: 0.378 ns at the slow corner against 0.30 ns
+  (run r51; on run r50 the 5th and 95th percentiles of the strip's clocked pins lay at 2.726
+  and 3.021 ns, so it is the tree's spread, not a few registers), and one clock pin at
+  130.7 ps against the 130 ps target at the typical corner (sign-off's 150 ps passes).
 - Three trunk delay nets each have a 0.20 um Metal2 segment that ends 3.08 or 3.09 um from the
   pin of its size-16 buffer, where the width check allows 3 um (`top-clock-width`).
 - `top-em`: sign-off's IR solver models a cell's pin shapes as one node, so rows of cells
-  carry lateral current along Metal1 that the real rail does not (run r50: 8 VSS Metal1
+  carry lateral current along Metal1 that the real rail does not (run r51: 8 VSS Metal1
   segments over 50%, 70.8% at worst; the rail spans' bound is 37.1% at worst). Sign-off's
   version is unchanged (1.6d), so the row was tried again with the same result.
   `check_rail_em.py` stands in.
@@ -154,39 +146,51 @@ Open:
   late still passes (design review R23).
 - SRAM 0's `A_BIST_DIN[24]` reaches 91% of its slew limit in run r42, above the 90% that
   the flow aims for.
-- The partition was built by the flow of 6d03f51. The top-only clock-tree code in
-  `flow/common` changed after it, so `make` from a clean checkout builds the partition with
-  files that no run has used for it.
+- Release 1.0 from a clean checkout is not made: the top's clean build was not finished in
+  this revision (section Release 1.0).
 
 ### Release 1.0
 
-`signoff run --release` was run for both levels at commit 8c9e8ab, in a checkout whose
-`build/` holds the routed databases of runs r42 (partition) and r50 (top) and the partition's
-sign-off run of commit 157a82a, 3 and 6 threads:
+Release 1.0 is not complete: `make signoff` from a clean checkout has not reached the top's
+sign-off. What was run toward it:
 
-    SIGNOFF PASS acq_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+- A clean checkout (`build/` empty) built the partition with `make partition-abstract
+  NUM_CORES=4` in 93 minutes, started at commit ab0a2b8 and moved to 10c19dd during the
+  partition's clock tree stage (the two differ only in the top's flow files and a setting
+  whose default keeps the partition's flow), then went on with `make signoff NUM_CORES=8`
+  (run r52). The partition equals run r42 as above. Its sign-off run says SIGNOFF PASS with
+  run r42's figures, and `signoff run --release` on it says:
 
-| figure | `acq_partition`, run r42 | `acq_top`, run r50 |
+      SIGNOFF PASS acq_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+- The same build's top equalled run r46's through the clock tree (byte for byte) and global
+  routing (its metrics). Its detailed routing, restarted on 12 threads from the global
+  routing, reached 0 violations and, after two antenna rounds, 0 antenna violations (about
+  2 h 50 min beside the other runs); the first round of repair after routing was running when
+  this revision was made, so the top's closure, sign-off and release run of the clean build
+  were not reached.
+- `signoff run --release` on the routed databases of runs r42 and r51 (commit 19d71c4 for the
+  top, a checkout whose `build/` holds those databases and the partition's sign-off run of
+  157a82a, 4 threads):
+
+      SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+| figure | `acq_partition`, run r42 and its clean rebuild | `acq_top`, run r51 |
 |---|---|---|
-| setup, hold | +0.485 ns, +0.042 ns | +0.001 ns, +0.050 ns |
-| power, peak workload | 33.52 mW | 166.19 mW |
+| setup, hold | +0.485 ns, +0.042 ns | +0.090 ns, +0.050 ns |
+| power, peak workload | 33.52 mW | 166.21 mW |
 | die | 937,631 um2 | 5,609,224 um2 |
-| cell area | 330,226 um2 | 567,053 um2 |
-| wire length | 1,020,235 um | 3,298,472 um |
-| record against runs/signoff.csv | passes, 18 of 18 | passes, 18 of 18 |
+| cell area | 330,226 um2 | 567,762 um2 |
+| wire length | 1,020,235 um | 3,299,190 um |
+| record against runs/signoff.csv | passes, 18 of 18 (the clean rebuild) | passes, 18 of 18 |
 
 The release runs leave the kit's extra DRC rules out at the top (over 10,000 cells); they pass
-on run r50's GDS in their own run (`make signoff-extra-rules`). The step before them,
-`make signoff` from a clean checkout, was not run. A clean build takes the partition about
-75 minutes and the top about four hours on 8 threads, most of it in the top's detailed
-routing (run r46: 1 h 50 min for its first session and 1 h 10 min for the repair's routing).
-`make` would also not rebuild run r50:
-the flow's second round of repair after routing did not route clean in run r46, and run r50
-comes from the first round's routing through three ECO stages that are run by hand
-(`make top-entry-eco`, then `make top-timing-eco` twice, each on the sign-off parasitics of
-the run before). Release 1.0 is complete when a clean checkout rebuilds these layouts, or
-layouts that pass as they do, through `make` alone.
+on run r51's GDS in their own run (`make signoff-extra-rules`). Release 1.0 is complete when
+`make signoff` from a clean checkout has taken the top through `make top-closure` to SIGNOFF
+PASS and `signoff run --release` passes on that build. The top's part takes about 50 minutes
+to global routing and two to three hours of detailed routing and repair on 8 to 12 threads
+(runs r46 and this build), then one sign-off slack check and one timing ECO of about
+35 minutes for each closure round.
 
 ## Hand-off views
 
@@ -195,9 +199,9 @@ are built, not committed. It takes a layout or a partition view only when its le
 run lists its hash among its inputs. `make views-only` writes the views without running the
 flow (WORK_ROOT, SIGNOFF_PARTITION, SIGNOFF_TOP and VIEWS_DIR point it at other runs), and
 `make views-levels` runs the top's levels and slack checks against them. The files are listed
-in the integration notes, section Hand-off views. Written from runs r42 and r50 (commit
-7815384), all four SDCs read back alike and the top's slack against the views equalled its
-sign-off's (+0.001441 ns setup, +0.049877 ns hold).
+in the integration notes, section Hand-off views. Written from runs r42 and r51 (commit
+19d71c4), all four SDCs read back alike and the top's slack against the views equalled its
+sign-off's (+0.089746 ns setup, +0.049623 ns hold).
 
 ## Running
 
@@ -257,13 +261,20 @@ paths of run r44 (its flow report after routing), with the same function.
 
 ## Known weaknesses
 
-- The top's setup closes by two rounds of sizing on the routed database (runs r49 and r50),
+- The top's setup closes by three rounds of sizing on the routed database (runs r49 to r51),
   not in the flow: the words' crossing from the partition shares to the set buffer is 1.5 mm
-  of repeaters, which the flow's repair left at sizes 1 and 2. Legalizing the larger cells
-  with every other cell fixed moved them by up to 85 um in run r50, and the second round
-  reads +0.001 ns at sign-off against +0.145 ns estimated on the unchanged wires. Its worst
-  path now starts its crossing at a size-1 `a22oi` that drives the first, larger repeater
-  at 0.52 ns of slew.
+  of repeaters, which the flow's repair left at sizes 1 and 2. `make top-closure` makes those
+  rounds a stage, but it has not yet run on a build from a clean checkout. The partitions'
+  derate of 1.10 in the ECO was fitted on run r50's worst flat path, one path, and stands for
+  a gap that comes from the views, not from the top; a rebuilt partition needs it measured
+  again. The crossing still starts at a size-1 `a22oi` that drives the first, larger repeater
+  at 0.52 ns of slew (run r50).
+- The partitions' Liberty views are written on the flow's own extraction of the partition,
+  which reads its latest register clock 0.072 ns earlier than sign-off's extraction does
+  (run r42, slow corner); flat timing reaches those clocks up to 0.16 ns later than the views,
+  and the rest of that gap was not traced. The top's sign-off times the partitions by the
+  views, so for paths out of the partitions flat timing is the closer figure (run r51: worst
+  setup +0.023 ns flat against +0.090 ns at sign-off).
 - The ECO's router sees the held clock nets as special wiring. Run r49 showed that it reports
   nothing it cannot see (two markers beside patches that were not held); the patches are
   held since 7815384, but sign-off's routing and DRC checks remain the only test of the
@@ -272,16 +283,17 @@ paths of run r44 (its flow report after routing), with the same function.
   run r38, but its routing broke wide clock nets, and run r41, which holds them as special
   wiring, did not reach GDS (records of runs r38 and r41).
 - The top-only clock-tree code sits behind variables in `flow/common/pre_cts.tcl` and
-  `post_cts.tcl`, with the partition's path unchanged apart from indentation. The partition
-  has not been rebuilt with those files since.
+  `post_cts.tcl`, with the partition's path unchanged apart from indentation. A clean build
+  of the partition with those files (commit 10c19dd) gave run r42's database byte for byte.
 - The kit's DRC deck does not report two wide TopMetal2 lines that face each other closer
   than TM2.bR allows; the spacing was measured by the rule's words on the floorplan only.
 - The partitions' clock entries are drawn as fixed wiring before detailed routing. The router
   kept them on the full top (runs r46 to r48). Run r48's entries were drawn again by an ECO on
   a routed database; the entry script's new geometry has not yet run ahead of the router in a
   full build.
-- Runs r48 to r50 leave out the flow's second round of repair after routing (7 buffers and 17 sizes
-  on 67 nets over the flow's slew margin), whose routing did not settle in run r46. Sign-off's
+- Runs r48 to r51 leave out the flow's second round of repair after routing (7 buffers and 17
+  sizes on 67 nets over the flow's slew margin), whose routing did not settle in run r46, and
+  the top's configuration now leaves it out too (`ECO_REPAIR_ROUNDS = 1`). Sign-off's
   electrical check passes without it.
 - The partition's Liberty views changed by up to 0.52 ns on two `rd_data` arcs between runs
   r24 and r26; runs r28 to r33 are built against run r26's views.
