@@ -592,7 +592,7 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0 DRC markers, 0 router violations
      - 4737.60 x 1183.98 um
    * - r52
-     - 10c19dd (``make signoff`` from a clean checkout, 4 threads)
+     - 10c19dd (``make partition-abstract`` from a clean checkout at ab0a2b8, moved to 10c19dd in its clock tree stage, 4 threads)
      - ``acq_partition``
      - 8
      - GDS, SIGNOFF PASS at 10c19dd; database, netlist and views equal to run r42's
