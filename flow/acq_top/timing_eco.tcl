@@ -137,9 +137,10 @@ proc find_inst {name} {
   return [sta::sta_to_db_inst $cell]
 }
 
-# A new clock buffer (the kit's size 8) at x, y whose input is on net, and its output net
-proc new_clock_buffer {buffer_name net x y} {
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+# A new clock buffer (the kit's size 8 unless another is named) at x, y whose input is on net, and
+# its output net
+proc new_clock_buffer {buffer_name net x y {master sg13g2_buf_8}} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $buffer_name]
   set new_net [odb::dbNet_create $::block "${buffer_name}_net"]
   $new_net setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -230,6 +231,109 @@ set stream_stages [setting ACQ_ECO_STREAM_CLOCK_STAGES 0]
 foreach gate {u_stream_output.u_output_gate.u_gate u_stream_output.u_skid_gate.u_gate} {
   delay_gated_clock $gate $stream_stages
 }
+# Clock arrival window (ACQ_ECO_CLOCK_WINDOW, none by default)
+# The tree is balanced after the clock tree stage on estimated wires (clock_balance.tcl), and
+# sign-off's parasitics of run r51 read the taps' registers 0.13 to 0.50 ns later than that
+# estimate, a different lag at each tap, so their arrivals spread over 0.378 ns against the
+# specification's skew of 0.30 ns, though the registers of any one tap lay within 0.14 ns. Here
+# the registers are grouped by the tap or clock gate nearest above them (an anchor, as in
+# clock_balance.tcl), and size-16 buffers, about 0.1 ns each at the slow corner, go ahead of
+# every anchor whose earliest register arrives before the window's start, so that every register
+# of the top arrives within ACQ_ECO_CLOCK_WINDOW ns of the latest. The start goes up from the
+# latest arrival less the window, in steps of 5 ps, and the first that fits every register in
+# the window is taken, since a later start delays more anchors. No start is taken that would move
+# the registers' mean arrival past ACQ_ECO_CLOCK_LATENCY (2.95 ns by default, against the
+# specification's 3.0 ns); where none fits, the start with the narrowest spread is taken. Delay is only added: the latest registers set
+# the window. The partitions' clock pins are not changed.
+set clock_window [setting ACQ_ECO_CLOCK_WINDOW ""]
+set clock_latency [setting ACQ_ECO_CLOCK_LATENCY 2.95]
+set clock_stage 0.1
+proc clock_anchor {iterm} {
+  # The nearest tap or clock gate above a register's clock pin, as its input pin
+  set net [$iterm getNet]
+  for {set level 0} {$level < 12 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { return [$inst findITerm CLK] }
+    if {[string match clock_tap_* [$inst getName]]} { return [$inst findITerm A] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+if {$clock_window ne ""} {
+  set groups [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "acq_partition"} { continue }
+    set at [get_property $pin arrival_max_rise]
+    if {![string is double -strict $at]} { fail "no arrival at [get_full_name $pin]" }
+    set anchor [clock_anchor [sta::sta_to_db_pin $pin]]
+    if {$anchor eq ""} { fail "no tap or clock gate above [get_full_name $pin]" }
+    dict lappend groups $anchor $at
+  }
+  set all {}
+  dict for {anchor arrivals} $groups { lappend all {*}$arrivals }
+  set latest [tcl::mathfunc::max {*}$all]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  puts [format "clock window: %d registers under %d anchors, spread %.3f ns, mean %.3f ns" [llength $all] \
+    [dict size $groups] [expr {$latest - [tcl::mathfunc::min {*}$all]}] $mean]
+  # Stages each anchor needs for a start, and the spread and mean that they give
+  proc window_plan {groups start stage} {
+    set plan [dict create]
+    set low {}
+    set high {}
+    set sum 0.0
+    set count 0
+    dict for {anchor arrivals} $groups {
+      set first [tcl::mathfunc::min {*}$arrivals]
+      set stages [expr {$first < $start ? int(ceil(($start - $first) / $stage - 1e-9)) : 0}]
+      if {$stages} { dict set plan $anchor $stages }
+      lappend low [expr {$first + $stages * $stage}]
+      lappend high [expr {[tcl::mathfunc::max {*}$arrivals] + $stages * $stage}]
+      set sum [expr {$sum + [tcl::mathop::+ {*}$arrivals] + [llength $arrivals] * $stages * $stage}]
+      incr count [llength $arrivals]
+    }
+    return [list $plan [expr {[tcl::mathfunc::max {*}$high] - [tcl::mathfunc::min {*}$low]}] [expr {$sum / $count}]]
+  }
+  set best ""
+  for {set step 0} {$step <= 40} {incr step} {
+    set start [expr {$latest - $clock_window + $step * 0.005}]
+    lassign [window_plan $groups $start $clock_stage] plan spread plan_mean
+    if {$plan_mean > $clock_latency} { break }
+    if {$best eq "" || $spread < [lindex $best 1] - 1e-6} { set best [list $plan $spread $plan_mean $start] }
+    if {$spread <= $clock_window} { break }
+  }
+  if {$best eq ""} { fail "no window start keeps the mean arrival within $clock_latency ns" }
+  lassign $best plan spread plan_mean start
+  puts [format "clock window: start %.3f ns, %d anchors delayed, planned spread %.3f ns, mean %.3f ns" $start \
+    [dict size $plan] $spread $plan_mean]
+  dict for {anchor stages} $plan {
+    set inst [$anchor getInst]
+    lassign [pin_location $anchor] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [$anchor getNet]
+      touch $net
+      $anchor disconnect
+      set new_net [new_clock_buffer "eco_clock_delay_${stage}_[$inst getId]" $net $x $y sg13g2_buf_16]
+      $anchor connect $new_net
+    }
+    puts "clock window: $stages stages ahead of [$inst getName]/[[$anchor getMTerm] getName]"
+  }
+  # The delayed anchors' input nets are timed with their extracted wires to the new buffers' pins
+  # where those stand, and the new nets without wire, until the routing
+  set all {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "acq_partition"} {
+      lappend all [get_property $pin arrival_max_rise]
+    }
+  }
+  puts [format "clock window: after the stages, spread %.3f ns, mean %.3f ns" \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+}
+
 # The moved pins' nets keep their extracted wires until they are routed again, and the new
 # buffer's short net is timed without a wire
 report_state "after the clock pins"
