@@ -155,17 +155,21 @@ top-eco-finish:
 # legalized database that the ECO saved.
 # TIMING_ECO_PARTITION_DERATE sets a late derate on the partitions' arcs that stands for the gap
 # between flat timing and the views, and TIMING_ECO_NEIGHBOUR_WINDOW lets small cells within that
-# many um of a resized cell move aside (flow/acq_top/timing_eco.tcl); both are off unless given.
+# many um of a resized cell move aside, and TIMING_ECO_CLOCK_WINDOW delays the earliest clock taps
+# and gates until every register of the top arrives within that many ns of the latest
+# (flow/acq_top/timing_eco.tcl); all three are off unless given.
 TIMING_ECO_SPEF ?=
 TIMING_ECO_MARGIN ?=
 TIMING_ECO_PARTITION_DERATE ?=
 TIMING_ECO_NEIGHBOUR_WINDOW ?=
+TIMING_ECO_CLOCK_WINDOW ?=
 .PHONY: top-timing-eco top-timing-eco-route
 top-timing-eco:
 	test -s "$(TIMING_ECO_IN)"
 	ACQ_ODB_IN=$(TIMING_ECO_IN) ACQ_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb ACQ_ECO_WORK=$(TOP_WORK)/timing_eco \
 	  ACQ_ECO_SPEF=$(TIMING_ECO_SPEF) ACQ_ECO_MARGIN=$(TIMING_ECO_MARGIN) \
 	  ACQ_ECO_PARTITION_DERATE=$(TIMING_ECO_PARTITION_DERATE) ACQ_ECO_NEIGHBOUR_WINDOW=$(TIMING_ECO_NEIGHBOUR_WINDOW) \
+	  ACQ_ECO_CLOCK_WINDOW=$(TIMING_ECO_CLOCK_WINDOW) \
 	  ACQ_ECO_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/acq_partition_slow_1p08V_125C.lib" \
 	  ACQ_SDC=$(CURDIR)/constraints/acq_top.func.sdc PROJECT_FLOW=$(CURDIR)/flow NUM_CORES=$(NUM_CORES) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(OPENROAD) flow/acq_top/timing_eco.tcl
