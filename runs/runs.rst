@@ -603,13 +603,24 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0 DRC markers, 0 router violations
      - 1141.92 x 821.10 um
    * - r52
-     - 10c19dd (``make signoff`` from a clean checkout, 8 threads to global routing, 12 after)
+     - 10c19dd (``make signoff`` from a clean checkout, 8 threads to global routing, 12 after; detailed routing started again at f7d5f21)
      - ``acq_top``
      - 8
-     - detailed routing clean (0 violations, 0 antenna violations); stopped in the first round of repair after routing
+     - detailed routing clean (0 violations, 0 antenna violations) twice; the first round of repair after routing at 37 violations after 14 iterations when last recorded
      - not reached
      - not recorded
      - not reached
      - 0
      - 0 router violations before the repair
+     - 4737.60 x 1183.98 um
+   * - r53
+     - 663e9ef (r51 with ``make top-timing-eco`` on r51's sign-off parasitics, margin 0.15 ns, partition derate 1.10, neighbour window 15 um, clock window 0.26 ns)
+     - ``acq_top``
+     - 8
+     - ECO routing stopped at 86 violations after its antenna repair (3 threads); no GDS
+     - +0.090 planned (the ECO's estimate, with the partitions' derate)
+     - 0 planned
+     - +0.004 at the fast corner with the clock stages before routing (session on r51)
+     - 0
+     - not run
      - 4737.60 x 1183.98 um
