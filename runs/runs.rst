@@ -606,12 +606,12 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 10c19dd (``make signoff`` from a clean checkout, 8 threads to global routing, 12 after; detailed routing started again at f7d5f21)
      - ``acq_top``
      - 8
-     - detailed routing clean (0 violations, 0 antenna violations) twice; the first round of repair after routing at 37 violations after 14 iterations when last recorded
-     - not reached
+     - detailed routing clean (0 violations, 0 antenna violations) twice; the first round of repair after routing clean (0 violations after 28 iterations and one antenna round); GDS; the closure's first timing ECO running at the end of the record
+     - -0.101 (sign-off's slack check at f7d5f21, before the closure's ECO)
      - not recorded
-     - not reached
+     - +0.035 (the same slack check)
      - 0
-     - 0 router violations before the repair
+     - 0 router violations after the repair; sign-off's DRC not run
      - 4737.60 x 1183.98 um
    * - r53
      - 663e9ef (r51 with ``make top-timing-eco`` on r51's sign-off parasitics, margin 0.15 ns, partition derate 1.10, neighbour window 15 um, clock window 0.26 ns)

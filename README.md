@@ -102,7 +102,8 @@ In this revision (commit 663e9ef and after):
   that plans the skew down on sign-off's parasitics (record of run r53). The skew itself is
   still open (below).
 - The partition's sign-off run at commit f7d5f21 passes with run r42's figures, and the top's
-  clean build was routed once more to 0 violations (section Release 1.0).
+  clean build was routed once more to 0 violations, through its repair after routing, to GDS
+  (section Release 1.0).
 
 Closed in the revision before (commits 45c0a92 to f7d5f21), each in the run or check named:
 
@@ -190,8 +191,11 @@ sign-off. What was run toward it (run r52):
   earlier attempt's violation counts iteration for iteration and reached 0 violations and 0
   antenna violations after about 2 h 20 min. The first round of repair after routing added
   57 cells and routed 1,682 nets again; its routing went from 21,853 violations to
-  37 in 14 iterations over about 2 h 20 min, and was still running when this revision was
-  made, so the top's closure, sign-off and release run were not reached in this revision.
+  0 in 28 iterations and one antenna round (11:16 to 14:09), and the top reached GDS at 14:15.
+  The closure's first slack check (sign-off's, at commit f7d5f21) read setup -0.101 ns and
+  hold +0.035 ns, as run r47 did before its timing ECOs (-0.100 ns), and the closure's first
+  timing ECO was running when this revision was made, so the top's sign-off and release run
+  were not reached in this revision.
 - `signoff run --release` on the routed databases of runs r42 and r51 (commit 19d71c4 for the
   top, a checkout whose `build/` holds those databases and the partition's sign-off run of
   157a82a, 4 threads):
@@ -212,7 +216,7 @@ on run r51's GDS in their own run (`make signoff-extra-rules`). Release 1.0 is c
 `make signoff` from a clean checkout has taken the top through `make top-closure` to SIGNOFF
 PASS and `signoff run --release` passes on that build. The top's part takes about 50 minutes
 to global routing, about 2 h 20 min of detailed routing and antenna repair on 12 threads, and
-the first round of repair after routing took over two hours more in this build; then one
+the first round of repair after routing took 2 h 53 min more in this build; then one
 sign-off slack check and one timing ECO of about 35 minutes for each closure round. A rebuilt
 top will not give run r51's figures, and sign-off's record check compares a run with
 runs/signoff.csv within 2%, so `make signoff` runs the top's sign-off with `--record`, which
