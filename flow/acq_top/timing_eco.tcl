@@ -243,8 +243,9 @@ foreach gate {u_stream_output.u_output_gate.u_gate u_stream_output.u_skid_gate.u
 # latest arrival less the window, in steps of 5 ps, and the first that fits every register in
 # the window is taken, since a later start delays more anchors. No start is taken that would move
 # the registers' mean arrival past ACQ_ECO_CLOCK_LATENCY (2.95 ns by default, against the
-# specification's 3.0 ns); where none fits, the start with the narrowest spread is taken. Delay is only added: the latest registers set
-# the window. The partitions' clock pins are not changed.
+# specification's 3.0 ns); where none fits, the start with the narrowest spread is taken. Delay
+# is only added: the latest registers set the window. The partitions' clock pins are not
+# changed.
 set clock_window [setting ACQ_ECO_CLOCK_WINDOW ""]
 set clock_latency [setting ACQ_ECO_CLOCK_LATENCY 2.95]
 set clock_stage 0.1
