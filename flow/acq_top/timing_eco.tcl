@@ -264,13 +264,25 @@ proc clock_anchor {iterm} {
   }
   return ""
 }
-if {$clock_window ne ""} {
-  set groups [dict create]
+# The top's own core_clk registers' clock pins, each with its arrival at the slow corner
+proc register_arrivals {} {
+  set pins {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq "acq_partition"} { continue }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "acq_partition"} { continue }
     set at [get_property $pin arrival_max_rise]
     if {![string is double -strict $at]} { fail "no arrival at [get_full_name $pin]" }
+    lappend pins [list $pin $at]
+  }
+  return $pins
+}
+proc spread_and_mean {arrivals} {
+  list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+if {$clock_window ne ""} {
+  set groups [dict create]
+  foreach entry [register_arrivals] {
+    lassign $entry pin at
     set anchor [clock_anchor [sta::sta_to_db_pin $pin]]
     if {$anchor eq ""} { fail "no tap or clock gate above [get_full_name $pin]" }
     dict lappend groups $anchor $at
@@ -278,9 +290,9 @@ if {$clock_window ne ""} {
   set all {}
   dict for {anchor arrivals} $groups { lappend all {*}$arrivals }
   set latest [tcl::mathfunc::max {*}$all]
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  lassign [spread_and_mean $all] spread mean
   puts [format "clock window: %d registers under %d anchors, spread %.3f ns, mean %.3f ns" [llength $all] \
-    [dict size $groups] [expr {$latest - [tcl::mathfunc::min {*}$all]}] $mean]
+    [dict size $groups] $spread $mean]
   # Stages each anchor needs for a start, and the spread and mean that they give
   proc window_plan {groups start stage} {
     set plan [dict create]
@@ -325,14 +337,8 @@ if {$clock_window ne ""} {
   }
   # The delayed anchors' input nets are timed with their extracted wires to the new buffers' pins
   # where those stand, and the new nets without wire, until the routing
-  set all {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "acq_partition"} {
-      lappend all [get_property $pin arrival_max_rise]
-    }
-  }
-  puts [format "clock window: after the stages, spread %.3f ns, mean %.3f ns" \
-    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+  lassign [spread_and_mean [lmap entry [register_arrivals] { lindex $entry 1 }]] spread mean
+  puts [format "clock window: after the stages, spread %.3f ns, mean %.3f ns" $spread $mean]
 }
 
 # The moved pins' nets keep their extracted wires until they are routed again, and the new
