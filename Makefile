@@ -20,7 +20,7 @@ help:
 
 test: ci
 
-ci: model-check signoff-bench signoff-early mutant-proofs partition-access-bench tracker-bench
+ci: model-check signoff-bench signoff-early clock-offset-check mutant-proofs partition-access-bench tracker-bench
 
 # Reference model and its committed vectors
 model-check:
@@ -124,6 +124,30 @@ signoff-bench:
 signoff-early: ci-place top-netlist
 	$(SIGNOFF) run signoff/acq_partition.toml --early $(CI_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/acq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Offset between axi_clk and core_clk in every top SDC
+# The figure comes from the integration notes, section Clocks, and the clocks' own uncertainties
+# from the specification, section Clocks and modes.
+AXI_OFFSET_NS = $(shell sed -n 's/.*must reach its pin within \([0-9.]*\) ns before or after.*/\1/p' doc/integration.rst)
+CLOCK_OFFSET = env ACQ_OFFSET_NS=$(AXI_OFFSET_NS) ACQ_SETUP_NS=0.22 ACQ_HOLD_NS=0.05 \
+  CELL_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  ACQ_TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v sta -no_splash -exit scripts/check_clock_offset.tcl
+.PHONY: clock-offset-check clock-offset-check-bad
+clock-offset-check: top-netlist
+	@[ -n "$(AXI_OFFSET_NS)" ] || { echo "clock-offset-check: no offset figure in doc/integration.rst"; exit 1; }
+	@for mode in func shift flow; do \
+	  ACQ_SDC=constraints/acq_top.$$mode.sdc $(CLOCK_OFFSET) > $(BUILD_DIR)/clock_offset_$$mode.log 2>&1; \
+	  grep -v '^Warning' $(BUILD_DIR)/clock_offset_$$mode.log; \
+	  grep -q '^CLOCK OFFSET PASS' $(BUILD_DIR)/clock_offset_$$mode.log || exit 1; \
+	done
+
+# The same check on a functional SDC without the offset, where it must fail
+clock-offset-check-bad: top-netlist
+	tests/cases/sdc_without_offset.sh constraints/acq_top.func.sdc $(BUILD_DIR)/sdc_without_offset.sdc
+	@if ACQ_SDC=$(BUILD_DIR)/sdc_without_offset.sdc $(CLOCK_OFFSET) > $(BUILD_DIR)/clock_offset_bad.log 2>&1; then \
+	  echo "clock-offset-check-bad: the SDC without the offset passed"; exit 1; fi
+	@grep -E '^FAIL: (core|axi)_clk to (axi|core)_clk, (max|min): uncertainty' $(BUILD_DIR)/clock_offset_bad.log \
+	  || { tail -5 $(BUILD_DIR)/clock_offset_bad.log; echo "clock-offset-check-bad: failed without the expected message"; exit 1; }
 
 # Full sign-off of both levels
 # Each step of signoff-levels, own-checks and own-checks-bad runs even when one before it fails,

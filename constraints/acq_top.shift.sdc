@@ -14,6 +14,16 @@ create_generated_clock -name axi_clk -divide_by 1 -source [get_ports core_clk] [
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Alignment of the two clocks
+# The chip may deliver axi_clk up to 0.15 ns early or late against core_clk at the pins, at every
+# corner, so each transfer between the domains carries that offset on top of the clocks' own
+# uncertainty. An inter-clock uncertainty replaces the clock's own, hence the sums.
+set axi_offset 0.15
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -from $launch -to $capture -setup [expr {0.22 + $axi_offset}]
+  set_clock_uncertainty -from $launch -to $capture -hold [expr {0.05 + $axi_offset}]
+}
+
 # Test controls
 # Shift mode holds test mode on, so the reset synchronizers pass their ports through and the pulser outputs stay low
 set_case_analysis 1 [get_ports test_mode]

@@ -34,9 +34,13 @@ Clocks
 
 ``axi_clk`` is ``core_clk`` divided by 2 outside the block. Both must reach the block's pins
 in phase, with every rising edge of ``axi_clk`` on a rising edge of ``core_clk``, because the
-transfers between them are synchronous and have no synchronizer. The block's constraints
-declare ``axi_clk`` as a clock generated from the ``core_clk`` pin, so the chip's clock tree
-must keep the two edges aligned at the pins. In test mode the chip's divider must be
+transfers between them are synchronous and have no synchronizer. At every corner, the rising
+edge of ``axi_clk`` must reach its pin within 0.15 ns before or after the rising edge of
+``core_clk`` at its pin. This covers the divider's clock-to-output and any wire that the chip's
+clock tree leaves unbalanced. The block's constraints declare ``axi_clk`` as a clock generated
+from the ``core_clk`` pin and add the 0.15 ns to the uncertainty of every transfer between the
+two clocks, in both directions and in both modes, so the block meets its timing with either
+edge early or late by that much. In test mode the chip's divider must be
 bypassed, so that both clocks run at the 25 MHz shift rate (Mbarara-ACQ specification,
 section Clocks and modes).
 
@@ -54,7 +58,7 @@ section Clocks and modes).
    * - ``axi_clk``
      - 14.54 ns, ``core_clk`` divided by 2
      - 40 ns, divider bypassed
-     - rising edges on rising edges of ``core_clk``
+     - rising edges within 0.15 ns of rising edges of ``core_clk``
 
 Resets
 ------

@@ -94,7 +94,8 @@ says ``axi_clk``.
      - in
      - 1
      - AXI4-Lite clock, ``core_clk`` divided by 2 outside the block, rising edges in phase
-       with every second rising edge of ``core_clk``
+       with every second rising edge of ``core_clk``, within 0.15 ns at the pins at every
+       corner
    * - ``rst_core_n``
      - in
      - 1

@@ -566,7 +566,9 @@ The SDC declares ``axi_clk`` on its own port with ``create_generated_clock -divi
 holds ``test_mode`` and ``scan_en`` at 0 by case analysis. Mode ``shift`` holds both at 1 and
 defines both clocks at 40 ns, since the chip's divider is bypassed in test mode and both
 clocks then run at the 25 MHz shift rate. Setup uncertainty is 220 ps and hold uncertainty
-50 ps in every mode, with 5% OCV. Setup is checked at the slow corner (1.08 V, 125 C), hold
+50 ps in every mode, with 5% OCV. The chip may deliver ``axi_clk`` up to 150 ps early or late
+against ``core_clk`` at the pins, so every transfer between the two clocks carries 150 ps
+more of each, in both directions. Setup is checked at the slow corner (1.08 V, 125 C), hold
 at the slow and the fast corner (1.32 V, -40 C). Every timing exception has its reason
 written beside it in the SDC.
 
