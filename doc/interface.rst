@@ -336,8 +336,9 @@ when each lane's tracker began to pass bits, so it holds after every start and e
 resync. The first sample in which any lane differs from the pattern is the ADC's sample
 index 0, and the ADC is synced from then on. If a lane of that ADC still equals the
 pattern in samples 0 and 1, the ADC is flagged as misaligned and never becomes synced
-until a resync. An ADC that was synced and loses lock on any lane stops writing and is
-flagged. Flags show in ``ADC_STATUS`` and in ``STICKY``. An ADC takes part only while it
+until a resync or a new start by ``CTRL.RUN``. Only a resync clears the flags. An ADC that
+was synced and loses lock on any lane stops writing and is flagged. Flags show in
+``ADC_STATUS`` and in ``STICKY``. An ADC takes part only while it
 stays enabled from its end of training on. An ADC that is disabled stops writing at once,
 and an ADC that is enabled during capture joins only at the next resync, because its SRAM
 holds no words of the time before.
