@@ -193,7 +193,8 @@ Units
      - one
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x48``,
-``acq_clock_gate`` (around ``sg13g2_slgcp_1``), ``acq_reset_sync`` and ``acq_sync``.
+``acq_clock_gate`` (around ``sg13g2_slgcp_1``) and ``acq_reset_sync``. The two stages of
+``acq_reset_sync`` are the block's only synchronizers, and ``acq_sync`` is not instantiated.
 
 Phase tracker
 ~~~~~~~~~~~~~
