@@ -89,9 +89,21 @@ Pins
 ----
 
 Every signal pin is on the block's edge, on the side that its interface gives in the
-Mbarara-ACQ specification, section Clocks and modes. The budgets are the time outside the
-block within one cycle of the pin's clock, measured against that clock at the block's pins,
-with minimum delays of 0 ns. The layers are those of run r51's LEF.
+Mbarara-ACQ specification, section Clocks and modes. The layers are those of run r51's LEF.
+
+The budgets are the time outside the block within one cycle of the pin's clock, with minimum
+delays of 0 ns. The constraints count them from the clock's arrival at the block's registers,
+not at its pin. The reference is the one register whose arrival is nearest the mean of the
+top's own registers of that clock at every corner. Each budget counts from its late arrival
+and each minimum from its early arrival, which the 5% OCV derates set apart. An input's budget
+thus runs from the clock edge at the registers to the pin, and the input must hold until that
+edge. An output's budget runs from the pin to the next edge at the registers, and the output
+may change from that edge on. ``axi_clk`` is counted from its own registers in the same way.
+
+In run r51 the mean late arrival of ``core_clk`` at the top's registers is 2.859 ns after its
+pin at the slow corner, where setup is checked. The early arrivals, which hold is checked
+against at the slow and the fast corner, and the arrivals of ``axi_clk`` are not recorded for
+that layout and are to be read from its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +148,7 @@ east. Each partition holds exactly one register stage of it (``pulser_stage``), 
 adds none, so ``pulser_out`` carries in cycle ``k + 4`` what ``pulser_in`` carried in cycle
 ``k`` of ``core_clk``. The top-level testbench compares ``pulser_out`` with ``pulser_in`` of
 four cycles before on every ``core_clk`` edge after its first six. The chip has 3.3 ns of the
-7.27 ns cycle before ``pulser_in`` and 3.3 ns after ``pulser_out``, against ``core_clk`` at the
-block's pins, with minimum delays of 0 ns.
+7.27 ns cycle before ``pulser_in`` and 3.3 ns after ``pulser_out``, counted as under `Pins`_.
 
 The stages have no functional reset, because the bus's timing belongs to the transmit
 sequencer. The bus keeps passing data while ``rst_core_n`` is low, so the pulser drivers must
