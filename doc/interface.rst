@@ -70,8 +70,7 @@ belongs to partition ``a / (LANES/4)`` and uses SRAM ``a mod (LANES/4)`` there. 
 at the default lane 13 is lane 5 of partition 1 and carries channel 1 of ADC 3, which uses
 SRAM 1 of partition 1.
 
-Each ADC sends its 12-bit words MSB first. During training it sends the frame pattern
-(register ``FRAME_PATTERN``, reset value ``0xFC0``) on all four lanes, continuously.
+Each ADC sends its 12-bit words MSB first.
 
 Top level ports
 ---------------
@@ -326,6 +325,12 @@ cycle. It keeps advancing its phase at the learned rate while the data has no tr
 data has had no transition for more than 1024 cycles loses lock. The gearbox packs bits
 into words, and the frame aligner slips one bit at a time until ``LOCK_COUNT`` words in a
 row equal ``FRAME_PATTERN``, then reports lock.
+
+Training starts when ``CTRL.RUN`` is set and at every resync. Each ADC sends the frame
+pattern (register ``FRAME_PATTERN``, reset value ``0xFC0``) on all four lanes from that write
+until ``LANE_LOCKED`` shows its lanes locked, which takes at most 1022 core cycles from the
+write's W handshake for a pattern with two transitions a word at least four bits apart, such
+as the reset value, and ``LOCK_COUNT`` 15.
 
 Once all four lanes of an enabled ADC are locked, its words are grouped into samples by
 their time of arrival. A word's time is the lane sample, one of the 14 per core cycle, in
