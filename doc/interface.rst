@@ -346,7 +346,7 @@ was synced and loses lock on any lane stops writing and is flagged. Flags show i
 ``ADC_STATUS`` and in ``STICKY``. An ADC takes part only while it
 stays enabled from its end of training on. An ADC that is disabled stops writing at once,
 and an ADC that is enabled during capture joins only at the next resync, because its SRAM
-holds no words of the time before.
+holds no words of the time before. Until that resync the ADC may show flags.
 
 Every synced ADC writes one 48-bit word per sample into its SRAM at address
 ``index mod 256`` and counts a 9-bit index (8 address bits and a lap bit).
