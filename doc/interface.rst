@@ -357,18 +357,22 @@ Read engine
 The read engine starts when ``CTRL.RUN`` is 1, at least one partition has ``wr_valid``,
 every partition has ``wr_all_synced``, and over the partitions with ``wr_valid`` the
 most-advanced index leads the least-advanced one by at most ``SKEW_WINDOW`` samples. If the indices are
-further apart, ``STATUS.SKEW_ERROR`` is set and the engine waits. It starts reading at
-index 0, so the first set it emits is sample 0 of every ADC.
+further apart, ``STATUS.SKEW_ERROR`` is set and the engine waits until the indices are within
+``SKEW_WINDOW``, which a larger ``SKEW_WINDOW`` also brings about, or, once an overrun has
+lost sample 0, for the next resync. It starts reading at index 0, so the first set it emits
+is sample 0 of every ADC.
 
 The start condition is judged only after every partition has shown no ``wr_valid`` and no
 ``overrun`` since the last resync or the setting of ``CTRL.RUN``, so flags left from before
 the restart can't start the engine. If a partition raises ``overrun`` before the engine
-starts, sample 0 is lost. ``STATUS.SKEW_ERROR`` is then set once the rest of the start
-condition holds, and the engine waits for the next resync.
+starts, sample 0 is lost, and ``STATUS.SKEW_ERROR`` is set once the rest of the start
+condition holds. Such an overrun sets neither ``STICKY.OVERRUN`` nor ``LOST_SETS``.
 
 The read limit is the least-advanced index of the partitions with ``wr_valid``, minus
-``MARGIN``. The engine issues a read for index ``R`` whenever the limit is ahead of ``R``
-by 1 to 255 (modulo 512) and the set buffer has a free slot. A read reads the same index
+``MARGIN``. With no partition showing ``wr_valid`` there is no read limit, so the engine
+issues no read and stays ``READING`` until a resync or a stop. The engine issues a read for
+index ``R`` whenever the limit is ahead of ``R`` by 1 to 255 (modulo 512) and the set buffer
+has a free slot. A read reads the same index
 in every SRAM of the array. From a change of a partition's ``wr_index`` to the SRAM edge of
 the first read that uses it takes at most 6 ``core_clk`` cycles while the set buffer has a
 free slot. The set buffer holds three sets, and a credit returns ``6 + LANES/4`` cycles
@@ -383,8 +387,9 @@ Writes never stall. An ADC's write at index ``W`` overruns when ``W − R`` (mod
 partition. The partition then raises ``overrun`` for as long as the condition holds. The
 top sets ``STICKY.OVERRUN``, adds the skipped sets to ``LOST_SETS``, moves ``R`` to the
 read limit and marks the first set read after the gap with ``out_tuser``. Sets already
-in the set buffer are emitted unchanged. The top ignores ``overrun`` for 6 cycles after a
-move, the time the new ``R`` takes to reach the partitions and come back.
+read (see `Resync and stop`_) are emitted unchanged ahead of the gap. The top ignores
+``overrun`` for 6 cycles after a move, the time the new ``R`` takes to reach the partitions
+and come back.
 
 Resync and stop
 ~~~~~~~~~~~~~~~
@@ -392,10 +397,12 @@ Resync and stop
 Writing 1 to ``CTRL.RESYNC`` pulses ``cap_resync`` in all partitions, which restart training
 at once. The read engine stops issuing reads, lets every set already read leave the stream
 complete (every beat, with ``out_tlast`` on the last), waits until every set buffer slot is
-free again, and then waits for the start condition as after reset. The first set after the
-restart carries ``out_tuser``. Clearing ``CTRL.RUN`` drains the same way and then leaves the
-engine idle. While ``out_tready`` is low the drain waits, and ``STATUS.DRAINING`` stays 1.
-Configuration is kept.
+free again, and then waits for the start condition as after reset. The sets already read are
+those whose credits are out, at most three, and those with beats in the stream output's
+output and skid registers, up to 4 sets in all. The first set after the restart carries
+``out_tuser``. Clearing ``CTRL.RUN`` drains the same way and then leaves the engine idle.
+While ``out_tready`` is low the drain waits, and ``STATUS.DRAINING`` stays 1. Configuration
+is kept.
 
 Output stream
 -------------
