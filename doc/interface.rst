@@ -414,6 +414,14 @@ last channel (32 to 63) gives 0 in that slot. The stream follows the AXI4-Stream
 ``out_tready`` is 1 in that cycle. Sets are emitted in index order without repeats. A change
 of the map takes effect at a set boundary: every beat of one set uses the same map.
 
+A map register write reaches the crossbar as the core pulse ``map_written``, in the core cycle
+that begins 4 ``core_clk`` edges after the write's W handshake, 2 edges before
+``s_axi_bvalid`` rises. The Mbarara-ACQ specification (section Set buffer, crossbar and stream
+output) gives in cycles from that pulse which set first takes the new map. A set already
+waiting in the output or skid register keeps the earlier map.
+
+The latency from the pins to the stream is free. It follows the slowest ADC and ``MARGIN``.
+
 Register map
 ------------
 
