@@ -435,7 +435,8 @@ word aligned (read data 0, and a write changes nothing), for any access to a cor
 register while the core is in reset, and for a write of 1 to ``MBIST_CTRL.START`` or
 ``TA_CTRL.GO`` of any partition while capture is not idle. Capture is idle when
 ``CTRL.RUN`` is 0 and the drain has finished (``STATUS.IDLE`` is 1). A refused write
-changes nothing.
+changes nothing, and the read data of any SLVERR response other than the unaligned one is
+free.
 
 All registers other than the AXI slave's own are core registers. There is none in the
 AXI domain besides the slave and bridge.
@@ -472,7 +473,9 @@ Top registers (0x000 to 0x0FC)
      - ``STICKY``
      - W1C
      - 0
-     - bit 0 ``OVERRUN``, bit 1 ``ADC_FAULT`` (any partition's ``adc_fault``)
+     - bit 0 ``OVERRUN``, bit 1 ``ADC_FAULT``, set in every cycle in which any partition's
+       ``adc_fault`` is 1, so a clear holds only after the resync that ends the fault, or
+       once the faulty ADC is disabled
    * - 0x010
      - ``MARGIN``
      - RW
@@ -505,7 +508,9 @@ Partition registers (0x400 + 0x100k, k = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Offsets within the partition's window. Offsets that the table does not list are unused.
-The top decodes them and answers SLVERR without a partition access.
+The top decodes them and answers SLVERR without a partition access. While ``CTRL.RUN`` is 0,
+``LANE_LOCKED``, ``WR_INDEX`` and the synced bits of ``ADC_STATUS`` read 0, and the flags keep
+their values until a resync.
 
 .. list-table::
    :header-rows: 1
