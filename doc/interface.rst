@@ -589,8 +589,9 @@ their values until a resync.
 
 MBIST runs March C− over every SRAM of the partition through the BIST ports,
 words of all zeros and all ones, and takes about 2600 ``core_clk`` cycles. A test access
-reads or writes one word through the BIST port and takes at most 8 cycles. After either,
-capture restarts with ``CTRL.RUN`` and a resync.
+reads or writes one word through the BIST port and takes at most 8 cycles. ``CTRL.RUN``
+must stay 0 while ``MBIST_CTRL.BUSY`` or ``TA_CTRL.BUSY`` of any partition is 1. After
+either, capture restarts with ``CTRL.RUN`` and a resync.
 
 Requests that meet
 ------------------
@@ -610,6 +611,10 @@ Requests that meet
        reached the engine. The first set after the restart carries ``out_tuser``.
    * - MBIST or test access start while capture is not idle
      - SLVERR, nothing starts.
+   * - write of 1 to ``MBIST_CTRL.START`` or ``TA_CTRL.GO`` while capture is idle and
+       ``MBIST_CTRL.BUSY`` or ``TA_CTRL.BUSY`` of that partition is 1
+     - OKAY, and the start is ignored. The write's other fields take their values, and a
+       new ``MBIST_CTRL.INJECT`` applies to the rest of the running March.
    * - AXI write and read presented in the same ``axi_clk`` cycle
      - The write is performed first, so a read of the same register returns the new
        value.
@@ -622,10 +627,14 @@ Requests that meet
        next access starts. Configuration registers are not affected by resync.
    * - write of ``CTRL.RESYNC`` while a drain is in progress
      - The drain continues, and the engine waits for the start condition once it ends.
+   * - write of ``CTRL.RUN`` = 1 while the drain after a stop is in progress
+     - The drain continues, and the engine then waits for the start condition.
    * - ``rst_core_n`` during an AXI transaction
      - If the request has not been strobed into the core domain, the access ends with
        SLVERR. If it has, the response is SLVERR and a write may or may not have taken
-       effect before the clear. Either way the AXI handshake completes.
+       effect before the clear. Either way the AXI handshake completes. An access that reaches
+       the core within 2 ``core_clk`` edges after ``rst_core_n`` rises may get either answer.
+       A served one is performed after the reset.
    * - ``rst_axi_n`` during an AXI transaction
      - The transaction is dropped without a response. A write already strobed into the
        core domain takes effect. The next transaction after the reset gets its own
