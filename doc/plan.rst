@@ -1125,7 +1125,7 @@ clock domain after global placement.
 A chain never ends on a synchronizer's first stage, whose captured value can be metastable
 and would reach ``scan_out`` unsettled, nor on a flop without reset, whose value would leave
 ``scan_out`` unknown after reset. The scan ports are declared in the RTL with outputs
-tied low until insertion.
+tied low until insertion. The RTL's assertions apply only while ``scan_en`` is 0.
 
 While ``test_mode`` is 1 the reset synchronizers and the partition reset stage are bypassed,
 and the pulser outputs are forced low. A scan shift simulation flushes every chain of the
