@@ -161,8 +161,8 @@ Open:
 - Two surviving mutants are neither killed nor proven, and the phase tracker's quiet-lane
   drift bound is not shown on every seed of its bench's lane model (see Known weaknesses).
 - The bench judges map writes against a bracket between their handshake and their response,
-  because the specification gives the bridge's latency to no cycle, so a map load 1 cycle
-  late still passes (design review R23).
+  so a map load 1 cycle late still passes (design review R23). The interface gives the cycle
+  of `map_written` after the W handshake, which the bench does not use.
 - SRAM 0's `A_BIST_DIN[24]` reaches 91% of its slew limit in run r42, above the 90% that
   the flow aims for.
 - Release 1.0 from a clean checkout is not made: the top's clean build was not finished in
