@@ -70,8 +70,7 @@ belongs to partition ``a / (LANES/4)`` and uses SRAM ``a mod (LANES/4)`` there. 
 at the default lane 13 is lane 5 of partition 1 and carries channel 1 of ADC 3, which uses
 SRAM 1 of partition 1.
 
-Each ADC sends its 12-bit words MSB first. During training it sends the frame pattern
-(register ``FRAME_PATTERN``, reset value ``0xFC0``) on all four lanes, continuously.
+Each ADC sends its 12-bit words MSB first.
 
 Top level ports
 ---------------
@@ -328,6 +327,12 @@ data has had no transition for more than 1024 cycles loses lock. The gearbox pac
 into words, and the frame aligner slips one bit at a time until ``LOCK_COUNT`` words in a
 row equal ``FRAME_PATTERN``, then reports lock.
 
+Training starts when ``CTRL.RUN`` is set and at every resync. Each ADC sends the frame
+pattern (register ``FRAME_PATTERN``, reset value ``0xFC0``) on all four lanes from that write
+until ``LANE_LOCKED`` shows its lanes locked, which takes at most 1022 core cycles from the
+write's W handshake for a pattern with two transitions a word at least four bits apart, such
+as the reset value, and ``LOCK_COUNT`` 15.
+
 Once all four lanes of an enabled ADC are locked, its words are grouped into samples by
 their time of arrival. A word's time is the lane sample, one of the 14 per core cycle, in
 which its last bit was taken. A lane's word belongs to the sample of lane 0's word when it
@@ -337,11 +342,12 @@ when each lane's tracker began to pass bits, so it holds after every start and e
 resync. The first sample in which any lane differs from the pattern is the ADC's sample
 index 0, and the ADC is synced from then on. If a lane of that ADC still equals the
 pattern in samples 0 and 1, the ADC is flagged as misaligned and never becomes synced
-until a resync. An ADC that was synced and loses lock on any lane stops writing and is
-flagged. Flags show in ``ADC_STATUS`` and in ``STICKY``. An ADC takes part only while it
+until a resync or a new start by ``CTRL.RUN``. Only a resync clears the flags. An ADC that
+was synced and loses lock on any lane stops writing and is flagged. Flags show in
+``ADC_STATUS`` and in ``STICKY``. An ADC takes part only while it
 stays enabled from its end of training on. An ADC that is disabled stops writing at once,
 and an ADC that is enabled during capture joins only at the next resync, because its SRAM
-holds no words of the time before.
+holds no words of the time before. Until that resync the ADC may show flags.
 
 Every synced ADC writes one 48-bit word per sample into its SRAM at address
 ``index mod 256`` and counts a 9-bit index (8 address bits and a lap bit).
@@ -352,18 +358,22 @@ Read engine
 The read engine starts when ``CTRL.RUN`` is 1, at least one partition has ``wr_valid``,
 every partition has ``wr_all_synced``, and over the partitions with ``wr_valid`` the
 most-advanced index leads the least-advanced one by at most ``SKEW_WINDOW`` samples. If the indices are
-further apart, ``STATUS.SKEW_ERROR`` is set and the engine waits. It starts reading at
-index 0, so the first set it emits is sample 0 of every ADC.
+further apart, ``STATUS.SKEW_ERROR`` is set and the engine waits until the indices are within
+``SKEW_WINDOW``, which a larger ``SKEW_WINDOW`` also brings about, or, once an overrun has
+lost sample 0, for the next resync. It starts reading at index 0, so the first set it emits
+is sample 0 of every ADC.
 
 The start condition is judged only after every partition has shown no ``wr_valid`` and no
 ``overrun`` since the last resync or the setting of ``CTRL.RUN``, so flags left from before
 the restart can't start the engine. If a partition raises ``overrun`` before the engine
-starts, sample 0 is lost. ``STATUS.SKEW_ERROR`` is then set once the rest of the start
-condition holds, and the engine waits for the next resync.
+starts, sample 0 is lost, and ``STATUS.SKEW_ERROR`` is set once the rest of the start
+condition holds. Such an overrun sets neither ``STICKY.OVERRUN`` nor ``LOST_SETS``.
 
 The read limit is the least-advanced index of the partitions with ``wr_valid``, minus
-``MARGIN``. The engine issues a read for index ``R`` whenever the limit is ahead of ``R``
-by 1 to 255 (modulo 512) and the set buffer has a free slot. A read reads the same index
+``MARGIN``. With no partition showing ``wr_valid`` there is no read limit, so the engine
+issues no read and stays ``READING`` until a resync or a stop. The engine issues a read for
+index ``R`` whenever the limit is ahead of ``R`` by 1 to 255 (modulo 512) and the set buffer
+has a free slot. A read reads the same index
 in every SRAM of the array. From a change of a partition's ``wr_index`` to the SRAM edge of
 the first read that uses it takes at most 6 ``core_clk`` cycles while the set buffer has a
 free slot. The set buffer holds three sets, and a credit returns ``6 + LANES/4`` cycles
@@ -378,8 +388,9 @@ Writes never stall. An ADC's write at index ``W`` overruns when ``W − R`` (mod
 partition. The partition then raises ``overrun`` for as long as the condition holds. The
 top sets ``STICKY.OVERRUN``, adds the skipped sets to ``LOST_SETS``, moves ``R`` to the
 read limit and marks the first set read after the gap with ``out_tuser``. Sets already
-in the set buffer are emitted unchanged. The top ignores ``overrun`` for 6 cycles after a
-move, the time the new ``R`` takes to reach the partitions and come back.
+read (see `Resync and stop`_) are emitted unchanged ahead of the gap. The top ignores
+``overrun`` for 6 cycles after a move, the time the new ``R`` takes to reach the partitions
+and come back.
 
 Resync and stop
 ~~~~~~~~~~~~~~~
@@ -387,10 +398,12 @@ Resync and stop
 Writing 1 to ``CTRL.RESYNC`` pulses ``cap_resync`` in all partitions, which restart training
 at once. The read engine stops issuing reads, lets every set already read leave the stream
 complete (every beat, with ``out_tlast`` on the last), waits until every set buffer slot is
-free again, and then waits for the start condition as after reset. The first set after the
-restart carries ``out_tuser``. Clearing ``CTRL.RUN`` drains the same way and then leaves the
-engine idle. While ``out_tready`` is low the drain waits, and ``STATUS.DRAINING`` stays 1.
-Configuration is kept.
+free again, and then waits for the start condition as after reset. The sets already read are
+those whose credits are out, at most three, and those with beats in the stream output's
+output and skid registers, up to 4 sets in all. The first set after the restart carries
+``out_tuser``. Clearing ``CTRL.RUN`` drains the same way and then leaves the engine idle.
+While ``out_tready`` is low the drain waits, and ``STATUS.DRAINING`` stays 1. Configuration
+is kept.
 
 Output stream
 -------------
@@ -401,6 +414,14 @@ last channel (32 to 63) gives 0 in that slot. The stream follows the AXI4-Stream
 ``out_tvalid`` is 1, ``out_tdata``, ``out_tlast`` and ``out_tuser`` hold until
 ``out_tready`` is 1 in that cycle. Sets are emitted in index order without repeats. A change
 of the map takes effect at a set boundary: every beat of one set uses the same map.
+
+A map register write reaches the crossbar as the core pulse ``map_written``, in the core cycle
+that begins 4 ``core_clk`` edges after the write's W handshake, 2 edges before
+``s_axi_bvalid`` rises. The Mbarara-ACQ specification (section Set buffer, crossbar and stream
+output) gives in cycles from that pulse which set first takes the new map. A set already
+waiting in the output or skid register keeps the earlier map.
+
+The latency from the pins to the stream is free. It follows the slowest ADC and ``MARGIN``.
 
 Register map
 ------------
@@ -415,7 +436,8 @@ word aligned (read data 0, and a write changes nothing), for any access to a cor
 register while the core is in reset, and for a write of 1 to ``MBIST_CTRL.START`` or
 ``TA_CTRL.GO`` of any partition while capture is not idle. Capture is idle when
 ``CTRL.RUN`` is 0 and the drain has finished (``STATUS.IDLE`` is 1). A refused write
-changes nothing.
+changes nothing, and the read data of any SLVERR response other than the unaligned one is
+free.
 
 All registers other than the AXI slave's own are core registers. There is none in the
 AXI domain besides the slave and bridge.
@@ -452,7 +474,9 @@ Top registers (0x000 to 0x0FC)
      - ``STICKY``
      - W1C
      - 0
-     - bit 0 ``OVERRUN``, bit 1 ``ADC_FAULT`` (any partition's ``adc_fault``)
+     - bit 0 ``OVERRUN``, bit 1 ``ADC_FAULT``, set in every cycle in which any partition's
+       ``adc_fault`` is 1, so a clear holds only after the resync that ends the fault, or
+       once the faulty ADC is disabled
    * - 0x010
      - ``MARGIN``
      - RW
@@ -485,7 +509,9 @@ Partition registers (0x400 + 0x100k, k = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Offsets within the partition's window. Offsets that the table does not list are unused.
-The top decodes them and answers SLVERR without a partition access.
+The top decodes them and answers SLVERR without a partition access. While ``CTRL.RUN`` is 0,
+``LANE_LOCKED``, ``WR_INDEX`` and the synced bits of ``ADC_STATUS`` read 0, and the flags keep
+their values until a resync.
 
 .. list-table::
    :header-rows: 1
@@ -564,8 +590,9 @@ The top decodes them and answers SLVERR without a partition access.
 
 MBIST runs March C− over every SRAM of the partition through the BIST ports,
 words of all zeros and all ones, and takes about 2600 ``core_clk`` cycles. A test access
-reads or writes one word through the BIST port and takes at most 8 cycles. After either,
-capture restarts with ``CTRL.RUN`` and a resync.
+reads or writes one word through the BIST port and takes at most 8 cycles. ``CTRL.RUN``
+must stay 0 while ``MBIST_CTRL.BUSY`` or ``TA_CTRL.BUSY`` of any partition is 1. After
+either, capture restarts with ``CTRL.RUN`` and a resync.
 
 Requests that meet
 ------------------
@@ -585,6 +612,10 @@ Requests that meet
        reached the engine. The first set after the restart carries ``out_tuser``.
    * - MBIST or test access start while capture is not idle
      - SLVERR, nothing starts.
+   * - write of 1 to ``MBIST_CTRL.START`` or ``TA_CTRL.GO`` while capture is idle and
+       ``MBIST_CTRL.BUSY`` or ``TA_CTRL.BUSY`` of that partition is 1
+     - OKAY, and the start is ignored. The write's other fields take their values, and a
+       new ``MBIST_CTRL.INJECT`` applies to the rest of the running March.
    * - AXI write and read presented in the same ``axi_clk`` cycle
      - The write is performed first, so a read of the same register returns the new
        value.
@@ -597,10 +628,14 @@ Requests that meet
        next access starts. Configuration registers are not affected by resync.
    * - write of ``CTRL.RESYNC`` while a drain is in progress
      - The drain continues, and the engine waits for the start condition once it ends.
+   * - write of ``CTRL.RUN`` = 1 while the drain after a stop is in progress
+     - The drain continues, and the engine then waits for the start condition.
    * - ``rst_core_n`` during an AXI transaction
      - If the request has not been strobed into the core domain, the access ends with
        SLVERR. If it has, the response is SLVERR and a write may or may not have taken
-       effect before the clear. Either way the AXI handshake completes.
+       effect before the clear. Either way the AXI handshake completes. An access that reaches
+       the core within 2 ``core_clk`` edges after ``rst_core_n`` rises may get either answer.
+       A served one is performed after the reset.
    * - ``rst_axi_n`` during an AXI transaction
      - The transaction is dropped without a response. A write already strobed into the
        core domain takes effect. The next transaction after the reset gets its own

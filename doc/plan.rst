@@ -193,7 +193,8 @@ Units
      - one
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x48``,
-``acq_clock_gate`` (around ``sg13g2_slgcp_1``), ``acq_reset_sync`` and ``acq_sync``.
+``acq_clock_gate`` (around ``sg13g2_slgcp_1``) and ``acq_reset_sync``. The two stages of
+``acq_reset_sync`` are the block's only synchronizers, and ``acq_sync`` is not instantiated.
 
 Phase tracker
 ~~~~~~~~~~~~~
@@ -1126,7 +1127,7 @@ clock domain after global placement.
 A chain never ends on a synchronizer's first stage, whose captured value can be metastable
 and would reach ``scan_out`` unsettled, nor on a flop without reset, whose value would leave
 ``scan_out`` unknown after reset. The scan ports are declared in the RTL with outputs
-tied low until insertion.
+tied low until insertion. The RTL's assertions apply only while ``scan_en`` is 0.
 
 While ``test_mode`` is 1 the reset synchronizers and the partition reset stage are bypassed,
 and the pulser outputs are forced low. A scan shift simulation flushes every chain of the
