@@ -225,8 +225,9 @@ its share of each physical check has not run.
        set takes a map whose ``map_written`` pulse comes at least 3 cycles before its beat 0
        is first presented.
      - ``+test=axi_errors``: a sweep of 48 map writes with ``out_tready`` high judges every
-       set against a bracket, since the ports time beat 0 to the cycle but the
-       specification gives the bridge's latency to no cycle. A set must take every write
+       set against a bracket between each write's handshake and its response. The interface
+       gives the cycle of ``map_written`` after the W handshake, which the bench does not
+       use. A set must take every write
        answered 3 cycles or more before its beat 0 is presented, and no write handshaken 4
        cycles or fewer before it. A map load 3 cycles late fails the bench, one 1 cycle late
        passes it (listed miss)
