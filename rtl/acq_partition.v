@@ -70,6 +70,7 @@ module acq_partition (
     wire [48*ADCS-1:0]   sample_word;
     wire [ADCS-1:0]      sample_valid;
     wire [ADCS-1:0]      adc_synced;
+    wire [ADCS-1:0]      adc_excluded;
     wire [9*ADCS-1:0]    adc_index;
     wire [9*ADCS-1:0]    adc_index_next;
     wire [ADCS-1:0]      adc_misaligned;
@@ -229,6 +230,7 @@ module acq_partition (
                 .sample_word     (sample_word[48*adc +: 48]),
                 .sample_valid    (sample_valid[adc]),
                 .synced          (adc_synced[adc]),
+                .excluded        (adc_excluded[adc]),
                 .index           (adc_index[9*adc +: 9]),
                 .index_next      (adc_index_next[9*adc +: 9]),
                 .misaligned      (adc_misaligned[adc]),
@@ -284,6 +286,7 @@ module acq_partition (
         .index_next    (adc_index_next),
         .synced        (adc_synced),
         .enable        (adc_enable),
+        .excluded      (adc_excluded),
         .wr_index      (wr_index),
         .wr_index_max  (wr_index_max),
         .wr_valid      (wr_valid),

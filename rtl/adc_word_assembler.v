@@ -21,16 +21,18 @@ module adc_word_assembler (
     output wire [47:0] sample_word,
     output wire        sample_valid,
     output wire        synced,
+    output wire        excluded,
     output wire [8:0]  index,
     output wire [8:0]  index_next,
     output wire        misaligned,
     output wire        lock_lost
 );
 
-    localparam STATE_TRAIN   = 2'd0;
-    localparam STATE_FIRST   = 2'd1;
-    localparam STATE_SYNCED  = 2'd2;
-    localparam STATE_STOPPED = 2'd3;
+    localparam STATE_TRAIN    = 3'd0;
+    localparam STATE_FIRST    = 3'd1;
+    localparam STATE_SYNCED   = 3'd2;
+    localparam STATE_STOPPED  = 3'd3;
+    localparam STATE_EXCLUDED = 3'd4;
 
     reg  [11:0] head_word [0:3];
     reg  [7:0]  head_time [0:3];
@@ -42,7 +44,7 @@ module adc_word_assembler (
     reg         sample_pending;
     reg  [3:0]  sample_equal;
     reg  [3:0]  first_equal;
-    reg  [1:0]  state;
+    reg  [2:0]  state;
     reg  [8:0]  index_count;
     reg         misaligned_flag;
     reg         lock_lost_flag;
@@ -151,9 +153,9 @@ module adc_word_assembler (
     end
 
     // End of training and sample index
-    // An ADC takes part only if it is enabled from its end of training on. Its
-    // SRAM holds no words of the time it was disabled, so it rejoins only through
-    // a resync.
+    // An ADC takes part only if it stays enabled from its end of training on.
+    // Otherwise it is excluded until the next resync, and the start does not
+    // wait for it, because its SRAM holds no words of the time it was out.
     assign lock_dropped = (|lane_lost_lock) || !all_locked;
     assign counting = state == STATE_FIRST || state == STATE_SYNCED;
     assign sample_differs = !(&sample_equal);
@@ -171,12 +173,14 @@ module adc_word_assembler (
             first_equal <= 4'd0;
         end else begin
             index_count <= index_next;
-            if (counting && (lock_dropped || !enable)) begin
+            if (state != STATE_TRAIN && !enable) begin
+                state <= STATE_EXCLUDED;
+            end else if (counting && lock_dropped) begin
                 state <= STATE_STOPPED;
             end else if (advance) begin
                 case (state)
                     STATE_TRAIN: begin
-                        state       <= enable ? STATE_FIRST : STATE_STOPPED;
+                        state       <= enable ? STATE_FIRST : STATE_EXCLUDED;
                         first_equal <= sample_equal;
                     end
                     STATE_FIRST: begin
@@ -216,6 +220,7 @@ module adc_word_assembler (
     assign sample_word = sample;
     assign sample_valid = advance && enable;
     assign synced = state == STATE_SYNCED && enable;
+    assign excluded = state == STATE_EXCLUDED;
     assign misaligned = misaligned_flag;
     assign lock_lost = lock_lost_flag;
 

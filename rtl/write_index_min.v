@@ -11,6 +11,7 @@ module write_index_min #(
     input  wire [9*ADCS-1:0] index_next,
     input  wire [ADCS-1:0]   synced,
     input  wire [ADCS-1:0]   enable,
+    input  wire [ADCS-1:0]   excluded,
     output reg  [8:0]        wr_index,
     output reg  [8:0]        wr_index_max,
     output reg               wr_valid,
@@ -74,7 +75,7 @@ module write_index_min #(
             wr_index      <= min_next;
             wr_index_max  <= max_next;
             wr_valid      <= |synced;
-            wr_all_synced <= &(synced | ~enable);
+            wr_all_synced <= &(synced | ~enable | excluded);
         end
     end
 
