@@ -48,6 +48,8 @@ module acq_partition (
     reg                  resync_request;
     reg                  hold;
     reg                  resync;
+    reg                  read_started;
+    wire                 reading;
     reg                  read_strobe;
     reg  [8:0]           read_index;
     reg                  read_stage1;
@@ -157,6 +159,17 @@ module acq_partition (
         end
     end
 
+    // Read engine started in this capture
+    always @(posedge core_clk or negedge partition_rst_n) begin
+        if (!partition_rst_n) begin
+            read_started <= 1'b0;
+        end else begin
+            read_started <= !hold && (read_started || read_strobe);
+        end
+    end
+
+    assign reading = read_strobe || read_started;
+
     // Time in samples, modulo 256, for grouping the lanes' words
     always @(posedge core_clk or negedge partition_rst_n) begin
         if (!partition_rst_n) begin
@@ -220,6 +233,7 @@ module acq_partition (
                 .rst_n           (partition_rst_n),
                 .hold            (hold),
                 .resync          (resync),
+                .reading         (reading),
                 .enable          (adc_enable[adc]),
                 .pattern         (frame_pattern),
                 .lane_word       (lane_word[48*adc +: 48]),

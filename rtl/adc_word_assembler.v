@@ -11,6 +11,7 @@ module adc_word_assembler (
     input  wire        rst_n,
     input  wire        hold,
     input  wire        resync,
+    input  wire        reading,
     input  wire        enable,
     input  wire [11:0] pattern,
     input  wire [47:0] lane_word,
@@ -153,14 +154,15 @@ module adc_word_assembler (
     end
 
     // End of training and sample index
-    // An ADC takes part only if it stays enabled from its end of training on.
-    // Otherwise it is excluded until the next resync, and the start does not
-    // wait for it, because its SRAM holds no words of the time it was out.
+    // An ADC takes part only if it leaves training before the first read of the
+    // capture and stays enabled from its end of training on. Otherwise it is
+    // excluded until the next resync, and the start does not wait for it,
+    // because its SRAM holds no words of the time it was out.
     assign lock_dropped = (|lane_lost_lock) || !all_locked;
     assign counting = state == STATE_FIRST || state == STATE_SYNCED;
     assign sample_differs = !(&sample_equal);
     assign advance = sample_pending && !hold && !lock_dropped
-                     && (counting || (state == STATE_TRAIN && sample_differs));
+                     && (counting || (state == STATE_TRAIN && sample_differs && !reading));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -173,7 +175,9 @@ module adc_word_assembler (
             first_equal <= 4'd0;
         end else begin
             index_count <= index_next;
-            if (state != STATE_TRAIN && !enable) begin
+            if (state == STATE_TRAIN && reading) begin
+                state <= STATE_EXCLUDED;
+            end else if (state != STATE_TRAIN && !enable) begin
                 state <= STATE_EXCLUDED;
             end else if (counting && lock_dropped) begin
                 state <= STATE_STOPPED;
