@@ -48,6 +48,8 @@ module acq_partition (
     reg                  resync_request;
     reg                  hold;
     reg                  resync;
+    reg                  read_started;
+    wire                 reading;
     reg                  read_strobe;
     reg  [8:0]           read_index;
     reg                  read_stage1;
@@ -70,6 +72,7 @@ module acq_partition (
     wire [48*ADCS-1:0]   sample_word;
     wire [ADCS-1:0]      sample_valid;
     wire [ADCS-1:0]      adc_synced;
+    wire [ADCS-1:0]      adc_excluded;
     wire [9*ADCS-1:0]    adc_index;
     wire [9*ADCS-1:0]    adc_index_next;
     wire [ADCS-1:0]      adc_misaligned;
@@ -156,6 +159,17 @@ module acq_partition (
         end
     end
 
+    // Read engine started in this capture
+    always @(posedge core_clk or negedge partition_rst_n) begin
+        if (!partition_rst_n) begin
+            read_started <= 1'b0;
+        end else begin
+            read_started <= !hold && (read_started || read_strobe);
+        end
+    end
+
+    assign reading = read_strobe || read_started;
+
     // Time in samples, modulo 256, for grouping the lanes' words
     always @(posedge core_clk or negedge partition_rst_n) begin
         if (!partition_rst_n) begin
@@ -219,6 +233,7 @@ module acq_partition (
                 .rst_n           (partition_rst_n),
                 .hold            (hold),
                 .resync          (resync),
+                .reading         (reading),
                 .enable          (adc_enable[adc]),
                 .pattern         (frame_pattern),
                 .lane_word       (lane_word[48*adc +: 48]),
@@ -229,6 +244,7 @@ module acq_partition (
                 .sample_word     (sample_word[48*adc +: 48]),
                 .sample_valid    (sample_valid[adc]),
                 .synced          (adc_synced[adc]),
+                .excluded        (adc_excluded[adc]),
                 .index           (adc_index[9*adc +: 9]),
                 .index_next      (adc_index_next[9*adc +: 9]),
                 .misaligned      (adc_misaligned[adc]),
@@ -284,6 +300,7 @@ module acq_partition (
         .index_next    (adc_index_next),
         .synced        (adc_synced),
         .enable        (adc_enable),
+        .excluded      (adc_excluded),
         .wr_index      (wr_index),
         .wr_index_max  (wr_index_max),
         .wr_valid      (wr_valid),
