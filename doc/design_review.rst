@@ -38,7 +38,7 @@ its share of each physical check has not run.
        stalls every channel, or jumps ahead after 128 samples and streams unwritten
        words. An ADC retrained alone restarts at its own index 0 and stays misaligned.
      - Enable and sync mask in ``write_index_min`` with ``wr_valid``. Start only with every
-       enabled ADC synced within ``SKEW_WINDOW``. Lock loss drops and flags the ADC, which
+       enabled ADC that takes part in the capture synced within ``SKEW_WINDOW``. Lock loss drops and flags the ADC, which
        rejoins only through a resync that keeps the configuration.
      - ``+test=adc_faults`` with one ADC disabled, one lane that never locks, and lock
        lost in mid-run, followed by a resync

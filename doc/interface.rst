@@ -228,7 +228,8 @@ crossing between the levels takes exactly one cycle of wire. ``core_clk``, ``tes
    * - ``wr_all_synced``
      - out
      - 1
-     - every enabled ADC of the partition is synced (1 when none is enabled)
+     - every enabled ADC of the partition that is not out of the capture is synced (1 when
+       there is none)
    * - ``overrun``
      - out
      - 1
@@ -344,10 +345,19 @@ index 0, and the ADC is synced from then on. If a lane of that ADC still equals 
 pattern in samples 0 and 1, the ADC is flagged as misaligned and never becomes synced
 until a resync or a new start by ``CTRL.RUN``. Only a resync clears the flags. An ADC that
 was synced and loses lock on any lane stops writing and is flagged. Flags show in
-``ADC_STATUS`` and in ``STICKY``. An ADC takes part only while it
-stays enabled from its end of training on. An ADC that is disabled stops writing at once,
-and an ADC that is enabled during capture joins only at the next resync, because its SRAM
-holds no words of the time before. Until that resync the ADC may show flags.
+``ADC_STATUS`` and in ``STICKY``.
+
+An ADC takes part in a capture only if it leaves training before the capture's first read
+reaches its partition and stays enabled from its end of training on, because its SRAM holds
+no words of the time before. The first read is the first ``rd_strobe`` that the partition
+receives after training restarts. An ADC that is disabled stops writing at once. An ADC that
+is disabled at its end of training or at any time after it, or that is still in training
+when the first read arrives, is out of the capture until the next resync or new start by
+``CTRL.RUN``, even if it is enabled again. This includes an ADC that is enabled during
+capture and whose lanes lock only then, on the pattern or on a data word that equals it. An
+ADC that is out is not synced, reads as 0 and does not hold the start. Until that resync
+the ADC may show flags. An enabled ADC that is not out and not synced holds the start,
+whether it is still in training, misaligned, or has lost lock.
 
 Every synced ADC writes one 48-bit word per sample into its SRAM at address
 ``index mod 256`` and counts a 9-bit index (8 address bits and a lap bit).

@@ -252,9 +252,21 @@ bits in a cycle of its own once it has settled. The end of training is decided o
 whole ADC. The first sample in which any lane differs from the pattern is the ADC's sample
 index 0. A data word can equal the pattern, so one lane's own first mismatch is never used
 alone. An ADC whose lanes leave the pattern more than one word apart is flagged as
-misaligned and never becomes synced before a resync. An ADC takes part only if it stays
-enabled from its end of training on. One that is enabled during capture waits for the next
-resync, because its SRAM holds no words of the time it was out.
+misaligned and never becomes synced before a resync.
+
+An ADC takes part only if it leaves training before the first read of the capture and stays
+enabled from its end of training on, because its SRAM holds no words of the time it was out.
+The partition sets a flag with the first read command after training restarts and clears it
+while training is held. From the cycle in which that command is in the partition's input
+register, an ADC still in training goes to an excluded state instead of leaving training.
+An ADC that leaves training while disabled, or is disabled later in any state, goes there
+too. Only the hold of a resync or of a new start leaves that state, so lanes that lock
+during capture, on the pattern or on a data word that happens to equal it, can't cause a
+second end of training. An excluded ADC is not synced and does not count in
+``wr_all_synced``. An enabled ADC that is still in training, misaligned or stopped after a
+lost lock does count, so the start waits for it while ``LANE_LOCKED`` and the flags show
+why. We keep that rather than start without channels that the configuration asks for, and
+disabling the ADC lets the start go ahead.
 
 From index 0 on, the ADC is synced. The assembler forms one 48-bit word per sample (channel
 ``c`` in bits ``12c+11:12c``) and counts the ADC's 9-bit index, 8 address bits and a lap
@@ -287,7 +299,7 @@ Write-index minimum
 It finds the least-advanced one (``wr_index``) and the most-advanced one
 (``wr_index_max``) by modular compare, in which index ``a`` is behind index ``b`` when
 ``(b - a) mod 512`` lies between 1 and 255. It also drives ``wr_valid`` (at least one such
-ADC) and ``wr_all_synced`` (every enabled ADC is synced). The registers are loaded from the
+ADC) and ``wr_all_synced`` (every enabled ADC that is not excluded is synced). The registers are loaded from the
 next state of the ADC counters, so they move on the same edge as the counters do.
 
 Deskew controller
@@ -303,7 +315,11 @@ The read engine starts only when every partition reports ``wr_all_synced``, at l
 reports ``wr_valid``, and the most-advanced index minus the least-advanced one over the
 partitions with ``wr_valid`` is at most ``SKEW_WINDOW``. A partition's ``wr_index`` alone
 can't show that one of its enabled ADCs is not yet synced, or that another is far ahead,
-which is why the partition also reports ``wr_all_synced`` and ``wr_index_max``. If the
+which is why the partition also reports ``wr_all_synced`` and ``wr_index_max``. A partition
+learns of the start only from the first ``rd_strobe``, which arrives about 16 cycles after
+the ``wr_all_synced`` that the start was judged on, at the default ``MARGIN``. An ADC that
+was disabled in that value, is enabled, and leaves training within those cycles takes part
+without the start's checks, and its first sets can read 0 or a word not yet written. If the
 indices are too far apart, ``STATUS.SKEW_ERROR`` is set and the engine waits. The
 condition is judged only once every partition has shown no valid index and no overrun since
 the last resync or start, because the partitions' flags take a few cycles to clear. An
