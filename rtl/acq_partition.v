@@ -56,6 +56,8 @@ module acq_partition (
     reg                  read_stage2;
     reg  [7:0]           read_address_stage;
     reg  [7:0]           cycle_time;
+    reg                  window_half;
+    wire                 window_tick;
 
     wire [5*LANES-1:0]   lane_bits;
     wire [3*LANES-1:0]   lane_count;
@@ -179,19 +181,32 @@ module acq_partition (
         end
     end
 
+    // Trackers' window tick, every 256 cycles
+    // The time returns to 0 every 128 cycles, so every second return counts.
+    always @(posedge core_clk or negedge partition_rst_n) begin
+        if (!partition_rst_n) begin
+            window_half <= 1'b0;
+        end else if (cycle_time == 8'd0) begin
+            window_half <= ~window_half;
+        end
+    end
+
+    assign window_tick = (cycle_time == 8'd0) && window_half;
+
     // Lanes
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             lane_phase_tracker u_tracker (
-                .clk      (core_clk),
-                .rst_n    (partition_rst_n),
-                .hold     (hold),
-                .samples  (samples[14*lane +: 14]),
-                .bits     (lane_bits[5*lane +: 5]),
-                .count    (lane_count[3*lane +: 3]),
-                .position (lane_position[3*lane +: 3]),
-                .tracking (lane_tracking[lane]),
-                .lost     (lane_lost[lane])
+                .clk         (core_clk),
+                .rst_n       (partition_rst_n),
+                .hold        (hold),
+                .window_tick (window_tick),
+                .samples     (samples[14*lane +: 14]),
+                .bits        (lane_bits[5*lane +: 5]),
+                .count       (lane_count[3*lane +: 3]),
+                .position    (lane_position[3*lane +: 3]),
+                .tracking    (lane_tracking[lane]),
+                .lost        (lane_lost[lane])
             );
 
             lane_gearbox u_gearbox (

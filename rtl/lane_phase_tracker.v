@@ -3,11 +3,14 @@
 // loop: a phase accumulator holds the edge position in samples, and a frequency word
 // learned from the same corrections holds the drift per cycle. Each bit is taken two
 // samples after the edge, and without transitions the accumulator keeps moving at the
-// learned rate, so a clipped channel neither gains nor loses bits.
+// learned rate, so a clipped channel neither gains nor loses bits. After a quiet run the
+// learned rate is held until the loop has pulled the phase back in, and a lone transition
+// after a quiet run corrects the phase by half its error.
 module lane_phase_tracker (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        hold,
+    input  wire        window_tick,
     input  wire [13:0] samples,
     output reg  [4:0]  bits,
     output reg  [2:0]  count,
@@ -36,6 +39,8 @@ module lane_phase_tracker (
     reg         retreat;
     reg  [2:0]  pick_start;
     reg  [10:0] run_count;
+    reg         quiet_recent;
+    reg         rate_held;
 
     // Transitions by position in the cycle modulo 4
     wire [13:0] transitions = samples ^ {samples[12:0], last_sample};
@@ -111,8 +116,16 @@ module lane_phase_tracker (
     // Loop filter and phase accumulator
     // Proportional gain 2^-6 and integral gain 2^-15 per sample of edge error. A step
     // is always below one sample, so the whole-sample phase moves by at most one.
-    wire [13:0] frequency_next = frequency + {{7{phase_error[6]}}, phase_error};
-    wire [17:0] phase_next = phase + {{4{frequency[13]}}, frequency} + {{2{phase_error[6]}}, phase_error, 9'd0};
+    // A lone transition after a quiet run is the only measurement for hundreds of cycles,
+    // so its error, which is at most two samples, is taken in the same cycle at half
+    // weight, and it moves the rate by 2^-13. While the rate is held, other errors only
+    // move the phase, because they are what the quiet run left, not a change of drift.
+    wire        long_quiet = tracking && (run_count[10:5] != 6'd0);
+    wire        lone = long_quiet && (transition_count == 4'd1);
+    wire [17:0] correction = lone ? {error_sum[3:0], 14'd0} : {{2{phase_error[6]}}, phase_error, 9'd0};
+    wire [6:0]  rate_error = lone ? {error_sum[4:0], 2'd0} : rate_held ? 7'd0 : phase_error;
+    wire [13:0] frequency_next = frequency + {{7{rate_error[6]}}, rate_error};
+    wire [17:0] phase_next = phase + {{4{frequency[13]}}, frequency} + correction;
     wire [1:0]  phase_change = phase_next[17:16] - phase[17:16];
 
     always @(posedge clk or negedge rst_n) begin
@@ -183,6 +196,25 @@ module lane_phase_tracker (
     // moves at most 0.6 sample of the 2 samples that half a bit leaves.
     wire transition_seen = (transition_count != 4'd0);
     wire settled = &run_count[8:0];
+
+    // Rate hold after quiet runs
+    // A run of 32 quiet cycles holds the rate. The hold ends at the second window tick
+    // without such a run, 256 to 512 cycles later, once the phase has been pulled in.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quiet_recent <= 1'b0;
+            rate_held <= 1'b0;
+        end else if (hold) begin
+            quiet_recent <= 1'b0;
+            rate_held <= 1'b0;
+        end else if (long_quiet) begin
+            quiet_recent <= 1'b1;
+            rate_held <= 1'b1;
+        end else if (window_tick) begin
+            quiet_recent <= 1'b0;
+            rate_held <= quiet_recent;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

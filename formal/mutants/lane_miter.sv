@@ -10,6 +10,7 @@ module lane_miter #(
     input wire        clk,
     input wire        rst_n,
     input wire        hold,
+    input wire        window_tick,
     input wire [13:0] samples,
     input wire [7:0]  cycle_time,
     input wire [11:0] pattern,
@@ -23,15 +24,16 @@ module lane_miter #(
     wire        lost;
 
     lane_phase_tracker u_tracker (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .hold     (hold),
-        .samples  (samples),
-        .bits     (bits),
-        .count    (count),
-        .position (position),
-        .tracking (tracking),
-        .lost     (lost)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .hold        (hold),
+        .window_tick (window_tick),
+        .samples     (samples),
+        .bits        (bits),
+        .count       (count),
+        .position    (position),
+        .tracking    (tracking),
+        .lost        (lost)
     );
 
     // Original

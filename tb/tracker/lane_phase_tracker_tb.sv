@@ -20,10 +20,15 @@ module lane_phase_tracker_tb;
   wire tracking;
   wire lost;
 
+  // Window tick every 256 cycles, as the partition gives it
+  logic [7:0] tick_count = 8'd0;
+  always @(posedge clk) tick_count <= tick_count + 8'd1;
+
   lane_phase_tracker dut (
     .clk(clk),
     .rst_n(rst_n),
     .hold(hold),
+    .window_tick(tick_count == 8'd0),
     .samples(samples),
     .bits(bits),
     .count(count),
