@@ -217,13 +217,25 @@ to ±300 ppm, which keeps the drift positive, so within that range the phase onl
 forward and no 5-bit cycle occurs. The gearbox and the read path still allow for one.
 
 A lane with no transitions gives the loop nothing to work with. This happens on a clipped
-channel, whose ADC sits at full scale. The accumulator then carries the phase on at the
-drift rate that the loop learned while transitions were present, so the word boundary
-survives long runs of constant data. The learned rate keeps the sampling point within a
-quarter sample of the centre for 1024 cycles, and a lane that sees no transition for longer
-loses lock. Its
-ADC then drops out of the minimum, stops writing and is flagged, and it rejoins only through
-a resync.
+channel, whose ADC sits at full scale, and on a full-scale square wave, which has one
+transition every few hundred cycles. The accumulator then carries the phase on at the drift
+rate that the loop learned while transitions were present, so the word boundary survives
+long runs of constant data. When data comes back, the loop pulls in the phase error that
+the quiet run left. That error is not a change of drift, so after a run of 32 quiet cycles
+the rate is held and only the phase moves, until the second tick of a 256-cycle window
+without such a run, 256 to 512 cycles later. A lone transition after a quiet run is the
+only measurement for hundreds of cycles. It corrects the phase by half its error in its own
+cycle, where a transition in dense data corrects 1/64, and it moves the rate by 2^-13 sample
+a cycle per half sample of error, so the corrections of a square wave add up. A lane that
+sees no transition for more than 1024 cycles loses lock. Its ADC then drops out of the
+minimum, stops writing and is flagged, and it rejoins only through a resync.
+
+The learned rate should keep the sampling point within a quarter sample of the centre for
+1024 quiet cycles, which is 16 units of 2^-16 sample a cycle. Picks are whole samples, so a
+pick in a quiet stretch can then lie up to 0.75 sample from the bit centre, against the 2
+samples at which a bit slips. The tracker's unit bench (``make tracker-bench``) reads up to
+0.98 sample in its quiet stretches at +300 ppm with one step, so the quarter sample is not
+met on every stretch (see Known weaknesses in the README).
 
 Gearbox and frame aligner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
