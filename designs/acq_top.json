@@ -67,17 +67,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_traffic",
-      "+test=reset_bridge",
+      "+test=reset_traffic+reset_bridge",
       "+test=overrun",
       "+test=adc_faults",
-      "+test=lane_skew",
+      "+test=lane_skew+ppm",
       "+test=mbist",
-      "+test=ppm",
       "+test=axi_errors",
-      "+test=clip",
-      "+test=resync_start",
-      "+test=quiet_lanes"
+      "+test=clip+quiet_lanes",
+      "+test=resync_start"
     ]
   },
   "spec": "doc/plan.rst",

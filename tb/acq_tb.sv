@@ -138,6 +138,7 @@ module acq_tb;
 
   // Run state
   string test_name = "workload";
+  string tests [$];
   real period_ns = 7.27;
   int unsigned seed = 1;
   int unsigned random_state = 32'h2545F491;
@@ -2866,6 +2867,75 @@ module acq_tb;
   // Start, watchdog and summary
   //--------------------------------------------------------------------------
 
+  function automatic int test_cycles(string name);
+    case (name)
+      "reset_bridge": return 150000;
+      default: return 60000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "reset_traffic": run_reset_traffic();
+      "reset_bridge": run_reset_bridge();
+      "overrun": run_overrun();
+      "adc_faults": run_adc_faults();
+      "lane_skew": run_lane_skew();
+      "mbist": run_mbist();
+      "ppm": run_ppm();
+      "axi_errors": run_axi_errors();
+      "clip": run_clip();
+      "resync_start": run_resync_start();
+      "quiet_lanes": run_quiet_lanes();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // Bench model of a fresh run: lane words, lane and ADC settings, scoreboard modes, stimulus flags
+  task automatic bench_defaults();
+    // Noise-like words from a generator per channel
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int unsigned state;
+      state = 32'h1234_5679 + channel * 32'h0101_0F03 + seed;
+      for (int i = 0; i < DEPTH; i++) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        words[channel][i] = state[23:12];
+      end
+      lane_no_lock[channel] = 0;
+      watch_bit[channel] = -1;
+      watch_sample[channel] = -1;
+      lane_noise[channel] = 32'hACE1 + channel;
+    end
+    for (int adc = 0; adc < ADCS; adc++) begin
+      adc_ppm[adc] = 0.0;
+      adc_exit[adc] = FAR_EXIT;
+      adc_base[adc] = 0;
+      adc_exit_offset[adc] = 0;
+      adc_pattern[adc] = 12'hFC0;
+      adc_dead[adc] = 0;
+      sb_base[adc] = 0;
+      sb_mode[adc] = MODE_DATA;
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      enable_shadow[p] = '1;
+    lanes_quiet = 0;
+    train_run = 0;
+    stream_quiet = 0;
+    gap_allowed = 0;
+    case_compare = 0;
+    map_timing_on = 0;
+    map_expected_set = '{-1, -1};
+    lost_observed = 0;
+    gaps_observed = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 90;
+    set_lane_rates();
+    random_lane_delays(adc_delay_bits, skew_bits, sub_bit_phase);
+  endtask
+
   task automatic finish_run();
     if (finished)
       return;
@@ -2939,62 +3009,36 @@ module acq_tb;
       end
     end
 
-    // Noise-like words from a generator per channel
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      int unsigned state;
-      state = 32'h1234_5679 + channel * 32'h0101_0F03 + seed;
-      for (int i = 0; i < DEPTH; i++) begin
-        state ^= state << 13;
-        state ^= state >> 17;
-        state ^= state << 5;
-        words[channel][i] = state[23:12];
-      end
-      lane_no_lock[channel] = 0;
-      watch_bit[channel] = -1;
-      watch_sample[channel] = -1;
-      lane_noise[channel] = 32'hACE1 + channel;
-    end
-    for (int adc = 0; adc < ADCS; adc++) begin
-      adc_ppm[adc] = 0.0;
-      adc_exit[adc] = FAR_EXIT;
-      adc_base[adc] = 0;
-      adc_exit_offset[adc] = 0;
-      adc_pattern[adc] = 12'hFC0;
-      adc_dead[adc] = 0;
-      sb_base[adc] = 0;
-      sb_mode[adc] = MODE_DATA;
-    end
-    for (int p = 0; p < PARTITIONS; p++)
-      enable_shadow[p] = '1;
     for (int e = 0; e < ENTRIES; e++) begin
       map_states[0][e] = 6'(e);
       map_shadow[e] = 6'(e);
     end
-    set_lane_rates();
-    random_lane_delays(adc_delay_bits, skew_bits, sub_bit_phase);
+    bench_defaults();
 
-    case (test_name)
-      "workload": watchdog_cycles = 60000;
-      "reset_bridge": watchdog_cycles = 150000;
-      default: watchdog_cycles = 60000;
-    endcase
+    // Tests of one run, with + between their names, since sign-off takes at most twelve runs
+    begin
+      int first;
+      first = 0;
+      for (int at = 0; at <= test_name.len(); at++)
+        if (at == test_name.len() || test_name.getc(at) == "+") begin
+          tests.push_back(test_name.substr(first, at - 1));
+          first = at + 1;
+        end
+    end
+    watchdog_cycles = 0;
+    foreach (tests[t])
+      watchdog_cycles += test_cycles(tests[t]);
     note($sformatf("run %s, core period %.3f ns", test_name, period_ns));
 
-    case (test_name)
-      "workload": run_workload();
-      "reset_traffic": run_reset_traffic();
-      "reset_bridge": run_reset_bridge();
-      "overrun": run_overrun();
-      "adc_faults": run_adc_faults();
-      "lane_skew": run_lane_skew();
-      "mbist": run_mbist();
-      "ppm": run_ppm();
-      "axi_errors": run_axi_errors();
-      "clip": run_clip();
-      "resync_start": run_resync_start();
-      "quiet_lanes": run_quiet_lanes();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // Both resets stop capture before the next test's stimulus is set up afresh
+    foreach (tests[t]) begin
+      if (t > 0) begin
+        note($sformatf("test %s", tests[t]));
+        pulse_both_resets();
+        bench_defaults();
+      end
+      run_test(tests[t]);
+    end
     wait_cycles(20);
     finish_run();
   end
