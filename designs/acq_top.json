@@ -74,7 +74,10 @@
       "+test=mbist",
       "+test=axi_errors",
       "+test=clip+quiet_lanes",
-      "+test=resync_start"
+      "+test=resync_start",
+      "+test=clip_stretches",
+      "+test=late_lock",
+      "+test=late_enable"
     ]
   },
   "spec": "doc/plan.rst",

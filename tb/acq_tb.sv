@@ -202,8 +202,9 @@ module acq_tb;
   real lane_delay [CHANNELS];
   bit lane_no_lock [CHANNELS];
 
-  // All lanes held at 0, and the sample in which a watched bit begins
+  // All lanes held at 0, lanes of an unpowered ADC at 0, and the sample in which a watched bit begins
   bit lanes_quiet = 0;
+  bit adc_unpowered [ADCS];
   int watch_bit [CHANNELS];
   int watch_sample [CHANNELS];
 
@@ -335,6 +336,9 @@ module acq_tb;
     end
     if (lanes_quiet)
       next = '0;
+    for (int adc = 0; adc < ADCS; adc++)
+      if (adc_unpowered[adc])
+        next[56 * adc +: 56] = '0;
     lane_samples <= next;
   end
 
@@ -2553,6 +2557,21 @@ module acq_tb;
     wait_sets(80);
   endtask
 
+  // A clipped stretch of a channel, with a transition right at both ends, so the quiet time is
+  // exactly the clipped words
+  task automatic clip_stretch(int channel, int start, int length, logic [11:0] level);
+    logic [11:0] ahead;
+    logic [11:0] behind;
+    for (int i = 0; i < length; i++)
+      set_current_word(channel, start + i, level);
+    ahead = expected_word(channel, start - 1);
+    ahead[0] = ~level[0];
+    set_current_word(channel, start - 1, ahead);
+    behind = expected_word(channel, start + length);
+    behind[11] = ~level[11];
+    set_current_word(channel, start + length, behind);
+  endtask
+
   // Channels clipped at 0xFFF and 0x000 while locked
   task automatic run_clip();
     int first;
@@ -2575,21 +2594,8 @@ module acq_tb;
       note($sformatf("channels %0d, %0d, %0d and %0d clipped", channels[0], channels[1], channels[2], channels[3]));
       lengths = '{32, 32, 290, 290};
       levels = '{12'hFFF, 12'h000, 12'hFFF, 12'h000};
-      for (int k = 0; k < 4; k++) begin
-        int start;
-        logic [11:0] ahead;
-        logic [11:0] behind;
-        start = first + 20 * k;
-        for (int i = 0; i < lengths[k]; i++)
-          set_current_word(channels[k], start + i, levels[k]);
-        // A transition right at both ends, so the quiet time is exactly the clipped words
-        ahead = expected_word(channels[k], start - 1);
-        ahead[0] = ~levels[k][0];
-        set_current_word(channels[k], start - 1, ahead);
-        behind = expected_word(channels[k], start + lengths[k]);
-        behind[11] = ~levels[k][11];
-        set_current_word(channels[k], start + lengths[k], behind);
-      end
+      for (int k = 0; k < 4; k++)
+        clip_stretch(channels[k], first + 20 * k, lengths[k], levels[k]);
     end
     while (sb_index < first + 60 + 290 + 60 && errors == 0)
       wait_sets(1);
@@ -2863,6 +2869,299 @@ module acq_tb;
     end
   endtask
 
+  // Clipped stretches in a row, with one transition between two stretches
+  // Channels 0 and 2 of every ADC carry four pairs of 0x000 and 0xFFF stretches of 200 to 288
+  // words, each pair followed by 60 data words, and channel 3 a full-scale square wave of eight
+  // stretches of 250 to 288 words. No stretch reaches the 1024 cycles that cost a lane its lock
+  // (288 words take 990 cycles), so every word must come out as sent. The ADC clocks run at
+  // +260, +300 and -300 ppm, with whole-bit lane skews of up to 5 bits.
+  task automatic run_clip_stretches();
+    real offsets [3];
+    int pairs;
+    int half_periods;
+    int first;
+    int last;
+    pairs = 4;
+    half_periods = 8;
+    offsets = '{260.0, 300.0, -300.0};
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_ppm[adc] = offsets[adc % 3];
+    set_lane_rates();
+    random_lane_delays(adc_delay_bits, 5, 0);
+    power_on();
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    start_capture();
+    wait_sets(40);
+
+    first = generator_index() + 10;
+    last = first;
+    for (int adc = 0; adc < ADCS; adc++) begin
+      for (int c = 0; c < 4; c++) begin
+        int channel;
+        int start;
+        string line;
+        if (c == 1)
+          continue;
+        channel = 4 * adc + c;
+        start = first + random_range(0, 30);
+        line = $sformatf("channel %0d at %.0f ppm, stretches from index %0d, words:", channel, adc_ppm[adc], start);
+        if (c == 3) begin
+          logic [11:0] level;
+          level = (random32() % 2 == 0) ? 12'h000 : 12'hFFF;
+          for (int h = 0; h < half_periods; h++) begin
+            int length;
+            length = random_range(250, 288);
+            clip_stretch(channel, start, length, level);
+            line = {line, $sformatf(" %0d", length)};
+            start += length;
+            level = ~level;
+          end
+        end else
+          for (int pair = 0; pair < pairs; pair++) begin
+            int low;
+            int high;
+            logic [11:0] level;
+            low = random_range(200, 288);
+            high = random_range(200, 288);
+            level = (c == 0) ? 12'h000 : 12'hFFF;
+            clip_stretch(channel, start, low, level);
+            clip_stretch(channel, start + low, high, ~level);
+            line = {line, $sformatf(" %0d+%0d", low, high)};
+            start += low + high + 60;
+          end
+        if (start > last)
+          last = start;
+        note(line);
+      end
+    end
+    while (sb_index < last + 60 && errors == 0)
+      wait_sets(1);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after the stretches");
+      reg_check(part_reg(p, LANE_LOCKED), ALL_LANES, ALL_LANES, "LANE_LOCKED after the stretches");
+    end
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY after the stretches");
+    show_state();
+  endtask
+
+  // Largest number of cycles between two sets in a row, over the sets after a given one
+  function automatic int largest_set_gap(int after);
+    int largest;
+    largest = 0;
+    for (int s = after + 2; s <= sets_total; s++)
+      if (set_done_cycle[s % SET_HISTORY] - set_done_cycle[(s - 1) % SET_HISTORY] > largest)
+        largest = int'(set_done_cycle[s % SET_HISTORY] - set_done_cycle[(s - 1) % SET_HISTORY]);
+    return largest;
+  endfunction
+
+  // ADCs whose lanes first lock during capture
+  // The ADCs of partition 1 are disabled and unpowered through training, so the others start
+  // alone. Once capture runs, the partition's ADCs are powered and send data, and two of them
+  // then send the frame pattern for 80 samples on all four channels before data again. The
+  // first one's enable is set before its pattern, the second one's during it. Neither may take
+  // part before a resync, and the stream must flow on with every other word exact.
+  task automatic run_late_lock();
+    int partition;
+    int late [2];
+    int pattern_start [2];
+    int powered_set;
+    int reference_gap;
+    int gap;
+    logic [PARTITION_ADCS - 1:0] enable;
+    logic [31:0] late_lanes;
+    power_on();
+    ready_mode = READY_HIGH;
+    partition = 1;
+    late = '{PARTITION_ADCS, PARTITION_ADCS + 1};
+    for (int i = 0; i < PARTITION_ADCS; i++)
+      adc_unpowered[partition * PARTITION_ADCS + i] = 1;
+    set_enable(partition, '0);
+    start_capture();
+    wait_sets(60);
+    reference_gap = largest_set_gap(sets_total - 50);
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS with partition 1 disabled");
+
+    // Power, then the pattern 350 and 500 samples later
+    for (int i = 0; i < PARTITION_ADCS; i++)
+      adc_unpowered[partition * PARTITION_ADCS + i] = 0;
+    powered_set = sets_total;
+    pattern_start[0] = generator_index() + 350;
+    pattern_start[1] = pattern_start[0] + 150;
+    for (int k = 0; k < 2; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        int channel;
+        channel = 4 * late[k] + c;
+        for (int i = 0; i < 80; i++)
+          set_current_word(channel, pattern_start[k] + i, adc_pattern[late[k]]);
+        // Every lane leaves the pattern on the same sample
+        for (int i = 80; i < 82; i++)
+          if (expected_word(channel, pattern_start[k] + i) == adc_pattern[late[k]])
+            set_current_word(channel, pattern_start[k] + i, adc_pattern[late[k]] ^ 12'h001);
+      end
+    end
+    note($sformatf("ADCs of partition %0d powered at index %0d, ADC %0d sends the pattern from index %0d, ADC %0d from %0d",
+                   partition, generator_index(), late[0], pattern_start[0], late[1], pattern_start[1]));
+    enable = '0;
+    enable[late[0] % PARTITION_ADCS] = 1'b1;
+    set_enable(partition, enable);
+    while (generator_index() < pattern_start[1] + 20)
+      wait_cycles(1);
+    enable[late[1] % PARTITION_ADCS] = 1'b1;
+    set_enable(partition, enable);
+    note($sformatf("ADC %0d enabled at index %0d", late[1], generator_index()));
+
+    while (sb_index < pattern_start[1] + 80 + 150 && !sets_missing_seen)
+      wait_sets(1);
+    gap = largest_set_gap(powered_set);
+    note($sformatf("largest gap between sets: %0d cycles before the partition was powered, %0d after", reference_gap,
+                   gap));
+    // A set leaves every sample period, so four periods without one are a stall
+    checks++;
+    if (gap > cycles_for_samples(4))
+      fail($sformatf("the stream stopped for %0d cycles after the ADCs of partition %0d were powered", gap, partition));
+    late_lanes = 0;
+    for (int k = 0; k < 2; k++)
+      late_lanes |= 32'hF << (4 * (late[k] % PARTITION_ADCS));
+    reg_check(part_reg(partition, LANE_LOCKED), late_lanes, late_lanes, "LANE_LOCKED of the ADCs that sent the pattern");
+    reg_check(part_reg(partition, ADC_STATUS), 32'h0, ALL_ADCS, $sformatf("ADC_STATUS synced bits of partition %0d", partition));
+    for (int p = 0; p < PARTITIONS; p++)
+      if (p != partition)
+        reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS of the other partitions");
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS after the ADCs were enabled");
+    show_state();
+
+    // They join at the resync
+    set_enable(partition, '1);
+    resync_capture();
+    wait_sets(80);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after the resync");
+  endtask
+
+  // An ADC enabled just after its end of training
+  // Every ADC but one is enabled and all of them train. The missing ADC leads the others, and
+  // its enable is written so that the write's response is taken 16 or 17 core cycles after the
+  // block took the last bit of that ADC's sample 0, between its end of training and the start.
+  // The run must start without it, and it joins at the next resync.
+  task automatic run_late_enable();
+    int late_adc;
+    int partition;
+    real lowest;
+    real shift;
+    int write_cycles [2];
+    real arrival;
+    real target;
+    real after_cycles;
+    int sets_before;
+    logic [PARTITION_ADCS - 1:0] enable;
+    logic [31:0] data;
+    late_adc = 2 * PARTITION_ADCS + 1;
+    partition = late_adc / PARTITION_ADCS;
+
+    // Its lanes 6 bits ahead of the earliest other lane
+    lowest = 1.0e9;
+    for (int lane = 0; lane < CHANNELS; lane++)
+      if (lane / 4 != late_adc && lane_delay[lane] < lowest)
+        lowest = lane_delay[lane];
+    shift = lowest - 6.0 - lane_delay[4 * late_adc];
+    for (int j = 0; j < 4; j++)
+      lane_delay[4 * late_adc + j] += shift;
+    set_lane_delays();
+    power_on();
+    ready_mode = READY_HIGH;
+    enable = '1;
+    enable[late_adc % PARTITION_ADCS] = 1'b0;
+    set_enable(partition, enable);
+
+    // Cycles from the rise of the write's valid signals to its response, twice
+    for (int i = 0; i < 2; i++) begin
+      real rise;
+      @(posedge axi_clk);
+      #0.1;
+      rise = $realtime - 0.1 + 2.0 * period_ns;
+      set_enable(partition, enable);
+      write_cycles[i] = int'(($realtime - rise) / period_ns);
+    end
+    checks++;
+    if (write_cycles[0] != write_cycles[1] || write_cycles[0] % 2 != 0)
+      fail($sformatf("bench: ADC_ENABLE writes took %0d and %0d cycles from valid to response", write_cycles[0],
+                     write_cycles[1]));
+
+    // Every lane locked, the late ADC's too
+    retrain();
+    clean_epoch(next_epoch_base);
+    reg_write(REG_CTRL, 32'h1);
+    for (int p = 0; p < PARTITIONS; p++)
+      poll(part_reg(p, LANE_LOCKED), ALL_LANES, ALL_LANES, 6000, "LANE_LOCKED", data);
+    sets_before = sets_total;
+    release_training(8);
+
+    // Edge that takes the last sample of bit 11 of sample 0, on the latest lane
+    @(negedge core_clk);
+    arrival = 0.0;
+    for (int j = 0; j < 4; j++) begin
+      int lane;
+      longint distance;
+      longint samples;
+      real taken;
+      lane = 4 * late_adc + j;
+      distance = (longint'(adc_exit[late_adc] + 12) <<< 32) - lane_position[lane];
+      samples = (distance + lane_step[lane] - 1) / lane_step[lane] - 1;
+      taken = $realtime + period_ns / 2.0 + real'((samples + 13) / 14) * period_ns;
+      if (taken > arrival)
+        arrival = taken;
+    end
+
+    // The response on the first rising edge of axi_clk 16 cycles or more after it
+    begin
+      real next_edge;
+      int edges;
+      next_edge = $realtime + period_ns / 2.0;
+      edges = int'((arrival - next_edge) / period_ns) + 16;
+      if ((edges % 2 == 0) != (axi_clk == 1'b0))
+        edges++;
+      target = next_edge + edges * period_ns;
+    end
+    if (target - write_cycles[0] * period_ns - 1.5 * period_ns < $realtime) begin
+      fail($sformatf("bench: the write of ADC %0d's enable cannot start in time", late_adc));
+      return;
+    end
+    #(target - write_cycles[0] * period_ns - 1.5 * period_ns - $realtime);
+    set_enable(partition, '1);
+    after_cycles = ($realtime - arrival) / period_ns;
+    note($sformatf("ADC %0d enabled, the write answered %.1f cycles after the edge that took the last bit of its sample 0",
+                   late_adc, after_cycles));
+    checks++;
+    if (after_cycles < 13.0 || after_cycles > 20.0)
+      fail($sformatf("bench: the enable's write was answered %.1f cycles after sample 0, 13 to 20 were planned",
+                     after_cycles));
+    if (sets_total != sets_before || beat_count != 0)
+      fail("bench: the stream had started before the enable's write was answered");
+
+    // The run starts without it
+    poll(REG_STATUS, 32'h4, 32'h4, 400, "STATUS.READING after the late enable", data);
+    show_state();
+    if (data[2])
+      wait_sets(100, 2000);
+    reg_check(part_reg(partition, ADC_STATUS), 32'(enable), ADC_FLAGS & ~(32'h111 << (late_adc % PARTITION_ADCS)),
+              $sformatf("ADC_STATUS with ADC %0d enabled after its end of training", late_adc));
+    reg_check(part_reg(partition, ADC_STATUS), 32'h0, 32'h1 << (late_adc % PARTITION_ADCS),
+              $sformatf("ADC_STATUS synced bit of ADC %0d", late_adc));
+    for (int p = 0; p < PARTITIONS; p++)
+      if (p != partition)
+        reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS of the other partitions");
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
+
+    // It joins at the resync
+    resync_capture();
+    wait_sets(80);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after the resync");
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS after the resync");
+  endtask
+
   //--------------------------------------------------------------------------
   // Start, watchdog and summary
   //--------------------------------------------------------------------------
@@ -2888,6 +3187,9 @@ module acq_tb;
       "clip": run_clip();
       "resync_start": run_resync_start();
       "quiet_lanes": run_quiet_lanes();
+      "clip_stretches": run_clip_stretches();
+      "late_lock": run_late_lock();
+      "late_enable": run_late_enable();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -2916,6 +3218,7 @@ module acq_tb;
       adc_exit_offset[adc] = 0;
       adc_pattern[adc] = 12'hFC0;
       adc_dead[adc] = 0;
+      adc_unpowered[adc] = 0;
       sb_base[adc] = 0;
       sb_mode[adc] = MODE_DATA;
     end
