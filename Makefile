@@ -20,7 +20,7 @@ help:
 
 test: ci
 
-ci: model-check signoff-bench signoff-early mutant-proofs partition-access-bench tracker-bench
+ci: model-check signoff-bench bench-lanes12 signoff-early mutant-proofs partition-access-bench tracker-bench
 
 # Reference model and its committed vectors
 model-check:
@@ -119,6 +119,46 @@ mutant-proofs-bad:
 signoff-bench:
 	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/acq_partition.toml --only lock,design,bench
+
+# The top's bench at 12 lanes a partition, on a copy of the RTL with the header changed
+# Verilator builds it with the sign-off bench's options, on the kit's SRAM model and our clock
+# gate model, and each run of LANES12_RUNS (plusargs, commas between runs) must end with
+# BENCH PASS and no error. The C++ is compiled at -O0, where sign-off uses -O1, because the
+# 12-lane model took ten minutes to compile at -O1 and about one at -O0, and a run still
+# takes only seconds.
+LANES12_WORK := $(BUILD_DIR)/lanes12
+LANES12_RTL := $(LANES12_WORK)/rtl
+LANES12_BENCH := $(LANES12_WORK)/bench
+LANES12_RUNS ?= +test=clip_stretches,+test=late_lock,+test=late_enable
+LANES12_FILES = $(patsubst rtl/%,$(LANES12_RTL)/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/acq_top.json"))["files"]))'))
+$(LANES12_RTL)/acq_config.vh: $(wildcard rtl/*.v rtl/*.vh)
+	rm -rf $(LANES12_RTL)
+	mkdir -p $(LANES12_WORK)
+	cp -r rtl $(LANES12_RTL)
+	sed -i 's/`define ACQ_LANES [0-9]*/`define ACQ_LANES 12/' $@
+	grep -q '`define ACQ_LANES 12' $@
+
+$(LANES12_BENCH)/obj/bench: $(LANES12_RTL)/acq_config.vh tb/acq_tb.sv designs/acq_top.json
+	@rm -rf $(LANES12_BENCH); mkdir -p $(LANES12_BENCH); \
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --output-groups 3 \
+	  --output-split-cfuncs 1000 --prefix Vbench --top-module acq_tb -o bench --Mdir $(LANES12_BENCH)/obj \
+	  -Itb -I$(LANES12_RTL) $(PARTITION_ACCESS_MODELS) $(LANES12_FILES) tb/acq_tb.sv > $(LANES12_BENCH)/build.log 2>&1 && \
+	$(MAKE) -s -C $(LANES12_BENCH)/obj -f Vbench.mk -j 3 OPT_FAST=-O0 OPT_GLOBAL=-O0 >> $(LANES12_BENCH)/build.log 2>&1 \
+	  || { tail -20 $(LANES12_BENCH)/build.log; echo "bench-lanes12: the bench did not build"; exit 1; }
+
+.PHONY: bench-lanes12
+bench-lanes12: $(LANES12_BENCH)/obj/bench
+	@failed=""; runs='$(LANES12_RUNS)'; IFS=,; for run in $$runs; do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); log=$(LANES12_BENCH)/run.$$name.log; \
+	  (IFS=' '; timeout 300 $< $$run +period_ns=7.27) > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    echo "bench-lanes12: $$name fails (exit $$status, $${verdict:-no verdict line}): $$(grep -m1 ERROR $$log)"; \
+	    failed="$$failed $$name"; \
+	  else echo "bench-lanes12: $$name passes, $$(grep -m1 '^SUMMARY' $$log | sed 's/.* cycles=\([0-9]*\).*/\1 cycles/')"; fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "bench-lanes12: failed:$$failed"; exit 1; }
 
 # Early sign-off: constraints of the partition placed by ci-place, and of the top's netlist
 signoff-early: ci-place top-netlist

@@ -241,7 +241,8 @@ Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the partition, the partition through global placement with its checks, `signoff run --early` on the placed partition and on the top's netlist, the floorplan and scan check, the mutant proofs and the unit benches of the partition's register access and of the phase tracker |
+| `make test` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the partition, `make bench-lanes12`, the partition through global placement with its checks, `signoff run --early` on the placed partition and on the top's netlist, the floorplan and scan check, the mutant proofs and the unit benches of the partition's register access and of the phase tracker |
+| `make bench-lanes12` | the top's bench at 12 lanes a partition, on a copy of `rtl/` with `ACQ_LANES` 12, built by Verilator with the sign-off bench's options at `-O0` (about a minute); runs `clip_stretches`, `late_lock` and `late_enable`, or the runs given in `LANES12_RUNS`, and fails unless each ends with BENCH PASS |
 | `make place` | both levels through placement, in `build/` |
 | `make images` | pictures of the placed levels |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` of both levels in full, and the project's own checks (electromigration, rail spans, clock width, clock tree, utilization, flat timing, scan shift, four-state reset, SRAM power), each to the end; fails with the list of the steps that failed. Takes hours |
