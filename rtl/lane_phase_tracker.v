@@ -114,8 +114,10 @@ module lane_phase_tracker (
     end
 
     // Loop filter and phase accumulator
-    // Proportional gain 2^-6 and integral gain 2^-15 per sample of edge error. A step
-    // is always below one sample, so the whole-sample phase moves by at most one.
+    // Proportional gain 2^-6 and integral gain 2^-15 per sample of edge error, 2^-14 until
+    // the loop has settled, so that the rate is near the drift when the first quiet run
+    // comes. A step is always below one sample, so the whole-sample phase moves by at
+    // most one.
     // A lone transition after a quiet run is the only measurement for hundreds of cycles,
     // so its error, which is at most two samples, is taken in the same cycle at half
     // weight, and it moves the rate by 2^-13. While the rate is held, other errors only
@@ -124,7 +126,7 @@ module lane_phase_tracker (
     wire        lone = long_quiet && (transition_count == 4'd1);
     wire [17:0] correction = lone ? {error_sum[3:0], 14'd0} : {{2{phase_error[6]}}, phase_error, 9'd0};
     wire [6:0]  rate_error = lone ? {error_sum[4:0], 2'd0} : rate_held ? 7'd0 : phase_error;
-    wire [13:0] frequency_next = frequency + {{7{rate_error[6]}}, rate_error};
+    wire [13:0] frequency_next = frequency + (tracking ? {{7{rate_error[6]}}, rate_error} : {{6{rate_error[6]}}, rate_error, 1'b0});
     wire [17:0] phase_next = phase + {{4{frequency[13]}}, frequency} + correction;
     wire [1:0]  phase_change = phase_next[17:16] - phase[17:16];
 
