@@ -66,5 +66,9 @@ export BLOCK_CLOCK_PINS = A_CLK A_BIST_CLK
 include $(PROJECT_FLOW)/common/repair.mk
 
 # Routing
+# The capture fixes' logic (about 5,000 um2, run r54) overflowed global routing by one track at
+# the ends of the channel between the SRAMs, with 0.35 and again with 0.30 after the repair's
+# buffers. With 0.25 the channel's ends route with no overflow.
+export GRT_METAL3_ADJUSTMENT = 0.25
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
