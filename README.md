@@ -22,13 +22,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Both levels say SIGNOFF PASS: the partition in its run of commit 157a82a on run r42, the top
-in its run of commit 10c19dd on run r51. The project's own checks still fail on the top's
-clock tree against its own skew target, on three clock trunk segments and on the solver's
-Metal1 current model (pending rows below); flat timing now passes. `signoff run --release`
-passes on both levels' routed databases (runs r42 and r51) and on the partition's rebuild
-from a clean checkout, but the top was not rebuilt from a clean checkout to sign-off, so
-Release 1.0 is **not complete** (section Release 1.0).
+This revision changes the partition's RTL for three capture defects and the top's
+constraints for the alignment of `axi_clk` with `core_clk` (section Closed and open). The
+layouts that say SIGNOFF PASS predate both: the partition in its run of commit 157a82a on
+run r42, the top in its run of commit 10c19dd on run r51. The partition is being built again with
+the new RTL as run r54 (record `runs/r54_partition_capture_fixes.rst`), and the top has not
+yet been laid out with the new partition and constraints, so the figures below are those of
+the earlier RTL and constraints. The project's own checks still fail on the top's clock tree against its own
+skew target, on three clock trunk segments and on the solver's Metal1 current model (pending
+rows below). Release 1.0 is **not complete** (section Release 1.0).
 
 The partition has the reshaped outline of RTL freeze, 1141.92 x 821.10 um, which makes the
 die 4737.60 x 1183.98 um, 4.00 to 1 (run r42, flow of commit 6d03f51). Its sign-off run of
@@ -52,7 +54,8 @@ runs r42 and r51 unless another run is named, with the sign-off runs of commits 
 
 ## Targets and results
 
-Partition figures are from run r42 and its sign-off runs of commits e89b1a6 and 157a82a
+The layouts below are of the RTL and constraints before this revision. Partition figures
+are from run r42 and its sign-off runs of commits e89b1a6 and 157a82a
 (SIGNOFF PASS, equal figures). Top figures are from run r51 (run r46's flow of 7c57c3e, the
 entry ECO of 8cae52f, the timing ECOs of 2db7cea, 7815384 and 45c0a92) and its sign-off run of
 commit 10c19dd (SIGNOFF PASS), unless another run is named.
@@ -94,7 +97,42 @@ commit 10c19dd (SIGNOFF PASS), unless another run is named.
 
 ## Closed and open
 
-In this revision (commit 663e9ef and after):
+In this revision (commit ce3cfd2 and after), each with the test that shows it:
+
+- Clipped stretches in a row no longer slip a bit. The phase tracker holds its learned rate
+  after a run of 32 quiet cycles until the phase has been pulled back in, a lone transition
+  after a quiet run corrects half its error, and the integral gain is doubled until the loop
+  settles (specification, section Phase tracker). The bench's run `clip_stretches` (pairs of
+  0x000 and 0xFFF stretches and a square wave at +260, +300 and -300 ppm) failed with a
+  one-bit slip (0x7FF for 0xFFF) before and passes at 8 and 12 lanes.
+- An ADC whose lanes lock during capture no longer joins with an index of its own, and an
+  ADC enabled just after its end of training no longer holds the start. An ADC takes part
+  only if it leaves training before the capture's first read and stays enabled from then on
+  (interface, section Lane and ADC). The runs `late_lock` and `late_enable` failed (a wrong
+  word and a stall of 493 cycles, and `STATUS` held at WAIT_START) and pass at 8 and 12 lanes.
+- `axi_clk` may reach its pin up to 0.15 ns before or after `core_clk` at every corner
+  (integration notes, section Clocks). Every SDC of the top adds 0.15 ns to the setup and
+  hold uncertainty of the transfers between the two clocks, and `make clock-offset-check` (in
+  `make test`) checks each SDC against the figure of the integration notes. It fails on the
+  earlier SDC (`make clock-offset-check-bad`). The offset has not been met at sign-off, since
+  the top was not laid out with it; a trial of the top through global routing on this
+  revision's constraints (run r55) read hold +0.045 ns and setup +0.231 ns in the flow.
+- The interface, the specification and the integration notes were corrected in 17 places:
+  the misaligned ADC after a new start, `acq_sync`, the port budgets counted from the clock's
+  mean arrival at the registers, the time to lock (at most 1,022 cycles), the registers while
+  `CTRL.RUN` is 0, `STICKY.ADC_FAULT`, the waits after `SKEW_ERROR` and after an overrun
+  before the start, the engine with no valid partition, up to 4 sets leaving after a stop,
+  `map_written` 4 edges after the W handshake, the stream's latency, SLVERR read data, the
+  requests that meet a reset or a busy MBIST, and the scope of the RTL's assertions. The
+  fast-corner arrival of the clock at the registers is not recorded for run r51 and is still
+  to be given.
+- The bench's runs are twelve, the sign-off's limit, so three pairs of earlier runs share a
+  run each (`reset_traffic+reset_bridge`, `lane_skew+ppm`, `clip+quiet_lanes`), and
+  `make bench-lanes12` (in `make test`) runs the three new runs at 12 lanes.
+- At commit faade1e the top's `signoff run --only lock,design,bench,coverage,mutants` passes:
+  bench 16 of 16, 99.27% of lines, 98.04% of branches, mutants 27 of 30 and 17 of 20.
+
+Closed in the revision before (commits 663e9ef to 74fb55e):
 
 - `make signoff` runs the top's sign-off with `--record` (commit 31b700a), since a rebuilt
   top cannot pass the record check against an earlier build's figures.
@@ -105,7 +143,7 @@ In this revision (commit 663e9ef and after):
   clean build was routed once more to 0 violations, through its repair after routing, to GDS
   (section Release 1.0).
 
-Closed in the revision before (commits 45c0a92 to f7d5f21), each in the run or check named:
+Closed in the revision before that (commits 45c0a92 to f7d5f21), each in the run or check named:
 
 - Flat timing passes: +0.023 ns setup at the slow corner in func mode on run r51, where run
   r50 read -0.016 ns at 2 endpoints out of partition 0, and `top-flat-timing` left the
@@ -171,7 +209,9 @@ Open:
 ### Release 1.0
 
 Release 1.0 is not complete: `make signoff` from a clean checkout has not reached the top's
-sign-off. What was run toward it (run r52):
+sign-off. This revision's RTL and constraints also change both levels' layouts, so the runs
+below, made on the RTL of commit 10c19dd, no longer describe the release; they show how long
+each step takes. What was run toward it (run r52):
 
 - A clean checkout (`build/` empty) built the partition with `make partition-abstract
   NUM_CORES=4` in 93 minutes, started at commit ab0a2b8 and moved to 10c19dd during the
@@ -241,8 +281,9 @@ Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the partition, `make bench-lanes12`, the partition through global placement with its checks, `signoff run --early` on the placed partition and on the top's netlist, the floorplan and scan check, the mutant proofs and the unit benches of the partition's register access and of the phase tracker |
+| `make test` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the partition, `make bench-lanes12`, `make clock-offset-check`, the partition through global placement with its checks, `signoff run --early` on the placed partition and on the top's netlist, the floorplan and scan check, the mutant proofs and the unit benches of the partition's register access and of the phase tracker |
 | `make bench-lanes12` | the top's bench at 12 lanes a partition, on a copy of `rtl/` with `ACQ_LANES` 12, built by Verilator with the sign-off bench's options at `-O0` (about a minute); runs `clip_stretches`, `late_lock` and `late_enable`, or the runs given in `LANES12_RUNS`, and fails unless each ends with BENCH PASS |
+| `make clock-offset-check` | times one transfer of each direction between `core_clk` and `axi_clk` on the top's synthesized netlist with each SDC of the top (func, shift, flow), and fails unless the setup and hold uncertainty applied is the clocks' own plus the offset that the integration notes give (section Clocks); `make clock-offset-check-bad` runs it on a functional SDC without the offset, where it must fail |
 | `make place` | both levels through placement, in `build/` |
 | `make images` | pictures of the placed levels |
 | `make signoff` | both levels from synthesis to GDS, `signoff run` of both levels in full, and the project's own checks (electromigration, rail spans, clock width, clock tree, utilization, flat timing, scan shift, four-state reset, SRAM power), each to the end; fails with the list of the steps that failed. Takes hours |
@@ -335,10 +376,14 @@ paths of run r44 (its flow report after routing), with the same function.
 - The power run counts 1.62 of the 2.91 mW of SRAM access energy; 1.3 mW is added to each
   SRAM, and `check_sram_power.py` checks the sum on every run.
 - The crossbar in bit order took the top's synthesized cells from 14,466 to 18,679 (run r20).
-- Mutants that survive the bench, in `signoff run --only lock,design,bench,coverage,mutants`
-  of both levels on the RTL of 3b1b471 with the bench's run `quiet_lanes`. The top's draw
-  has 27 of 30 and 17 of 20 caught and the partition's 26 of 30 and 18 of 20. The run
-  `quiet_lanes` kills `lane_phase_tracker.v:46` and `:185` of the top's draw.
+- Mutants that survive the bench. The top's `signoff run --only
+  lock,design,bench,coverage,mutants` at commit faade1e (this revision's RTL, twelve runs)
+  catches 27 of 30 and 17 of 20, and the tool proves 2 and 3 others equivalent. Its six
+  survivors are `mbist_engine.v:155`, `register_bridge.v:33`, `sram_256x48.v:30`,
+  `mbist_engine.v:131`, `lane_gearbox.v:59` and `acq_partition.v:137`, which is the read
+  command register that earlier draws named at line 132. The draws on the RTL of 3b1b471
+  caught 27 of 30 and 17 of 20 at the top and 26 of 30 and 18 of 20 in the partition, and
+  the run `quiet_lanes` killed `lane_phase_tracker.v:46` and `:185` of the top's draw there.
   `make partition-access-bench` kills three that the top's bench can't time to a cycle
   through AXI, and `make partition-access-bench-bad` runs it on all three:
   - `mbist_engine.v:131` makes a test access one cycle longer.
@@ -346,7 +391,7 @@ paths of run r44 (its flow report after routing), with the same function.
     or MBIST, so the engine checks the last word once more. A run started in the first two
     cycles after a run with `INJECT` then reports `FAIL` on good SRAMs; the bench starts
     such a run and expects it to pass.
-  - `acq_partition.v:132` leaves the read command register out of the reset, so a read
+  - `acq_partition.v:137` leaves the read command register out of the reset, so a read
     command taken on the edge on which the partition's reset ends gives a result; the bench
     expects none.
 
@@ -363,21 +408,40 @@ paths of run r44 (its flow report after routing), with the same function.
   without a BIST write. That the partition reads no word in those cycles and the SRAM no
   write data is read from the assembler, the aligner and the kit's SRAM model, not proven.
 
-  Two are neither killed nor proven; `formal/mutants/mutate.py` writes both for a rerun.
-  `lane_phase_tracker.v:115` flips bit 2 of the frequency word in the phase sum, which the
-  loop learns around. `make tracker-bench` on a copy with it passes with all 105,105 bits in
-  order, and its worst pick in the quiet stretches at +300 ppm is 0.752 samples from the bit
-  centre, against 0.660 on the RTL. The specification states the loop only by its results,
-  so no rule fixes the cycle of each whole-sample step that the mutant moves.
+  One of this revision's draw is neither killed nor proven, and one of the draws of 3b1b471
+  is not in this draw; `formal/mutants/mutate.py` writes both for a rerun. The tracker's
+  mutant (then `lane_phase_tracker.v:115`) flips bit 2 of the frequency word in the phase
+  sum, which the loop learns around. On the tracker of 3b1b471, `make tracker-bench` on a
+  copy with it passed with all 105,105 bits in order, and its worst pick in the quiet
+  stretches at +300 ppm was 0.752 samples from the bit centre, against 0.660 on the RTL. It
+  was not run again on this revision's tracker. The specification states the loop only by
+  its results, so no rule fixes the cycle of each whole-sample step that the mutant moves.
   `register_bridge.v:33` lets a write whose request was issued in the AXI cycle in which an
   AXI reset arrives take effect in every second such cycle, by the phase of the bridge's
   toggle. The interface says that a write already strobed into the core domain takes
   effect, but not when a write is strobed, so both outcomes meet it.
-- With four other seeds of the tracker bench's lane model (a copy outside the repository,
-  not in CI), the RTL's worst pick in the quiet stretches at +300 ppm was 0.84 to 0.93
-  samples from the bit centre. A pick is a whole sample, so the specification's quarter
-  sample of drift for 1024 quiet cycles allows at most 0.75. No bit was lost or repeated,
-  but the stated bound is not shown on those seeds.
+- The phase tracker's quarter sample of drift in 1024 quiet cycles, which allows a pick at
+  most 0.75 sample from the bit centre, is not met on every stretch. `make tracker-bench`
+  reads 0.76 to 0.98 sample in its quiet stretches at +300 ppm with one step (segments 11 to
+  15, commit faade1e; 0.54 to 0.72 on the tracker before the rate hold), and 1.53 in its
+  quiet stretch at -2,500 ppm, outside the stated range. A scratch bench with the same lane
+  model (outside the repository, not in CI; 40 seeds, -676 to +300 ppm) read up to 1.25
+  sample in pairs of clipped stretches and 1.32 in a square wave, where the tracker before
+  this revision slipped a bit. No bit was lost or repeated in any of these. The top bench's
+  run `clip_stretches` covers four pairs and eight half periods at three clock offsets on
+  one seed.
+- An ADC that was disabled when the read engine judged the start, is enabled, and leaves
+  training in the roughly 16 cycles until the first read reaches its partition still takes
+  part without the start's checks, and its first sets can read 0 or a word not yet written
+  (specification, section Deskew controller). The partition learns of the start only from
+  `rd_strobe`, and its pins are fixed.
+- At 12 lanes the bench's run `axi_errors` fails: its map timing sweep reaches neither of its
+  bounds with three beats a set ("reached 0 sets at the answered bound"). It failed so
+  before this revision too, and `make bench-lanes12` leaves it out. The other runs pass at
+  12 lanes (`make bench-lanes12 LANES12_RUNS=...`).
+- The runs `late_lock` and `late_enable` cover one partition and one ADC timing each, at
+  `LOCK_COUNT` 4, so a lane that locks on a data word equal to the pattern (`LOCK_COUNT` 0
+  or 1) is not driven by the bench.
 - At the default of 8 lanes the array captures 32 channels from 8 ADCs, the value that came
   nearest the planned 82,000 placed cells. The requirements describe 48 channels from twelve
   ADCs and accept 8 to 12 lanes a partition, and the 12-lane build remains supported.
