@@ -69,8 +69,89 @@ Commit efbd091 takes 0.25 on Metal3 for the partition only, the smaller change. 
 0.35. Neither trial disabled a clock net's rule for congestion, where the run at 0.30 had
 (GRT-0273 on ``core_clk``).
 
-Detailed routing
-----------------
+Detailed routing and GDS
+------------------------
 
-Detailed routing of the 0.25 trial went on from its global routing on 8 threads and reached
-0 violations.
+Detailed routing of the 0.25 trial went on from its global routing on 8 threads
+(``make partition-abstract`` with that trial's folder as ``WORK_ROOT``, the flow of commit
+efbd091). It reached 0 violations, and the repair after routing ended at 0 as well. The
+partition's LEF equals that of the build of commit 74fb55e byte for byte, so the top sees the
+same pins and obstructions.
+
+.. image:: images/acq_partition_routed_r54.png
+
+Sign-off
+--------
+
+``signoff run signoff/acq_partition.toml --record -j 8`` on this layout (commit efbd091's
+files, 13 minutes) passes every check but one:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed      (862 rules, 0 markers)
+   PASS  lvs, routing, antenna, electrical, clocks, ir, power, gatesim (24 of 24), bench (15 of 15)
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   figures: setup_slack_ns=0.30905 hold_slack_ns=0.039626 power_mw=33.57 cell_area_um2=3.3853e+05
+   SIGNOFF FAIL acq_partition (not signed off): 28 passed; failed: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r42 (RTL of 3b1b471)
+     - run r54
+   * - setup, slow corner
+     - +0.485 ns
+     - +0.309 ns (``read_data[41]`` to ``rd_data[41]``)
+   * - hold, fast corner
+     - +0.042 ns
+     - +0.040 ns
+   * - cell area, final
+     - 330,226 um2
+     - 338,531 um2
+   * - utilization (``check_utilization.tcl``)
+     - 52.70%
+     - 53.63% (limit 54%)
+   * - power, peak workload window
+     - 33.52 mW
+     - 33.57 mW
+   * - worst SRAM input slew, slow corner
+     - 91% of the limit (``A_BIST_DIN[24]``)
+     - 84.5% (``A_DIN[35]``, 0.503 of 0.595 ns)
+   * - clock skew, latency, port skew
+     - 0.452, 1.902, 0.178 ns
+     - 0.445, 1.907, 0.177 ns
+   * - static IR drop
+     - 0.341% / 0.311%
+     - 0.316% (VDD) / 0.294% (VSS)
+   * - coverage, lines and branches
+     - 99.5%, 98.0%
+     - 99.55%, 98.14%
+
+The record check wrote the run's 16 figures to runs/signoff.csv, which a rebuild of this
+revision's partition is compared with.
+
+The mutants check fails. Of the five survivors of the draw of 30, three change nothing that
+the ports show, as ``make mutant-proofs`` proves (``lane_gearbox.v:36``, ``:59`` and ``:66``),
+and one is the tracker mutant that earlier draws left too (frequency bit 2 in the phase sum).
+The fifth is new: ``lane_phase_tracker.v:129`` holds bit 3 of the doubled rate error at 0 while
+the loop settles. That turns a small negative error into a large one (-1 half sample adds -10
+units in place of -2) until tracking starts, and the loop settles around it, so the bench sees
+no difference. The control draw's new survivors, ``adc_word_assembler.v:178`` (an ADC still
+training at the first read stays in training instead of being excluded, which the ports
+show alike) and ``acq_partition.v:189`` (the window tick's half bit toggles on every cycle
+but the ones it should, which still ticks every 256 cycles), are within the control draw's
+limit. No test for the new survivors was written in this run, so the partition is not signed
+off in this revision.
+
+Own checks
+----------
+
+On this layout and sign-off run: ``check_em.py`` passes (Metal1 33.2% VDD and 34.5% VSS,
+TopVia1 8.4%, TopMetal1 5.3%), ``check_rail_em.py`` passes (40.0% VDD, 33.4% VSS),
+``check_clock_width.tcl`` passes (the ``core_clk`` entry at 0.40 um, twice the minimum),
+``check_utilization.tcl`` passes (53.63%), the scan shift (8 chains) and four-state reset
+simulations pass on the final netlist, and ``check_sram_power.py`` passes (2.916 mW run
+against 2.908 mW counted).

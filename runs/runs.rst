@@ -624,3 +624,25 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - not run
      - 4737.60 x 1183.98 um
+   * - r54
+     - efbd091 (RTL of faade1e with the capture fixes; Metal3 adjustment 0.25 in the partition's global routing)
+     - ``acq_partition``
+     - 8
+     - GDS; sign-off fails on mutants only (25 of 30 caught, at least 85% needed), every other check passes
+     - +0.309 (sign-off)
+     - 0 (sign-off)
+     - +0.040 (sign-off)
+     - 0 (10 GCells with Metal3 at 0.35, GRT-0232 after repair at 0.30)
+     - 0 DRC markers, 0 router violations
+     - 1141.92 x 821.10 um
+   * - r55
+     - 7a49e18 (the top with the AXI clock's offset in its SDCs, on the partition abstract of 74fb55e)
+     - ``acq_top``
+     - 8
+     - global routing; detailed routing clean after 18 iterations and one antenna round (6 threads), repair round not finished; no GDS
+     - -0.955 (sign-off's slack check before the repair round, with run r54's views)
+     - -15.97 (same check, 66 endpoints)
+     - -0.034 at the fast corner (10 transfers from the AXI slave into the core registers)
+     - 0
+     - 0 router violations before the repair round; sign-off's DRC not run
+     - 4737.60 x 1183.98 um
