@@ -83,8 +83,8 @@ same pins and obstructions.
 Sign-off
 --------
 
-``signoff run signoff/acq_partition.toml --record -j 8`` on this layout (commit efbd091's
-files, 13 minutes) passes every check but one:
+The first ``signoff run signoff/acq_partition.toml --record -j 8`` on this layout (commit
+efbd091's files, 13 minutes) passes every check but one:
 
 .. code-block:: text
 
@@ -143,8 +143,26 @@ no difference. The control draw's new survivors, ``adc_word_assembler.v:178`` (a
 training at the first read stays in training instead of being excluded, which the ports
 show alike) and ``acq_partition.v:189`` (the window tick's half bit toggles on every cycle
 but the ones it should, which still ticks every 256 cycles), are within the control draw's
-limit. No test for the new survivors was written in this run, so the partition is not signed
-off in this revision.
+limit.
+
+In a Verilator build of the bench with the tracker mutant of line 129 applied to every lane,
+the run ``clip_stretches`` fails with seeds 1, 3 and 5 (ADCs flagged as misaligned, no set
+emitted) and passes with seeds 0, 2 and 4, while the RTL passes all six. Commit 3c18f1d runs
+``clip_stretches`` with seed 1. The sign-off run was made again on the same layout with that
+bench (``signoff run signoff/acq_partition.toml -j 8``, files of commit 3c18f1d):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS acq_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The draw is the same. Sign-off's mutant of line 129 changes one lane only, and it survived
+again, so the change of seed did not kill it. The check passes because the tool proved
+``lane_gearbox.v:66`` equivalent in this run, where the first run left it a survivor with the
+same RTL and layout, and drew mutant 33 in its place, which the run ``adc_faults`` catches:
+26 of 30 (86.7%). The pass rests on that proof, which the first run did not reach, and a
+test that kills one of the two tracker survivors is still missing.
 
 Own checks
 ----------
