@@ -161,8 +161,11 @@ The draw is the same. Sign-off's mutant of line 129 changes one lane only, and i
 again, so the change of seed did not kill it. The check passes because the tool proved
 ``lane_gearbox.v:66`` equivalent in this run, where the first run left it a survivor with the
 same RTL and layout, and drew mutant 33 in its place, which the run ``adc_faults`` catches:
-26 of 30 (86.7%). The pass rests on that proof, which the first run did not reach, and a
-test that kills one of the two tracker survivors is still missing.
+26 of 30 (86.7%). The pass rests on that proof, which the first run did not reach. A third
+run on the same layout, ``signoff run --release -j 8`` with the files of commit b5f279b, left
+it a survivor again and says ``SIGNOFF FAIL acq_partition (not signed off): 29 passed;
+failed: mutants`` (25 of 30). A test that kills one of the two tracker survivors is still
+missing.
 
 Own checks
 ----------

@@ -29,8 +29,10 @@ run r42, the top in its run of commit 10c19dd on run r51. The partition was buil
 the new RTL as run r54 (flow of commit efbd091), and its sign-off run of commit 3c18f1d says
 **SIGNOFF PASS** (30 checks, the record 18 of 18): setup +0.309 ns, hold +0.040 ns,
 33.57 mW, 0 DRC markers, LVS and gate-level simulation pass, and the project's own checks
-pass (record of run r54). Its mutants check passes at 26 of 30 only because the tool proved
-one survivor equivalent that the first run on the same layout left standing (25 of 30, FAIL). The
+pass (record of run r54). That pass is not firm: its mutants check reached 26 of 30 only
+because the tool proved one survivor equivalent, which the first sign-off run and the
+`--release` run on the same layout left standing, and both of those say SIGNOFF FAIL on
+mutants alone (25 of 30, at least 85%). The
 top has not been laid out with the new partition and constraints. A trial of the top on the
 new constraints (run r55) routed clean, and sign-off's slack check on it, before its repair
 round, misses hold by 34 ps on ten transfers from the AXI slave into the core registers. The
@@ -189,9 +191,10 @@ Closed in the revision before that (commits 45c0a92 to f7d5f21), each in the run
 
 Open:
 
-- The partition's mutants check is marginal: the first sign-off run of run r54 caught 25 of
-  30 (83.3%, at least 85%) and failed, and the second, on the same layout, passed at 26 of 30
-  because the tool proved `lane_gearbox.v:66` equivalent and drew another. Of the four
+- The partition's mutants check is marginal: the first sign-off run of run r54 and its
+  `--release` run caught 25 of 30 (83.3%, at least 85%) and failed, and the second sign-off
+  run, on the same layout, passed at 26 of 30 because the tool proved `lane_gearbox.v:66`
+  equivalent and drew another. Of the four
   survivors, two are proven invisible at the ports by `make mutant-proofs`, which the check
   does not count, one is the tracker mutant of earlier draws, and one is new, a bit of the
   doubled rate error while the loop settles (`lane_phase_tracker.v:129`), which no run
