@@ -75,7 +75,7 @@
       "+test=axi_errors",
       "+test=clip+quiet_lanes",
       "+test=resync_start",
-      "+test=clip_stretches +seed=1",
+      "+test=clip_stretches",
       "+test=late_lock",
       "+test=late_enable"
     ]

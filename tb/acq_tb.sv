@@ -2870,8 +2870,9 @@ module acq_tb;
   endtask
 
   // Clipped stretches in a row, with one transition between two stretches
-  // Channels 0 and 2 of every ADC carry four pairs of 0x000 and 0xFFF stretches of 200 to 288
-  // words, each pair followed by 60 data words, and channel 3 a full-scale square wave of eight
+  // Channels 0 to 2 of every ADC carry four pairs of 0x000 and 0xFFF stretches of 200 to 288
+  // words (channel 1 from 0xFFF), each pair followed by 60 data words, so that every lane holds
+  // over on its own learned rate, and channel 3 a full-scale square wave of eight
   // stretches of 250 to 288 words. No stretch reaches the 1024 cycles that cost a lane its lock
   // (288 words take 990 cycles), so every word must come out as sent. The ADC clocks run at
   // +260, +300 and -300 ppm, with whole-bit lane skews of up to 5 bits.
@@ -2901,8 +2902,6 @@ module acq_tb;
         int channel;
         int start;
         string line;
-        if (c == 1)
-          continue;
         channel = 4 * adc + c;
         start = first + random_range(0, 30);
         line = $sformatf("channel %0d at %.0f ppm, stretches from index %0d, words:", channel, adc_ppm[adc], start);
@@ -2924,7 +2923,7 @@ module acq_tb;
             logic [11:0] level;
             low = random_range(200, 288);
             high = random_range(200, 288);
-            level = (c == 0) ? 12'h000 : 12'hFFF;
+            level = (c % 2 == 0) ? 12'h000 : 12'hFFF;
             clip_stretch(channel, start, low, level);
             clip_stretch(channel, start + low, high, ~level);
             line = {line, $sformatf(" %0d+%0d", low, high)};
