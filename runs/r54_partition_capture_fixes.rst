@@ -145,27 +145,28 @@ show alike) and ``acq_partition.v:189`` (the window tick's half bit toggles on e
 but the ones it should, which still ticks every 256 cycles), are within the control draw's
 limit.
 
-In a Verilator build of the bench with the tracker mutant of line 129 applied to every lane,
-the run ``clip_stretches`` fails with seeds 1, 3 and 5 (ADCs flagged as misaligned, no set
-emitted) and passes with seeds 0, 2 and 4, while the RTL passes all six. Commit 3c18f1d runs
-``clip_stretches`` with seed 1. The sign-off run was made again on the same layout with that
-bench (``signoff run signoff/acq_partition.toml -j 8``, files of commit 3c18f1d):
+The tracker mutant of line 129 holds bit 3 of the tracking loop's rate error at 0 in lane 5,
+which in the run ``clip_stretches`` was channel 1 of an ADC, and channel 1 carried only data
+there. Commit 1a520fc gives channel 1 of every ADC clipped stretches too. In a Verilator build
+of the bench with that mutant, ``clip_stretches`` then fails on seeds 0 to 5, and the RTL
+passes all six. (Commit 3c18f1d had first run the test with seed 1, which did not kill it,
+since the mutant changes the tracking loop, not the settling one; 1a520fc drops the seed.)
+
+The sign-off run was made again on the same layout with the bench of commit 1a520fc
+(``signoff run signoff/acq_partition.toml -j 8``):
 
 .. code-block:: text
 
    PASS  mutants      2 of 2 items passed
+           all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
    PASS  record       18 of 18 items passed
    SIGNOFF PASS acq_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The draw is the same. Sign-off's mutant of line 129 changes one lane only, and it survived
-again, so the change of seed did not kill it. The check passes because the tool proved
-``lane_gearbox.v:66`` equivalent in this run, where the first run left it a survivor with the
-same RTL and layout, and drew mutant 33 in its place, which the run ``adc_faults`` catches:
-26 of 30 (86.7%). The pass rests on that proof, which the first run did not reach. A third
-run on the same layout, ``signoff run --release -j 8`` with the files of commit b5f279b, left
-it a survivor again and says ``SIGNOFF FAIL acq_partition (not signed off): 29 passed;
-failed: mutants`` (25 of 30). A test that kills one of the two tracker survivors is still
-missing.
+The four survivors are ``lane_gearbox.v:36``, ``:59`` and ``:66``, which ``make mutant-proofs``
+proves invisible at the ports, and the tracker mutant of earlier draws (frequency bit 2 in the
+phase sum). A sign-off run in between (bench of 3c18f1d) also passed, but only because the tool
+proved ``lane_gearbox.v:66`` equivalent there, which it did not in the first run or in a
+``--release`` run of commit b5f279b (both 25 of 30, SIGNOFF FAIL on mutants alone).
 
 Own checks
 ----------

@@ -628,7 +628,7 @@ clocks and placement parasitics. Each run has a record beside this table.
      - efbd091 (RTL of faade1e with the capture fixes; Metal3 adjustment 0.25 in the partition's global routing)
      - ``acq_partition``
      - 8
-     - GDS; SIGNOFF PASS at 3c18f1d (30 checks, mutants 26 of 30); the first sign-off run, at efbd091, and the ``--release`` run at b5f279b failed on mutants only (25 of 30)
+     - GDS; SIGNOFF PASS at 1a520fc (30 checks, mutants 26 of 30); the sign-off run at efbd091 and the ``--release`` run at b5f279b failed on mutants only (25 of 30)
      - +0.309 (sign-off)
      - 0 (sign-off)
      - +0.040 (sign-off)

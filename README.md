@@ -24,16 +24,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 This revision changes the partition's RTL for three capture defects and the top's
 constraints for the alignment of `axi_clk` with `core_clk` (section Closed and open). The
-layouts that say SIGNOFF PASS predate both: the partition in its run of commit 157a82a on
-run r42, the top in its run of commit 10c19dd on run r51. The partition was built again with
-the new RTL as run r54 (flow of commit efbd091), and its sign-off run of commit 3c18f1d says
+layouts signed off before it predate both: the partition in its run of commit 157a82a on run
+r42, the top in its run of commit 10c19dd on run r51. The partition was built again with
+the new RTL as run r54 (flow of commit efbd091), and its sign-off run of commit 1a520fc says
 **SIGNOFF PASS** (30 checks, the record 18 of 18): setup +0.309 ns, hold +0.040 ns,
-33.57 mW, 0 DRC markers, LVS and gate-level simulation pass, and the project's own checks
-pass (record of run r54). That pass is not firm: its mutants check reached 26 of 30 only
-because the tool proved one survivor equivalent, which the first sign-off run and the
-`--release` run on the same layout left standing, and both of those say SIGNOFF FAIL on
-mutants alone (25 of 30, at least 85%). The
-top has not been laid out with the new partition and constraints. A trial of the top on the
+33.57 mW, 0 DRC markers, LVS and gate-level simulation pass, mutants 26 of 30, and the
+project's own checks pass (record of run r54). The top has not been laid out with the new
+partition and constraints. A trial of the top on the
 new constraints (run r55) routed clean, and sign-off's slack check on it, before its repair
 round, misses hold by 34 ps on ten transfers from the AXI slave into the core registers. The
 figures below are those of the earlier RTL and constraints unless run r54 or r55 is named.
@@ -140,8 +137,10 @@ In this revision (commit ce3cfd2 and after), each with the test that shows it:
 - The bench's runs are twelve, the sign-off's limit, so three pairs of earlier runs share a
   run each (`reset_traffic+reset_bridge`, `lane_skew+ppm`, `clip+quiet_lanes`), and
   `make bench-lanes12` (in `make test`) runs the three new runs at 12 lanes.
-- At commit faade1e the top's `signoff run --only lock,design,bench,coverage,mutants` passes:
-  bench 16 of 16, 99.27% of lines, 98.04% of branches, mutants 27 of 30 and 17 of 20.
+- At commit 1a520fc the top's `signoff run --only lock,design,bench,coverage,mutants` passes:
+  bench 16 of 16, 99.27% of lines, 98.04% of branches, mutants 27 of 30 and 17 of 20 (the
+  same figures at faade1e). The run `clip_stretches` clips channels 0 to 2 and sends a square
+  wave on channel 3 of every ADC, so every lane holds over on its own rate.
 - The partition with the fixes (run r54) routes clean with 0.25 in place of 0.35 on Metal3 in
   its global routing (commit efbd091), where the fixes' 5,000 um2 of cells overflowed the
   ends of the channel between the SRAMs, and says SIGNOFF PASS (above). SRAM input slew is at
@@ -191,15 +190,11 @@ Closed in the revision before that (commits 45c0a92 to f7d5f21), each in the run
 
 Open:
 
-- The partition's mutants check is marginal: the first sign-off run of run r54 and its
-  `--release` run caught 25 of 30 (83.3%, at least 85%) and failed, and the second sign-off
-  run, on the same layout, passed at 26 of 30 because the tool proved `lane_gearbox.v:66`
-  equivalent and drew another. Of the four
-  survivors, two are proven invisible at the ports by `make mutant-proofs`, which the check
-  does not count, one is the tracker mutant of earlier draws, and one is new, a bit of the
-  doubled rate error while the loop settles (`lane_phase_tracker.v:129`), which no run
-  distinguishes in one lane (record of run r54). A test that kills one of the last two is
-  needed.
+- The partition's mutants check passes with little room: 26 of 30 against 26 needed (run
+  r54 at 1a520fc). Two sign-off runs before the bench covered channel 1 with clipped
+  stretches caught 25 of 30 and failed; of the four survivors, three are proven invisible at
+  the ports by `make mutant-proofs`, which the check does not count, and one is the tracker
+  mutant of earlier draws (record of run r54).
 - The top is not laid out with this revision's partition and constraints, and the AXI
   clock's offset is not met at sign-off. On run r55's routed trial, sign-off reads hold
   -0.034 ns on ten transfers from the AXI slave into the core registers at the fast corner,
@@ -409,7 +404,7 @@ paths of run r44 (its flow report after routing), with the same function.
 - The crossbar in bit order took the top's synthesized cells from 14,466 to 18,679 (run r20).
 - Mutants that survive the bench. The top's `signoff run --only
   lock,design,bench,coverage,mutants` at commit faade1e (this revision's RTL, twelve runs)
-  catches 27 of 30 and 17 of 20, and the tool proves 2 and 3 others equivalent. Its six
+  catches 27 of 30 and 17 of 20 (the same at 1a520fc), and the tool proves 2 and 3 others equivalent. Its six
   survivors are `mbist_engine.v:155`, `register_bridge.v:33`, `sram_256x48.v:30`,
   `mbist_engine.v:131`, `lane_gearbox.v:59` and `acq_partition.v:137`, which is the read
   command register that earlier draws named at line 132. The draws on the RTL of 3b1b471
