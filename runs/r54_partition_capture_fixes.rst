@@ -162,6 +162,10 @@ The sign-off run was made again on the same layout with the bench of commit 1a52
    PASS  record       18 of 18 items passed
    SIGNOFF PASS acq_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+``signoff run --release -j 8`` on the same layout with the files of commit 7b261fb says
+``SIGNOFF PASS acq_partition: 30 passed`` as well (mutants 26 of 30, and 16 of 20 in the
+control draw, where the tool proved none equivalent this time).
+
 The four survivors are ``lane_gearbox.v:36``, ``:59`` and ``:66``, which ``make mutant-proofs``
 proves invisible at the ports, and the tracker mutant of earlier draws (frequency bit 2 in the
 phase sum). A sign-off run in between (bench of 3c18f1d) also passed, but only because the tool

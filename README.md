@@ -29,7 +29,8 @@ r42, the top in its run of commit 10c19dd on run r51. The partition was built ag
 the new RTL as run r54 (flow of commit efbd091), and its sign-off run of commit 1a520fc says
 **SIGNOFF PASS** (30 checks, the record 18 of 18): setup +0.309 ns, hold +0.040 ns,
 33.57 mW, 0 DRC markers, LVS and gate-level simulation pass, mutants 26 of 30, and the
-project's own checks pass (record of run r54). The top has not been laid out with the new
+project's own checks pass (record of run r54). Its `signoff run --release` of commit 7b261fb
+says SIGNOFF PASS too. The top has not been laid out with the new
 partition and constraints. A trial of the top on the
 new constraints (run r55) routed clean, and sign-off's slack check on it, before its repair
 round, misses hold by 34 ps on ten transfers from the AXI slave into the core registers. The
