@@ -86,8 +86,8 @@ commit 10c19dd (SIGNOFF PASS), unless another run is named.
 | die outline | partition at most 940,000 um2, top at most 5,620,000 um2, about 4:1 | 937,630 um2; die 4737.60 x 1183.98 um, 5,609,219 um2, 4.00:1 | r42, sign-off goal and `check_floorplan.tcl` |
 | channels between partitions | at most 30 um | 29.76 um | r42 outline |
 | sample sets | at most 3.0 cycles a set (locked goal) | 2.667 cycles a set when a backlog drains | bench `+test=workload`, e89b1a6 |
-| bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.25% lines, 97.76% branches, 28 of 30 and 17 of 20 mutants | CI dry run of 0888531 (RTL of 7c57c3e) |
-| bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.5% lines, 98.0% branches, 26 of 30 and 18 of 20 mutants | r42 sign-off, e89b1a6 |
+| bench, coverage, mutants (top) | every run passes, 90% lines and branches | 12 of 12 runs, 99.27% lines, 98.04% branches, 27 of 30 and 17 of 20 mutants (this revision's RTL); 99.25%, 97.76%, 28 of 30 and 17 of 20 on the RTL of 7c57c3e | `--only lock,design,bench,coverage,mutants` at 1a520fc; CI dry run of 0888531 |
+| bench, coverage, mutants (partition) | as above | 12 of 12 runs, 99.55% lines, 98.14% branches, 26 of 30 and 17 of 20 mutants (run r54); 99.5%, 98.0%, 26 of 30 and 18 of 20 on run r42 | r54 sign-off at 1a520fc; r42 sign-off, e89b1a6 |
 | static IR drop of both levels summed, at 1.25 x peak | 24 mV (2%) a rail | VDD 10.63 mV, VSS 10.33 mV (worst points of both levels added) | r42 and r51, `make power-integrity` |
 | top setup, extracted, slow corner, func mode | slack at least 0 | +0.090 ns (port `scan_in[5]` to partition 0), +0.094 ns on the set buffer's paths (u_set_buffer.share_read[0] to set_word[119]); run r50: +0.001 ns; run r48 before the timing ECOs: -0.100 ns at 6 of 7,243 endpoints; run r44: -0.237 ns at 9; run r36: -1.063 ns at 42 on the crossbar | r51 sign-off at 10c19dd |
 | top hold, both modes | slack at least 0 | +0.050 ns at the fast corner; flat timing passes hold | r51 |
