@@ -120,7 +120,7 @@ signoff-bench:
 	$(SIGNOFF) run signoff/acq_top.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/acq_partition.toml --only lock,design,bench
 
-# The top's bench at 12 lanes a partition, on a copy of the RTL with the header changed
+# The top's bench at 12 lanes a partition, on a copy of the RTL with the header changed (flow.mk)
 # Verilator builds it with the sign-off bench's options, on the kit's SRAM model and our clock
 # gate model, and each run of LANES12_RUNS (plusargs, commas between runs) must end with
 # BENCH PASS and no error. The C++ is compiled at -O0, where sign-off uses -O1, because the
@@ -131,13 +131,6 @@ LANES12_RTL := $(LANES12_WORK)/rtl
 LANES12_BENCH := $(LANES12_WORK)/bench
 LANES12_RUNS ?= +test=clip_stretches,+test=late_lock,+test=late_enable
 LANES12_FILES = $(patsubst rtl/%,$(LANES12_RTL)/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/acq_top.json"))["files"]))'))
-$(LANES12_RTL)/acq_config.vh: $(wildcard rtl/*.v rtl/*.vh)
-	rm -rf $(LANES12_RTL)
-	mkdir -p $(LANES12_WORK)
-	cp -r rtl $(LANES12_RTL)
-	sed -i 's/`define ACQ_LANES [0-9]*/`define ACQ_LANES 12/' $@
-	grep -q '`define ACQ_LANES 12' $@
-
 $(LANES12_BENCH)/obj/bench: $(LANES12_RTL)/acq_config.vh tb/acq_tb.sv designs/acq_top.json
 	@rm -rf $(LANES12_BENCH); mkdir -p $(LANES12_BENCH); \
 	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \

@@ -279,15 +279,17 @@ images: place
 	ACQ_ODB=$(TOP_RESULTS)/3_place.odb ACQ_IMAGE=$(TOP_WORK)/acq_top_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
 
-# Both levels at 8 lanes a partition, from a copy of the RTL with the header changed
+# A copy of the RTL whose header sets the lane count that its folder names (build/lanesN/rtl)
+$(BUILD_DIR)/lanes%/rtl/acq_config.vh: $(wildcard rtl/*.v rtl/*.vh)
+	rm -rf $(BUILD_DIR)/lanes$*/rtl
+	mkdir -p $(BUILD_DIR)/lanes$*
+	cp -r rtl $(BUILD_DIR)/lanes$*/rtl
+	sed -i 's/`define ACQ_LANES [0-9]*/`define ACQ_LANES $*/' $@
+	grep -q '`define ACQ_LANES $*' $@
+
+# Both levels at 8 lanes a partition
 LANES8_WORK := $(BUILD_DIR)/lanes8
 LANES8_RTL := $(LANES8_WORK)/rtl
-$(LANES8_RTL)/acq_config.vh: $(wildcard rtl/*.v rtl/*.vh)
-	rm -rf $(LANES8_RTL)
-	mkdir -p $(LANES8_WORK)
-	cp -r rtl $(LANES8_RTL)
-	sed -i 's/`define ACQ_LANES [0-9]*/`define ACQ_LANES 8/' $@
-	grep -q '`define ACQ_LANES 8' $@
 
 .PHONY: place-lanes8 ci-place-lanes8
 place-lanes8: $(LANES8_RTL)/acq_config.vh
