@@ -45,8 +45,8 @@ set_output_delay {*}$outside -max 4.36 [get_ports pulser_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports pulser_out*]
 
 # Capture control and write index
-set_input_delay {*}$outside -max 4.36 [get_ports {cap_run cap_resync}]
-set_input_delay {*}$outside -min 0.0 [get_ports {cap_run cap_resync}]
+set_input_delay {*}$outside -max 4.36 [get_ports {cap_run cap_resync cap_start}]
+set_input_delay {*}$outside -min 0.0 [get_ports {cap_run cap_resync cap_start}]
 set_output_delay {*}$outside -max 4.36 [get_ports {wr_index* wr_valid wr_all_synced overrun adc_fault}]
 set_output_delay {*}$outside -min 0.0 [get_ports {wr_index* wr_valid wr_all_synced overrun adc_fault}]
 

@@ -213,6 +213,11 @@ crossing between the levels takes exactly one cycle of wire. ``core_clk``, ``tes
      - in
      - 1
      - one-cycle pulse. Restarts training and every ADC's index, keeps the configuration
+   * - ``cap_start``
+     - in
+     - 1
+     - one-cycle pulse when the read engine starts. Closes the capture to every ADC that was
+       not enabled and synced in the ``wr_all_synced`` and indices that the start was judged on
    * - ``wr_index``
      - out
      - 9
@@ -347,13 +352,12 @@ until a resync or a new start by ``CTRL.RUN``. Only a resync clears the flags. A
 was synced and loses lock on any lane stops writing and is flagged. Flags show in
 ``ADC_STATUS`` and in ``STICKY``.
 
-An ADC takes part in a capture only if it leaves training before the capture's first read
-reaches its partition and stays enabled from its end of training on, because its SRAM holds
-no words of the time before. The first read is the first ``rd_strobe`` that the partition
-receives after training restarts. An ADC that is disabled stops writing at once. An ADC that
-is disabled at its end of training or at any time after it, or that is still in training
-when the first read arrives, is out of the capture until the next resync or new start by
-``CTRL.RUN``, even if it is enabled again. This includes an ADC that is enabled during
+An ADC takes part in a capture only if it is enabled and synced when the read engine judges
+the start, and stays enabled from then on, because the start checks only the indices of
+those ADCs and an SRAM holds no words of the time its ADC was out. An ADC that is disabled
+stops writing at once. An ADC that is disabled when the start is judged, at its end of
+training or at any time after it, is out of the capture until the next resync or new start
+by ``CTRL.RUN``, even if it is enabled again. This includes an ADC that is enabled during
 capture and whose lanes lock only then, on the pattern or on a data word that equals it. An
 ADC that is out is not synced, reads as 0 and does not hold the start. Until that resync
 the ADC may show flags. An enabled ADC that is not out and not synced holds the start,

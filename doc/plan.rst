@@ -266,12 +266,17 @@ index 0. A data word can equal the pattern, so one lane's own first mismatch is 
 alone. An ADC whose lanes leave the pattern more than one word apart is flagged as
 misaligned and never becomes synced before a resync.
 
-An ADC takes part only if it leaves training before the first read of the capture and stays
-enabled from its end of training on, because its SRAM holds no words of the time it was out.
-The partition sets a flag with the first read command after training restarts and clears it
-while training is held. From the cycle in which that command is in the partition's input
-register, an ADC still in training goes to an excluded state instead of leaving training.
-An ADC that leaves training while disabled, or is disabled later in any state, goes there
+An ADC takes part only if it is enabled and synced when the read engine judges the start,
+and stays enabled from then on. The start checks the indices of those ADCs alone, and an
+SRAM holds no words of the time its ADC was out. The read engine sends the partitions a
+one-cycle pulse on ``cap_start`` when it starts. The start was judged on the synced flags
+that left the assemblers six cycles before that pulse is in the partition's input register:
+the write-index register, the controller's input, start-ready and start-ok registers, its
+``cap_start`` register and the partition's input register. So each assembler counts the
+cycles for which it has been synced, and on the pulse an ADC synced for fewer than six
+cycles, or still in its first sample, goes to an excluded state. From the pulse on, an ADC
+still in training goes there instead of leaving training. An ADC that leaves training while
+disabled, or is disabled later in any state, goes there
 too. Only the hold of a resync or of a new start leaves that state, so lanes that lock
 during capture, on the pattern or on a data word that happens to equal it, can't cause a
 second end of training. An excluded ADC is not synced and does not count in
@@ -327,11 +332,9 @@ The read engine starts only when every partition reports ``wr_all_synced``, at l
 reports ``wr_valid``, and the most-advanced index minus the least-advanced one over the
 partitions with ``wr_valid`` is at most ``SKEW_WINDOW``. A partition's ``wr_index`` alone
 can't show that one of its enabled ADCs is not yet synced, or that another is far ahead,
-which is why the partition also reports ``wr_all_synced`` and ``wr_index_max``. A partition
-learns of the start only from the first ``rd_strobe``, which arrives about 16 cycles after
-the ``wr_all_synced`` that the start was judged on, at the default ``MARGIN``. An ADC that
-was disabled in that value, is enabled, and leaves training within those cycles takes part
-without the start's checks, and its first sets can read 0 or a word not yet written. If the
+which is why the partition also reports ``wr_all_synced`` and ``wr_index_max``. The engine
+sends ``cap_start`` as it starts, which closes the capture to every ADC that the start did
+not check (section ADC word assembly). If the
 indices are too far apart, ``STATUS.SKEW_ERROR`` is set and the engine waits. The
 condition is judged only once every partition has shown no valid index and no overrun since
 the last resync or start, because the partitions' flags take a few cycles to clear. An

@@ -14,6 +14,7 @@ module acq_partition (
     output wire [95:0]               pulser_out,
     input  wire                      cap_run,
     input  wire                      cap_resync,
+    input  wire                      cap_start,
     output wire [8:0]                wr_index,
     output wire [8:0]                wr_index_max,
     output wire                      wr_valid,
@@ -39,6 +40,10 @@ module acq_partition (
 
     localparam LANES = `ACQ_LANES;
     localparam ADCS = LANES / 4;
+    // Cycles from an assembler's synced flag to the start that the top judged on it: the write
+    // index register, the deskew controller's input, start-ready and start-ok registers, its
+    // cap_start register and this partition's input register.
+    localparam START_DELAY = 6;
 
     reg                  reset_stage;
     wire                 partition_rst_n;
@@ -48,8 +53,8 @@ module acq_partition (
     reg                  resync_request;
     reg                  hold;
     reg                  resync;
-    reg                  read_started;
-    wire                 reading;
+    reg                  start;
+    reg                  started;
     reg                  read_strobe;
     reg  [8:0]           read_index;
     reg                  read_stage1;
@@ -139,12 +144,14 @@ module acq_partition (
             samples        <= {14*LANES{1'b0}};
             run            <= 1'b0;
             resync_request <= 1'b0;
+            start          <= 1'b0;
             read_strobe    <= 1'b0;
             read_index     <= 9'd0;
         end else begin
             samples        <= lane_samples;
             run            <= cap_run;
             resync_request <= cap_resync;
+            start          <= cap_start;
             read_strobe    <= rd_strobe;
             read_index     <= rd_index;
         end
@@ -161,16 +168,17 @@ module acq_partition (
         end
     end
 
-    // Read engine started in this capture
+    // Capture started
+    // The top's read engine starts once, with a pulse on cap_start, after the last stop. Its
+    // decision reads the write-index flags that left the assemblers START_DELAY cycles before the
+    // pulse reaches this register (see adc_word_assembler).
     always @(posedge core_clk or negedge partition_rst_n) begin
         if (!partition_rst_n) begin
-            read_started <= 1'b0;
+            started <= 1'b0;
         end else begin
-            read_started <= !hold && (read_started || read_strobe);
+            started <= !hold && (started || start);
         end
     end
-
-    assign reading = read_strobe || read_started;
 
     // Time in samples, modulo 256, for grouping the lanes' words
     always @(posedge core_clk or negedge partition_rst_n) begin
@@ -243,12 +251,15 @@ module acq_partition (
     // ADC word assembly, buffer port and SRAM
     generate
         for (adc = 0; adc < ADCS; adc = adc + 1) begin : g_adc
-            adc_word_assembler u_assembler (
+            adc_word_assembler #(
+                .START_DELAY (START_DELAY)
+            ) u_assembler (
                 .clk             (core_clk),
                 .rst_n           (partition_rst_n),
                 .hold            (hold),
                 .resync          (resync),
-                .reading         (reading),
+                .start           (start),
+                .started         (started),
                 .enable          (adc_enable[adc]),
                 .pattern         (frame_pattern),
                 .lane_word       (lane_word[48*adc +: 48]),

@@ -81,6 +81,7 @@ module acq_top (
   wire [8:0]              rd_index;
   wire                    cap_run;
   wire                    cap_resync;
+  wire                    cap_start;
   wire [3:0]              reg_req;
   wire                    reg_write;
   wire [5:0]              reg_addr;
@@ -97,6 +98,7 @@ module acq_top (
     .pulser_out    (pulser_0_1),
     .cap_run       (cap_run),
     .cap_resync    (cap_resync),
+    .cap_start     (cap_start),
     .wr_index      (wr_index[0 +: 9]),
     .wr_index_max  (wr_index_max[0 +: 9]),
     .wr_valid      (wr_valid[0]),
@@ -128,6 +130,7 @@ module acq_top (
     .pulser_out    (pulser_1_2),
     .cap_run       (cap_run),
     .cap_resync    (cap_resync),
+    .cap_start     (cap_start),
     .wr_index      (wr_index[9 +: 9]),
     .wr_index_max  (wr_index_max[9 +: 9]),
     .wr_valid      (wr_valid[1]),
@@ -159,6 +162,7 @@ module acq_top (
     .pulser_out    (pulser_2_3),
     .cap_run       (cap_run),
     .cap_resync    (cap_resync),
+    .cap_start     (cap_start),
     .wr_index      (wr_index[18 +: 9]),
     .wr_index_max  (wr_index_max[18 +: 9]),
     .wr_valid      (wr_valid[2]),
@@ -190,6 +194,7 @@ module acq_top (
     .pulser_out    (pulser_out),
     .cap_run       (cap_run),
     .cap_resync    (cap_resync),
+    .cap_start     (cap_start),
     .wr_index      (wr_index[27 +: 9]),
     .wr_index_max  (wr_index_max[27 +: 9]),
     .wr_valid      (wr_valid[3]),
@@ -367,6 +372,7 @@ module acq_top (
     .rd_strobe         (rd_strobe),
     .rd_index          (rd_index),
     .rd_first          (rd_first),
+    .cap_start         (cap_start),
     .status_idle       (status_idle),
     .status_wait_start (status_wait_start),
     .status_reading    (status_reading),

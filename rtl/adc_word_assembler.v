@@ -6,12 +6,16 @@
 // frame pattern is index 0, and the ADC is synced when sample 1 shows no lane
 // still on the pattern, as long as it stays enabled.
 
-module adc_word_assembler (
+module adc_word_assembler #(
+    // Cycles from the synced flag to the capture's start pulse that was judged on it
+    parameter START_DELAY = 6
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        hold,
     input  wire        resync,
-    input  wire        reading,
+    input  wire        start,
+    input  wire        started,
     input  wire        enable,
     input  wire [11:0] pattern,
     input  wire [47:0] lane_word,
@@ -46,6 +50,7 @@ module adc_word_assembler (
     reg  [3:0]  sample_equal;
     reg  [3:0]  first_equal;
     reg  [2:0]  state;
+    reg  [2:0]  synced_cycles;
     reg  [8:0]  index_count;
     reg         misaligned_flag;
     reg         lock_lost_flag;
@@ -61,6 +66,8 @@ module adc_word_assembler (
     wire        counting;
     wire        sample_differs;
     wire        advance;
+    wire        closed;
+    wire        judged;
     integer     c;
 
     assign all_locked = &lane_locked;
@@ -154,15 +161,30 @@ module adc_word_assembler (
     end
 
     // End of training and sample index
-    // An ADC takes part only if it leaves training before the first read of the
-    // capture and stays enabled from its end of training on. Otherwise it is
-    // excluded until the next resync, and the start does not wait for it,
-    // because its SRAM holds no words of the time it was out.
+    // An ADC takes part in a capture only if the top's start was judged with it synced, that
+    // is, if it was synced START_DELAY cycles before the start pulse, and only while it stays
+    // enabled. Any other ADC is excluded at the start, or on leaving training after it, until
+    // the next resync, and the start does not wait for it. An ADC that was disabled when the
+    // start was judged counted there as synced with no index, so its index was never checked
+    // against the skew window.
     assign lock_dropped = (|lane_lost_lock) || !all_locked;
     assign counting = state == STATE_FIRST || state == STATE_SYNCED;
     assign sample_differs = !(&sample_equal);
+    assign closed = start || started;
+    assign judged = synced_cycles >= START_DELAY;
     assign advance = sample_pending && !hold && !lock_dropped
-                     && (counting || (state == STATE_TRAIN && sample_differs && !reading));
+                     && (counting || (state == STATE_TRAIN && sample_differs && !closed));
+
+    // Cycles for which the ADC has been synced, up to 7
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            synced_cycles <= 3'd0;
+        end else if (hold || !synced) begin
+            synced_cycles <= 3'd0;
+        end else if (synced_cycles != 3'd7) begin
+            synced_cycles <= synced_cycles + 3'd1;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -175,7 +197,9 @@ module adc_word_assembler (
             first_equal <= 4'd0;
         end else begin
             index_count <= index_next;
-            if (state == STATE_TRAIN && reading) begin
+            if (state == STATE_TRAIN && closed) begin
+                state <= STATE_EXCLUDED;
+            end else if (start && counting && !judged) begin
                 state <= STATE_EXCLUDED;
             end else if (state != STATE_TRAIN && !enable) begin
                 state <= STATE_EXCLUDED;

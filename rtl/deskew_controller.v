@@ -2,7 +2,9 @@
 // the least-advanced valid index minus the margin is registered as the read limit, and the
 // engine reads whenever the limit is ahead of its read index and the set buffer has a free slot.
 // The engine starts on synced, valid indices within the skew window, skips to the limit on an
-// overrun, and drains every set already read before it stops or restarts.
+// overrun, and drains every set already read before it stops or restarts. A pulse on cap_start
+// tells the partitions that the engine has started, so that only the ADCs that the start was
+// judged with take part in the capture.
 module deskew_controller (
   input  wire        clk,
   input  wire        rst_n,
@@ -20,6 +22,7 @@ module deskew_controller (
   output reg         rd_strobe,
   output reg  [8:0]  rd_index,
   output reg         rd_first,
+  output reg         cap_start,
   output wire        status_idle,
   output wire        status_wait_start,
   output wire        status_reading,
@@ -293,13 +296,15 @@ module deskew_controller (
     end
   end
 
-  // Edge 3: read command to all partitions
+  // Edge 3: start and read commands to all partitions
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cap_start <= 1'b0;
       rd_strobe <= 1'b0;
       rd_index <= 9'd0;
       rd_first <= 1'b0;
     end else begin
+      cap_start <= start;
       rd_strobe <= read_issue;
       rd_index <= read_index;
       rd_first <= read_issue & first_pending;

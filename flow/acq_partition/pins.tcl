@@ -59,7 +59,7 @@ place_pin -pin_name core_clk -layer Metal4 -location [list [expr {round($column_
 set read_data [ports_named rd_data]
 set read_half [expr {[llength $read_data] / 2}]
 set west_band [concat \
-  [ports_named {scan_in scan_out scan_en test_mode rst_n cap_run cap_resync}] \
+  [ports_named {scan_in scan_out scan_en test_mode rst_n cap_run cap_resync cap_start}] \
   [ports_named {reg_req reg_write reg_addr reg_wstrb reg_wdata reg_ack reg_rdata}] \
   [lrange $read_data 0 [expr {$read_half - 1}]]]
 set east_band [concat \

@@ -129,7 +129,7 @@ MUTANTS = {
         "    end else begin\n"
         "      axi_toggle <= ~axi_toggle;\n",
     ),
-    # acq_partition.v:132, read_strobe never reset
+    # acq_partition.v:148, read_strobe never reset
     "partition_read_strobe_unreset": (
         "rtl/acq_partition.v",
         "    always @(posedge core_clk or negedge partition_rst_n) begin\n"
@@ -137,12 +137,14 @@ MUTANTS = {
         "            samples        <= {14*LANES{1'b0}};\n"
         "            run            <= 1'b0;\n"
         "            resync_request <= 1'b0;\n"
+        "            start          <= 1'b0;\n"
         "            read_strobe    <= 1'b0;\n"
         "            read_index     <= 9'd0;\n"
         "        end else begin\n"
         "            samples        <= lane_samples;\n"
         "            run            <= cap_run;\n"
         "            resync_request <= cap_resync;\n"
+        "            start          <= cap_start;\n"
         "            read_strobe    <= rd_strobe;\n",
         "    always @(posedge core_clk) begin\n"
         "        read_strobe <= rd_strobe;\n"
@@ -153,11 +155,13 @@ MUTANTS = {
         "            samples        <= {14*LANES{1'b0}};\n"
         "            run            <= 1'b0;\n"
         "            resync_request <= 1'b0;\n"
+        "            start          <= 1'b0;\n"
         "            read_index     <= 9'd0;\n"
         "        end else begin\n"
         "            samples        <= lane_samples;\n"
         "            run            <= cap_run;\n"
-        "            resync_request <= cap_resync;\n",
+        "            resync_request <= cap_resync;\n"
+        "            start          <= cap_start;\n",
     ),
     # Visible at the module's ports, where each miter must fail: a word completed one bit
     # early, memory enables held low for one cycle instead of two around a change of the

@@ -39,6 +39,7 @@ module partition_access_tb;
     .pulser_out(),
     .cap_run(1'b0),
     .cap_resync(1'b0),
+    .cap_start(1'b0),
     .wr_index(),
     .wr_index_max(),
     .wr_valid(),

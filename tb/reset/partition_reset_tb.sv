@@ -32,6 +32,7 @@ module partition_reset_tb;
     .scan_out(scan_out),
     .cap_run(1'b0),
     .cap_resync(1'b0),
+    .cap_start(1'b0),
     .lane_samples('0),
     .pulser_in(pulser_in),
     .pulser_out(pulser_out),

@@ -25,6 +25,7 @@ module partition_scan_tb;
     .scan_out(scan_out),
     .cap_run(1'b0),
     .cap_resync(1'b0),
+    .cap_start(1'b0),
     .lane_samples('0),
     .pulser_in('0),
     .rd_strobe(1'b0),

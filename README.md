@@ -116,8 +116,8 @@ In this revision (commit ce3cfd2 and after), each with the test that shows it:
   one-bit slip (0x7FF for 0xFFF) before and passes at 8 and 12 lanes.
 - An ADC whose lanes lock during capture no longer joins with an index of its own, and an
   ADC enabled just after its end of training no longer holds the start. An ADC takes part
-  only if it leaves training before the capture's first read and stays enabled from then on
-  (interface, section Lane and ADC). The runs `late_lock` and `late_enable` failed (a wrong
+  only if it is enabled and synced when the read engine judges the start and stays enabled
+  from then on (interface, section Lane and ADC). The runs `late_lock` and `late_enable` failed (a wrong
   word and a stall of 493 cycles, and `STATUS` held at WAIT_START) and pass at 8 and 12 lanes.
 - `axi_clk` may reach its pin up to 0.15 ns before or after `core_clk` at every corner
   (integration notes, section Clocks). Every SDC of the top adds 0.15 ns to the setup and
@@ -457,11 +457,6 @@ paths of run r44 (its flow report after routing), with the same function.
   this revision slipped a bit. No bit was lost or repeated in any of these. The top bench's
   run `clip_stretches` covers four pairs and eight half periods at three clock offsets on
   one seed.
-- An ADC that was disabled when the read engine judged the start, is enabled, and leaves
-  training in the roughly 16 cycles until the first read reaches its partition still takes
-  part without the start's checks, and its first sets can read 0 or a word not yet written
-  (specification, section Deskew controller). The partition learns of the start only from
-  `rd_strobe`, and its pins are fixed.
 - At 12 lanes the bench's run `axi_errors` fails: its map timing sweep reaches neither of its
   bounds with three beats a set ("reached 0 sets at the answered bound"). It failed so
   before this revision too, and `make bench-lanes12` leaves it out. The other runs pass at
