@@ -87,10 +87,15 @@ export SETUP_SLACK_MARGIN = 0.4
 # One round of repair after routing; make top-closure takes the routed top on from there with
 # timing ECOs (flow/flow.mk)
 export ECO_REPAIR_ROUNDS = 1
+# The transfers from axi_clk to core_clk carry the clocks' offset as hold uncertainty. On run
+# r55 sign-off read them at -0.034 ns on the routed top, where the flow's estimate after global
+# routing read +0.045 ns, so the repair after routing holds them to a wider margin.
+export ECO_HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/acq_top/global_route.tcl
+export GRT_CAPACITANCE_SCALE = 1.25
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/common/grt_timing_gate.tcl
 export ECO_SETUP_SIZING_ONLY = 1

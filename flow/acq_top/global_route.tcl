@@ -13,3 +13,22 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
 source $::env(PROJECT_FLOW)/acq_top/boundary_diodes.tcl
+
+# Wire capacitance of the estimate
+# On run r55 the routed top's nets of over 10 fF came out 18 to 30% above this stage's estimate
+# (one net in 20 sampled), and the words' crossing from the partitions read 0.8 ns worse at
+# sign-off than here, so the repair after routing resized 478 cells. The stage's repair now
+# works on routing layers 1.25 times the platform's capacitance, read from its own RC file.
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_lines [split [read $rc_file] \n]
+close $rc_file
+set scaled 0
+foreach line $rc_lines {
+  if {[regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $::env(GRT_CAPACITANCE_SCALE)}]
+    incr scaled
+  }
+}
+if {$scaled != 4} {
+  utl::error FLW 931 "Found $scaled of the four routing layers' RC in the platform's setRC.tcl."
+}
