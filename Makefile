@@ -272,6 +272,13 @@ own-checks:
 	    ACQ_SPEF=$(SIGNOFF_DIR)/acq_top/parasitics/$$corner.spef PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	    $(OPENROAD) scripts/check_clock_tree.tcl; \
 	done; \
+	for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
+	  sram_corner=$$(echo $$corner | sed 's/m40C/m55C/'); \
+	  step clock_arrivals_$$corner env ACQ_CORNER=$$corner ACQ_ODB=$(SIGNOFF_DIR)/acq_top/layout/final.odb \
+	    ACQ_SPEF=$(SIGNOFF_DIR)/acq_top/parasitics/$$corner.spef ACQ_SDC=$(CURDIR)/constraints/acq_top.func.sdc \
+	    ACQ_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$corner.lib $(SRAM_LIB_DIR)/$(SRAM)_$$sram_corner.lib $(PARTITION_VIEWS)/acq_partition_$$corner.lib" \
+	    $(OPENROAD) scripts/clock_arrivals.tcl; \
+	done; \
 	for mode in func shift; do for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
 	  step flat_timing_$${mode}_$$corner env ACQ_MODE=$$mode ACQ_CORNER=$$corner \
 	    ACQ_TOP_NETLIST=$(SIGNOFF_DIR)/acq_top/layout/final.v ACQ_PARTITION_NETLIST=$(SIGNOFF_DIR)/acq_partition/layout/final.v \
@@ -328,6 +335,10 @@ own-checks-bad:
 	  ACQ_TOP_NETLIST=$(SIGNOFF_DIR)/acq_top/layout/final.v ACQ_PARTITION_NETLIST=$(SIGNOFF_DIR)/acq_partition/layout/final.v \
 	  ACQ_TOP_SPEF=$(OWN_DIR)/bad/missing.spef ACQ_PARTITION_SPEF=$(SIGNOFF_DIR)/acq_partition/parasitics/$(CORNER_SLOW).spef \
 	  sta -no_splash -exit scripts/flat_timing.tcl; \
+	bad clock_arrivals_without_spef '^CLOCK ARRIVALS FAIL: ACQ_SPEF: no file' env ACQ_CORNER=$(CORNER_SLOW) \
+	  ACQ_ODB=$(SIGNOFF_DIR)/acq_top/layout/final.odb ACQ_SPEF=$(OWN_DIR)/bad/missing.spef \
+	  ACQ_SDC=$(CURDIR)/constraints/acq_top.func.sdc ACQ_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(CORNER_SLOW).lib" \
+	  $(OPENROAD) scripts/clock_arrivals.tcl; \
 	gen scan_chain_cut tests/cases/scan_chain_cut.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_cut.v && \
 	bad scan_chain_cut '^chain 3: .*BROKEN' scripts/scan_shift.sh $(OWN_DIR)/bad/scan_cut $(OWN_DIR)/bad/partition_cut.v; \
 	gen scan_flop_skipped tests/cases/scan_flop_skipped.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_skipped.v && \
