@@ -66,7 +66,7 @@
       "+test=resync_start",
       "+test=clip_stretches",
       "+test=late_lock",
-      "+test=late_enable"
+      "+test=late_enable+late_enable_skew+late_enable_read"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,6 +33,8 @@ module acq_tb;
   localparam int MODE_DATA = 0;
   localparam int MODE_ZERO = 1;
   localparam int MODE_TO_ZERO = 2;
+  // An ADC whose part in the capture the first set settles, as data from sample 0 on or as 0
+  localparam int MODE_EITHER = 3;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -460,7 +462,8 @@ module acq_tb;
   endfunction
 
   // A set matches when every slot holds its mapped channel's word; an ADC in transition
-  // to zero may show either all its words or all zeros. Each group of three bit columns selects
+  // to zero, or whose part is not yet settled, may show either all its words or all zeros.
+  // Each group of three bit columns selects
   // by its own copy of the slot's entry, so a report counts the slots that differ in each group.
   function automatic bit set_matches(int index, int map_index, bit report);
     bit matched;
@@ -486,7 +489,7 @@ module acq_tb;
         got = beat_data[b][12 * s +: 12];
         want = (entry >= CHANNELS) ? 12'h000 : expected_word(entry, index);
         slot_ok = (got == want);
-        if (entry < CHANNELS && sb_mode[entry / 4] == MODE_TO_ZERO) begin
+        if (entry < CHANNELS && (sb_mode[entry / 4] == MODE_TO_ZERO || sb_mode[entry / 4] == MODE_EITHER)) begin
           if (got == want && want != 12'h000)
             seen_data[entry / 4] = 1;
           else if (got == 12'h000 && want != 12'h000) begin
@@ -621,6 +624,8 @@ module acq_tb;
     for (int adc = 0; adc < ADCS; adc++)
       if (sb_mode[adc] == MODE_TO_ZERO && adc_zeroed[adc] != 0)
         sb_mode[adc] = MODE_ZERO;
+      else if (sb_mode[adc] == MODE_EITHER)
+        sb_mode[adc] = (adc_zeroed[adc] != 0) ? MODE_ZERO : MODE_DATA;
     map_current = map_index;
     last_index = index;
     sb_index = index + 1;
@@ -3039,6 +3044,35 @@ module acq_tb;
       reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after the resync");
   endtask
 
+  // Edge that takes the last sample of bit 11 of an ADC's sample 0, on its latest lane
+  // Called on a falling edge of core_clk.
+  function automatic real sample_zero_taken(int adc);
+    real latest;
+    latest = 0.0;
+    for (int j = 0; j < 4; j++) begin
+      int lane;
+      longint distance;
+      longint samples;
+      real taken;
+      lane = 4 * adc + j;
+      distance = (longint'(adc_exit[adc] + 12) <<< 32) - lane_position[lane];
+      samples = (distance + lane_step[lane] - 1) / lane_step[lane] - 1;
+      taken = $realtime + period_ns / 2.0 + real'((samples + 13) / 14) * period_ns;
+      if (taken > latest)
+        latest = taken;
+    end
+    return latest;
+  endfunction
+
+  // Every enabled ADC takes part after a resync
+  task automatic rejoin_at_resync();
+    resync_capture();
+    wait_sets(80);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after the resync");
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS after the resync");
+  endtask
+
   // An ADC enabled just after its end of training
   // Every ADC but one is enabled and all of them train. The missing ADC leads the others, and
   // its enable is written so that the write's response is taken 16 or 17 core cycles after the
@@ -3097,21 +3131,8 @@ module acq_tb;
     sets_before = sets_total;
     release_training(8);
 
-    // Edge that takes the last sample of bit 11 of sample 0, on the latest lane
     @(negedge core_clk);
-    arrival = 0.0;
-    for (int j = 0; j < 4; j++) begin
-      int lane;
-      longint distance;
-      longint samples;
-      real taken;
-      lane = 4 * late_adc + j;
-      distance = (longint'(adc_exit[late_adc] + 12) <<< 32) - lane_position[lane];
-      samples = (distance + lane_step[lane] - 1) / lane_step[lane] - 1;
-      taken = $realtime + period_ns / 2.0 + real'((samples + 13) / 14) * period_ns;
-      if (taken > arrival)
-        arrival = taken;
-    end
+    arrival = sample_zero_taken(late_adc);
 
     // The response on the first rising edge of axi_clk 16 cycles or more after it
     begin
@@ -3154,11 +3175,198 @@ module acq_tb;
     reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
 
     // It joins at the resync
-    resync_capture();
-    wait_sets(80);
+    rejoin_at_resync();
+  endtask
+
+  // One start with an ADC enabled after the start was judged
+  // The ADC is disabled while every lane locks, its lanes moved shift_bits later, and it leaves
+  // the pattern lag samples after the others. Its enable is written once the others' sample 4,
+  // 5 or 6 has come, and the write must be answered 50 to 170 cycles before the edge that takes
+  // the last bit of the ADC's own sample 0. The first set settles the ADC's part. Either it
+  // takes part with every word from its sample 0 on, which only a lag within SKEW_WINDOW
+  // allows, or it reads 0 until the next resync. A start that shows SKEW_ERROR and emits no set
+  // is right too when the lag is beyond the window.
+  task automatic late_start_round(int late_adc, int lag, real shift_bits, int margin, int skew_window, bit restart);
+    int partition;
+    int position;
+    int lock_count;
+    int write_sample;
+    int sets_before;
+    longint deadline;
+    real answered;
+    real ahead;
+    bit took_part;
+    string outcome;
+    logic [PARTITION_ADCS - 1:0] enable;
+    logic [31:0] data;
+    logic [31:0] index;
+    partition = late_adc / PARTITION_ADCS;
+    position = late_adc % PARTITION_ADCS;
+    lock_count = random_range(2, 15);
+    write_sample = random_range(4, 6);
+    note($sformatf("ADC %0d disabled in training, %0d samples late, lanes %.2f bits later, enabled at the others' sample %0d, MARGIN %0d, SKEW_WINDOW %0d, LOCK_COUNT %0d",
+                   late_adc, lag, shift_bits, write_sample, margin, skew_window, lock_count));
+
+    // Settings while the last capture runs, which the ADC then leaves
+    if (sb_mode[late_adc] == MODE_DATA)
+      sb_mode[late_adc] = MODE_TO_ZERO;
+    enable = '1;
+    enable[position] = 1'b0;
+    set_enable(partition, enable);
+    for (int j = 0; j < 4; j++) begin
+      lane_delay[4 * late_adc + j] += shift_bits;
+      lane_position[4 * late_adc + j] -= to_fixed(shift_bits);
+      lane_last_bit[4 * late_adc + j] = 32'h7FFFFFFF;
+    end
+    set_lock_count(lock_count);
+    reg_write(REG_MARGIN, 32'(margin));
+    reg_write(REG_SKEW_WINDOW, 32'(skew_window));
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_exit_offset[adc] = (adc == late_adc) ? lag : 0;
+
+    // Every lane locked, the late ADC's too
+    if (restart)
+      reg_write(REG_CTRL, 32'h3);
+    retrain();
+    clean_epoch(next_epoch_base);
+    if (!restart)
+      reg_write(REG_CTRL, 32'h1);
     for (int p = 0; p < PARTITIONS; p++)
-      reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after the resync");
-    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS after the resync");
+      poll(part_reg(p, LANE_LOCKED), ALL_LANES, ALL_LANES, 6000, "LANE_LOCKED", data);
+    sets_before = sets_total;
+    release_training();
+    pend_mode[late_adc] = MODE_EITHER;
+
+    // Enabled after the start was judged
+    while (generator_index() <= write_sample)
+      wait_cycles(1);
+    set_enable(partition, '1);
+    answered = $realtime;
+    @(negedge core_clk);
+    ahead = (sample_zero_taken(late_adc) - answered) / period_ns;
+    note($sformatf("ADC %0d enabled, the write answered %.1f cycles before the edge that takes the last bit of its sample 0",
+                   late_adc, ahead));
+    checks++;
+    if (ahead < 50.0 || ahead > 170.0)
+      fail($sformatf("bench: the enable's write was answered %.1f cycles before ADC %0d's sample 0, 50 to 170 were planned",
+                     ahead, late_adc));
+    if (sets_total != sets_before || beat_count != 0)
+      fail("bench: the stream had started before the enable's write was answered");
+    reg_check(REG_STATUS, 32'h4, 32'h1F, $sformatf("STATUS once the others' sample %0d had come", write_sample));
+
+    // The first set settles its part
+    deadline = cycle + cycles_for_samples(lag + margin + 40);
+    while (sets_total == sets_before && cycle < deadline)
+      wait_cycles(1);
+    if (sets_total == sets_before) begin
+      reg_read(REG_STATUS, data);
+      checks++;
+      if (data[4] && lag > skew_window)
+        note($sformatf("no set, and STATUS %h shows SKEW_ERROR", data));
+      else
+        fail($sformatf("no set within %0d samples of the end of training, STATUS %h", lag + margin + 40, data));
+      return;
+    end
+    took_part = sb_mode[late_adc] == MODE_DATA;
+    outcome = "0";
+    if (took_part)
+      outcome = "sample 0";
+    note($sformatf("set 0 carries %s on the channels of ADC %0d", outcome, late_adc));
+    wait_sets(40);
+    reg_read(part_reg(partition, WR_INDEX), index);
+    note($sformatf("WR_INDEX of partition %0d reads %h after 40 sets", partition, index));
+    checks++;
+    if (took_part && lag > skew_window)
+      fail($sformatf("ADC %0d takes part %0d samples behind the others, beyond SKEW_WINDOW %0d, and the start showed no SKEW_ERROR",
+                     late_adc, lag, skew_window));
+    reg_check(REG_STATUS, 32'h4, 32'h1F, "STATUS after 40 sets");
+    if (took_part)
+      reg_check(part_reg(partition, ADC_STATUS), ALL_ADCS, ADC_FLAGS,
+                $sformatf("ADC_STATUS with ADC %0d taking part", late_adc));
+    else begin
+      reg_check(part_reg(partition, ADC_STATUS), ALL_ADCS, ADC_FLAGS & ~(32'h111 << position),
+                $sformatf("ADC_STATUS with ADC %0d out of the capture", late_adc));
+      reg_check(part_reg(partition, ADC_STATUS), 32'h0, 32'h1 << position,
+                $sformatf("ADC_STATUS synced bit of ADC %0d", late_adc));
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      if (p != partition)
+        reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS of the other partitions");
+    reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
+  endtask
+
+  // ADC clocks anywhere within +-300 ppm
+  task automatic random_adc_clocks();
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_ppm[adc] = real'(random_range(-300, 300));
+    set_lane_rates();
+  endtask
+
+  // An ADC enabled after the start that leaves the pattern near the first read
+  // Its lane 0 starts as late as the latest other ADC's, which sets the read limit, and its lag
+  // steps from MARGIN - 1 to MARGIN + 2.5 samples in quarters of a sample, 3 bits a round.
+  // The lags that bring the ADC out of training just before the first read reaches its
+  // partition lie in a window of one or two samples, with gaps, which whole samples can miss.
+  // MARGIN is drawn from 28 to 50, where the enable's write can be answered 50 to 170 cycles
+  // before the ADC's sample 0, and SKEW_WINDOW from MARGIN + 3 to 255, so that either part is
+  // right if every set bears it out.
+  task automatic run_late_enable_read();
+    int late_adc;
+    int margin;
+    int skew_window;
+    real latest;
+    random_adc_clocks();
+    power_on();
+    ready_mode = READY_HIGH;
+    late_adc = random_range(0, ADCS - 1);
+    margin = random_range(28, 50);
+    skew_window = random_range(margin + 3, 255);
+    latest = -1.0e9;
+    for (int adc = 0; adc < ADCS; adc++)
+      if (adc != late_adc && lane_delay[4 * adc] > latest)
+        latest = lane_delay[4 * adc];
+    for (int quarter = -4; quarter <= 10; quarter++) begin
+      real shift_bits;
+      // Every fourth round a whole sample more of lag and 9 bits less of delay
+      if (quarter == -4)
+        shift_bits = latest - lane_delay[4 * late_adc];
+      else if (quarter % 4 == 0)
+        shift_bits = -9.0;
+      else
+        shift_bits = 3.0;
+      late_start_round(late_adc, margin - 1 + (quarter + 4) / 4, shift_bits, margin, skew_window, quarter != -4);
+    end
+
+    // Every ADC joins at the resync
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_exit_offset[adc] = 0;
+    rejoin_at_resync();
+  endtask
+
+  // An ADC enabled after the start that leaves the pattern well before the first read, with a
+  // lag beyond SKEW_WINDOW
+  // ADC 0 of partition 2 at MARGIN 49, SKEW_WINDOW 16 and a lag of 44 samples first, then two
+  // random ADCs with the lag from 28 to 50, MARGIN from 6 above the lag to 63 and SKEW_WINDOW
+  // from 4 to 8 below the lag. A shorter lag leaves too little time for the enable's write.
+  task automatic run_late_enable_skew();
+    random_adc_clocks();
+    power_on();
+    ready_mode = READY_HIGH;
+    late_start_round(2 * PARTITION_ADCS, 44, 0.0, 49, 16, 0);
+    for (int round = 0; round < 2; round++) begin
+      int late_adc;
+      int lag;
+      int margin;
+      late_adc = random_range(0, ADCS - 1);
+      lag = random_range(28, 50);
+      margin = random_range(lag + 6, 63);
+      late_start_round(late_adc, lag, 0.0, margin, random_range(4, lag - 8), 1);
+    end
+
+    // Every ADC joins at the resync
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_exit_offset[adc] = 0;
+    rejoin_at_resync();
   endtask
 
   //--------------------------------------------------------------------------
@@ -3189,6 +3397,8 @@ module acq_tb;
       "clip_stretches": run_clip_stretches();
       "late_lock": run_late_lock();
       "late_enable": run_late_enable();
+      "late_enable_read": run_late_enable_read();
+      "late_enable_skew": run_late_enable_skew();
       default: fail({"unknown test ", name});
     endcase
   endtask
