@@ -129,7 +129,7 @@ signoff-bench:
 LANES12_WORK := $(BUILD_DIR)/lanes12
 LANES12_RTL := $(LANES12_WORK)/rtl
 LANES12_BENCH := $(LANES12_WORK)/bench
-LANES12_RUNS ?= +test=clip_stretches,+test=late_lock,+test=late_enable+late_enable_skew+late_enable_read
+LANES12_RUNS ?= +test=clip_stretches,+test=late_lock,+test=late_enable+late_enable_skew+late_enable_read+late_enable_race
 LANES12_FILES = $(patsubst rtl/%,$(LANES12_RTL)/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/acq_top.json"))["files"]))'))
 $(LANES12_BENCH)/obj/bench: $(LANES12_RTL)/acq_config.vh tb/acq_tb.sv designs/acq_top.json
 	@rm -rf $(LANES12_BENCH); mkdir -p $(LANES12_BENCH); \

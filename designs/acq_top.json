@@ -77,7 +77,7 @@
       "+test=resync_start",
       "+test=clip_stretches",
       "+test=late_lock",
-      "+test=late_enable+late_enable_skew+late_enable_read"
+      "+test=late_enable+late_enable_skew+late_enable_read+late_enable_race"
     ]
   },
   "spec": "doc/plan.rst",

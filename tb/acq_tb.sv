@@ -296,6 +296,15 @@ module acq_tb;
     end
   endfunction
 
+  // First bit of an ADC's sample 0 for a release at the next edge of the generator
+  function automatic int release_exit(int adc, int lead_words);
+    longint nominal;
+    int bit_count;
+    nominal = lane_position[4 * adc] + to_fixed(lane_delay[4 * adc]);
+    bit_count = int'(nominal >>> 32);
+    return 12 * (bit_count / 12 + 1 + lead_words + adc_exit_offset[adc]);
+  endfunction
+
   always @(posedge core_clk) begin : lane_generator
     logic [14 * CHANNELS - 1:0] next;
 
@@ -309,11 +318,7 @@ module acq_tb;
     end
     if (generator_release_request) begin
       for (int adc = 0; adc < ADCS; adc++) begin
-        longint nominal;
-        int bit_count;
-        nominal = lane_position[4 * adc] + to_fixed(lane_delay[4 * adc]);
-        bit_count = int'(nominal >>> 32);
-        adc_exit[adc] = 12 * (bit_count / 12 + 1 + generator_release_lead + adc_exit_offset[adc]);
+        adc_exit[adc] = release_exit(adc, generator_release_lead);
         adc_base[adc] = generator_release_base;
       end
       for (int lane = 0; lane < CHANNELS; lane++)
@@ -3044,9 +3049,9 @@ module acq_tb;
       reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS after the resync");
   endtask
 
-  // Edge that takes the last sample of bit 11 of an ADC's sample 0, on its latest lane
-  // Called on a falling edge of core_clk.
-  function automatic real sample_zero_taken(int adc);
+  // Edge that takes the last lane sample before bit position, on the ADC's latest lane
+  // Called on a falling edge of core_clk. The bit after sample n's last is adc_exit + 12 (n + 1).
+  function automatic real bit_taken(int adc, int position);
     real latest;
     latest = 0.0;
     for (int j = 0; j < 4; j++) begin
@@ -3055,7 +3060,7 @@ module acq_tb;
       longint samples;
       real taken;
       lane = 4 * adc + j;
-      distance = (longint'(adc_exit[adc] + 12) <<< 32) - lane_position[lane];
+      distance = (longint'(position) <<< 32) - lane_position[lane];
       samples = (distance + lane_step[lane] - 1) / lane_step[lane] - 1;
       taken = $realtime + period_ns / 2.0 + real'((samples + 13) / 14) * period_ns;
       if (taken > latest)
@@ -3063,6 +3068,50 @@ module acq_tb;
     end
     return latest;
   endfunction
+
+  // Cycles from the rise of an ADC_ENABLE write's valid signals to its response, twice
+  task automatic measure_enable_write(int partition, logic [PARTITION_ADCS - 1:0] enable, output int write_cycles);
+    int measured [2];
+    for (int i = 0; i < 2; i++) begin
+      real rise;
+      @(posedge axi_clk);
+      #0.1;
+      rise = $realtime - 0.1 + 2.0 * period_ns;
+      set_enable(partition, enable);
+      measured[i] = int'(($realtime - rise) / period_ns);
+    end
+    write_cycles = measured[0];
+    checks++;
+    if (measured[0] != measured[1] || measured[0] % 2 != 0)
+      fail($sformatf("bench: ADC_ENABLE writes took %0d and %0d cycles from valid to response", measured[0],
+                     measured[1]));
+  endtask
+
+  // First rising edge of axi_clk at or after a rising edge of core_clk
+  // Called on a falling edge of core_clk.
+  function automatic real axi_rise_from(real core_edge);
+    real next_edge;
+    int edges;
+    next_edge = $realtime + period_ns / 2.0;
+    edges = int'((core_edge - next_edge) / period_ns);
+    if ((edges % 2 == 0) != (axi_clk == 1'b0))
+      edges++;
+    return next_edge + edges * period_ns;
+  endfunction
+
+  // ADC_ENABLE write answered at a rising edge of axi_clk
+  // Called on a falling edge of core_clk, with the write's cycles from measure_enable_write.
+  task automatic enable_answered_at(int partition, logic [PARTITION_ADCS - 1:0] enable, real answer, int write_cycles,
+                                    output bit written);
+    written = 0;
+    if (answer - write_cycles * period_ns - 1.5 * period_ns < $realtime) begin
+      fail($sformatf("bench: the write of partition %0d's ADC_ENABLE cannot start in time", partition));
+      return;
+    end
+    #(answer - write_cycles * period_ns - 1.5 * period_ns - $realtime);
+    set_enable(partition, enable);
+    written = 1;
+  endtask
 
   // Every enabled ADC takes part after a resync
   task automatic rejoin_at_resync();
@@ -3083,10 +3132,11 @@ module acq_tb;
     int partition;
     real lowest;
     real shift;
-    int write_cycles [2];
+    int write_cycles;
     real arrival;
     real target;
     real after_cycles;
+    bit written;
     int sets_before;
     logic [PARTITION_ADCS - 1:0] enable;
     logic [31:0] data;
@@ -3107,20 +3157,7 @@ module acq_tb;
     enable = '1;
     enable[late_adc % PARTITION_ADCS] = 1'b0;
     set_enable(partition, enable);
-
-    // Cycles from the rise of the write's valid signals to its response, twice
-    for (int i = 0; i < 2; i++) begin
-      real rise;
-      @(posedge axi_clk);
-      #0.1;
-      rise = $realtime - 0.1 + 2.0 * period_ns;
-      set_enable(partition, enable);
-      write_cycles[i] = int'(($realtime - rise) / period_ns);
-    end
-    checks++;
-    if (write_cycles[0] != write_cycles[1] || write_cycles[0] % 2 != 0)
-      fail($sformatf("bench: ADC_ENABLE writes took %0d and %0d cycles from valid to response", write_cycles[0],
-                     write_cycles[1]));
+    measure_enable_write(partition, enable, write_cycles);
 
     // Every lane locked, the late ADC's too
     retrain();
@@ -3132,24 +3169,13 @@ module acq_tb;
     release_training(8);
 
     @(negedge core_clk);
-    arrival = sample_zero_taken(late_adc);
+    arrival = bit_taken(late_adc, adc_exit[late_adc] + 12);
 
     // The response on the first rising edge of axi_clk 16 cycles or more after it
-    begin
-      real next_edge;
-      int edges;
-      next_edge = $realtime + period_ns / 2.0;
-      edges = int'((arrival - next_edge) / period_ns) + 16;
-      if ((edges % 2 == 0) != (axi_clk == 1'b0))
-        edges++;
-      target = next_edge + edges * period_ns;
-    end
-    if (target - write_cycles[0] * period_ns - 1.5 * period_ns < $realtime) begin
-      fail($sformatf("bench: the write of ADC %0d's enable cannot start in time", late_adc));
+    target = axi_rise_from(arrival + 16.0 * period_ns);
+    enable_answered_at(partition, '1, target, write_cycles, written);
+    if (!written)
       return;
-    end
-    #(target - write_cycles[0] * period_ns - 1.5 * period_ns - $realtime);
-    set_enable(partition, '1);
     after_cycles = ($realtime - arrival) / period_ns;
     note($sformatf("ADC %0d enabled, the write answered %.1f cycles after the edge that took the last bit of its sample 0",
                    late_adc, after_cycles));
@@ -3178,40 +3204,25 @@ module acq_tb;
     rejoin_at_resync();
   endtask
 
-  // One start with an ADC enabled after the start was judged
+  // Training of one start with an ADC disabled
   // The ADC is disabled while every lane locks, its lanes moved shift_bits later, and it leaves
-  // the pattern lag samples after the others. Its enable is written once the others' sample 4,
-  // 5 or 6 has come, and the write must be answered 50 to 170 cycles before the edge that takes
-  // the last bit of the ADC's own sample 0. The first set settles the ADC's part. Either it
-  // takes part with every word from its sample 0 on, which only a lag within SKEW_WINDOW
-  // allows, or it reads 0 until the next resync. A start that shows SKEW_ERROR and emits no set
-  // is right too when the lag is beyond the window.
-  task automatic late_start_round(int late_adc, int lag, real shift_bits, int margin, int skew_window, bit restart);
+  // the pattern lag samples after the others.
+  task automatic late_start_train(int late_adc, int lag, real shift_bits, int margin, int skew_window, bit restart,
+                                  string plan);
     int partition;
-    int position;
     int lock_count;
-    int write_sample;
-    int sets_before;
-    longint deadline;
-    real answered;
-    real ahead;
-    bit took_part;
-    string outcome;
     logic [PARTITION_ADCS - 1:0] enable;
     logic [31:0] data;
-    logic [31:0] index;
     partition = late_adc / PARTITION_ADCS;
-    position = late_adc % PARTITION_ADCS;
     lock_count = random_range(2, 15);
-    write_sample = random_range(4, 6);
-    note($sformatf("ADC %0d disabled in training, %0d samples late, lanes %.2f bits later, enabled at the others' sample %0d, MARGIN %0d, SKEW_WINDOW %0d, LOCK_COUNT %0d",
-                   late_adc, lag, shift_bits, write_sample, margin, skew_window, lock_count));
+    note($sformatf("ADC %0d disabled in training, %0d samples late, lanes %.2f bits later, %s, MARGIN %0d, SKEW_WINDOW %0d, LOCK_COUNT %0d",
+                   late_adc, lag, shift_bits, plan, margin, skew_window, lock_count));
 
     // Settings while the last capture runs, which the ADC then leaves
     if (sb_mode[late_adc] == MODE_DATA)
       sb_mode[late_adc] = MODE_TO_ZERO;
     enable = '1;
-    enable[position] = 1'b0;
+    enable[late_adc % PARTITION_ADCS] = 1'b0;
     set_enable(partition, enable);
     for (int j = 0; j < 4; j++) begin
       lane_delay[4 * late_adc + j] += shift_bits;
@@ -3233,28 +3244,30 @@ module acq_tb;
       reg_write(REG_CTRL, 32'h1);
     for (int p = 0; p < PARTITIONS; p++)
       poll(part_reg(p, LANE_LOCKED), ALL_LANES, ALL_LANES, 6000, "LANE_LOCKED", data);
+  endtask
+
+  // End of training, with the late ADC's part left for the first set to settle
+  task automatic late_start_release(int late_adc, int lead_words, output int sets_before);
     sets_before = sets_total;
-    release_training();
+    release_training(lead_words);
     pend_mode[late_adc] = MODE_EITHER;
+  endtask
 
-    // Enabled after the start was judged
-    while (generator_index() <= write_sample)
-      wait_cycles(1);
-    set_enable(partition, '1);
-    answered = $realtime;
-    @(negedge core_clk);
-    ahead = (sample_zero_taken(late_adc) - answered) / period_ns;
-    note($sformatf("ADC %0d enabled, the write answered %.1f cycles before the edge that takes the last bit of its sample 0",
-                   late_adc, ahead));
-    checks++;
-    if (ahead < 50.0 || ahead > 170.0)
-      fail($sformatf("bench: the enable's write was answered %.1f cycles before ADC %0d's sample 0, 50 to 170 were planned",
-                     ahead, late_adc));
-    if (sets_total != sets_before || beat_count != 0)
-      fail("bench: the stream had started before the enable's write was answered");
-    reg_check(REG_STATUS, 32'h4, 32'h1F, $sformatf("STATUS once the others' sample %0d had come", write_sample));
-
-    // The first set settles its part
+  // Part of the late ADC, settled by the first set
+  // Either it takes part with every word from its sample 0 on, which only a lag within
+  // SKEW_WINDOW allows, or it reads 0 until the next resync. A start that shows SKEW_ERROR and
+  // emits no set is right too when the lag is beyond the window.
+  task automatic late_start_outcome(int late_adc, int lag, int margin, int skew_window, int sets_before,
+                                    output bit took_part);
+    int partition;
+    int position;
+    longint deadline;
+    string outcome;
+    logic [31:0] data;
+    logic [31:0] index;
+    partition = late_adc / PARTITION_ADCS;
+    position = late_adc % PARTITION_ADCS;
+    took_part = 0;
     deadline = cycle + cycles_for_samples(lag + margin + 40);
     while (sets_total == sets_before && cycle < deadline)
       wait_cycles(1);
@@ -3293,6 +3306,39 @@ module acq_tb;
       if (p != partition)
         reg_check(part_reg(p, ADC_STATUS), ALL_ADCS, ADC_FLAGS, "ADC_STATUS of the other partitions");
     reg_check(REG_STICKY, 32'h0, 32'hFFFFFFFF, "STICKY");
+  endtask
+
+  // One start with an ADC enabled after the start was judged
+  // Its enable is written once the others' sample 4, 5 or 6 has come, and the write must be
+  // answered 50 to 170 cycles before the edge that takes the last bit of the ADC's own sample 0.
+  task automatic late_start_round(int late_adc, int lag, real shift_bits, int margin, int skew_window, bit restart);
+    int write_sample;
+    int sets_before;
+    real answered;
+    real ahead;
+    bit took_part;
+    write_sample = random_range(4, 6);
+    late_start_train(late_adc, lag, shift_bits, margin, skew_window, restart,
+                     $sformatf("enabled at the others' sample %0d", write_sample));
+    late_start_release(late_adc, 2, sets_before);
+
+    // Enabled after the start was judged
+    while (generator_index() <= write_sample)
+      wait_cycles(1);
+    set_enable(late_adc / PARTITION_ADCS, '1);
+    answered = $realtime;
+    @(negedge core_clk);
+    ahead = (bit_taken(late_adc, adc_exit[late_adc] + 12) - answered) / period_ns;
+    note($sformatf("ADC %0d enabled, the write answered %.1f cycles before the edge that takes the last bit of its sample 0",
+                   late_adc, ahead));
+    checks++;
+    if (ahead < 50.0 || ahead > 170.0)
+      fail($sformatf("bench: the enable's write was answered %.1f cycles before ADC %0d's sample 0, 50 to 170 were planned",
+                     ahead, late_adc));
+    if (sets_total != sets_before || beat_count != 0)
+      fail("bench: the stream had started before the enable's write was answered");
+    reg_check(REG_STATUS, 32'h4, 32'h1F, $sformatf("STATUS once the others' sample %0d had come", write_sample));
+    late_start_outcome(late_adc, lag, margin, skew_window, sets_before, took_part);
   endtask
 
   // ADC clocks anywhere within +-300 ppm
@@ -3369,6 +3415,136 @@ module acq_tb;
     rejoin_at_resync();
   endtask
 
+  // An ADC enabled around the cycle whose flags the start is judged on
+  // Every ADC leaves the pattern on the same sample, but for the late ADC, which leaves it 0, 1
+  // or 2 samples later. All ADCs run on one clock, so that the lanes' delays alone set the late
+  // ADC's timing against the others'. The late ADC is disabled while every lane locks, and its
+  // lanes are moved so that its sample 0 ends its training a planned number of cycles after the
+  // edge that registers the flags the start is judged on. Its enable is written so that it
+  // reaches the partition's flags k cycles after that edge, k from -10 to 10, one start each. For
+  // k from 1 to 5 the sample comes from k to 5 cycles after the flags, so the ADC is in its first
+  // sample or just synced when the start reaches its partition, and for larger k from 2 to 8
+  // cycles after them, so it is still in training then or has ended it disabled.
+  localparam int RACE_LEAD_WORDS = 12;
+  // Pipeline of the RTL: the edge that takes the last bit of the latest other ADC's sample 1 to
+  // the edge that registers the flags, the edge that takes the last bit of the late ADC's
+  // sample 0 to its end of training, and the edge at which the enable reaches the flags to the
+  // write's response. The lanes' trackers can bring either event a cycle early, so the part
+  // that the timing gives is checked only 2 cycles or more from either edge.
+  localparam int RACE_JUDGED_CYCLES = 6;
+  localparam int RACE_TRAINING_CYCLES = 5;
+  localparam int RACE_ENABLE_CYCLES = 7;
+
+  task automatic run_late_enable_race();
+    int late_adc;
+    int partition;
+    int write_cycles;
+    int took_part_count;
+    real ppm;
+    real bits_per_cycle;
+    logic [PARTITION_ADCS - 1:0] enable;
+    ppm = real'(random_range(-300, 300));
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_ppm[adc] = ppm;
+    set_lane_rates();
+    bits_per_cycle = period_ns * 0.48 * (1.0 + ppm * 1.0e-6);
+    power_on();
+    ready_mode = READY_HIGH;
+    late_adc = random_range(0, ADCS - 1);
+    partition = late_adc / PARTITION_ADCS;
+    enable = '1;
+    enable[late_adc % PARTITION_ADCS] = 1'b0;
+    set_enable(partition, enable);
+    measure_enable_write(partition, enable, write_cycles);
+    took_part_count = 0;
+
+    for (int offset = -10; offset <= 10; offset++) begin
+      int planned_exit;
+      int exit_cycles;
+      int lag;
+      int margin;
+      int skew_window;
+      int sets_before;
+      real others_latest;
+      real late_latest;
+      real behind;
+      real reference;
+      real answer;
+      bit written;
+      bit took_part;
+
+      // Lanes of the late ADC behind the others' latest lane
+      if (offset <= 0)
+        planned_exit = random_range(-6, 8);
+      else if (offset <= 5)
+        planned_exit = random_range(offset, 5);
+      else
+        planned_exit = random_range(2, 8);
+      if ((planned_exit + 1) * bits_per_cycle < 12.0)
+        lag = 0;
+      else if ((planned_exit + 1) * bits_per_cycle < 24.0)
+        lag = 1;
+      else
+        lag = 2;
+      behind = (planned_exit + 1) * bits_per_cycle - 12.0 * (lag - 1);
+      others_latest = -1.0e9;
+      late_latest = -1.0e9;
+      for (int lane = 0; lane < CHANNELS; lane++)
+        if (lane / 4 != late_adc && lane_delay[lane] > others_latest)
+          others_latest = lane_delay[lane];
+        else if (lane / 4 == late_adc && lane_delay[lane] > late_latest)
+          late_latest = lane_delay[lane];
+      margin = random_range(16, 40);
+      skew_window = random_range(6, 255);
+      late_start_train(late_adc, lag, others_latest + behind - late_latest, margin, skew_window, offset != -10,
+                       $sformatf("enabled %0d cycles after the judged flags", offset));
+
+      // Release on an edge that puts the write's response on a rising edge of axi_clk
+      forever begin
+        @(negedge core_clk);
+        reference = 0.0;
+        for (int adc = 0; adc < ADCS; adc++)
+          if (adc != late_adc && bit_taken(adc, release_exit(adc, RACE_LEAD_WORDS) + 24) > reference)
+            reference = bit_taken(adc, release_exit(adc, RACE_LEAD_WORDS) + 24);
+        answer = reference + (RACE_JUDGED_CYCLES + offset + RACE_ENABLE_CYCLES) * period_ns;
+        if (axi_rise_from(answer) < answer + period_ns / 2.0)
+          break;
+      end
+      exit_cycles = int'((bit_taken(late_adc, release_exit(late_adc, RACE_LEAD_WORDS) + 12) - reference) / period_ns)
+                    + RACE_TRAINING_CYCLES - RACE_JUDGED_CYCLES;
+      late_start_release(late_adc, RACE_LEAD_WORDS, sets_before);
+      note($sformatf("ADC %0d's sample 0 ends its training %0d cycles after the judged flags, %0d were planned",
+                     late_adc, exit_cycles, planned_exit));
+      @(negedge core_clk);
+      enable_answered_at(partition, '1, answer, write_cycles, written);
+      if (!written)
+        return;
+      late_start_outcome(late_adc, lag, margin, skew_window, sets_before, took_part);
+      took_part_count += took_part;
+
+      // Part that the timing gives
+      // An ADC disabled in the judged flags or at its end of training is out, and one enabled
+      // before both holds the start and takes part.
+      checks++;
+      if (took_part && offset >= 2)
+        fail($sformatf("ADC %0d takes part, its enable reached the flags %0d cycles after those the start was judged on",
+                       late_adc, offset));
+      if (took_part && exit_cycles <= offset - 2)
+        fail($sformatf("ADC %0d takes part, it ended training %0d cycles before its enable reached the flags",
+                       late_adc, offset - exit_cycles));
+      if (!took_part && offset <= -2 && exit_cycles >= offset + 2)
+        fail($sformatf("ADC %0d is out, its enable reached the flags %0d cycles before those the start was judged on and %0d before its end of training",
+                       late_adc, -offset, exit_cycles - offset));
+    end
+    note($sformatf("ADC %0d enabled from 10 cycles before to 10 after the judged flags: %0d starts with it from sample 0, %0d without it",
+                   late_adc, took_part_count, 21 - took_part_count));
+
+    // Every ADC joins at the resync
+    for (int adc = 0; adc < ADCS; adc++)
+      adc_exit_offset[adc] = 0;
+    rejoin_at_resync();
+  endtask
+
   //--------------------------------------------------------------------------
   // Start, watchdog and summary
   //--------------------------------------------------------------------------
@@ -3399,6 +3575,7 @@ module acq_tb;
       "late_enable": run_late_enable();
       "late_enable_read": run_late_enable_read();
       "late_enable_skew": run_late_enable_skew();
+      "late_enable_race": run_late_enable_race();
       default: fail({"unknown test ", name});
     endcase
   endtask

@@ -309,7 +309,7 @@ Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `make test` | the test command that CI runs: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the partition, `make bench-lanes12`, `make clock-offset-check`, the partition through global placement with its checks, `signoff run --early` on the placed partition and on the top's netlist, the floorplan and scan check, the mutant proofs and the unit benches of the partition's register access and of the phase tracker |
-| `make bench-lanes12` | the top's bench at 12 lanes a partition, on a copy of `rtl/` with `ACQ_LANES` 12, built by Verilator with the sign-off bench's options at `-O0` (about a minute); runs `clip_stretches`, `late_lock` and `late_enable+late_enable_skew+late_enable_read`, or the runs given in `LANES12_RUNS`, and fails unless each ends with BENCH PASS |
+| `make bench-lanes12` | the top's bench at 12 lanes a partition, on a copy of `rtl/` with `ACQ_LANES` 12, built by Verilator with the sign-off bench's options at `-O0` (about a minute); runs `clip_stretches`, `late_lock` and `late_enable+late_enable_skew+late_enable_read+late_enable_race`, or the runs given in `LANES12_RUNS`, and fails unless each ends with BENCH PASS |
 | `make clock-offset-check` | times one transfer of each direction between `core_clk` and `axi_clk` on the top's synthesized netlist with each SDC of the top (func, shift, flow), and fails unless the setup and hold uncertainty applied is the clocks' own plus the offset that the integration notes give (section Clocks); `make clock-offset-check-bad` runs it on a functional SDC without the offset, where it must fail |
 | `make place` | both levels through placement, in `build/` |
 | `make images` | pictures of the placed levels |
