@@ -646,3 +646,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0 router violations before the repair round; sign-off's DRC not run
      - 4737.60 x 1183.98 um
+   * - r56
+     - 1de5588 (``cap_start``: only ADCs synced when the start was judged take part)
+     - ``acq_partition``
+     - 8
+     - GDS; SIGNOFF PASS at 94bb3e0 (30 checks, record 18 of 18, mutants 26 of 30)
+     - +0.664 (sign-off)
+     - 0 (sign-off)
+     - +0.039 (sign-off)
+     - 0
+     - 0 DRC markers, 0 router violations
+     - 1141.92 x 821.10 um

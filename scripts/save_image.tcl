@@ -1,3 +1,4 @@
-# Picture of a placed level
+# Picture of a level, placed or routed
 read_db $::env(ACQ_ODB)
-save_image -width 2400 $::env(ACQ_IMAGE)
+set width [expr {[info exists ::env(ACQ_IMAGE_WIDTH)] ? $::env(ACQ_IMAGE_WIDTH) : 2400}]
+save_image -width $width $::env(ACQ_IMAGE)
