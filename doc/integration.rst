@@ -104,10 +104,40 @@ thus runs from the clock edge at the registers to the pin, and the input must ho
 edge. An output's budget runs from the pin to the next edge at the registers, and the output
 may change from that edge on. ``axi_clk`` is counted from its own registers in the same way.
 
-In run r51 the mean late arrival of ``core_clk`` at the top's registers is 2.859 ns after its
-pin at the slow corner, where setup is checked. The early arrivals, which hold is checked
-against at the slow and the fast corner, and the arrivals of ``axi_clk`` are not recorded for
-that layout and are to be read from its sign-off run.
+The arrivals after the clock pins, on run r57's sign-off parasitics, are the following. The
+reference register is the one that the constraints pick at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - early arrival
+     - late arrival
+     - the top's registers, early and late
+   * - ``core_clk``
+     - slow
+     - 2.576 ns
+     - 2.847 ns
+     - 2.433 to 2.714 ns, 2.689 to 2.999 ns (2,933 registers)
+   * - ``core_clk``
+     - fast
+     - 1.162 ns
+     - 1.284 ns
+     - 1.083 to 1.235 ns, 1.196 to 1.365 ns
+   * - ``axi_clk``
+     - slow
+     - 2.518 ns
+     - 2.783 ns
+     - 2.474 to 2.614 ns, 2.735 to 2.889 ns (96 registers)
+   * - ``axi_clk``
+     - fast
+     - 1.136 ns
+     - 1.256 ns
+     - 1.122 to 1.179 ns, 1.240 to 1.303 ns
+
+Setup is checked against the late arrival at the slow corner and hold against the early
+arrival at both corners.
 
 .. list-table::
    :header-rows: 1

@@ -181,6 +181,17 @@ top-timing-eco-route:
 	  flow/acq_top/timing_eco_route.tcl
 	$(MAKE) --no-print-directory top-eco-finish
 
+# Antenna ECO on a routed top
+# Puts a diode beside each input pin of ANTENNA_ECO_PINS on a routed database before fill,
+# ANTENNA_ECO_IN, routes the diodes' nets again (flow/acq_top/antenna_eco.tcl) and takes the
+# result to GDS.
+.PHONY: top-antenna-eco
+top-antenna-eco:
+	test -s "$(ANTENNA_ECO_IN)"
+	ACQ_ODB_IN=$(ANTENNA_ECO_IN) ACQ_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb ACQ_ECO_WORK=$(TOP_WORK)/antenna_eco \
+	  ACQ_ANTENNA_PINS="$(ANTENNA_ECO_PINS)" $(OPENROAD) flow/acq_top/antenna_eco.tcl
+	$(MAKE) --no-print-directory top-eco-finish
+
 # Closure of the routed top
 # The flow's routing of the top ends after one round of repair (ECO_REPAIR_ROUNDS in its
 # configuration). Each round of the closure then runs sign-off's slack check alone on the top's
