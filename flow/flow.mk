@@ -184,12 +184,16 @@ top-timing-eco-route:
 # Antenna ECO on a routed top
 # Puts a diode beside each input pin of ANTENNA_ECO_PINS on a routed database before fill,
 # ANTENNA_ECO_IN, routes the diodes' nets again (flow/acq_top/antenna_eco.tcl) and takes the
-# result to GDS.
+# result to GDS. In a fresh session the router flags one Metal2 spacing between _07903_ and a
+# held clock net of run r57, 725 um from the diode, that sign-off's DRC passed on the flow's
+# layout, and routing that net afresh left it unrouted. So the stage routes once, with no
+# retries, keeps the router's report, and leaves the judgement to sign-off.
 .PHONY: top-antenna-eco
 top-antenna-eco:
 	test -s "$(ANTENNA_ECO_IN)"
 	ACQ_ODB_IN=$(ANTENNA_ECO_IN) ACQ_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb ACQ_ECO_WORK=$(TOP_WORK)/antenna_eco \
-	  ACQ_ANTENNA_PINS="$(ANTENNA_ECO_PINS)" $(OPENROAD) flow/acq_top/antenna_eco.tcl
+	  ACQ_ANTENNA_PINS="$(ANTENNA_ECO_PINS)" ACQ_ECO_ROUTE_RETRIES=0 ACQ_ECO_KEEP_ROUTER_VIOLATIONS=1 \
+	  $(OPENROAD) flow/acq_top/antenna_eco.tcl
 	$(MAKE) --no-print-directory top-eco-finish
 
 # Closure of the routed top

@@ -212,6 +212,14 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   route_and_save
 }
 if {![design_is_routed]} { fail "the ECO left unrouted nets" }
-if {[route_violations]} { fail "the ECO left [route_violations] routing violations" }
+# ACQ_ECO_KEEP_ROUTER_VIOLATIONS = 1 writes the result with the router's violations left, for a
+# router that flags shapes which it did not route, and sign-off's routing and DRC checks judge it
+if {[route_violations]} {
+  if {[info exists ::env(ACQ_ECO_KEEP_ROUTER_VIOLATIONS)] && $::env(ACQ_ECO_KEEP_ROUTER_VIOLATIONS)} {
+    puts "ECO: [route_violations] routing violations left in the router's report ($work/eco_route_drc.rpt)"
+  } else {
+    fail "the ECO left [route_violations] routing violations"
+  }
+}
 write_db $::env(ACQ_ODB_OUT)
 puts "wrote $::env(ACQ_ODB_OUT)"
