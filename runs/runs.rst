@@ -657,3 +657,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0 DRC markers, 0 router violations
      - 1141.92 x 821.10 um
+   * - r57
+     - 7a8ca71 (the top on run r56's views with the AXI clock's offset; 1.25 x capacitance at global routing), antenna ECO of 0630cf9
+     - ``acq_top``
+     - 8
+     - GDS; SIGNOFF PASS at 0630cf9 (30 checks, mutants 26 of 30); the run of b7f15be before the antenna ECO failed antenna on one net
+     - +0.011 (sign-off)
+     - 0 (sign-off)
+     - +0.066 (sign-off)
+     - 0
+     - 0 DRC markers, 0 router violations
+     - 4737.60 x 1183.98 um

@@ -10,9 +10,9 @@ least-advanced ADC, and a register-steered crossbar sends the time-aligned chann
 8 lanes a partition, the array captures 32 channels from eight quad-channel ADCs and emits a
 sample set in 2 beats.
 
-![Top routed, run r51: the strip along the north edge above the four partitions](runs/images/acq_top_routed_r51.png)
+![Top routed, run r57: the strip along the north edge above the four partitions](runs/images/acq_top_routed_r57.png)
 
-![Partition routed, run r42](runs/images/acq_partition_routed.png)
+![Partition routed, run r56](runs/images/acq_partition_routed_r56.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -22,46 +22,58 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-This revision changes the partition's RTL for three capture defects and the top's
-constraints for the alignment of `axi_clk` with `core_clk` (section Closed and open). The
-layouts signed off before it predate both: the partition in its run of commit 157a82a on run
-r42, the top in its run of commit 10c19dd on run r51. The partition was built again with
-the new RTL as run r54 (flow of commit efbd091), and its sign-off run of commit 1a520fc says
-**SIGNOFF PASS** (30 checks, the record 18 of 18): setup +0.309 ns, hold +0.040 ns,
-33.57 mW, 0 DRC markers, LVS and gate-level simulation pass, mutants 26 of 30, and the
-project's own checks pass (record of run r54). Its `signoff run --release` of commit 7b261fb
-says SIGNOFF PASS too. The top has not been laid out with the new
-partition and constraints. A trial of the top on the
-new constraints (run r55) routed clean, and sign-off's slack check on it, before its repair
-round, misses hold by 34 ps on ten transfers from the AXI slave into the core registers. The
-figures below are those of the earlier RTL and constraints unless run r54 or r55 is named.
-On run r51 the project's own checks still fail on the top's clock tree against its own skew
-target, on three clock trunk segments and on the solver's Metal1 current model (pending rows
-below). Release 1.0 is **not complete** (section Release 1.0).
+This revision closes the capture start (an ADC enabled after the start is judged no longer
+joins unchecked), lays out both levels again with it and with the 0.15 ns offset of `axi_clk`
+in the top's constraints, and gives the clock arrivals for the port budgets. The figures
+come from commit b7f15be and the runs named.
 
-![Partition routed, run r54](runs/images/acq_partition_routed_r54.png)
+- **Partition, run r56** (RTL of 1de5588, flow of efbd091): its sign-off run of commit
+  94bb3e0 says **SIGNOFF PASS** (30 checks, the record 18 of 18): setup +0.664 ns, hold
+  +0.039 ns, 33.62 mW, 0 DRC markers, LVS and gate-level simulation pass, mutants 26 of 30
+  and 16 of 20. Utilization is 53.70% against 54%.
+- **Top, run r57** (flow of 7a8ca71 on run r56's views, then `make top-antenna-eco` of
+  0630cf9): its sign-off run of commit 0630cf9 says **SIGNOFF PASS** (30 checks): setup
+  +0.011 ns, hold +0.066 ns with the offset between the clocks in both modes, 166.85 mW,
+  0 DRC markers, 0 router violations, no antenna violation, LVS, levels and gate-level
+  simulation pass, mutants 26 of 30 and 17 of 20. The closure's slack check passed in round 0,
+  so no timing ECO ran. The first full sign-off run (commit b7f15be) had failed `antenna` on
+  one net, which the ECO's diode mends (record of run r57).
+- The project's own checks, run on run r57 before the antenna ECO, pass but for two: the
+  top's clock skew is 0.310 ns against its own 0.30 ns target, and flat timing misses setup
+  by 65 ps at one endpoint (func, slow corner). `signoff run --release` was not run, so
+  Release 1.0 is **not complete**.
 
-The partition has the reshaped outline of RTL freeze, 1141.92 x 821.10 um, which makes the
-die 4737.60 x 1183.98 um, 4.00 to 1 (run r42, flow of commit 6d03f51). Its sign-off run of
-commit 157a82a, with its results given inside the project, says SIGNOFF PASS in both modes,
-and the project's own checks pass on it. A build of the partition from a clean checkout
-(commit 10c19dd, 4 threads, 93 minutes) gave the same database, netlist, views and GDS as run
-r42, the GDS equal but for its dates (record of run r51).
-
-The top's layout is run r51: run r46's build (own clock tree, crossbar copies, a copy of the
-set buffer's select per partition share) routed clean after the first round of repair, the
-partition clock entries drawn again by `make top-entry-eco` (run r48), and three rounds of
-`make top-timing-eco` on sign-off's parasitics (runs r49 to r51), which sized 46, 63 and 44
-cells, mostly repeaters on the words' crossing from the partition shares to the set buffer.
-The third round times the partitions' arcs late by the gap that flat timing shows and lets
-the resized cells' small neighbours move aside. Its sign-off run of commit 10c19dd says
-SIGNOFF PASS (30 checks): setup +0.090 ns, hold +0.050 ns, DRC 0 markers, 0 router
-violations, LVS, levels, clocks and electrical pass; flat timing, which times the
-partitions' netlists instead of their views, reads +0.023 ns. The figures below come from
-runs r42 and r51 unless another run is named, with the sign-off runs of commits 157a82a
-(partition) and 10c19dd (top).
+The outline is that of RTL freeze: the partition 1141.92 x 821.10 um, the die 4737.60 x
+1183.98 um, 4.00 to 1 (run r42). Earlier layouts, runs r42 (partition) and r51 (top), were
+signed off on the RTL and constraints before this revision (records of runs r42 and r51).
 
 ## Targets and results
+
+This revision's layouts, runs r56 (partition, sign-off run of commit 94bb3e0) and r57 (top,
+sign-off run of commit 0630cf9, after the antenna ECO):
+
+| target | limit | partition, run r56 | top, run r57 |
+|---|---|---|---|
+| setup, extracted, slow corner, 5% OCV, both modes | slack at least 0 | +0.664 ns | +0.011 ns (u_set_buffer.share_read[0] to set_word[129]) |
+| hold, fast corner, with the 0.15 ns clock offset at the top | slack at least 0 | +0.039 ns | +0.066 ns (partition 1 to u_top_regs.rdata_q[38]) |
+| DRC, LVS, routing | no marker | 0 DRC markers (862 rules), LVS passes, 0 router violations | 0 DRC markers (590 rules), LVS passes, 0 router violations, 0 opens and shorts |
+| antenna | no violation | passes | passes (one net at ratio 472 before `make top-antenna-eco`) |
+| slew, capacitance, fanout | Liberty's limits | pass; SRAM input slew 0.492 of 0.595 ns (83%) | pass |
+| clock pin slew (typical), port skew | 150 ps, 0.5 ns | 58.7 ps, 0.154 ns | 50.3 ps, 0.111 ns (`core_clk`) and 0.101 ns (`axi_clk`) |
+| static IR drop at peak | partition 0.6%, top 1.0% | VDD 0.324%, VSS 0.302% | VDD 0.447%, VSS 0.457% |
+| power, peak workload window, slow corner | | 33.62 mW | 166.8 mW |
+| bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 15 of 15, 99.56% lines, 98.18% branches, 26 of 30 and 16 of 20 | 16 of 16, 99.28%, 98.05%, 26 of 30 and 17 of 20 |
+| gate-level simulation | every run | 24 of 24 | 24 of 24 |
+| utilization | 54% | 53.70% (`check_utilization.tcl`) | |
+| die | partition 940,000 um2, top 5,620,000 um2 | 937,630 um2 | 5,609,200 um2 |
+
+The project's own checks ran on run r56 and on run r57 before its antenna ECO (record of run
+r57): electromigration passes (partition 39.1%, top 44.3% at worst, VSS Metal1), rail spans
+pass (31.6% and 37.6%), clock width passes on both levels, utilization 53.70%, scan shift (40
+chains), four-state reset and SRAM power pass. The top's clock tree misses its own skew
+target (0.310 ns against 0.30) and flat timing reads -0.065 ns at one endpoint in func mode
+at the slow corner, +0.051 ns hold at the fast corner. The table below gives the earlier
+layouts' figures.
 
 The layouts below are of the RTL and constraints before this revision. Partition figures
 are from run r42 and its sign-off runs of commits e89b1a6 and 157a82a
@@ -106,7 +118,42 @@ commit 10c19dd (SIGNOFF PASS), unless another run is named.
 
 ## Closed and open
 
-In this revision (commit ce3cfd2 and after), each with the test that shows it:
+In this revision (commit 1de5588 and after), each with the test or run that shows it:
+
+- An ADC enabled after the read engine judged the start no longer takes part with an index
+  that the start never checked, or loses its first samples without a flag. The engine sends
+  the partitions a start pulse on a new partition input, `cap_start`, and an ADC takes part
+  only if it was enabled and synced in the flags that the start was judged on (interface,
+  section Lane and ADC; specification, section ADC word assembly). The top's pins are
+  unchanged. The bench's runs `late_enable_skew` (MARGIN 49, SKEW_WINDOW 16, lag 44, and two
+  random starts), `late_enable_read` (the ADC leaves the pattern from MARGIN - 1 to MARGIN +
+  2.5 samples after the others, in quarter samples) and `late_enable_race` (the enable lands
+  from about ten cycles before to ten after the judged flags) share the run of `late_enable`.
+  Before the fix they failed at 8 and 12 lanes ("ADC 4 takes part 44 samples behind the
+  others, beyond SKEW_WINDOW 16, and the start showed no SKEW_ERROR"; "set 1 beat 0 slot 0
+  (channel 0): got 5ba, expected 000"), and they pass at 8 and 12 lanes.
+- The partition with `cap_start` (run r56) and the top on it with the offset of `axi_clk`
+  (run r57) are laid out. The top's global-route repair now works on 1.25 times the routing
+  layers' capacitance (`GRT_CAPACITANCE_SCALE`), since run r55's long nets came out 18 to 30%
+  above that stage's estimate once routed, and its repair after routing holds to 0.1 ns
+  (commit 7a8ca71). The repair after routing resized 154 cells, where run r55's resized 478,
+  and the closure needed no timing ECO (record of run r57).
+- The offset between `axi_clk` and `core_clk` is met at sign-off: hold +0.066 ns at the fast
+  corner in both modes on run r57, where run r55's routed trial read -0.034 ns on ten
+  transfers from the AXI slave into the core registers.
+- The integration notes (section Pins) give the early and late arrival of both clocks at the
+  top's registers at the slow and fast corner, from run r57's sign-off parasitics
+  (`scripts/clock_arrivals.tcl`, a step of `make own-checks`, which `make own-checks-bad`
+  runs on a missing SPEF).
+- `make top-antenna-eco` puts a diode beside named input pins of the routed top and routes
+  only their nets again, for the one antenna violation of run r57 (`pulser_1_2[82]`).
+
+Scripts of the ECOs that the layout of run r57 does not need stay in the tree, outside `make
+signoff` and CI: `make top-grid-eco` (`flow/acq_top/grid_eco.tcl`, last run for run r36 at
+commit 85beb5a) and `make top-entry-eco` (`flow/acq_top/entry_eco.tcl`, run r48 at commit
+8cae52f). `make top-timing-eco` runs inside `make top-closure` whenever its slack check fails.
+
+Closed in the revision before (commits ce3cfd2 to 8f286fc), each with the test that shows it:
 
 - Clipped stretches in a row no longer slip a bit. The phase tracker holds its learned rate
   after a run of 32 quiet cycles until the phase has been pulled back in, a lone transition
@@ -123,9 +170,8 @@ In this revision (commit ce3cfd2 and after), each with the test that shows it:
   (integration notes, section Clocks). Every SDC of the top adds 0.15 ns to the setup and
   hold uncertainty of the transfers between the two clocks, and `make clock-offset-check` (in
   `make test`) checks each SDC against the figure of the integration notes. It fails on the
-  earlier SDC (`make clock-offset-check-bad`). The offset has not been met at sign-off, since
-  the top was not laid out with it; a trial of the top through global routing on this
-  revision's constraints (run r55) read hold +0.045 ns and setup +0.231 ns in the flow.
+  earlier SDC (`make clock-offset-check-bad`). The offset was met at sign-off only in the
+  revision after (run r57, above).
 - The interface, the specification and the integration notes were corrected in 17 places:
   the misaligned ADC after a new start, `acq_sync`, the port budgets counted from the clock's
   mean arrival at the registers, the time to lock (at most 1,022 cycles), the registers while
@@ -133,8 +179,7 @@ In this revision (commit ce3cfd2 and after), each with the test that shows it:
   before the start, the engine with no valid partition, up to 4 sets leaving after a stop,
   `map_written` 4 edges after the W handshake, the stream's latency, SLVERR read data, the
   requests that meet a reset or a busy MBIST, and the scope of the RTL's assertions. The
-  fast-corner arrival of the clock at the registers is not recorded for run r51 and is still
-  to be given.
+  clock arrivals at the registers came with run r57 (above).
 - The bench's runs are twelve, the sign-off's limit, so three pairs of earlier runs share a
   run each (`reset_traffic+reset_bridge`, `lane_skew+ppm`, `clip+quiet_lanes`), and
   `make bench-lanes12` (in `make test`) runs the three new runs at 12 lanes.
@@ -191,54 +236,45 @@ Closed in the revision before that (commits 45c0a92 to f7d5f21), each in the run
 
 Open:
 
-- The partition's mutants check passes with little room: 26 of 30 against 26 needed (run
-  r54 at 1a520fc). Two sign-off runs before the bench covered channel 1 with clipped
-  stretches caught 25 of 30 and failed; of the four survivors, three are proven invisible at
-  the ports by `make mutant-proofs`, which the check does not count, and one is the tracker
-  mutant of earlier draws (record of run r54).
-- The top is not laid out with this revision's partition and constraints, and the AXI
-  clock's offset is not met at sign-off. On run r55's routed trial, sign-off reads hold
-  -0.034 ns on ten transfers from the AXI slave into the core registers at the fast corner,
-  which the flow's hold repair after global routing had at +0.045 ns on its estimate. The
-  rebuilt top needs more hold margin on those transfers, or a hold round in
-  `make top-closure`, and then the closure and sign-off of both levels.
-- The integration notes do not give the clock's early arrivals at the top's registers, or
-  the fast-corner arrival, for the port budgets; they come from the top's next sign-off run.
-- The top's clock skew against its own target: 0.378 ns at the slow corner against 0.30 ns
-  (run r51), and one clock pin at 130.7 ps against the 130 ps target at the typical corner
-  (sign-off's 150 ps passes). The cause is traced (record of run r53): the registers of any
-  one tap or clock gate lie within 0.14 ns, but the balance after the clock tree timed the
-  taps on an estimate of the clock wires that sign-off's parasitics exceed by 0.13 to 0.50 ns
-  a tap, the most behind the set buffer's gated trunks. A balance on a calibrated estimate
-  was predicted at 0.342 ns and not taken. `make top-timing-eco` now has a clock window
-  (`TIMING_ECO_CLOCK_WINDOW`, commit 663e9ef) that puts 0.1 ns stages ahead of the earliest
-  taps and gates on sign-off's parasitics of the routed top; on run r51 a window of 0.26 ns
-  delays 27 of 85 and reads 0.267 ns before routing, with fast-corner hold at +0.004 ns.
-  Its routed trial (run r53) stopped at 86 router violations after an antenna repair, so the
-  window has not reached a sign-off.
-- Three trunk delay nets each have a 0.20 um Metal2 segment that ends 3.08 or 3.09 um from the
-  pin of its size-16 buffer, where the width check allows 3 um (`top-clock-width`).
-- `top-em`: sign-off's IR solver models a cell's pin shapes as one node, so rows of cells
-  carry lateral current along Metal1 that the real rail does not (run r51: 8 VSS Metal1
-  segments over 50%, 70.8% at worst; the rail spans' bound is 37.1% at worst). Sign-off's
-  version is unchanged (1.6d), so the row was tried again with the same result.
-  `check_rail_em.py` stands in.
+- Flat timing on run r57 misses setup by 65 ps at one endpoint (func, slow corner), where
+  sign-off's timing on the partitions' views passes at +0.011 ns. The closure's timing ECO
+  derates the partitions' arcs for that gap, but it runs only while sign-off's slack check
+  fails. The endpoint was not read out.
+- `signoff run --release` was not run on runs r56 and r57, and the kit's extra DRC rules
+  were not run on run r57's GDS.
+- The partition's mutants check passes with little room: 26 of 30 against 26 needed at
+  commit 94bb3e0 (27 of 30 at 8f33159, whose draw differed by one mutant). Its survivors are
+  three gearbox mutants that `make mutant-proofs` proves invisible at the ports, the tracker's
+  frequency bit 2, and in the control draw two in the new start logic
+  (`adc_word_assembler.v:185` and `:200`), which no port shows by the argument in the record
+  of run r56, argued but not proved, and two older ones (`mbist_engine.v:77`,
+  `acq_partition.v:197`).
+- The top's clock skew against its own target: 0.310 ns at the slow corner on run r57
+  against 0.30 ns (run r51: 0.378 ns), pending `top-clock-tree`. The cause was traced on run
+  r51 (record of run r53): the balance after the clock tree times the taps on an estimate of
+  the clock wires that sign-off's parasitics exceed. `make top-timing-eco` has a clock window
+  (`TIMING_ECO_CLOCK_WINDOW`) for it that has not reached a sign-off.
+- On run r57 the rows `top-clock-width` and `top-em` left the pending list: every clock trunk
+  passes the width check, and `check_em.py` reads 44.3% at worst on the top's VSS Metal1 on
+  sign-off's currents (run r51: 70.8%). Sign-off's IR solver still joins a cell's pin shapes
+  into one node (version 1.6d), which is why `check_rail_em.py` stays beside it.
 - The phase tracker never passes 5 bits in a cycle (pending `tracker-five-bit-cycles`).
 - Two surviving mutants are neither killed nor proven, and the phase tracker's quiet-lane
   drift bound is not shown on every seed of its bench's lane model (see Known weaknesses).
 - The bench judges map writes against a bracket between their handshake and their response,
   so a map load 1 cycle late still passes (design review R23). The interface gives the cycle
   of `map_written` after the W handshake, which the bench does not use.
-- SRAM 0's `A_BIST_DIN[24]` reaches 91% of its slew limit in run r42, above the 90% that
-  the flow aims for (84.5% at worst in run r54).
+- SRAM input slew reached 91% of its limit in run r42, above the 90% that the flow aims
+  for; run r56 reads 83% at worst (`A_BIST_DIN[45]`, 0.492 of 0.595 ns).
 - Release 1.0 from a clean checkout is not made (section Release 1.0).
 
 ### Release 1.0
 
-Release 1.0 is not complete: `make signoff` from a clean checkout has not reached the top's
-sign-off. This revision's RTL and constraints also change both levels' layouts, so the runs
-below, made on the RTL of commit 10c19dd, no longer describe the release; they show how long
-each step takes. What was run toward it (run r52):
+Release 1.0 is not complete. Runs r56 and r57 were built from synthesis in this revision's
+`build/` and both say SIGNOFF PASS, but `signoff run --release` was not run on them, and the
+top's own checks leave two misses (section Status). The runs below, made on the RTL of commit
+10c19dd, show how long each step takes; run r57 took 3 h 20 min from synthesis to GDS on 12
+threads. What was run toward it (run r52):
 
 - A clean checkout (`build/` empty) built the partition with `make partition-abstract
   NUM_CORES=4` in 93 minutes, started at commit ab0a2b8 and moved to 10c19dd during the
