@@ -25,7 +25,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 This revision closes the capture start (an ADC enabled after the start is judged no longer
 joins unchecked), lays out both levels again with it and with the 0.15 ns offset of `axi_clk`
 in the top's constraints, and gives the clock arrivals for the port budgets. The figures
-come from commit b7f15be and the runs named.
+come from the sign-off runs of commits 94bb3e0 (partition) and 0630cf9 (top) and the runs
+named; this text is of commit b9901fc and after.
 
 - **Partition, run r56** (RTL of 1de5588, flow of efbd091): its sign-off run of commit
   94bb3e0 says **SIGNOFF PASS** (30 checks, the record 18 of 18): setup +0.664 ns, hold
@@ -396,6 +397,12 @@ paths of run r44 (its flow report after routing), with the same function.
 
 ## Known weaknesses
 
+- The start pulse reaches a partition six cycles after the flags that the start was judged
+  on, and the assemblers' `START_DELAY` of 6 is counted by hand from the RTL of
+  `write_index_min` and `deskew_controller`. No proof ties the two, and the bench run
+  `late_enable_race` plans its timing with the same count. A count too large excludes the
+  last ADC to sync in every start, which every bench run would show; one too small by up to
+  four cycles gives the same result at the ports (record of run r56).
 - The top's setup closes by three rounds of sizing on the routed database (runs r49 to r51),
   not in the flow: the words' crossing from the partition shares to the set buffer is 1.5 mm
   of repeaters, which the flow's repair left at sizes 1 and 2. `make top-closure` makes those
