@@ -339,6 +339,8 @@ own-checks-bad:
 	  ACQ_ODB=$(SIGNOFF_DIR)/acq_top/layout/final.odb ACQ_SPEF=$(OWN_DIR)/bad/missing.spef \
 	  ACQ_SDC=$(CURDIR)/constraints/acq_top.func.sdc ACQ_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(CORNER_SLOW).lib" \
 	  $(OPENROAD) scripts/clock_arrivals.tcl; \
+	bad antenna_pins_without_violation '^antenna_pins: no violating pin in ' \
+	  $(PYTHON) scripts/antenna_pins.py $(SIGNOFF_DIR)/acq_partition/antenna $(OWN_DIR)/bad/antenna_pins.txt; \
 	gen scan_chain_cut tests/cases/scan_chain_cut.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_cut.v && \
 	bad scan_chain_cut '^chain 3: .*BROKEN' scripts/scan_shift.sh $(OWN_DIR)/bad/scan_cut $(OWN_DIR)/bad/partition_cut.v; \
 	gen scan_flop_skipped tests/cases/scan_flop_skipped.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_skipped.v && \

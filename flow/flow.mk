@@ -182,30 +182,35 @@ top-timing-eco-route:
 	$(MAKE) --no-print-directory top-eco-finish
 
 # Antenna ECO on a routed top
-# Puts a diode beside each input pin of ANTENNA_ECO_PINS on a routed database before fill,
-# ANTENNA_ECO_IN, routes the diodes' nets again (flow/acq_top/antenna_eco.tcl) and takes the
-# result to GDS. In a fresh session the router flags one Metal2 spacing between _07903_ and a
+# Puts a diode beside each input pin named in ANTENNA_ECO_PINS_FILE, one a line, on a routed
+# database before fill, ANTENNA_ECO_IN, routes the diodes' nets again
+# (flow/acq_top/antenna_eco.tcl) and takes the result to GDS. The closure below writes the file
+# from sign-off's antenna check. In a fresh session the router flags one Metal2 spacing between _07903_ and a
 # held clock net of run r57, 725 um from the diode, that sign-off's DRC passed on the flow's
 # layout, and routing that net afresh left it unrouted. So the stage routes once, with no
 # retries, keeps the router's report, and leaves the judgement to sign-off.
 .PHONY: top-antenna-eco
 top-antenna-eco:
-	test -s "$(ANTENNA_ECO_IN)"
+	test -s "$(ANTENNA_ECO_IN)" && test -s "$(ANTENNA_ECO_PINS_FILE)"
 	ACQ_ODB_IN=$(ANTENNA_ECO_IN) ACQ_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb ACQ_ECO_WORK=$(TOP_WORK)/antenna_eco \
-	  ACQ_ANTENNA_PINS="$(ANTENNA_ECO_PINS)" ACQ_ECO_ROUTE_RETRIES=0 ACQ_ECO_KEEP_ROUTER_VIOLATIONS=1 \
+	  ACQ_ANTENNA_PINS_FILE=$(ANTENNA_ECO_PINS_FILE) ACQ_ECO_ROUTE_RETRIES=0 ACQ_ECO_KEEP_ROUTER_VIOLATIONS=1 \
 	  $(OPENROAD) flow/acq_top/antenna_eco.tcl
 	$(MAKE) --no-print-directory top-eco-finish
 
 # Closure of the routed top
 # The flow's routing of the top ends after one round of repair (ECO_REPAIR_ROUNDS in its
-# configuration). Each round of the closure then runs sign-off's slack check alone on the top's
-# GDS; when it fails, the timing ECO sizes the failing paths on the slow-corner parasitics that
-# the check extracted from that layout, and takes the result to GDS again. Run r50 was made this
-# way by hand, from run r48, in two rounds at margins of 0.1 and 0.15 ns. The partitions' derate
-# of 1.10 stands for the gap between flat timing and the partitions' views that run r50 showed
-# (flow/acq_top/timing_eco.tcl), and resized cells' neighbours within 15 um may move aside.
-# The closure stops with an error when slack still fails after TOP_CLOSURE_ROUNDS rounds, and
-# when the slack check gives no verdict.
+# configuration). Each round of the closure then runs sign-off's slack and antenna checks alone
+# on the top's GDS. When slack fails, the timing ECO sizes the failing paths on the slow-corner
+# parasitics that the check extracted from that layout, and takes the result to GDS again. Run
+# r50 was made this way by hand, from run r48, in two rounds at margins of 0.1 and 0.15 ns. The
+# partitions' derate of 1.10 stands for the gap between flat timing and the partitions' views
+# that run r50 showed (flow/acq_top/timing_eco.tcl), and resized cells' neighbours within 15 um
+# may move aside. When slack passes and the antenna check fails, the antenna ECO puts a diode
+# beside each input pin that the check names (scripts/antenna_pins.py reads them from its
+# report), as on run r57, whose repair after routing left one net over the rule. A round makes
+# one ECO, so that each ECO starts from a layout that the checks have read. The closure stops
+# with an error when a check still fails after TOP_CLOSURE_ROUNDS rounds, and when the checks
+# give no verdict or the report names no pin.
 TOP_CLOSURE_ROUNDS ?= 3
 TOP_CLOSURE_MARGIN ?= 0.15
 TOP_CLOSURE_DERATE ?= 1.10
@@ -215,27 +220,38 @@ TOP_CLOSURE_DIR = $(TOP_WORK)/closure
 top-closure: top-final
 	mkdir -p $(TOP_CLOSURE_DIR)
 	@for round in $$(seq 0 $(TOP_CLOSURE_ROUNDS)); do \
-	  out=$(TOP_CLOSURE_DIR)/slack_$$round; \
-	  echo "acq_top closure, round $$round: sign-off's slack check in $$out"; \
-	  $(SIGNOFF) run signoff/acq_top.toml --only slack -j $(NUM_CORES) --out $$out \
+	  out=$(TOP_CLOSURE_DIR)/checks_$$round; \
+	  echo "acq_top closure, round $$round: sign-off's slack and antenna checks in $$out"; \
+	  $(SIGNOFF) run signoff/acq_top.toml --only slack,antenna -j $(NUM_CORES) --out $$out \
 	    -D results=$(call relative,$(TOP_RESULTS)) -D views=$(call relative,$(PARTITION_VIEWS)) > $$out.log 2>&1; \
-	  grep -E '^(PASS|FAIL) +slack|^figures:' $$out.log; \
-	  if grep -q '^SIGNOFF PARTIAL acq_top (not signed off): 1 passed;' $$out.log && \
-	    grep -qE '^PASS +slack' $$out.log; then \
-	    echo "acq_top closure: slack passes after $$round timing ECO rounds"; exit 0; \
+	  grep -E '^(PASS|FAIL) +(slack|antenna)|^figures:' $$out.log; \
+	  if grep -q '^SIGNOFF PARTIAL acq_top (not signed off): 2 passed;' $$out.log && \
+	    grep -qE '^PASS +slack' $$out.log && grep -qE '^PASS +antenna' $$out.log; then \
+	    echo "acq_top closure: slack and antenna pass after $$round ECO rounds"; exit 0; \
 	  fi; \
-	  grep -qE '^FAIL +slack' $$out.log && [ -s $$out/parasitics/$(CORNER_SLOW).spef ] || \
-	    { echo "acq_top closure: the slack check gave no verdict or no parasitics, see $$out.log"; exit 1; }; \
+	  grep -qE '^(PASS|FAIL) +slack' $$out.log && grep -qE '^(PASS|FAIL) +antenna' $$out.log || \
+	    { echo "acq_top closure: the checks gave no verdict, see $$out.log"; exit 1; }; \
 	  [ $$round -lt $(TOP_CLOSURE_ROUNDS) ] || break; \
-	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_CLOSURE_DIR)/5_2_route_$$round.odb && \
-	  $(MAKE) --no-print-directory top-timing-eco TIMING_ECO_IN=$(TOP_CLOSURE_DIR)/5_2_route_$$round.odb \
-	    TIMING_ECO_SPEF=$$out/parasitics/$(CORNER_SLOW).spef TIMING_ECO_MARGIN=$(TOP_CLOSURE_MARGIN) \
-	    TIMING_ECO_PARTITION_DERATE=$(TOP_CLOSURE_DERATE) TIMING_ECO_NEIGHBOUR_WINDOW=$(TOP_CLOSURE_WINDOW) \
-	    > $(TOP_CLOSURE_DIR)/timing_eco_$$round.log 2>&1 || \
-	    { tail -20 $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; echo "acq_top closure: timing ECO of round $$round failed"; exit 1; }; \
-	  grep -E '^(against|round|after sizing|legalization|ECO:)' $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_CLOSURE_DIR)/5_2_route_$$round.odb || exit 1; \
+	  if grep -qE '^FAIL +slack' $$out.log; then \
+	    [ -s $$out/parasitics/$(CORNER_SLOW).spef ] || \
+	      { echo "acq_top closure: the slack check left no parasitics, see $$out.log"; exit 1; }; \
+	    $(MAKE) --no-print-directory top-timing-eco TIMING_ECO_IN=$(TOP_CLOSURE_DIR)/5_2_route_$$round.odb \
+	      TIMING_ECO_SPEF=$$out/parasitics/$(CORNER_SLOW).spef TIMING_ECO_MARGIN=$(TOP_CLOSURE_MARGIN) \
+	      TIMING_ECO_PARTITION_DERATE=$(TOP_CLOSURE_DERATE) TIMING_ECO_NEIGHBOUR_WINDOW=$(TOP_CLOSURE_WINDOW) \
+	      > $(TOP_CLOSURE_DIR)/timing_eco_$$round.log 2>&1 || \
+	      { tail -20 $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; echo "acq_top closure: timing ECO of round $$round failed"; exit 1; }; \
+	    grep -E '^(against|round|after sizing|legalization|ECO:)' $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; \
+	  else \
+	    $(PYTHON) scripts/antenna_pins.py $$out/antenna $(TOP_CLOSURE_DIR)/antenna_pins_$$round.txt || \
+	      { echo "acq_top closure: no pin read from the antenna check's report in $$out/antenna"; exit 1; }; \
+	    $(MAKE) --no-print-directory top-antenna-eco ANTENNA_ECO_IN=$(TOP_CLOSURE_DIR)/5_2_route_$$round.odb \
+	      ANTENNA_ECO_PINS_FILE=$(TOP_CLOSURE_DIR)/antenna_pins_$$round.txt > $(TOP_CLOSURE_DIR)/antenna_eco_$$round.log 2>&1 || \
+	      { tail -20 $(TOP_CLOSURE_DIR)/antenna_eco_$$round.log; echo "acq_top closure: antenna ECO of round $$round failed"; exit 1; }; \
+	    grep -E '^ECO:' $(TOP_CLOSURE_DIR)/antenna_eco_$$round.log; \
+	  fi; \
 	done; \
-	echo "acq_top closure: slack still fails after $(TOP_CLOSURE_ROUNDS) timing ECO rounds"; exit 1
+	echo "acq_top closure: a check still fails after $(TOP_CLOSURE_ROUNDS) ECO rounds"; exit 1
 
 # Partition clock entries drawn again on a routed top
 # Redraws the four entries of a routed database before fill, ENTRY_ECO_IN, with the current

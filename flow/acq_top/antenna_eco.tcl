@@ -1,7 +1,8 @@
 # Antenna ECO on the routed top
 # The flow's repair after routing ends after three rounds of antenna repair, and on run r57 one
 # net still broke the rule at sign-off: pulser_1_2[82], a Metal2 run into wire46293/A at a ratio
-# of 472 against 200. Each input pin named in ACQ_ANTENNA_PINS gets an sg13g2_antennanp beside
+# of 472 against 200. Each input pin named in ACQ_ANTENNA_PINS_FILE, one a line as the database
+# names it (scripts/antenna_pins.py writes it from sign-off's report), gets an sg13g2_antennanp beside
 # its cell, placed by the detailed placer with every other cell held, and only the diodes' nets
 # are routed again (timing_eco_route.tcl). Reads ACQ_ODB_IN, writes ACQ_ODB_OUT, and keeps the
 # legalized database in ACQ_ECO_WORK.
@@ -15,13 +16,18 @@ read_db $::env(ACQ_ODB_IN)
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode_master eq "NULL"} { fail "no sg13g2_antennanp in the libraries" }
-if {![llength $::env(ACQ_ANTENNA_PINS)]} { fail "ACQ_ANTENNA_PINS names no pin" }
+# The names are read as lines, not as a Tcl list, which would take the backslashes of escaped
+# brackets away
+set pins_file [open $::env(ACQ_ANTENNA_PINS_FILE)]
+set pin_names [lsearch -all -inline -not -exact [split [read $pins_file] "\n"] ""]
+close $pins_file
+if {![llength $pin_names]} { fail "$::env(ACQ_ANTENNA_PINS_FILE) names no pin" }
 global_route -start_incremental
 
 # Diodes
 set nets {}
 set index 0
-foreach name $::env(ACQ_ANTENNA_PINS) {
+foreach name $pin_names {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL"} { fail "no pin $name" }
   set net [$iterm getNet]
