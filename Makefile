@@ -253,6 +253,22 @@ signoff-extra-rules:
 	  | tee $(OWN_DIR)/extra_rules.log
 	grep -q '^SIGNOFF PARTIAL acq_top (not signed off): 1 passed;' $(OWN_DIR)/extra_rules.log
 
+# The kit's antenna deck on both levels' GDS, as the kit gives it and in its strict form
+# (scripts/antenna_decks.sh). Sign-off's antenna check reads the database, where the top sees a
+# partition as an abstract without antenna areas. The runs take long at the top, so they stand
+# outside make signoff, and each is listed with its figure where it fails.
+ANTENNA_DECK_THREADS ?= 4
+.PHONY: antenna-decks
+antenna-decks:
+	@$(STEP); \
+	for mode in kit strict; do \
+	  step antenna_$${mode}_acq_partition scripts/antenna_decks.sh $$mode $(PARTITION_FINAL).gds acq_partition \
+	    $(OWN_DIR)/antenna_decks/acq_partition $(ANTENNA_DECK_THREADS); \
+	  step antenna_$${mode}_acq_top scripts/antenna_decks.sh $$mode $(TOP_FINAL).gds acq_top \
+	    $(OWN_DIR)/antenna_decks/acq_top $(ANTENNA_DECK_THREADS); \
+	done; \
+	$(FINISH)
+
 # The project's own checks on both final layouts
 # Utilization is a target of the partition only. At the top the partitions count as macros.
 # Flat timing reads sign-off's netlists, which keep the antenna diodes that its SPEF names.
