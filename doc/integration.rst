@@ -104,8 +104,9 @@ thus runs from the clock edge at the registers to the pin, and the input must ho
 edge. An output's budget runs from the pin to the next edge at the registers, and the output
 may change from that edge on. ``axi_clk`` is counted from its own registers in the same way.
 
-The arrivals after the clock pins, on run r57's sign-off parasitics, are the following. The
-reference register is the one that the constraints pick at each corner.
+The arrivals after the clock pins, on the sign-off parasitics of run r58 (run r57's layout
+with its antenna ECO, rebuilt by ``make signoff``), are the following. The reference register
+is the one that the constraints pick at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,7 @@ reference register is the one that the constraints pick at each corner.
      - slow
      - 2.576 ns
      - 2.847 ns
-     - 2.433 to 2.714 ns, 2.689 to 2.999 ns (2,933 registers)
+     - 2.433 to 2.714 ns, 2.690 to 2.999 ns (2,933 registers)
    * - ``core_clk``
      - fast
      - 1.162 ns
@@ -129,11 +130,11 @@ reference register is the one that the constraints pick at each corner.
      - slow
      - 2.518 ns
      - 2.783 ns
-     - 2.474 to 2.614 ns, 2.735 to 2.889 ns (96 registers)
+     - 2.475 to 2.614 ns, 2.735 to 2.889 ns (96 registers)
    * - ``axi_clk``
      - fast
-     - 1.136 ns
-     - 1.256 ns
+     - 1.146 ns
+     - 1.267 ns
      - 1.122 to 1.179 ns, 1.240 to 1.303 ns
 
 Setup is checked against the late arrival at the slow corner and hold against the early
@@ -366,6 +367,6 @@ the partition's views as in its own sign-off. On runs r42 and r51 (commit 19d71c
 check passed and the top's slack against the views equalled its sign-off's (setup +0.090 ns,
 hold +0.050 ns), as it did on runs r26, r36, r48 and r50.
 
-Both levels' sign-off runs say SIGNOFF PASS (runs r42 and r51). The project's own checks
-still list misses (README, section Closed and open), and Release 1.0 has not been made from a
-clean checkout.
+Both levels' sign-off runs say SIGNOFF PASS on the layouts that ``make signoff`` built from a
+clean checkout (run r58), and so does ``signoff run --release``. The project's own checks
+still list misses (README, section Closed and open), so the design is not signed off.

@@ -668,3 +668,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0 DRC markers, 0 router violations
      - 4737.60 x 1183.98 um
+   * - r58
+     - 4998e24 (runs r56 and r57 built again in an empty ``build/``), ``make signoff`` at 4e8b037 with the closure's antenna ECO of 3ccac73
+     - both
+     - 8
+     - GDS; SIGNOFF PASS of both levels at 4e8b037, figures equal to runs r56 and r57; ``--release`` passes on both levels; own checks miss clock skew and flat timing
+     - +0.664 and +0.011 (sign-off)
+     - 0 (sign-off)
+     - +0.039 and +0.066 (sign-off)
+     - 0
+     - 0 DRC markers, 0 router violations; the kit's antenna deck 0 markers, its strict form 14 gates
+     - 1141.92 x 821.10 um and 4737.60 x 1183.98 um

@@ -24,9 +24,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 This revision closes the capture start (an ADC enabled after the start is judged no longer
 joins unchecked), lays out both levels again with it and with the 0.15 ns offset of `axi_clk`
-in the top's constraints, and gives the clock arrivals for the port budgets. The figures
-come from the sign-off runs of commits 94bb3e0 (partition) and 0630cf9 (top) and the runs
-named; this text is of commit b9901fc and after.
+in the top's constraints, and gives the clock arrivals for the port budgets. Both layouts were
+then built again from a clean checkout by `make signoff`, whose closure now makes the antenna
+ECO too (run r58). The figures come from the sign-off runs of commits 94bb3e0 (partition) and
+0630cf9 (top), which run r58's sign-off runs at commit 4e8b037 repeat figure for figure, and
+the runs named; this text is of commit 4e8b037 and after.
 
 - **Partition, run r56** (RTL of 1de5588, flow of efbd091): its sign-off run of commit
   94bb3e0 says **SIGNOFF PASS** (30 checks, the record 18 of 18): setup +0.664 ns, hold
@@ -39,10 +41,15 @@ named; this text is of commit b9901fc and after.
   simulation pass, mutants 26 of 30 and 17 of 20. The closure's slack check passed in round 0,
   so no timing ECO ran. The first full sign-off run (commit b7f15be) had failed `antenna` on
   one net, which the ECO's diode mends (record of run r57).
-- The project's own checks, run on run r57 before the antenna ECO, pass but for two: the
-  top's clock skew is 0.310 ns against its own 0.30 ns target, and flat timing misses setup
-  by 65 ps at one endpoint (func, slow corner). `signoff run --release` was not run, so
-  Release 1.0 is **not complete**.
+- **Run r58**: `make signoff NUM_CORES=12` on a build folder emptied by a new machine (the
+  flow's stages at 4998e24, sign-off at 4e8b037). Its closure found run r57's antenna
+  violation and made the ECO itself, and both sign-off runs say **SIGNOFF PASS** with the
+  figures above (record of run r58). `signoff run --release` says SIGNOFF PASS on both
+  levels (commits 3ccac73 and 4e8b037, section Release 1.0).
+- The project's own checks pass on run r58 but for two, as on run r57: the top's clock skew is
+  0.310 ns against its own 0.30 ns target, and flat timing misses setup by 65 ps at one
+  endpoint (func, slow corner, partition 0's SRAM read word into the set buffer). So
+  `make signoff` ends with exit 1, and the design is **not signed off**.
 
 The outline is that of RTL freeze: the partition 1141.92 x 821.10 um, the die 4737.60 x
 1183.98 um, 4.00 to 1 (run r42). Earlier layouts, runs r42 (partition) and r51 (top), were
@@ -147,9 +154,18 @@ In this revision (commit 1de5588 and after), each with the test or run that show
   (`scripts/clock_arrivals.tcl`, a step of `make own-checks`, which `make own-checks-bad`
   runs on a missing SPEF).
 - `make top-antenna-eco` puts a diode beside named input pins of the routed top and routes
-  only their nets again, for the one antenna violation of run r57 (`pulser_1_2[82]`).
+  only their nets again, for the one antenna violation of run r57 (`pulser_1_2[82]`). Since
+  commit 3ccac73 each round of `make top-closure` runs sign-off's antenna check beside its
+  slack check and makes this ECO at the pins that the check's report names
+  (`scripts/antenna_pins.py`), so `make signoff` builds run r57's layout from a clean
+  checkout (run r58).
+- `make antenna-decks` runs the kit's antenna deck on both levels' GDS, as the kit gives it
+  and in a strict form that counts a diode or a driver only from the layer that joins it
+  (`scripts/antenna_decks.sh`), since sign-off's antenna check sees a partition at the top as
+  an abstract without antenna areas. On run r58 the kit's deck finds 0 markers on both
+  levels; the strict form's markers are open (below).
 
-Scripts of the ECOs that the layout of run r57 does not need stay in the tree, outside `make
+Scripts of the ECOs that the layouts of runs r57 and r58 do not need stay in the tree, outside `make
 signoff` and CI: `make top-grid-eco` (`flow/acq_top/grid_eco.tcl`, last run for run r36 at
 commit 85beb5a) and `make top-entry-eco` (`flow/acq_top/entry_eco.tcl`, run r48 at commit
 8cae52f). `make top-timing-eco` runs inside `make top-closure` whenever its slack check fails.
@@ -237,12 +253,18 @@ Closed in the revision before that (commits 45c0a92 to f7d5f21), each in the run
 
 Open:
 
-- Flat timing on run r57 misses setup by 65 ps at one endpoint (func, slow corner), where
-  sign-off's timing on the partitions' views passes at +0.011 ns. The closure's timing ECO
-  derates the partitions' arcs for that gap, but it runs only while sign-off's slack check
-  fails. The endpoint was not read out.
-- `signoff run --release` was not run on runs r56 and r57, and the kit's extra DRC rules
-  were not run on run r57's GDS.
+- Flat timing on runs r57 and r58 misses setup by 65 ps at one endpoint (func, slow corner),
+  `u_part0/g_adc[0].u_buffer_port.read_data[31]` to `u_set_buffer.set_word[31]`, where
+  sign-off's timing on the partitions' views passes at +0.011 ns (pending
+  `top-flat-timing`). Flat timing clocks partition 0's registers 0.335 to 1.990 ns after its
+  clock entry, where the view's clock tree path gives 0.277 to 1.813 ns. The closure's timing
+  ECO derates the partitions' arcs for that gap, but it runs only while sign-off's slack check
+  fails, and on this layout it passed in round 0.
+- The strict form of the kit's antenna deck marks 8 gates in the partition (cumulative ratios
+  200.7 to 254.9 against 200, three pairs inside SRAM outlines) and 6 of the top's own at
+  207.8 (run r58, pending `antenna-strict`). Their nets were not traced. The kit's deck as
+  given passes both levels.
+- The kit's extra DRC rules were not run on run r57's or r58's GDS.
 - The partition's mutants check passes with little room: 26 of 30 against 26 needed at
   commit 94bb3e0 (27 of 30 at 8f33159, whose draw differed by one mutant). Its survivors are
   three gearbox mutants that `make mutant-proofs` proves invisible at the ports, the tracker's
@@ -267,44 +289,38 @@ Open:
   of `map_written` after the W handshake, which the bench does not use.
 - SRAM input slew reached 91% of its limit in run r42, above the 90% that the flow aims
   for; run r56 reads 83% at worst (`A_BIST_DIN[45]`, 0.492 of 0.595 ns).
-- Release 1.0 from a clean checkout is not made (section Release 1.0).
+- Release 1.0 is not complete while the own checks above miss (section Release 1.0).
 
 ### Release 1.0
 
-Release 1.0 is not complete. Runs r56 and r57 were built from synthesis in this revision's
-`build/` and both say SIGNOFF PASS, but `signoff run --release` was not run on them, and the
-top's own checks leave two misses (section Status). The runs below, made on the RTL of commit
-10c19dd, show how long each step takes; run r57 took 3 h 20 min from synthesis to GDS on 12
-threads. What was run toward it (run r52):
+`make signoff` was run on a build folder that a new machine had left empty (run r58): the
+flow's stages at commit 4998e24 with `make partition-abstract top-final NUM_CORES=12`
+(partition 25 minutes, top 2 h 50 min from synthesis to GDS), then `make signoff
+NUM_CORES=12` at commit 4e8b037, which ran no stage of the flow again (`acq_top: GDS is
+current`). Its closure, sign-off of both levels and own checks took 1 h 10 min. Both levels
+say SIGNOFF PASS with runs r56's and r57's figures, and `signoff run --release`, each in a
+folder of its own, says:
+
+    SIGNOFF PASS acq_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults   (commit 3ccac73)
+    SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults                  (commit 4e8b037)
+
+The top's release run compares with the figures that `make signoff`'s `--record` wrote to
+runs/signoff.csv, which equal run r57's, so the file did not change. `make signoff` still ends
+with exit 1, on the own checks' two misses (section Status), so Release 1.0 is **not
+complete**: the design is signed off when those scripts pass too.
+
+Earlier steps toward it, on the RTL of commit 10c19dd (run r52):
 
 - A clean checkout (`build/` empty) built the partition with `make partition-abstract
-  NUM_CORES=4` in 93 minutes, started at commit ab0a2b8 and moved to 10c19dd during the
-  partition's clock tree stage (the two differ only in the top's flow files and a setting
-  whose default keeps the partition's flow). The partition equals run r42 as above. Its
-  sign-off run says SIGNOFF PASS with run r42's figures, and `signoff run --release` on it
-  says:
-
-      SIGNOFF PASS acq_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-  The partition's sign-off run was made once more at commit f7d5f21 (3 threads, 58 minutes),
-  ahead of the top's, and says SIGNOFF PASS (30 checks, the record 18 of 18) with the same
-  figures.
-- The same build's top equalled run r46's through the clock tree (byte for byte) and global
-  routing (its metrics). Its detailed routing, started again on 12 threads at commit f7d5f21
-  (`make signoff NUM_CORES=12`; only README.md and runs/ differ from 10c19dd), repeated the
-  earlier attempt's violation counts iteration for iteration and reached 0 violations and 0
-  antenna violations after about 2 h 20 min. The first round of repair after routing added
-  57 cells and routed 1,682 nets again; its routing went from 21,853 violations to
-  0 in 28 iterations and one antenna round (11:16 to 14:09), and the top reached GDS at 14:15.
-  The closure's first slack check (sign-off's, at commit f7d5f21) read setup -0.101 ns and
-  hold +0.035 ns, as run r47 did before its timing ECOs (-0.100 ns), and the closure's first
-  timing ECO was running when this revision was made, so the top's sign-off and release run
-  were not reached in this revision.
+  NUM_CORES=4` in 93 minutes, equal to run r42, and `signoff run --release` on it said
+  SIGNOFF PASS (30 checks).
+- The same build's top reached GDS through its repair after routing; the closure's first
+  slack check read setup -0.101 ns, and its first timing ECO was running when that revision
+  was made.
 - `signoff run --release` on the routed databases of runs r42 and r51 (commit 19d71c4 for the
-  top, a checkout whose `build/` holds those databases and the partition's sign-off run of
-  157a82a, 4 threads):
+  top, 4 threads) said SIGNOFF PASS (31 checks for the top).
 
-      SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+Figures of those earlier runs:
 
 | figure | `acq_partition`, run r42 and its clean rebuild | `acq_top`, run r51 |
 |---|---|---|
@@ -316,15 +332,10 @@ threads. What was run toward it (run r52):
 | record against runs/signoff.csv | passes, 18 of 18 (the clean rebuild) | passes, 18 of 18 |
 
 The release runs leave the kit's extra DRC rules out at the top (over 10,000 cells); they pass
-on run r51's GDS in their own run (`make signoff-extra-rules`). Release 1.0 is complete when
-`make signoff` from a clean checkout has taken the top through `make top-closure` to SIGNOFF
-PASS and `signoff run --release` passes on that build. The top's part takes about 50 minutes
-to global routing, about 2 h 20 min of detailed routing and antenna repair on 12 threads, and
-the first round of repair after routing took 2 h 53 min more in this build; then one
-sign-off slack check and one timing ECO of about 35 minutes for each closure round. A rebuilt
-top will not give run r51's figures, and sign-off's record check compares a run with
-runs/signoff.csv within 2%, so `make signoff` runs the top's sign-off with `--record`, which
-writes its figures there, and the release run compares with them (commit 31b700a).
+on run r51's GDS in their own run (`make signoff-extra-rules`). A rebuilt top need not give an
+earlier build's figures, and sign-off's record check compares a run with runs/signoff.csv
+within 2%, so `make signoff` runs the top's sign-off with `--record`, which writes its figures
+there, and the release run compares with them (commit 31b700a).
 
 ## Hand-off views
 
@@ -366,7 +377,9 @@ Python 3 with NumPy.
 | `make partition-final`, `make top-final` | one level to GDS, in `build/` |
 | `make top-grid-eco GRID_ECO_IN=...` | brings a top routed with an earlier grid up to the current one (`flow/acq_top/grid_eco.tcl`) and takes it to GDS; run r36 was made this way |
 | `make top-timing-eco TIMING_ECO_IN=... TIMING_ECO_SPEF=... TIMING_ECO_MARGIN=...` | sizes up cells on the failing setup paths of a routed top before fill (`flow/acq_top/timing_eco.tcl`), judged on the slow-corner parasitics that a sign-off run extracted from the same layout (without `TIMING_ECO_SPEF`, on its own extraction with a 0.45 ns margin), routes the changed nets with the non-default-rule nets held as they are (`flow/acq_top/timing_eco_route.tcl`) and takes the result to GDS (`make top-eco-finish`); `TIMING_ECO_PARTITION_DERATE` times the partitions' arcs late by that factor, for the gap between flat timing and their views, `TIMING_ECO_NEIGHBOUR_WINDOW` lets small logic cells within that many um of a resized cell move aside, and `TIMING_ECO_CLOCK_WINDOW` puts 0.1 ns stages ahead of the earliest clock taps and gates until every register of the top arrives within that many ns of the latest (mean held under 2.95 ns); runs r49 and r50 (margins 0.1 and 0.15 ns, neither setting), and on the first pass's top runs r38 and r41 with two clock-pin moves that `ACQ_ECO_MOVE_UP_TREE` and `ACQ_ECO_BUFFER_CLOCK_PINS` now name |
-| `make top-closure` | the top from the flow's routing (one round of repair after routing, `ECO_REPAIR_ROUNDS = 1`) to a layout whose setup passes sign-off: rounds of `signoff run --only slack` on the top's GDS and, while it fails, `make top-timing-eco` on the parasitics that the check extracted, with the partitions' late derate of 1.10 and a neighbour window of 15 um; at most three ECO rounds (`TOP_CLOSURE_ROUNDS`), and it fails when slack still fails or the check gives no verdict. `make signoff` and `make views` build the top through it |
+| `make top-closure` | the top from the flow's routing (one round of repair after routing, `ECO_REPAIR_ROUNDS = 1`) to a layout whose setup and antennas pass sign-off: rounds of `signoff run --only slack,antenna` on the top's GDS; while slack fails, `make top-timing-eco` on the parasitics that the check extracted, with the partitions' late derate of 1.10 and a neighbour window of 15 um, and while only the antenna check fails, `make top-antenna-eco` at the pins that its report names; one ECO a round, at most three (`TOP_CLOSURE_ROUNDS`), and it fails when a check still fails, the checks give no verdict or the report names no pin. `make signoff` and `make views` build the top through it |
+| `make top-antenna-eco ANTENNA_ECO_IN=... ANTENNA_ECO_PINS_FILE=...` | an `sg13g2_antennanp` beside each input pin that the file names, one a line, on a routed top before fill, with every other cell held; routes the diodes' nets again and writes GDS (`flow/acq_top/antenna_eco.tcl`) |
+| `make antenna-decks` | the kit's antenna deck, as given and in its strict form, on both levels' GDS (`scripts/antenna_decks.sh`, `ANTENNA_DECK_THREADS`, about 25 minutes a form at the top on 3 threads) |
 | `make top-timing-eco-route` | the timing ECO's routing again, on the legalized database that the ECO saved, and GDS |
 
 The own checks and the unit benches need Icarus Verilog as well, and the mutant proofs
@@ -406,7 +419,8 @@ paths of run r44 (its flow report after routing), with the same function.
 - The top's setup closes by three rounds of sizing on the routed database (runs r49 to r51),
   not in the flow: the words' crossing from the partition shares to the set buffer is 1.5 mm
   of repeaters, which the flow's repair left at sizes 1 and 2. `make top-closure` makes those
-  rounds a stage, but it has not yet run on a build from a clean checkout. The partitions'
+  rounds a stage. On a build from a clean checkout (run r58) its slack check passed in round
+  0 and only its antenna ECO ran, so its timing rounds have not run on such a build. The partitions'
   derate of 1.10 in the ECO was fitted on run r50's worst flat path, one path, and stands for
   a gap that comes from the views, not from the top; a rebuilt partition needs it measured
   again. The crossing still starts at a size-1 `a22oi` that drives the first, larger repeater
