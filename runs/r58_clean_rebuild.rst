@@ -150,4 +150,5 @@ Not checked
 
 - The GDS of this run was not compared byte for byte with run r57's, whose build is gone;
   the figures above are equal.
-- The kit's extra DRC rules (``make signoff-extra-rules``) were not run on this layout.
+- The kit's extra DRC rules (``make signoff-extra-rules``, 14 threads) had not ended after 40
+  minutes on this layout and were stopped; they have no result here.

@@ -264,7 +264,9 @@ Open:
   200.7 to 254.9 against 200, three pairs inside SRAM outlines) and 6 of the top's own at
   207.8 (run r58, pending `antenna-strict`). Their nets were not traced. The kit's deck as
   given passes both levels.
-- The kit's extra DRC rules were not run on run r57's or r58's GDS.
+- The kit's extra DRC rules (`make signoff-extra-rules`) have no result on run r57's or r58's
+  GDS: a run on run r58's GDS (14 threads) had not ended after 40 minutes and was stopped
+  with this revision.
 - The partition's mutants check passes with little room: 26 of 30 against 26 needed at
   commit 94bb3e0 (27 of 30 at 8f33159, whose draw differed by one mutant). Its survivors are
   three gearbox mutants that `make mutant-proofs` proves invisible at the ports, the tracker's
