@@ -22,22 +22,24 @@ rm -f "$report"
 [ -s "$gds" ] || { echo "ANTENNA $mode FAIL: no GDS $gds"; exit 1; }
 case $mode in
   kit) deck=$deck_dir/antenna.drc ;;
-  strict) deck=$out/antenna_strict.drc ;;
+  strict)
+    deck=$out/antenna_strict.drc
+    sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+      -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$deck"
+    # Each of the three changes must have matched, or the copy is the kit's deck
+    for pattern in "put('has_diode', 0)" '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})'; do
+      grep -qF "$pattern" "$deck" || { echo "ANTENNA strict FAIL: the deck's copy lacks: $pattern"; exit 1; }
+    done
+    ;;
   *) echo "ANTENNA FAIL: mode $mode is neither kit nor strict"; exit 1 ;;
 esac
-[ $mode = kit ] || sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-  -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$deck"
-# Each of the three changes must have matched, or the copy is the kit's deck
-[ $mode = kit ] || for pattern in "put('has_diode', 0)" '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})'; do
-  grep -qF "$pattern" "$deck" || { echo "ANTENNA STRICT FAIL: the deck's copy lacks: $pattern"; exit 1; }
-done
 klayout -b -r "$deck" -rd input="$gds" -rd topcell="$topcell" -rd report="$report" -rd threads="$threads" \
   > "$out/antenna_$mode.log" 2>&1 || { tail -20 "$out/antenna_$mode.log"; echo "ANTENNA $mode FAIL: klayout stopped"; exit 1; }
 [ -s "$report" ] || { echo "ANTENNA $mode FAIL: no report $report"; exit 1; }
 python3 - "$report" "$mode" <<'PY'
 import sys
-mode = sys.argv[2]
 import xml.etree.ElementTree as tree
+mode = sys.argv[2]
 root = tree.parse(sys.argv[1]).getroot()
 items = root.find("items")
 if items is None:
