@@ -296,11 +296,7 @@ own-checks:
 	    $(OPENROAD) scripts/clock_arrivals.tcl; \
 	done; \
 	for mode in func shift; do for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
-	  step flat_timing_$${mode}_$$corner env ACQ_MODE=$$mode ACQ_CORNER=$$corner \
-	    ACQ_TOP_NETLIST=$(SIGNOFF_DIR)/acq_top/layout/final.v ACQ_PARTITION_NETLIST=$(SIGNOFF_DIR)/acq_partition/layout/final.v \
-	    ACQ_TOP_SPEF=$(SIGNOFF_DIR)/acq_top/parasitics/$$corner.spef \
-	    ACQ_PARTITION_SPEF=$(SIGNOFF_DIR)/acq_partition/parasitics/$$corner.spef \
-	    ACQ_PARTITION_VIEW=$(PARTITION_VIEWS)/acq_partition_$$corner.lib sta -no_splash -exit scripts/flat_timing.tcl; \
+	  step flat_timing_$${mode}_$$corner $(call flat_timing,$$mode,$$corner,$(SIGNOFF_DIR)/acq_top,$(SIGNOFF_DIR)/acq_partition); \
 	done; done; \
 	step scan_shift_acq_partition scripts/scan_shift.sh $(OWN_DIR)/scan_partition $(PARTITION_VIEWS)/acq_partition.v; \
 	step scan_shift_acq_top scripts/scan_shift.sh $(OWN_DIR)/scan_top $(PARTITION_VIEWS)/acq_partition.v $(TOP_FINAL).v; \

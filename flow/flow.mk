@@ -197,43 +197,76 @@ top-antenna-eco:
 	  $(OPENROAD) flow/acq_top/antenna_eco.tcl
 	$(MAKE) --no-print-directory top-eco-finish
 
+# Flat timing of the top with its partitions (scripts/flat_timing.tcl) in mode $(1) at corner $(2),
+# on the netlists and parasitics of the top's sign-off folder $(3) and of the partition's, $(4)
+flat_timing = env ACQ_MODE=$(1) ACQ_CORNER=$(2) ACQ_TOP_NETLIST=$(3)/layout/final.v \
+  ACQ_PARTITION_NETLIST=$(4)/layout/final.v ACQ_TOP_SPEF=$(3)/parasitics/$(2).spef \
+  ACQ_PARTITION_SPEF=$(4)/parasitics/$(2).spef ACQ_PARTITION_VIEW=$(PARTITION_VIEWS)/acq_partition_$(2).lib \
+  sta -no_splash -exit $(CURDIR)/scripts/flat_timing.tcl
+
 # Closure of the routed top
 # The flow's routing of the top ends after one round of repair (ECO_REPAIR_ROUNDS in its
-# configuration). Each round of the closure then runs sign-off's slack and antenna checks alone
-# on the top's GDS. When slack fails, the timing ECO sizes the failing paths on the slow-corner
-# parasitics that the check extracted from that layout, and takes the result to GDS again. Run
-# r50 was made this way by hand, from run r48, in two rounds at margins of 0.1 and 0.15 ns. The
-# partitions' derate of 1.10 stands for the gap between flat timing and the partitions' views
-# that run r50 showed (flow/acq_top/timing_eco.tcl), and resized cells' neighbours within 15 um
-# may move aside. When slack passes and the antenna check fails, the antenna ECO puts a diode
-# beside each input pin that the check names (scripts/antenna_pins.py reads them from its
-# report), as on run r57, whose repair after routing left one net over the rule. A round makes
-# one ECO, so that each ECO starts from a layout that the checks have read. The closure stops
-# with an error when a check still fails after TOP_CLOSURE_ROUNDS rounds, and when the checks
-# give no verdict or the report names no pin.
+# configuration). Each round of the closure then judges the top's GDS by sign-off's slack and
+# antenna checks and by flat timing, in both modes at the slow and the fast corner. Sign-off times
+# the partitions by their views, flat timing by their netlists and parasitics, where their
+# registers are clocked later than the views' clock tree path says; flat timing takes the
+# partition's netlist and parasitics from sign-off's slack check on the partition, run once at the
+# start. When sign-off's slack or flat timing's setup fails, the timing ECO sizes the failing paths
+# on the slow-corner parasitics that the check extracted from that layout, with a late derate of
+# 1.10 on the partitions' arcs in place of the constraints' 1.05, which stands for that gap
+# (flow/acq_top/timing_eco.tcl), and takes the result to GDS again; resized cells' neighbours
+# within 15 um may move aside. When only the antenna check fails, the antenna ECO puts a diode
+# beside each input pin that the check names (scripts/antenna_pins.py reads them from its report).
+# A round makes one ECO, so that each ECO starts from a layout that the checks have read. The
+# closure stops with an error when a check still fails after TOP_CLOSURE_ROUNDS rounds, when flat
+# timing fails on anything but setup, which no ECO here mends, and when the checks give no verdict
+# or the report names no pin.
 TOP_CLOSURE_ROUNDS ?= 3
 TOP_CLOSURE_MARGIN ?= 0.15
 TOP_CLOSURE_DERATE ?= 1.10
 TOP_CLOSURE_WINDOW ?= 15
 TOP_CLOSURE_DIR = $(TOP_WORK)/closure
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 .PHONY: top-closure
 top-closure: top-final
 	mkdir -p $(TOP_CLOSURE_DIR)
-	@for round in $$(seq 0 $(TOP_CLOSURE_ROUNDS)); do \
+	@partition=$(TOP_CLOSURE_DIR)/partition; \
+	echo "acq_top closure: sign-off's slack check on the partition, for flat timing, in $$partition"; \
+	$(SIGNOFF) run signoff/acq_partition.toml --only slack -j $(NUM_CORES) --out $$partition \
+	  -D results=$(call relative,$(PARTITION_RESULTS)) > $$partition.log 2>&1; \
+	grep -E '^(PASS|FAIL) +slack|^figures:' $$partition.log; \
+	for corner in $(FLAT_CORNERS); do \
+	  [ -s $$partition/parasitics/$$corner.spef ] && [ -s $$partition/layout/final.v ] || \
+	    { echo "acq_top closure: the partition's check left no netlist or $$corner parasitics, see $$partition.log"; exit 1; }; \
+	done; \
+	for round in $$(seq 0 $(TOP_CLOSURE_ROUNDS)); do \
 	  out=$(TOP_CLOSURE_DIR)/checks_$$round; \
-	  echo "acq_top closure, round $$round: sign-off's slack and antenna checks in $$out"; \
+	  echo "acq_top closure, round $$round: sign-off's slack and antenna checks and flat timing in $$out"; \
 	  $(SIGNOFF) run signoff/acq_top.toml --only slack,antenna -j $(NUM_CORES) --out $$out \
 	    -D results=$(call relative,$(TOP_RESULTS)) -D views=$(call relative,$(PARTITION_VIEWS)) > $$out.log 2>&1; \
 	  grep -E '^(PASS|FAIL) +(slack|antenna)|^figures:' $$out.log; \
+	  grep -qE '^(PASS|FAIL) +slack' $$out.log && grep -qE '^(PASS|FAIL) +antenna' $$out.log && \
+	    [ -s $$out/layout/final.v ] || { echo "acq_top closure: the checks gave no verdict, see $$out.log"; exit 1; }; \
+	  for mode in func shift; do for corner in $(FLAT_CORNERS); do \
+	    $(call flat_timing,$$mode,$$corner,$$out,$$partition) > $$out/flat_$${mode}_$$corner.log 2>&1 & \
+	  done; done; wait; \
+	  flat=pass; flat_setup=pass; \
+	  for mode in func shift; do for corner in $(FLAT_CORNERS); do \
+	    log=$$out/flat_$${mode}_$$corner.log; \
+	    grep -E '^(func|shift) .* (setup|hold): worst slack|^FAIL' $$log | sed 's/^/flat timing: /'; \
+	    grep -qx "flat_timing $$mode $$corner: passed" $$log && continue; \
+	    flat=fail; \
+	    if grep -q '^FAIL: setup slack' $$log && [ $$(grep -c '^FAIL' $$log) -eq 1 ] && \
+	      grep -qx "flat_timing $$mode $$corner: 1 failures" $$log; then flat_setup=fail; \
+	    else echo "acq_top closure: flat timing fails in $$mode at $$corner on other than setup, see $$log"; exit 1; fi; \
+	  done; done; \
 	  if grep -q '^SIGNOFF PARTIAL acq_top (not signed off): 2 passed;' $$out.log && \
-	    grep -qE '^PASS +slack' $$out.log && grep -qE '^PASS +antenna' $$out.log; then \
-	    echo "acq_top closure: slack and antenna pass after $$round ECO rounds"; exit 0; \
+	    grep -qE '^PASS +slack' $$out.log && grep -qE '^PASS +antenna' $$out.log && [ $$flat = pass ]; then \
+	    echo "acq_top closure: slack, antenna and flat timing pass after $$round ECO rounds"; exit 0; \
 	  fi; \
-	  grep -qE '^(PASS|FAIL) +slack' $$out.log && grep -qE '^(PASS|FAIL) +antenna' $$out.log || \
-	    { echo "acq_top closure: the checks gave no verdict, see $$out.log"; exit 1; }; \
 	  [ $$round -lt $(TOP_CLOSURE_ROUNDS) ] || break; \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_CLOSURE_DIR)/5_2_route_$$round.odb || exit 1; \
-	  if grep -qE '^FAIL +slack' $$out.log; then \
+	  if grep -qE '^FAIL +slack' $$out.log || [ $$flat_setup = fail ]; then \
 	    [ -s $$out/parasitics/$(CORNER_SLOW).spef ] || \
 	      { echo "acq_top closure: the slack check left no parasitics, see $$out.log"; exit 1; }; \
 	    $(MAKE) --no-print-directory top-timing-eco TIMING_ECO_IN=$(TOP_CLOSURE_DIR)/5_2_route_$$round.odb \
