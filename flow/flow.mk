@@ -157,7 +157,12 @@ top-eco-finish:
 # between flat timing and the views, and TIMING_ECO_NEIGHBOUR_WINDOW lets small cells within that
 # many um of a resized cell move aside, and TIMING_ECO_CLOCK_WINDOW delays the earliest clock taps
 # and gates until every register of the top arrives within that many ns of the latest
-# (flow/acq_top/timing_eco.tcl); all three are off unless given.
+# (flow/acq_top/timing_eco.tcl); all three are off unless given. TIMING_ECO_ROUTE_RETRIES bounds
+# the router sessions that follow the first while violations are left (3 unless given), and
+# TIMING_ECO_KEEP_ROUTER_VIOLATIONS = 1 writes the result with the router's violations left
+# (flow/acq_top/timing_eco_route.tcl).
+TIMING_ECO_ROUTE_RETRIES ?= 3
+TIMING_ECO_KEEP_ROUTER_VIOLATIONS ?= 0
 TIMING_ECO_SPEF ?=
 TIMING_ECO_MARGIN ?=
 TIMING_ECO_PARTITION_DERATE ?=
@@ -169,7 +174,8 @@ top-timing-eco:
 	ACQ_ODB_IN=$(TIMING_ECO_IN) ACQ_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb ACQ_ECO_WORK=$(TOP_WORK)/timing_eco \
 	  ACQ_ECO_SPEF=$(TIMING_ECO_SPEF) ACQ_ECO_MARGIN=$(TIMING_ECO_MARGIN) \
 	  ACQ_ECO_PARTITION_DERATE=$(TIMING_ECO_PARTITION_DERATE) ACQ_ECO_NEIGHBOUR_WINDOW=$(TIMING_ECO_NEIGHBOUR_WINDOW) \
-	  ACQ_ECO_CLOCK_WINDOW=$(TIMING_ECO_CLOCK_WINDOW) \
+	  ACQ_ECO_CLOCK_WINDOW=$(TIMING_ECO_CLOCK_WINDOW) ACQ_ECO_ROUTE_RETRIES=$(TIMING_ECO_ROUTE_RETRIES) \
+	  ACQ_ECO_KEEP_ROUTER_VIOLATIONS=$(TIMING_ECO_KEEP_ROUTER_VIOLATIONS) \
 	  ACQ_ECO_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/acq_partition_slow_1p08V_125C.lib" \
 	  ACQ_SDC=$(CURDIR)/constraints/acq_top.func.sdc PROJECT_FLOW=$(CURDIR)/flow NUM_CORES=$(NUM_CORES) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(OPENROAD) flow/acq_top/timing_eco.tcl
@@ -177,8 +183,9 @@ top-timing-eco:
 
 top-timing-eco-route:
 	test -s $(TOP_WORK)/timing_eco/eco_legalized.odb
-	ACQ_ECO_WORK=$(TOP_WORK)/timing_eco ACQ_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb $(OPENROAD) \
-	  flow/acq_top/timing_eco_route.tcl
+	ACQ_ECO_WORK=$(TOP_WORK)/timing_eco ACQ_ODB_OUT=$(TOP_RESULTS)/5_2_route.odb \
+	  ACQ_ECO_ROUTE_RETRIES=$(TIMING_ECO_ROUTE_RETRIES) ACQ_ECO_KEEP_ROUTER_VIOLATIONS=$(TIMING_ECO_KEEP_ROUTER_VIOLATIONS) \
+	  $(OPENROAD) flow/acq_top/timing_eco_route.tcl
 	$(MAKE) --no-print-directory top-eco-finish
 
 # Antenna ECO on a routed top
@@ -217,6 +224,10 @@ flat_timing = env ACQ_MODE=$(1) ACQ_CORNER=$(2) ACQ_TOP_NETLIST=$(3)/layout/fina
 # (flow/acq_top/timing_eco.tcl), and takes the result to GDS again; resized cells' neighbours
 # within 15 um may move aside. When only the antenna check fails, the antenna ECO puts a diode
 # beside each input pin that the check names (scripts/antenna_pins.py reads them from its report).
+# Both ECOs route once and keep the router's report: on run r58's layout the router flags a Metal2
+# spacing between _07903_ and the held clock net u_top_regs.g_map[11].entry_clk in every session,
+# which sign-off's routing and DRC checks passed on runs r57 and r58, and routing _07903_ afresh
+# left it unrouted (the timing ECO's first try of run r59).
 # A round makes one ECO, so that each ECO starts from a layout that the checks have read. The
 # closure stops with an error when a check still fails after TOP_CLOSURE_ROUNDS rounds, when flat
 # timing fails on anything but setup, which no ECO here mends, and when the checks give no verdict
@@ -272,6 +283,7 @@ top-closure: top-final
 	    $(MAKE) --no-print-directory top-timing-eco TIMING_ECO_IN=$(TOP_CLOSURE_DIR)/5_2_route_$$round.odb \
 	      TIMING_ECO_SPEF=$$out/parasitics/$(CORNER_SLOW).spef TIMING_ECO_MARGIN=$(TOP_CLOSURE_MARGIN) \
 	      TIMING_ECO_PARTITION_DERATE=$(TOP_CLOSURE_DERATE) TIMING_ECO_NEIGHBOUR_WINDOW=$(TOP_CLOSURE_WINDOW) \
+	      TIMING_ECO_ROUTE_RETRIES=0 TIMING_ECO_KEEP_ROUTER_VIOLATIONS=1 \
 	      > $(TOP_CLOSURE_DIR)/timing_eco_$$round.log 2>&1 || \
 	      { tail -20 $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; echo "acq_top closure: timing ECO of round $$round failed"; exit 1; }; \
 	    grep -E '^(against|round|after sizing|legalization|ECO:)' $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; \
