@@ -104,8 +104,8 @@ thus runs from the clock edge at the registers to the pin, and the input must ho
 edge. An output's budget runs from the pin to the next edge at the registers, and the output
 may change from that edge on. ``axi_clk`` is counted from its own registers in the same way.
 
-The arrivals after the clock pins, on the sign-off parasitics of run r58 (run r57's layout
-with its antenna ECO, rebuilt by ``make signoff``), are the following. The reference register
+The arrivals after the clock pins, on the sign-off parasitics of run r59 (the final layout,
+``make signoff`` at commit 137f78c), are the following. The reference register
 is the one that the constraints pick at each corner.
 
 .. list-table::
@@ -118,14 +118,14 @@ is the one that the constraints pick at each corner.
      - the top's registers, early and late
    * - ``core_clk``
      - slow
-     - 2.576 ns
-     - 2.847 ns
-     - 2.433 to 2.714 ns, 2.690 to 2.999 ns (2,933 registers)
+     - 2.577 ns
+     - 2.848 ns
+     - 2.438 to 2.715 ns, 2.695 to 3.000 ns (2,933 registers)
    * - ``core_clk``
      - fast
      - 1.162 ns
      - 1.284 ns
-     - 1.083 to 1.235 ns, 1.196 to 1.365 ns
+     - 1.084 to 1.235 ns, 1.198 to 1.365 ns
    * - ``axi_clk``
      - slow
      - 2.518 ns
@@ -367,6 +367,6 @@ the partition's views as in its own sign-off. On runs r42 and r51 (commit 19d71c
 check passed and the top's slack against the views equalled its sign-off's (setup +0.090 ns,
 hold +0.050 ns), as it did on runs r26, r36, r48 and r50.
 
-Both levels' sign-off runs say SIGNOFF PASS on the layouts that ``make signoff`` built from a
-clean checkout (run r58), and so does ``signoff run --release``. The project's own checks
-still list misses (README, section Closed and open), so the design is not signed off.
+Both levels' sign-off runs say SIGNOFF PASS on the final layouts (run r59), and so does
+``signoff run --release``. The project's own checks miss the top's clock skew target (README,
+section Closed and open), so the design is not signed off.

@@ -80,9 +80,9 @@ Estimates
 The SRAMs' power comes from the kit's Liberty model of the macro, with its access energies at
 the slow corner, plus 1.3 mW per SRAM for the share of the accesses that the power run does not
 count (specification, section IR drop, and ``scripts/check_sram_power.py``). Every figure on
-this page includes that power, so every figure is an estimate to that extent. In run r42 the
-two SRAMs take 5.83 of the partition's 33.52 mW. The top's figures rest on the partitions'
-power, which includes the SRAMs, and in run r51 the partitions take 134.09 of the top's 166.21
+this page includes that power, so every figure is an estimate to that extent. In run r56 the
+two SRAMs take 5.83 of the partition's 33.62 mW. The top's figures rest on the partitions'
+power, which includes the SRAMs, and in run r59 the partitions take 134.49 of the top's 166.86
 mW. The partition's Metal4 segments are the SRAMs' own supply pins and carry only SRAM current,
 so they rest on the model more than the others.
 
@@ -95,10 +95,8 @@ line, and every table names them.
 
 .. code-block:: sh
 
-   make power-integrity PARTITION_RUN=r42 TOP_RUN=r51 \
-     SIGNOFF_PARTITION=build/signoff/acq_partition SIGNOFF_TOP=build/signoff_r51/acq_top \
-     PARTITION_ODB=build/r42/acq_partition/orfs/results/ihp-sg13g2/acq_partition/base/6_final.odb \
-     TOP_ODB=build/r51/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.odb
+   make power-integrity PARTITION_RUN=r56 TOP_RUN=r59 \
+     SIGNOFF_PARTITION=build/signoff/acq_partition SIGNOFF_TOP=build/signoff/acq_top
 
 The generator stops with a message, and writes nothing, on a missing file, an unparsed line
 of a current file or report item, or a supply layer without a limit. ``make
@@ -106,12 +104,10 @@ handoff-tables-bad`` shows each of these on a bad input.
 
 .. include:: power_integrity_tables.rst
 
-In runs r42 and r51 both levels meet their IR shares, and the sum of both stays under 24 mV
-on each rail (10.63 mV on VDD, 10.33 mV on VSS). The partition meets the electromigration bar
-on every layer. The top does not on VSS Metal1, where 8 segments in its strip are at 50% of
-the limit or more (70.8% at worst). Their current is an artefact of sign-off's IR solver,
-which joins every pin shape of a cell into one node, so that rows of cells carry lateral
-current that the rail itself does not. ``scripts/check_rail_em.py`` bounds each rail span
-between its ties by the current of its own cells instead, and reads 37.1% (VDD) and 33.8% (VSS) at worst on
-run r51. The top's VDD Metal1 is at 29.2%, and every other layer of the
-top is under 20%.
+In runs r56 and r59 both levels meet their IR shares, and the sum of both stays under 24 mV
+on each rail (10.40 mV on VDD, 10.24 mV on VSS). Both levels meet the electromigration bar on
+every layer, with VSS Metal1 the highest (39.1% in the partition, 44.3% at the top). Sign-off's
+IR solver joins every pin shape of a cell into one node, so rows of cells carry lateral current
+in its model that the rail itself does not. ``scripts/check_rail_em.py`` bounds each rail span
+between its ties by the current of its own cells instead, and reads 31.6% in the partition and
+37.6% at the top at worst (``make signoff``, run r59).
