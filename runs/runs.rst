@@ -679,3 +679,14 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0 DRC markers, 0 router violations; the kit's antenna deck 0 markers, its strict form 14 gates
      - 1141.92 x 821.10 um and 4737.60 x 1183.98 um
+   * - r59
+     - r58's top with the closure's timing ECO of 137f78c (flat timing in the closure's test, c941045); ``make signoff`` at 137f78c
+     - both
+     - 8
+     - GDS; SIGNOFF PASS of both levels at 137f78c; flat timing passes; own checks miss only clock skew (0.305 ns)
+     - +0.664 and +0.007 (sign-off); +0.007 flat
+     - 0 (sign-off)
+     - +0.039 and +0.067 (sign-off)
+     - 0
+     - 0 DRC markers (the kit's extra rules too), 0 router violations; the kit's antenna deck 0 markers, its strict form 14 gates
+     - 1141.92 x 821.10 um and 4737.60 x 1183.98 um
