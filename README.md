@@ -143,8 +143,9 @@ Open:
 
 ### Release 1.0
 
-`make signoff NUM_CORES=10` at commit 137f78c built nothing of the flow again, closed the top
-with one timing ECO (record of run r59) and ended with exit 1 on the clock skew alone. Both
+`make top-closure` at commit 137f78c made one timing ECO on run r58's top (record of run r59).
+`make signoff NUM_CORES=10` at the same commit then built nothing of the flow again, passed the
+closure's checks with no ECO, and ended with exit 1 on the clock skew alone. Both
 levels' sign-off runs in it say SIGNOFF PASS. `signoff run --release` on the same layouts, at
 commit 5b269c4, each level in a folder of its own (the top on 8 threads, the partition on 6),
 says:
