@@ -295,7 +295,7 @@ own-checks:
 	    ACQ_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$corner.lib $(SRAM_LIB_DIR)/$(SRAM)_$$sram_corner.lib $(PARTITION_VIEWS)/acq_partition_$$corner.lib" \
 	    $(OPENROAD) scripts/clock_arrivals.tcl; \
 	done; \
-	for mode in func shift; do for corner in $(CORNER_SLOW) $(CORNER_FAST); do \
+	for mode in func shift; do for corner in $(FLAT_CORNERS); do \
 	  step flat_timing_$${mode}_$$corner $(call flat_timing,$$mode,$$corner,$(SIGNOFF_DIR)/acq_top,$(SIGNOFF_DIR)/acq_partition); \
 	done; done; \
 	step scan_shift_acq_partition scripts/scan_shift.sh $(OWN_DIR)/scan_partition $(PARTITION_VIEWS)/acq_partition.v; \
