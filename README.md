@@ -100,13 +100,6 @@ What holds now, each with the test or run that shows it:
   either gets the timing ECO, with the partitions' arcs derated by 1.10 for the gap between
   flat timing and their views, and an antenna violation gets the antenna ECO at the pins that
   the check names. Run r59 passes all three after one timing ECO (record of run r59).
-- Both levels say SIGNOFF PASS in `make signoff` and in `signoff run --release` (section
-  Release 1.0).
-- The kit's extra DRC rules pass on run r59's GDS (`make signoff-extra-rules`), and the kit's
-  antenna deck finds 0 markers on both levels (`make antenna-decks`).
-- Electromigration, rail spans, clock width, utilization, scan shift, four-state reset and
-  SRAM power pass on run r59 (`make own-checks`), and `make own-checks-bad` shows each of these
-  checks failing on a bad input.
 - The bench has twelve runs, the sign-off's limit, and `make bench-lanes12` runs the runs
   that concern lane count at 12 lanes.
 
