@@ -230,14 +230,14 @@ top-sources: top-floorplan
 	diff -u signoff/acq_top.sources.toml $(BUILD_DIR)/acq_top.sources.toml
 
 # A sign-off run can end without error and still not sign its level off, so only a line
-# starting with SIGNOFF PASS counts as a pass. The top's run writes its figures to
-# runs/signoff.csv (--record), which the release run then compares with: a rebuilt top does not
-# repeat an earlier build's figures, where a rebuilt partition has (run r52).
+# starting with SIGNOFF PASS counts as a pass. Both levels' runs write their figures to
+# runs/signoff.csv (--record), which the release runs then compare with, since a layout built
+# again from a changed flow does not repeat an earlier build's figures.
 signoff-levels: partition-abstract partition-sources top-sources top-closure
 	@$(STEP); \
 	signed() { step "$$@" || return; grep -q '^SIGNOFF PASS' $(OWN_DIR)/$$1.log && return; \
 	  echo "$$1: no SIGNOFF PASS line"; echo $$1 >> $$failures; }; \
-	signed signoff_acq_partition $(SIGNOFF) run signoff/acq_partition.toml -D results=$(call relative,$(PARTITION_RESULTS)); \
+	signed signoff_acq_partition $(SIGNOFF) run signoff/acq_partition.toml --record -D results=$(call relative,$(PARTITION_RESULTS)); \
 	signed signoff_acq_top $(SIGNOFF) run signoff/acq_top.toml --record -D results=$(call relative,$(TOP_RESULTS)) \
 	  -D views=$(call relative,$(PARTITION_VIEWS)); \
 	$(FINISH)

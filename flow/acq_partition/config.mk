@@ -72,3 +72,5 @@ include $(PROJECT_FLOW)/common/repair.mk
 export GRT_METAL3_ADJUSTMENT = 0.25
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Antenna diodes at the SRAMs' pins
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/common/block_diodes.tcl

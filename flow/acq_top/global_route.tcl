@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
-source $::env(PROJECT_FLOW)/acq_top/boundary_diodes.tcl
+source $::env(PROJECT_FLOW)/common/block_diodes.tcl
 
 # Wire capacitance of the estimate
 # On run r55 the routed top's nets of over 10 fF came out 18 to 30% above this stage's estimate
