@@ -64,6 +64,9 @@ include $(PROJECT_FLOW)/common/clock_tree.mk
 export CLOCK_ENTRY_PORTS = core_clk
 export BLOCK_CLOCK_PINS = A_CLK A_BIST_CLK
 include $(PROJECT_FLOW)/common/repair.mk
+# Rounds of design repair after routing, each on a fresh extraction, until one changes no cell
+# (flow/common/eco_repair.tcl)
+export ECO_REPAIR_ROUNDS = 4
 
 # Routing
 # The capture fixes' logic (about 5,000 um2, run r54) overflowed global routing by one track at

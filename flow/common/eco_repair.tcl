@@ -114,23 +114,32 @@ if {![legalize_and_unroute $block $before]} {
 }
 route_changed_nets
 
-# Second round of design repair
-# ECO_REPAIR_ROUNDS = 1 ends the stage after the first round. On the top, the second round's
-# routing did not converge (run r46: 342 violations when stopped, where the first round's routing
-# had none), and the routed top's last repairs are timing ECOs on sign-off's parasitics instead.
-if {[info exists ::env(ECO_REPAIR_ROUNDS)] && $::env(ECO_REPAIR_ROUNDS) < 2} {
-  puts "ECO: second round left out (ECO_REPAIR_ROUNDS = $::env(ECO_REPAIR_ROUNDS))"
+# Later rounds of design repair
+# ECO_REPAIR_ROUNDS (default 2) bounds the rounds of repair after routing, and 1 ends the stage
+# after the first. On the top, the second round's routing did not converge (run r46: 342
+# violations when stopped, where the first round's routing had none), and the routed top's last
+# repairs are timing ECOs on sign-off's parasitics instead.
+set rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 2}]
+if {$rounds < 2} {
+  puts "ECO: later rounds left out (ECO_REPAIR_ROUNDS = $rounds)"
   return
 }
-# The nets that the repair routed again were sized on estimates. In run r24 one of them, an SRAM
-# address net, came out at 0.71 ns of slew against the SRAM's limit of 0.595 ns. They are
-# extracted once more and repaired for slew, capacitance and fanout only. Timing is not repaired
-# again, so the delays that this round changes are judged by sign-off alone.
-extract_routed 5_2_route_second
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set before [cell_places $block]
-global_route -start_incremental
-repair_design_helper
-if {[legalize_and_unroute $block $before]} {
+# The nets that a round routed again were sized on estimates. In run r24 one of them, an SRAM
+# address net, came out at 0.71 ns of slew against the SRAM's limit of 0.595 ns, and in run r60
+# a buffer of the second round left an SRAM test input at 0.72 ns. Each later round extracts the
+# routed database again and repairs slew, capacitance and fanout only, until a round changes no
+# cell. Timing is not repaired again, so the delays that these rounds change are judged by
+# sign-off alone.
+for {set round 2} {$round <= $rounds} {incr round} {
+  extract_routed [expr {$round == 2 ? "5_2_route_second" : "5_2_route_round$round"}]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set before [cell_places $block]
+  global_route -start_incremental
+  repair_design_helper
+  if {![legalize_and_unroute $block $before]} {
+    puts "ECO: round $round changed no cell"
+    return
+  }
   route_changed_nets
 }
+puts "ECO: round $rounds changed cells, and the nets that it routed were not extracted again"
