@@ -2,19 +2,19 @@ name,figure,value
 acq_partition,bench_peak_from_ns,9156.6
 acq_partition,bench_peak_to_ns,12653.4
 acq_partition,bench_set_cycles,2.667
-acq_partition,cell_area_um2,339182
+acq_partition,cell_area_um2,340302
 acq_partition,core_area_um2,895459
 acq_partition,die_area_um2,937631
-acq_partition,excepted_endpoints,4886
+acq_partition,excepted_endpoints,4884
 acq_partition,exceptions,6
-acq_partition,hold_slack_ns,0.039438
+acq_partition,hold_slack_ns,0.040327
 acq_partition,max_delays_ns,20
 acq_partition,period_ns,7.27
-acq_partition,power_mw,33.6214
-acq_partition,setup_slack_ns,0.664309
+acq_partition,power_mw,33.6503
+acq_partition,setup_slack_ns,0.809107
 acq_partition,synth_cells,15344
-acq_partition,timed_endpoints,15966
-acq_partition,wire_length_um,1.06179e+06
+acq_partition,timed_endpoints,15965
+acq_partition,wire_length_um,1.07174e+06
 acq_top,bench_peak_from_ns,9156.6
 acq_top,bench_peak_to_ns,12653.4
 acq_top,bench_set_cycles,2.667
