@@ -690,3 +690,47 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0 DRC markers (the kit's extra rules too), 0 router violations; the kit's antenna deck 0 markers, its strict form 14 gates
      - 1141.92 x 821.10 um and 4737.60 x 1183.98 um
+   * - r60
+     - cb0a275 (antenna diodes at the SRAMs' pins, 528)
+     - ``acq_partition``
+     - 8
+     - GDS; sign-off stopped after its electrical check failed (an SRAM test input at 0.7227 ns against 0.5952 ns); the strict antenna deck 0 markers
+     - +0.103 (flow, after global routing)
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 1141.92 x 821.10 um
+   * - r61
+     - cb0a275 (the top on run r60's views, a diode on every partition net, 2,298)
+     - ``acq_top``
+     - 8
+     - global routing failed: overflow 50 after 30 extra iterations
+     - not timed
+     - not timed
+     - not timed
+     - 50
+     - not run
+     - 4737.60 x 1183.98 um
+   * - r62
+     - ab95763 (run r60's clock tree routed again with repair rounds until one changes no cell, at most 4)
+     - ``acq_partition``
+     - 8
+     - GDS; SIGNOFF PASS at ab95763 (29 checks and ``--record``, mutants 26 of 30); the kit's and the strict antenna deck 0 markers
+     - +0.809 (sign-off)
+     - 0 (sign-off)
+     - +0.040 (sign-off)
+     - 0
+     - 0 DRC markers, 0 router violations
+     - 1141.92 x 821.10 um
+   * - r63
+     - ab95763 (the top with diodes on partition nets of 60 um and more, 1,143, placed and routed on run r60's views), closure's timing ECO of ab95763
+     - ``acq_top``
+     - 8
+     - GDS; SIGNOFF PASS at ab95763 (30 checks and ``--record``); own checks, extra DRC rules and ``--release`` not run
+     - +0.012 (sign-off)
+     - 0 (sign-off)
+     - +0.081 (sign-off)
+     - 0
+     - 0 DRC markers
+     - 4737.60 x 1183.98 um

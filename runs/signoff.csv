@@ -18,16 +18,16 @@ acq_partition,wire_length_um,1.07174e+06
 acq_top,bench_peak_from_ns,9156.6
 acq_top,bench_peak_to_ns,12653.4
 acq_top,bench_set_cycles,2.667
-acq_top,cell_area_um2,567506
+acq_top,cell_area_um2,568448
 acq_top,core_area_um2,5.47551e+06
 acq_top,die_area_um2,5.60922e+06
-acq_top,excepted_endpoints,3346
+acq_top,excepted_endpoints,3352
 acq_top,exceptions,8
-acq_top,hold_slack_ns,0.06691
+acq_top,hold_slack_ns,0.08058
 acq_top,max_delays_ns,27
 acq_top,period_ns,7.27
-acq_top,power_mw,166.861
-acq_top,setup_slack_ns,0.006837
+acq_top,power_mw,166.887
+acq_top,setup_slack_ns,0.012229
 acq_top,synth_cells,19528
-acq_top,timed_endpoints,18487
-acq_top,wire_length_um,3.32376e+06
+acq_top,timed_endpoints,18490
+acq_top,wire_length_um,3.3256e+06
