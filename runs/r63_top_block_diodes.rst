@@ -1,9 +1,9 @@
 Run r63: the top with diodes on partition nets of 60 um and more, on the partition of run r62
 =============================================================================================
 
-The top was built in an empty ``build/`` with the flow of commit ab95763 (12 threads). Its
-synthesis, floorplan, placement and clock tree ran against run r60's partition views (18:50 to
-19:11); run r61 failed global routing from the same clock tree. Global routing and routing
+The top was built in an empty ``build/`` on 12 threads: synthesis, floorplan, placement and
+clock tree at commit cb0a275, whose flow up to the clock tree ab95763 keeps, against run r60's
+partition views (18:50 to 19:11); run r61 failed global routing from the same clock tree. Global routing and routing
 then ran with ``BLOCK_DIODE_MIN_SPAN = 60``, still on run r60's views (19:45 to 23:05, the
 routing stage 3 h 09 min beside the partition's runs). Run r62's views differ from them in the
 Liberty arcs only, the most on the clock-to-output of ``rd_data[12]`` and ``rd_data[9]``

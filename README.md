@@ -24,7 +24,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The layouts of this revision are the partition of run r62 and the top of run r63. Both put
 an antenna diode beside each signal pin of a hardened block (the top on nets of 60 um and
-more) and were built from an empty `build/` at commit ab95763 (records of runs r60 to r63).
+more) and were built from an empty `build/`: synthesis to the clock tree at commit cb0a275,
+global routing on at ab95763, whose changes begin at global routing (records of runs r60 to
+r63).
 This text is of commit ab95763 and after.
 
 - **Partition, run r62**: **SIGNOFF PASS** (29 checks, written to runs/signoff.csv with
