@@ -4,7 +4,7 @@ Run r62: the partition with its SRAM diodes and repair rounds after routing
 Run r60's database after detailed placement and the clock tree was routed again with the flow
 of commit ab95763 (``make partition-abstract NUM_CORES=10``, global routing and routing, 53
 minutes while the top's routing ran on 12 threads beside it; an earlier attempt on 3 threads
-was stopped during routing, since its global routing's database differed from run r60's). Global routing and the first two
+was stopped during routing, so that the stages ran on run r60's thread count). Global routing and the first two
 rounds of repair after routing repeat run r60 line for line in the logs; the later rounds are
 new:
 
