@@ -183,9 +183,11 @@ clock-offset-check-bad: top-netlist
 	  || { tail -5 $(BUILD_DIR)/clock_offset_bad.log; echo "clock-offset-check-bad: failed without the expected message"; exit 1; }
 
 # Full sign-off of both levels
-# Each step of signoff-levels, own-checks and own-checks-bad runs even when one before it fails,
-# and signoff runs all three targets. A failed step leaves its name in its target's failure list,
-# and the target fails at the end. signoff-levels runs no step when a layout fails to build.
+# Each step of signoff-levels, antenna-decks, own-checks and own-checks-bad runs even when one
+# before it fails, and signoff runs all four targets: the layouts first, then the sign-off runs
+# and the antenna decks side by side, each with its own log, then the own checks. A failed step
+# leaves its name in its target's failure list, and the target fails at the end. Nothing runs
+# when a layout fails to build.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 OWN_DIR := $(BUILD_DIR)/own
 STEP = mkdir -p $(OWN_DIR); failures=$(OWN_DIR)/$@.failures; rm -f $$failures; \
@@ -203,8 +205,13 @@ CORNER_TYP := typ_1p20V_25C
 signoff:
 	mkdir -p $(OWN_DIR)
 	rm -f $(OWN_DIR)/signoff.failures $(OWN_DIR)/signoff-levels.failures $(OWN_DIR)/own-checks.failures \
-	  $(OWN_DIR)/own-checks-bad.failures
-	$(MAKE) --no-print-directory signoff-levels || echo signoff-levels >> $(OWN_DIR)/signoff.failures
+	  $(OWN_DIR)/own-checks-bad.failures $(OWN_DIR)/antenna-decks.failures
+	$(MAKE) --no-print-directory partition-abstract top-closure
+	$(MAKE) --no-print-directory signoff-levels > $(OWN_DIR)/signoff-levels.log 2>&1 || \
+	  echo signoff-levels >> $(OWN_DIR)/signoff.failures & \
+	$(MAKE) --no-print-directory antenna-decks > $(OWN_DIR)/antenna-decks.log 2>&1 || \
+	  echo antenna-decks >> $(OWN_DIR)/signoff.failures & \
+	wait; cat $(OWN_DIR)/signoff-levels.log $(OWN_DIR)/antenna-decks.log
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(OWN_DIR)/signoff.failures
 	$(MAKE) --no-print-directory own-checks-bad || echo own-checks-bad >> $(OWN_DIR)/signoff.failures
 	@if [ -s $(OWN_DIR)/signoff.failures ]; then \
@@ -254,20 +261,33 @@ signoff-extra-rules:
 	grep -q '^SIGNOFF PARTIAL acq_top (not signed off): 1 passed;' $(OWN_DIR)/extra_rules.log
 
 # The kit's antenna deck on both levels' GDS, as the kit gives it and in its strict form
-# (scripts/antenna_decks.sh). Sign-off's antenna check reads the database, where the top sees a
-# partition as an abstract without antenna areas. The runs take long at the top, so they stand
-# outside make signoff, and each is listed with its figure where it fails.
-ANTENNA_DECK_THREADS ?= 4
+# (scripts/antenna_decks.sh), part of make signoff. Sign-off's antenna check reads the database,
+# where the top sees a partition as an abstract without antenna areas, and the kit's deck counts
+# a driver or diode that only a higher metal joins. The strict form judges each gate by the metal
+# joined to it below the layer where a diode joins it, with the metal and gates inside the
+# hardened blocks; a ratio up to 220 against the limit of 200 may stand there. The four runs go
+# side by side, each on ANTENNA_DECK_THREADS threads.
+ANTENNA_DECK_THREADS ?= 3
 .PHONY: antenna-decks
 antenna-decks:
 	@$(STEP); \
 	for mode in kit strict; do \
 	  step antenna_$${mode}_acq_partition scripts/antenna_decks.sh $$mode $(PARTITION_FINAL).gds acq_partition \
-	    $(OWN_DIR)/antenna_decks/acq_partition $(ANTENNA_DECK_THREADS); \
+	    $(OWN_DIR)/antenna_decks/acq_partition $(ANTENNA_DECK_THREADS) > $(OWN_DIR)/antenna_$${mode}_acq_partition.step 2>&1 & \
 	  step antenna_$${mode}_acq_top scripts/antenna_decks.sh $$mode $(TOP_FINAL).gds acq_top \
-	    $(OWN_DIR)/antenna_decks/acq_top $(ANTENNA_DECK_THREADS); \
+	    $(OWN_DIR)/antenna_decks/acq_top $(ANTENNA_DECK_THREADS) > $(OWN_DIR)/antenna_$${mode}_acq_top.step 2>&1 & \
 	done; \
+	wait; \
+	for level in acq_partition acq_top; do for mode in kit strict; do cat $(OWN_DIR)/antenna_$${mode}_$$level.step; done; done; \
 	$(FINISH)
+
+# Antenna diodes at the hardened blocks' pins of level $(1)'s database $(2)
+# (scripts/check_block_diodes.tcl), with the level's BLOCK_DIODE_MIN_SPAN (0 where its
+# configuration sets none) and BLOCK_CLOCK_PINS; extra arguments follow as environment
+block_diode_check = env ACQ_ODB=$(2) \
+  ACQ_MIN_SPAN="$$(sed -n 's/^export BLOCK_DIODE_MIN_SPAN = //p' flow/$(1)/config.mk | grep . || echo 0)" \
+  ACQ_CLOCK_PINS="$$(sed -n 's/^export BLOCK_CLOCK_PINS = //p' flow/$(1)/config.mk | grep .)" $(3) \
+  $(OPENROAD) scripts/check_block_diodes.tcl
 
 # The project's own checks on both final layouts
 # Utilization is a target of the partition only. At the top the partitions count as macros.
@@ -282,6 +302,8 @@ own-checks:
 	    $$results/6_final.odb $(SIGNOFF_DIR)/$$level $(OWN_DIR)/rail_em_$$level.txt; \
 	  step clock_width_$$level env ACQ_ODB=$$results/6_final.odb $(OPENROAD) scripts/check_clock_width.tcl; \
 	done; \
+	step block_diodes_acq_partition $(call block_diode_check,acq_partition,$(PARTITION_FINAL).odb); \
+	step block_diodes_acq_top $(call block_diode_check,acq_top,$(TOP_FINAL).odb); \
 	step utilization_acq_partition env ACQ_STAGE=final ACQ_ODB=$(PARTITION_FINAL).odb $(OPENROAD) scripts/check_utilization.tcl; \
 	for corner in $(CORNER_SLOW) $(CORNER_TYP) $(CORNER_FAST); do \
 	  step clock_tree_acq_top_$$corner env ACQ_CORNER=$$corner ACQ_ODB=$(TOP_FINAL).odb \
@@ -351,6 +373,8 @@ own-checks-bad:
 	  ACQ_ODB=$(SIGNOFF_DIR)/acq_top/layout/final.odb ACQ_SPEF=$(OWN_DIR)/bad/missing.spef \
 	  ACQ_SDC=$(CURDIR)/constraints/acq_top.func.sdc ACQ_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(CORNER_SLOW).lib" \
 	  $(OPENROAD) scripts/clock_arrivals.tcl; \
+	bad block_diodes_before_routing '^BLOCK DIODES FAIL: [0-9]+ of [0-9]+ pins have no diode of their own' \
+	  $(call block_diode_check,acq_partition,$(PARTITION_RESULTS)/3_place.odb); \
 	bad antenna_pins_without_violation '^antenna_pins: no violating pin in ' \
 	  $(PYTHON) scripts/antenna_pins.py $(SIGNOFF_DIR)/acq_partition/antenna $(OWN_DIR)/bad/antenna_pins.txt; \
 	gen scan_chain_cut tests/cases/scan_chain_cut.sh $(PARTITION_VIEWS)/acq_partition.v $(OWN_DIR)/bad/partition_cut.v && \

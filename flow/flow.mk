@@ -222,8 +222,12 @@ flat_timing = env ACQ_MODE=$(1) ACQ_CORNER=$(2) ACQ_TOP_NETLIST=$(3)/layout/fina
 # on the slow-corner parasitics that the check extracted from that layout, with a late derate of
 # 1.10 on the partitions' arcs in place of the constraints' 1.05, which stands for that gap
 # (flow/acq_top/timing_eco.tcl), and takes the result to GDS again; resized cells' neighbours
-# within 15 um may move aside. When only the antenna check fails, the antenna ECO puts a diode
-# beside each input pin that the check names (scripts/antenna_pins.py reads them from its report).
+# within 15 um may move aside. Each round also checks that every gate that a partition drives,
+# and every partition input on a net of BLOCK_DIODE_MIN_SPAN um and more, has an antenna diode of
+# its own (scripts/check_block_diodes.tcl): the repairs after the diodes went in put new cells on
+# those nets. When timing passes and the antenna check or that one fails, the antenna ECO puts a
+# diode beside each input pin that they name (scripts/antenna_pins.py reads the antenna check's
+# report).
 # Both ECOs route once and keep the router's report: on run r58's layout the router flags a Metal2
 # spacing between _07903_ and the held clock net u_top_regs.g_map[11].entry_clk in every session,
 # which sign-off's routing and DRC checks passed on runs r57 and r58, and routing _07903_ afresh
@@ -271,9 +275,15 @@ top-closure: top-final
 	      grep -qx "flat_timing $$mode $$corner: 1 failures" $$log; then flat_setup=fail; \
 	    else echo "acq_top closure: flat timing fails in $$mode at $$corner on other than setup, see $$log"; exit 1; fi; \
 	  done; done; \
+	  diodes=$(TOP_CLOSURE_DIR)/block_diode_pins_$$round.txt; \
+	  $(call block_diode_check,acq_top,$(TOP_RESULTS)/6_final.odb,ACQ_PINS_OUT=$$diodes) > $$out/block_diodes.log 2>&1; \
+	  grep -E '^block diodes:|^BLOCK DIODES' $$out/block_diodes.log; \
+	  grep -qE '^BLOCK DIODES (PASS|FAIL)' $$out/block_diodes.log && [ -f $$diodes ] || \
+	    { echo "acq_top closure: the block diode check gave no verdict, see $$out/block_diodes.log"; exit 1; }; \
 	  if grep -q '^SIGNOFF PARTIAL acq_top (not signed off): 2 passed;' $$out.log && \
-	    grep -qE '^PASS +slack' $$out.log && grep -qE '^PASS +antenna' $$out.log && [ $$flat = pass ]; then \
-	    echo "acq_top closure: slack, antenna and flat timing pass after $$round ECO rounds"; exit 0; \
+	    grep -qE '^PASS +slack' $$out.log && grep -qE '^PASS +antenna' $$out.log && [ $$flat = pass ] && \
+	    grep -q '^BLOCK DIODES PASS' $$out/block_diodes.log; then \
+	    echo "acq_top closure: slack, antenna, block diodes and flat timing pass after $$round ECO rounds"; exit 0; \
 	  fi; \
 	  [ $$round -lt $(TOP_CLOSURE_ROUNDS) ] || break; \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_CLOSURE_DIR)/5_2_route_$$round.odb || exit 1; \
@@ -288,10 +298,15 @@ top-closure: top-final
 	      { tail -20 $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; echo "acq_top closure: timing ECO of round $$round failed"; exit 1; }; \
 	    grep -E '^(against|round|after sizing|legalization|ECO:)' $(TOP_CLOSURE_DIR)/timing_eco_$$round.log; \
 	  else \
-	    $(PYTHON) scripts/antenna_pins.py $$out/antenna $(TOP_CLOSURE_DIR)/antenna_pins_$$round.txt || \
-	      { echo "acq_top closure: no pin read from the antenna check's report in $$out/antenna"; exit 1; }; \
+	    pins=$(TOP_CLOSURE_DIR)/antenna_pins_$$round.txt; \
+	    if grep -qE '^FAIL +antenna' $$out.log; then \
+	      $(PYTHON) scripts/antenna_pins.py $$out/antenna $$pins.check || \
+	        { echo "acq_top closure: no pin read from the antenna check's report in $$out/antenna"; exit 1; }; \
+	    else : > $$pins.check; fi; \
+	    cat $$pins.check $$diodes | awk '!seen[$$0]++' > $$pins; \
+	    [ -s $$pins ] || { echo "acq_top closure: round $$round fails with no pin to mend"; exit 1; }; \
 	    $(MAKE) --no-print-directory top-antenna-eco ANTENNA_ECO_IN=$(TOP_CLOSURE_DIR)/5_2_route_$$round.odb \
-	      ANTENNA_ECO_PINS_FILE=$(TOP_CLOSURE_DIR)/antenna_pins_$$round.txt > $(TOP_CLOSURE_DIR)/antenna_eco_$$round.log 2>&1 || \
+	      ANTENNA_ECO_PINS_FILE=$$pins > $(TOP_CLOSURE_DIR)/antenna_eco_$$round.log 2>&1 || \
 	      { tail -20 $(TOP_CLOSURE_DIR)/antenna_eco_$$round.log; echo "acq_top closure: antenna ECO of round $$round failed"; exit 1; }; \
 	    grep -E '^ECO:' $(TOP_CLOSURE_DIR)/antenna_eco_$$round.log; \
 	  fi; \

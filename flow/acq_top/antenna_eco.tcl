@@ -7,6 +7,7 @@
 # are routed again (timing_eco_route.tcl). Reads ACQ_ODB_IN, writes ACQ_ODB_OUT, and keeps the
 # legalized database in ACQ_ECO_WORK.
 set work $::env(ACQ_ECO_WORK)
+source [file join [file dirname [info script]] .. common block_pins.tcl]
 file mkdir $work
 proc fail {message} {
   puts "ERROR: $message"
@@ -27,6 +28,9 @@ global_route -start_incremental
 # Diodes
 set nets {}
 set index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^antenna_eco_([0-9]+)$} [$inst getName] -> number]} { set index [expr {max($index, $number + 1)}] }
+}
 foreach name $pin_names {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL"} { fail "no pin $name" }
@@ -34,9 +38,13 @@ foreach name $pin_names {
   if {$net eq "NULL"} { fail "pin $name is not connected" }
   set cell [$iterm getInst]
   set diode [odb::dbInst_create $block $diode_master antenna_eco_$index]
-  lassign [$cell getLocation] x y
+  if {[[$cell getMaster] isBlock]} {
+    lassign [block_pin_site $iterm [$block getDbUnitsPerMicron]] x y
+  } else {
+    lassign [$cell getLocation] x y
+    $diode setOrient [$cell getOrient]
+  }
   $diode setLocation $x $y
-  $diode setOrient [$cell getOrient]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
   lappend nets $net

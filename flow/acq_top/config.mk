@@ -97,10 +97,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/acq_top/global_route.tcl
 export GRT_CAPACITANCE_SCALE = 1.25
-# Antenna diodes at the partitions' pins on nets whose pins span 60 um and more
-# (flow/common/block_diodes.tcl). With a diode on every partition net (2,298 diodes), the
-# legalizer moved some up to 457 um and global routing ended with an overflow of 50 after 30
-# extra iterations (run r61). The strict form of the kit's antenna deck judges the top's GDS.
+# Antenna diodes at the partitions' pins (flow/common/block_diodes.tcl): beside every gate that a
+# partition drives, and beside the partition inputs on nets whose pins span 60 um and more. With
+# a diode at every partition input as well (2,298 diodes), the legalizer moved some up to 457 um
+# and global routing ended with an overflow of 50 after 30 extra iterations (run r61). The
+# closure gives the cells that later repairs put on these nets their diodes, and the strict form
+# of the kit's antenna deck judges the top's GDS.
 export BLOCK_DIODE_MIN_SPAN = 60
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/common/grt_timing_gate.tcl
 export ECO_SETUP_SIZING_ONLY = 1
