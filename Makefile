@@ -249,6 +249,23 @@ signoff-levels: partition-abstract partition-sources top-sources top-closure
 	  -D views=$(call relative,$(PARTITION_VIEWS)); \
 	$(FINISH)
 
+# Release runs of both levels, side by side, on the layouts that make signoff judged
+# (signoff run --release): the release bars, with nothing open, and each level's figures against
+# those that make signoff wrote to runs/signoff.csv. Each run keeps its own folder, so that the
+# sign-off runs' folders, which the own checks read, stay as they are.
+.PHONY: release
+release:
+	@$(STEP); \
+	released() { step "$$@" || return; grep -q '^SIGNOFF PASS' $(OWN_DIR)/$$1.log && return; \
+	  echo "$$1: no SIGNOFF PASS line"; echo $$1 >> $$failures; }; \
+	released release_acq_partition $(SIGNOFF) run signoff/acq_partition.toml --release -j $(NUM_CORES) \
+	  --out $(OWN_DIR)/release/acq_partition -D results=$(call relative,$(PARTITION_RESULTS)) & \
+	released release_acq_top $(SIGNOFF) run signoff/acq_top.toml --release -j $(NUM_CORES) \
+	  --out $(OWN_DIR)/release/acq_top -D results=$(call relative,$(TOP_RESULTS)) \
+	  -D views=$(call relative,$(PARTITION_VIEWS)) & \
+	wait; \
+	$(FINISH)
+
 # The top's DRC with the kit's extra rules, on the final layout after both levels' sign-off
 # The sign-off run leaves them out at the top, so this run is made once for the layout that is
 # handed off (TopMetal2 spacing, TM2.bR). It reads the partition's run under build/signoff.

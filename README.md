@@ -193,7 +193,8 @@ Python 3 with NumPy.
 | `make clock-offset-check` | times one transfer of each direction between `core_clk` and `axi_clk` on the top's synthesized netlist with each SDC of the top (func, shift, flow), and fails unless the setup and hold uncertainty applied is the clocks' own plus the offset that the integration notes give (section Clocks); `make clock-offset-check-bad` runs it on a functional SDC without the offset, where it must fail |
 | `make place` | both levels through placement, in `build/` |
 | `make images` | pictures of the placed levels |
-| `make signoff` | both levels from synthesis to GDS, `signoff run` of both levels in full, and the project's own checks (electromigration, rail spans, clock width, clock tree, utilization, flat timing, scan shift, four-state reset, SRAM power), each to the end; fails with the list of the steps that failed. Takes hours |
+| `make signoff` | both levels from synthesis to GDS through `make top-closure`, then `signoff run --record` of both levels in full beside `make antenna-decks`, then the project's own checks (electromigration, rail spans, clock width, block diodes, clock tree, utilization, flat timing, scan shift, four-state reset, SRAM power) and `make own-checks-bad`, each to the end; fails with the list of the steps that failed. Takes hours |
+| `make release` | `signoff run --release` of both levels side by side, each in its own folder under `build/own/release/`, after `make signoff`, whose figures in runs/signoff.csv the release bars compare with; fails unless both say SIGNOFF PASS |
 | `make signoff-extra-rules` | the top's DRC with the kit's extra rules (`signoff/acq_top.extra_rules.toml`, `--only drc`), after both levels' sign-off; the sign-off run leaves them out at the top |
 | `make own-checks-bad` | each of the project's own checks on a bad input from tests/cases, where it must fail |
 | `make tracker-bench` | the phase tracker's unit bench (`tb/tracker`) against a behavioural lane whose ADC clock sweeps from -2,500 to +6,000 ppm, with quiet stretches, single steps and a hold. It fails on a bit lost or repeated and on a missing phase wrap in either direction; the absence of a cycle with 5 bits is a miss that passes only while its key stands in signoff/pending |
@@ -209,9 +210,9 @@ Python 3 with NumPy.
 | `make partition-final`, `make top-final` | one level to GDS, in `build/` |
 | `make top-grid-eco GRID_ECO_IN=...` | brings a top routed with an earlier grid up to the current one (`flow/acq_top/grid_eco.tcl`) and takes it to GDS; run r36 was made this way |
 | `make top-timing-eco TIMING_ECO_IN=... TIMING_ECO_SPEF=... TIMING_ECO_MARGIN=...` | sizes up cells on the failing setup paths of a routed top before fill (`flow/acq_top/timing_eco.tcl`), judged on the slow-corner parasitics that a sign-off run extracted from the same layout (without `TIMING_ECO_SPEF`, on its own extraction with a 0.45 ns margin), routes the changed nets with the non-default-rule nets held as they are (`flow/acq_top/timing_eco_route.tcl`) and takes the result to GDS (`make top-eco-finish`); `TIMING_ECO_PARTITION_DERATE` times the partitions' arcs late by that factor, for the gap between flat timing and their views, `TIMING_ECO_NEIGHBOUR_WINDOW` lets small logic cells within that many um of a resized cell move aside, and `TIMING_ECO_CLOCK_WINDOW` puts 0.1 ns stages ahead of the earliest clock taps and gates until every register of the top arrives within that many ns of the latest (mean held under 2.95 ns); runs r49 and r50 (margins 0.1 and 0.15 ns, neither setting), and on the first pass's top runs r38 and r41 with two clock-pin moves that `ACQ_ECO_MOVE_UP_TREE` and `ACQ_ECO_BUFFER_CLOCK_PINS` now name |
-| `make top-closure` | the top from the flow's routing (one round of repair after routing, `ECO_REPAIR_ROUNDS = 1`) to a layout that passes sign-off's slack and antenna checks and flat timing: each round runs `signoff run --only slack,antenna` on the top's GDS and `flat_timing.tcl` in both modes at the slow and fast corners on the netlists and parasitics of that check and of a slack check of the partition; a setup miss in either gets `make top-timing-eco` on the slow-corner parasitics that the check extracted, with the partitions' late derate of 1.10 and a neighbour window of 15 um, and an antenna violation alone gets `make top-antenna-eco` at the pins that its report names; both ECOs route once and keep the router's report; one ECO a round, at most three (`TOP_CLOSURE_ROUNDS`); it fails when a check still fails, flat timing fails on other than setup, the checks give no verdict or the report names no pin. `make signoff` and `make views` build the top through it |
+| `make top-closure` | the top from the flow's routing (one round of repair after routing, `ECO_REPAIR_ROUNDS = 1`) to a layout that passes sign-off's slack and antenna checks, flat timing and the block diode check: each round runs `signoff run --only slack,antenna` on the top's GDS, `flat_timing.tcl` in both modes at the slow and fast corners on the netlists and parasitics of that check and of a slack check of the partition, and `scripts/check_block_diodes.tcl` on the top's database; a setup miss in either timing check gets `make top-timing-eco` on the slow-corner parasitics that the check extracted, with the partitions' late derate of 1.10 and a neighbour window of 15 um, and otherwise an antenna violation or a partition pin without its diode gets `make top-antenna-eco` at the pins that they name; both ECOs route once and keep the router's report; one ECO a round, at most three (`TOP_CLOSURE_ROUNDS`); it fails when a check still fails, flat timing fails on other than setup, the checks give no verdict or the report names no pin. `make signoff` and `make views` build the top through it |
 | `make top-antenna-eco ANTENNA_ECO_IN=... ANTENNA_ECO_PINS_FILE=...` | an `sg13g2_antennanp` beside each input pin that the file names, one a line, on a routed top before fill, with every other cell held; routes the diodes' nets again and writes GDS (`flow/acq_top/antenna_eco.tcl`) |
-| `make antenna-decks` | the kit's antenna deck, as given and in its strict form, on both levels' GDS (`scripts/antenna_decks.sh`, `ANTENNA_DECK_THREADS`, about 25 minutes a form at the top on 3 threads) |
+| `make antenna-decks` | the kit's antenna deck, as given and in its strict form, on both levels' GDS, the four runs side by side (`scripts/antenna_decks.sh`, `ANTENNA_DECK_THREADS`, 3 unless given; about 45 minutes a form at the top on 3 threads); the kit's form fails on any marker, the strict form on any marker over a cumulative ratio of 220, and lists those from 200 to 220, which may stand; part of `make signoff` |
 | `make top-timing-eco-route` | the timing ECO's routing again, on the legalized database that the ECO saved, and GDS |
 
 The own checks and the unit benches need Icarus Verilog as well, and the mutant proofs
@@ -242,17 +243,16 @@ paths of run r44 (its flow report after routing), with the same function.
 
 ## Known weaknesses
 
-- The top of run r63 was placed, given its clock tree and routed against the partition views
-  of run r60, and its closure and sign-off read those of run r62. The two differ in the
-  Liberty arcs only, the most on the clock-to-output of `rd_data[12]` (0.386 ns faster at the
-  slow corner and 0.154 ns at the fast corner in run r62). The views' dates were set back so
-  that the flow kept the placed top, so `make` from an empty `build/` builds a top on run
-  r62's views that is not this layout (record of run r63).
 - The partition's repair after routing ran all four rounds in run r62, and the fourth resized
   cells on 4 nets that no extraction after it judged; sign-off's electrical check passes on
   them.
-- At the top, partition nets under 60 um carry no diode: a diode on every net overflowed
-  global routing (run r61). The strict antenna deck on the top's GDS is the test of those nets.
+- At the top, partition inputs on nets under 60 um carry no diode: a diode at every partition
+  input as well overflowed global routing (run r61). The top's wire on such a net charges the
+  gates inside the partition, which no check but the strict antenna deck on the top's GDS sees.
+- Some block diodes stand far from their pins: the legalizer moved diodes up to 127.2 um in
+  the partition (run r62), where the SRAMs' pin rows are full. `check_block_diodes.tcl` matches a diode to each pin on its net and reports
+  the farthest, without a bound on the distance; the strict antenna deck judges whether the
+  diode protects the gate.
 - The start pulse reaches a partition six cycles after the flags that the start was judged
   on, and the assemblers' `START_DELAY` of 6 is counted by hand from the RTL of
   `write_index_min` and `deskew_controller`. No proof ties the two, and the bench run
