@@ -19,6 +19,8 @@ out=${4:?output folder}
 threads=${5:?threads}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
+# KLayout opens the report relative to the GDS folder, so the folder is made absolute
+out=$(cd "$out" && pwd)
 report=$out/antenna_$mode.lyrdb
 rm -f "$report"
 [ -s "$gds" ] || { echo "ANTENNA $mode FAIL: no GDS $gds"; exit 1; }
