@@ -22,30 +22,30 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The layouts of this revision are the partition of run r62 and the top of run r63. Both put
-an antenna diode beside each signal pin of a hardened block (the top on nets of 60 um and
-more) and were built from an empty `build/`: synthesis to the clock tree at commit cb0a275,
-global routing on at ab95763, whose changes begin at global routing (records of runs r60 to
-r63).
-This text is of commit ab95763 and after.
+Run r65 builds both levels from an empty `build/` at commit 87cf13f, whose flow is that of
+0f9b96e: a diode beside every gate that a partition drives, whatever the net's span, and
+beside each partition input on a net of 60 um and more (record of run r65). Its partition
+repeats run r62 (the same repair rounds, sign-off slack figures and picture). Its top
+(`make signoff NUM_CORES=14 ANTENNA_DECK_THREADS=3`) had passed global routing with 0
+overflow and detailed routing with 0 violations, and its closure, after two timing ECOs, had
+reached the antenna ECO for the 106 of 1,383 partition pins that still lacked a diode when
+this text was written. It has no sign-off run, no antenna deck run and no own checks yet.
+
+The last layouts that finished are the partition of run r62 and the top of run r63, both
+of commit ab95763:
 
 - **Partition, run r62**: **SIGNOFF PASS** (29 checks, written to runs/signoff.csv with
   `--record`). Setup +0.809 ns, hold +0.040 ns, 33.65 mW, 0 DRC markers, LVS and gate-level
   simulation pass, mutants 26 of 30 and 16 of 20. The kit's antenna deck and its strict form
   find 0 markers on its GDS.
-- **Top, run r63**: `make top-closure` passes after one timing ECO: sign-off's slack check
-  reads setup +0.012 ns and hold +0.081 ns, its antenna check passes, and flat timing passes
-  in both modes at both corners (setup +0.012 ns, hold +0.043 ns). The top was placed and
-  routed against run r60's partition views, which differ from run r62's in the Liberty arcs
-  (record of run r63).
-- **Top, run r63**: `signoff run signoff/acq_top.toml --record` at commit ab95763 on the
-  layout after the closure says **SIGNOFF PASS** (30 checks). Setup +0.012 ns, hold
-  +0.081 ns, 166.89 mW, 0 DRC markers, LVS, levels and gate-level simulation pass.
-- The project's own checks were run on the partition of run r62 by hand (electromigration,
-  rail spans, clock width, utilization, SRAM power: all pass), not through `make own-checks`;
-  on the top of run r63 they were not run, so the top's clock skew against its own target
-  (0.305 ns against 0.30 ns on run r59, pending `top-clock-tree`) has no figure on this
-  layout. The design is **not signed off**.
+- **Top, run r63**: **SIGNOFF PASS** (30 checks, `--record`) after `make top-closure`. Setup
+  +0.012 ns, hold +0.081 ns, 166.89 mW, 0 DRC markers, LVS, levels and gate-level simulation
+  pass. It **fails** the strict antenna deck: 17 gates over 220, up to 703.7 against 200, all
+  on nets that a partition output drives (record of run r65), and `check_block_diodes.tcl`
+  lists 453 of 1,369 partition pins without a diode of their own. It was placed and routed
+  against run r60's partition views. Its own checks, the kit's extra DRC rules and the
+  release runs were not run on it.
+- The design is **not signed off**.
 
 The figures of the targets table's top column are those of run r59, the layout before the
 diodes, unless run r63 is named.
