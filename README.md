@@ -110,10 +110,9 @@ What holds now, each with the test or run that shows it:
   the check names. Run r59 passes all three after one timing ECO (record of run r59).
 - An antenna diode stands beside each SRAM input and beside each gate that an SRAM output
   drives, before global routing (`flow/common/block_diodes.tcl`, 528 diodes), since an SRAM's
-  LEF leaves its own wire out of the antenna ratio. The top does the same at the partitions'
-  pins on nets of 60 um and more (1,143 diodes). The strict form of the kit's antenna deck and
-  the kit's deck find 0 markers on the partition's GDS (run r62), where run r56 had 8 gates
-  over 200 in the strict form, the worst at 254.9 on `A_ADDR[7]` of SRAM 1.
+  LEF leaves its own wire out of the antenna ratio. The strict form of the kit's antenna deck
+  and the kit's deck find 0 markers on the partition's GDS (run r62), where run r56 had 8
+  gates over 200 in the strict form, the worst at 254.9 on `A_ADDR[7]` of SRAM 1.
 - The partition's repair after routing runs in rounds, each on a fresh extraction, until a
   round changes no cell or four have run (`ECO_REPAIR_ROUNDS`). Run r60, with two rounds, left
   an SRAM test input at 0.7227 ns against 0.5952 ns at sign-off; run r62 reads 0.512 ns at
@@ -133,13 +132,18 @@ Open:
   balance after the clock tree times the taps on an estimate of the clock wires that
   sign-off's parasitics exceed. `make top-timing-eco` has a clock window
   (`TIMING_ECO_CLOCK_WINDOW`) for it that has not reached a sign-off.
-- The strict form of the kit's antenna deck marks 29 gates on the top's GDS of run r63
-  (pending `antenna-strict`): groups near the partitions' north edges at cumulative ratios
-  of 309.9 to 703.7 against 200, and 12 gates near (4550, 900) um at 207.5 to 216.6. Their
-  nets were not traced; the partitions' nets under 60 um, which carry no diode at the top,
-  are the first to check. The kit's deck as given was not run on run r63. The partition of
-  run r62 reads 0 markers in both forms.
-- The top's setup margin is thin: +0.012 ns at sign-off and in flat timing on run r63.
+- Antennas at the top (pending `antenna-strict`). The strict form of the kit's antenna deck
+  marks 17 gates over 220 on the top of run r63, up to 703.7 against 200, all on nets that a
+  partition output drives: inside the partition such an output climbs to Metal5 and comes
+  down to its pin, so the top's gates carry the partition's lower wire, which the top's own
+  antenna check does not see (record of run r65). The flow now puts a diode beside every gate
+  that a partition drives, whatever the net's span, and beside each partition input on a net
+  of 60 um and more (`flow/common/block_pins.tcl`, 1,500 diodes in run r65);
+  `scripts/check_block_diodes.tcl` fails a layout where such a pin has no diode of its own,
+  and the closure mends those pins with the antenna ECO. No layout with this flow has yet
+  been judged by either antenna deck.
+- The top's setup margin is thin: +0.012 ns at sign-off and in flat timing on run r63, +0.033 ns
+  in the closure of run r65.
 - The partition's mutants check passes with little room: 26 of 30 against 26 needed. Its
   survivors are three gearbox mutants that `make mutant-proofs` proves invisible at the
   ports, the tracker's frequency bit 2, and in the control draw two in the start logic
