@@ -83,7 +83,10 @@ The closure
    round 1: antenna PASS; slack FAIL, setup -0.03361 ns at 1 endpoint
             (share_read[0] to set_word[29]), hold +0.061653 ns; block diodes FAIL 106 of 1383
    timing ECO: against the margin setup WNS -0.184 ns; 68 cells sized up; predicted +0.149 ns;
-               ECO: 180 cells new, resized or moved, 322 nets routed again
+               ECO: 180 cells new, resized or moved, 322 nets routed again; 1 routing violation
+               left in the router's report, a Metal2 spacing at (1847.1, 1070.5) um between two
+               held clock nets, u_set_buffer.g_waiting[1].u_waiting_gate.gated_clk and
+               clock_trunk_25_net, which no DRC run has judged on this layout
    round 2: antenna PASS; slack PASS, setup +0.032914 ns, hold +0.061134 ns;
             flat timing: func slow setup +0.033 ns, fast hold +0.040 ns; block diodes FAIL 106 of 1383
    antenna ECO: 106 diodes, largest legalization move 49.1 um
@@ -94,3 +97,38 @@ diodes were placed, and one is a partition input. The first timing ECO predicted
 and the check after it read -0.034 ns on another path of the same crossing, through a chain
 of size-1 repeaters (``wire33627`` to ``wire33640``); the cause of the 0.18 ns between the
 ECO's estimate and the check was not traced.
+
+The antenna decks on the top after the second timing ECO
+--------------------------------------------------------
+
+The closure's antenna ECO for the 106 pins was still routing when this record was written
+(09:20; the router's count fell from 3,854 to 427 violations in 50 minutes), so neither deck
+has judged the closed top. Both decks ran on the top's GDS after the second timing ECO, with
+those 106 pins still without their diodes (``scripts/antenna_decks.sh``, strict on 4 threads
+and kit on 2, beside the closure, 08:35 to 09:16):
+
+.. code-block:: text
+
+   ANTENNA kit PASS: 0 markers
+   Ant.b_Metal3: 6 markers, worst ratio 232.1
+   Ant.b_Metal4 to Ant.b_TopMetal2: 8 markers each, worst ratio 354.6
+   Ant.b_Metal3 to Ant.b_TopMetal2: 14 markers each at a ratio from 200 to 220, which stand
+   ANTENNA strict FAIL: 38 markers
+
+The markers over 220 lie on two gates, against 17 on run r63:
+
+.. code-block:: text
+
+   gate                net                            ratio   its block diode
+   hold45296/A         rd_data[70] (partition out)    354.6   not looked up
+   output2384/A        net2382, scan_out[5] of p2      232.1   block_diode_1023, 29 um away
+
+Neither pin is among the 106 that the block diode check lists: each has a diode of its own on
+its net, and the gate still carries the partition's wire. On ``net2382`` the ratio is 0.69
+up to Metal2 and 232.1 from Metal3, where the partition's 842 um of Metal3 joins (run r63's
+trace), so the diode 29 um away does not join the gate below Metal3. A diode beside the gate
+therefore does not settle such a net: the diode must join the partition's wire below the
+layer where that wire comes in, or the partition must protect its own output wire. The
+markers from 200 to 220 lie near (4548, 879), (4555, 871) and (3465, 875) um. The first
+forms of both decks, started at 07:40 on the top after the first timing ECO, wrote no report,
+since KLayout opened a relative report path in the GDS's folder (mended in 5fff985).

@@ -734,3 +734,25 @@ clocks and placement parasitics. Each run has a record beside this table.
      - 0
      - 0 DRC markers
      - 4737.60 x 1183.98 um
+   * - r65
+     - 87cf13f (flow of 0f9b96e), from an empty ``build/``, 10 threads
+     - ``acq_partition``
+     - 8
+     - GDS; repeats run r62 (repair rounds, closure's slack check and picture alike); no sign-off run of its own
+     - +0.809 (closure's slack check)
+     - 0
+     - +0.040 (closure's slack check)
+     - 0
+     - 0 router violations
+     - 1141.92 x 821.10 um
+   * - r65
+     - 87cf13f (flow of 0f9b96e: a diode beside every gate that a partition drives, 1,500), from an empty ``build/``, 14 threads; closure's timing ECOs of 87cf13f
+     - ``acq_top``
+     - 8
+     - GDS after two timing ECOs; closure's antenna ECO for 106 pins not finished; no sign-off run; on the GDS before that ECO the kit's antenna deck 0 markers, the strict form 2 gates over 220 (354.6 and 232.1)
+     - +0.033 (closure's slack check, round 2)
+     - 0
+     - +0.061 (closure's slack check, round 2)
+     - 0
+     - 0 router violations in the flow; 1 left in the second timing ECO's router report
+     - 4737.60 x 1183.98 um

@@ -29,7 +29,13 @@ repeats run r62 (the same repair rounds, sign-off slack figures and picture). It
 (`make signoff NUM_CORES=14 ANTENNA_DECK_THREADS=3`) had passed global routing with 0
 overflow and detailed routing with 0 violations, and its closure, after two timing ECOs, had
 reached the antenna ECO for the 106 of 1,383 partition pins that still lacked a diode when
-this text was written. It has no sign-off run, no antenna deck run and no own checks yet.
+this text was written (09:20, 106 diodes placed, the router at 427 violations). It has no
+sign-off run and no own checks. On its top after the second timing ECO, before those 106
+diodes, the kit's antenna deck finds 0 markers and the strict form 2 gates over 220
+(`hold45296/A` at 354.6 and `output2384/A` at 232.1, against 17 gates up to 703.7 on run
+r63), both on partition output nets whose own diode does not join the gate below the layer
+where the partition's wire comes in (record of run r65). The partition of run r65 was not
+run through the decks; run r62, which it repeats, reads 0 markers in both.
 
 The last layouts that finished are the partition of run r62 and the top of run r63, both
 of commit ab95763:
@@ -140,8 +146,11 @@ Open:
   that a partition drives, whatever the net's span, and beside each partition input on a net
   of 60 um and more (`flow/common/block_pins.tcl`, 1,500 diodes in run r65);
   `scripts/check_block_diodes.tcl` fails a layout where such a pin has no diode of its own,
-  and the closure mends those pins with the antenna ECO. No layout with this flow has yet
-  been judged by either antenna deck.
+  and the closure mends those pins with the antenna ECO. That rule is not enough: on run
+  r65's top before its antenna ECO the strict form still marks 2 gates over 220, up to 354.6,
+  whose diodes stand on their nets but do not join the gate below the layer where the
+  partition's wire comes in. The mend left to make is at that cause: a diode that joins the
+  partition's output wire at its own pin, or the partition's outputs routed without the climb.
 - The top's setup margin is thin: +0.012 ns at sign-off and in flat timing on run r63, +0.033 ns
   in the closure of run r65.
 - The partition's mutants check passes with little room: 26 of 30 against 26 needed. Its
