@@ -12,7 +12,7 @@ sample set in 2 beats.
 
 ![Top routed, run r63: the strip along the north edge above the four partitions](runs/images/acq_top_routed_r63.png)
 
-![Partition routed, run r62](runs/images/acq_partition_routed_r62.png)
+![Partition routed, run r62; run r65 gives the same picture byte for byte](runs/images/acq_partition_routed_r62.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -126,7 +126,7 @@ What holds now, each with the test or run that shows it:
 - The bench has twelve runs, the sign-off's limit, and `make bench-lanes12` runs the runs
   that concern lane count at 12 lanes.
 
-Scripts of the ECOs that run r59 does not need stay in the tree, outside `make signoff` and
+Scripts of the ECOs that runs r59 and r65 do not need stay in the tree, outside `make signoff` and
 CI: `make top-grid-eco` (`flow/acq_top/grid_eco.tcl`, last run for run r36 at commit 85beb5a)
 and `make top-entry-eco` (`flow/acq_top/entry_eco.tcl`, last run for run r48 at commit
 8cae52f). `make top-timing-eco` and `make top-antenna-eco` run inside `make top-closure`.
@@ -170,10 +170,11 @@ Open:
 ### Release 1.0
 
 The layouts of runs r56 and r59 passed `signoff run --release` on both levels (commit
-5b269c4). The layouts of this revision, runs r62 and r63, have had no release run and no
-`make signoff`: the partition's sign-off run and the top's closure and sign-off run were made
-one by one (records of runs r62 and r63), the own checks of the top were not run, and
-`make signoff-extra-rules` was not run on run r63. Release 1.0 is **not complete**.
+5b269c4). The layouts of this revision, runs r62 and r63, and run r65, whose top has not
+finished its closure, have had no release run and no `make signoff`: run r63's top fails the
+strict antenna deck, its own checks were not run, and `make signoff-extra-rules` was not run
+on it. `make release` runs both levels' release runs side by side once `make signoff` has
+passed. Release 1.0 is **not complete**.
 
 The release runs leave the kit's extra DRC rules out at the top (over 10,000 cells), and
 `make signoff-extra-rules` runs them on the same GDS. A layout built again need not give an
@@ -262,8 +263,9 @@ paths of run r44 (its flow report after routing), with the same function.
 - At the top, partition inputs on nets under 60 um carry no diode: a diode at every partition
   input as well overflowed global routing (run r61). The top's wire on such a net charges the
   gates inside the partition, which no check but the strict antenna deck on the top's GDS sees.
-- Some block diodes stand far from their pins: the legalizer moved diodes up to 127.2 um in
-  the partition (run r62), where the SRAMs' pin rows are full. `check_block_diodes.tcl` matches a diode to each pin on its net and reports
+- Some block diodes stand far from their pins: the legalizer moved diodes up to 443.7 um at
+  the top (run r65, where the block diode check reads 454.0 um at the farthest) and 127.2 um
+  in the partition (run r62), where the strip and the SRAMs' pin rows are full. `check_block_diodes.tcl` matches a diode to each pin on its net and reports
   the farthest, without a bound on the distance; the strict antenna deck judges whether the
   diode protects the gate.
 - The start pulse reaches a partition six cycles after the flags that the start was judged
