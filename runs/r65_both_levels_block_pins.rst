@@ -36,8 +36,9 @@ and on the placed partition, before its diodes, 528 of 528 (``make own-checks-ba
 closure runs it each round and mends the pins it names with the antenna ECO.
 
 An earlier build of the same content with the top on 11 threads (run r64) was not finished:
-its build folder was lost while its closure ran. Its global routing is that of run r65 line
-for line; its closure's first round read setup -0.051 ns at 1 endpoint and 106 of 1,383 pins
+its build folder was lost while its closure ran. Its global routing gave the figures of run
+r65 (largest diode move 443.7 um, setup +0.095 ns, hold +0.048 ns); its logs were lost with
+it, so they were not compared line for line. Its closure's first round read setup -0.051 ns at 1 endpoint and 106 of 1,383 pins
 without their diode.
 
 The build
